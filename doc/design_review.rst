@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan. They worked concrete cases through
+it and reported the faults they could show. The table keeps each failing
+case, the fix that went into the specification, and the test or run that
+covers it. Findings P1 to P10 come from the first review and S1 to S6 from
+the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Forming d and c' needs six stages, so the coefficient reads reach into
+       the loader's cycles, and a set sampled at cycle 0 ran cavity 3 on two
+       sets.
+     - high
+     - Reads at ``I - 8`` (cycles 9 to 4), the loader in cycles 5 to 8 with
+       engine priority in the wrapper, the set latched once per run, and b,
+       p and r carried with the slot.
+     - bench run ``set_switch``, single-port wrapper assertions
+   * - P2
+     - A 16-bit c gives a pi-mode bandwidth 21% high or no decay at all.
+     - high
+     - 26 fractional bits in c, the rotation and c' (see S5), 32-bit state.
+     - ``make model-accuracy``, bench run ``saturation``
+   * - P3
+     - About 8,000 partial-product bits per engine make twice the planned
+       cells, since the kit has no full adder.
+     - high
+     - The first synthesis counts each unit, and the outline and chain count
+       follow from it.
+     - synthesis record in ``runs/``
+   * - P4
+     - A stream restarting five cycles late makes a slot's write-back meet
+       its next read on the two-port macro.
+     - high
+     - A relock completes the run in progress, drops the frame that begins
+       with the new word, and starts the next run after its prefetch.
+     - bench run ``relock``, two-port wrapper assertion
+   * - P5
+     - A short reset of one domain left the AHB handshake waiting for a
+       level that the other side had forgotten.
+     - high
+     - Holding flip-flops without reset, acknowledge synchronizer reset to
+       1, request synchronizer reset to 1, ERROR on a core reset, and a
+       64-cycle limit on every transfer.
+     - bench runs ``core_reset`` and ``ahb_reset``, bridge unit test
+   * - P6
+     - A short clock branch to the converter registers puts them more than
+       500 ps ahead of the mean arrival.
+     - high
+     - No separate branch. The tree's mean insertion is at most 1.9 ns at
+       the slow corner, with the port registers 0.3 to 0.5 ns ahead.
+     - sign-off ``clocks,slack`` at 7.326 ns on the first tree (not yet run)
+   * - P7
+     - A grid reading 2.9% at 130 MHz reads about 3.05% once the current
+       rises by 5% in the ECO.
+     - high
+     - The grid is sized for 2.5% at 130 MHz, and the integration notes
+       give the block's own drop.
+     - sign-off ``ir`` on the base and ECO databases (not yet run)
+   * - P8
+     - Unwritten coefficient memory makes every state X and can saturate
+       the states in silicon.
+     - medium
+     - The ``run`` bit, reset to 0, under which no coefficient is read and
+       every state is written zero.
+     - bench run ``run_bit``, four-state simulation (not yet built)
+   * - P9
+     - Hold cells and ECO buffers move utilization by up to a point inside
+       one frozen outline.
+     - medium
+     - Utilization is read on the routed base and on the ECO database, each
+       within 0.5 points of 52%.
+     - ``make check-floorplan`` on the placed design; routed and ECO
+       databases not yet built
+   * - P10
+     - With one engine, two 256-word macros hold only 10 sets.
+     - medium
+     - The engine count is fixed at two (S6), so every set has its own
+       address range.
+     - bench run ``registers`` writes and reads back all 16 sets
+   * - S1
+     - An asynchronous core reset moves SRAM address and enable pins inside
+       the hold window and can overwrite stored words.
+     - high
+     - Every flip-flop that drives a macro input has no reset, so the pins
+       change only on clock edges, and the contents survive a core reset.
+     - bench run ``core_reset`` (contents survive); structural check of the
+       macro pin drivers (not yet built)
+   * - S2
+     - The core-in-reset flag reaches the bridge's state flip-flops with an
+       asynchronous assertion.
+     - high
+     - A ``sync_cell`` follows the ``hclk`` reset synchronizer, and the
+       core's request synchronizer resets to 1.
+     - sign-off ``crossings``, bench run ``core_reset``
+   * - S3
+     - A master that starts a transfer in the first cycle after ``hresetn``
+       rises loses it while a reset synchronizer still holds the bridge.
+     - high
+     - ``hresetn`` is released synchronously by the fabric, as the protocol
+       requires, and goes straight to the bridge's flip-flops. It is timed
+       as an input of ``hclk``.
+     - bench run ``ahb_reset``, recovery and removal in sign-off
+   * - S4
+     - A relock that stops issuing mid-frame steps two modes of a cavity and
+       not the other two.
+     - high
+     - The run in progress issues all its remaining slots, with zero for
+       words it has not received, and the dropped frame gives no output.
+     - bench run ``relock``
+   * - S5
+     - With 23 fractional bits the rounding of c' shifts a 10 Hz detuning by
+       up to 1.9% at some static angles.
+     - high
+     - 26 fractional bits in c, the rotation and c', and 21 bits in d.
+     - ``make model-accuracy`` (26 bits pass, 23 bits fail)
+   * - S6
+     - The rule "the engine count nearest 32,000 cells" selects one engine,
+       which misses the frame and latency limits.
+     - high
+     - Two engines, fixed. The first synthesis only sizes the outline and
+       the scan chains.
+     - synthesis record in ``runs/``

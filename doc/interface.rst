@@ -1,0 +1,201 @@
+Interface
+=========
+
+This is what the passband emulator core shows at its ports and registers. It
+is written so that a testbench can be built from it. Arithmetic, schedule and
+memory use are given in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+=====================  =====  ======  ==========  =============================================
+Port                   Dir    Width   Clock       Use
+=====================  =====  ======  ==========  =============================================
+``clk_core``           in     1                   core clock, 7.692 ns (7.326 ns after the ECO)
+``rst_core_n``         in     1       async       core reset, active low
+``cv_drive_valid``     in     1       clk_core    drive word valid
+``cv_drive_index``     in     3       clk_core    cavity index of the drive word
+``cv_drive_iq``        in     32      clk_core    drive I in bits 15:0, Q in bits 31:16
+``cv_out_valid``       out    1       clk_core    output word valid
+``cv_out_index``       out    3       clk_core    cavity index of the output word
+``cv_out_iq``          out    64      clk_core    probe I, probe Q, reflected I, reflected Q,
+                                                  16 bits each from bit 0 up
+``hclk``               in     1                   AHB clock, 50 MHz, asynchronous to the core
+``hresetn``            in     1       hclk        AHB reset, active low, released on ``hclk``
+``hsel``               in     1       hclk        AHB-Lite slave select
+``haddr``              in     16      hclk        byte address
+``htrans``             in     2       hclk        transfer type
+``hwrite``             in     1       hclk        write
+``hsize``              in     3       hclk        transfer size
+``hwdata``             in     32      hclk        write data
+``hready``             in     1       hclk        previous transfer done
+``hreadyout``          out    1       hclk        this slave's ready
+``hresp``              out    1       hclk        0 = OKAY, 1 = ERROR
+``hrdata``             out    32      hclk        read data
+``line_sync``          in     1       async       power-line sync pulse, at least two core cycles
+``test_mode``          in     1       static      0 in function
+``scan_en``            in     1       static      0 in function
+``scan_in``            in     N       scan        scan chain inputs
+``scan_out``           out    N       scan        scan chain outputs
+=====================  =====  ======  ==========  =============================================
+
+``N`` is the scan chain count, given in the specification. All ``cv_*``
+signals are sampled and launched on the rising edge of ``clk_core``. The AHB
+signals follow the AMBA 3 AHB-Lite protocol. ``hburst``, ``hprot`` and
+``hmastlock`` are not used and have no ports.
+
+Converter interface
+-------------------
+
+The converter sends one word per cavity per frame, cavity 0 to 5 on
+consecutive cycles, with ``cv_drive_valid`` high. A frame is 16 cycles. The
+rules for words that come out of order, go missing or change phase are in the
+specification, section "Drive words and frame lock". In short:
+
+* The first cavity 0 word after ``run`` is set locks the frame. That frame is
+  dropped, and the next one is the first sample.
+* A cavity 0 word in any other frame cycle relocks. The run in progress
+  finishes, the frame that begins with the new cavity 0 word is dropped, and
+  samples resume one frame later.
+* A cavity whose word is missing or late is driven with zero.
+
+The core gives one output word per cavity per sample. If cavity ``c``'s drive
+word is loaded into the drive port register at clock edge ``t``, the output
+of that sample is loaded into the output register at edge ``t + 12 + c``, with
+``cv_out_valid`` high and ``cv_out_index`` = ``c`` for that one cycle. The six
+outputs of a frame therefore leave on every second cycle. Between valid
+cycles ``cv_out_index`` and ``cv_out_iq`` keep their last values. All three
+reset to zero.
+
+Register map
+------------
+
+Registers are 32 bits wide and live in the core domain. Only word accesses
+(``hsize`` = 2, ``haddr[1:0]`` = 0) are accepted. Bits not listed read as zero
+and are ignored on write.
+
+========  ================  ======  =======  ===================================================
+Offset    Name              Access  Reset    Fields
+========  ================  ======  =======  ===================================================
+0x0000    ``IDENTITY``      RO      see      0x5045_0100
+0x0004    ``CONTROL``       RW      0        [0] ``run``, [7:4] ``set`` (active operating point)
+0x0008    ``STATUS``        RO      0        [0] ``locked``, [15:8] ``relocks`` (saturating count)
+0x000C    ``LINE_STEP``     RW      0        [31:0] microphonics phase step per sample
+0x0010    ``MICRO_GAIN0``   RW      0        [15:0] ``G(0)``, signed; 0x0014 to 0x0024 are
+                                             ``MICRO_GAIN1`` to ``MICRO_GAIN5``
+0x0040    ``RES0_DECAY``    RW      0        [17:0] ``alpha`` of resonance 0, signed
+0x0044    ``RES0_ROTATE``   RW      0        [17:0] ``omega`` of resonance 0, signed
+0x0048    ``RES0_GAIN``     RW      0        [15:0] ``g`` of resonance 0, signed
+========  ================  ======  =======  ===================================================
+
+Resonance ``n`` = ``2c + j`` (cavity ``c``, resonance ``j``) has its three
+registers at ``0x0040 + 16n``, ``+4`` and ``+8``, for ``n`` from 0 to 11. The
+word at ``+12`` is not mapped.
+
+``STATUS.locked`` is 1 while the frame counter is locked to the stream, and
+``STATUS.relocks`` counts the phase changes after the first lock. Both clear
+when ``run`` is cleared.
+
+Memory windows
+--------------
+
+==================  ======  ======================================================================
+Range               Access  Contents
+==================  ======  ======================================================================
+0x1000 to 0x1FFF    RO      state read-back: ``haddr[11]`` engine, ``haddr[10]`` part (0 = I,
+                            1 = Q), ``haddr[9:2]`` slot
+0x2000 to 0x3FFF    RW      coefficients: ``haddr[12]`` engine, ``haddr[11:4]`` = ``{set, slot}``,
+                            ``haddr[3]`` word (0 = A, 1 = B), ``haddr[2]`` half (0 = bits 31:0)
+0x4000 to 0x4BFF    RW      microphonics: ``haddr[11:10]`` macro (0 to 2), ``haddr[9:2]`` point;
+                            bits 15:0 are cavity ``2m``, bits 31:16 cavity ``2m + 1``
+==================  ======  ======================================================================
+
+State locations of slots 12 to 255 are never written and read back undefined.
+Coefficient and microphonics memory power up undefined and keep their
+contents through either reset.
+
+AHB transfers
+-------------
+
+Every transfer crosses into the core domain and back, so the bridge holds
+``hreadyout`` low for its data phase until the core answers. A read returns
+the core's data with OKAY. A write completes with OKAY once the core has
+written it. Transfers are not posted, so a read that follows a write always
+sees it.
+
+The bridge answers with a two-cycle ERROR response (``hresp`` = 1, first with
+``hreadyout`` = 0, then with ``hreadyout`` = 1) in these cases:
+
+* an address outside the map above, including the unmapped words of the
+  register page and microphonics macro 3
+* a write to a read-only register or to the state window
+* a transfer that is not a word (``hsize`` other than 2) or is not aligned
+* a pending transfer when the core domain enters reset
+* a transfer that the core has not answered within 64 ``hclk`` cycles, which
+  includes one that waited for the core to leave a long reset
+
+IDLE and BUSY transfers, and cycles with ``hsel`` low, get a zero-wait OKAY.
+
+Requests that meet on one resource
+----------------------------------
+
+==========================================  ==========================================================
+Case                                        Outcome
+==========================================  ==========================================================
+Engine and loader on a coefficient macro    The engine reads at ``I - 8``. The loader waits for a free
+                                            cycle (frame cycles 5 to 8 while running), so an access
+                                            takes at most 16 core cycles.
+Engine and loader on a microphonics macro   The engine reads twice per run. The loader waits one or
+                                            two cycles at most.
+Read-back and write-back on a state macro   The read-back waits for a cycle in which the engine does
+                                            not read and port B does not write the same slot. The
+                                            value returned is the state after the last completed
+                                            write-back of that slot. Whether a write-back in the same
+                                            frame lands before or after is free.
+Write into the active coefficient set       Seen by the run in progress or by the next one. Which of
+                                            the two is free. A run never mixes two sets.
+Write to ``CONTROL.set``                    Taken at the next prefetch start, so the switch lands on
+                                            a frame boundary. Which frame is free within two frames
+                                            of the write's OKAY.
+AHB transfer while the core is in reset     The bridge waits, with no request raised, until the core
+                                            has left reset, and then completes the transfer normally.
+                                            If the core is still in reset 64 ``hclk`` cycles after
+                                            the data phase began, ERROR, and a write has no effect.
+Core reset while a transfer is pending      ERROR, within 64 ``hclk`` cycles. A pending write may or
+                                            may not have taken effect.
+``hresetn`` while a transfer is pending     The transfer is abandoned. A write may or may not have
+                                            taken effect. The core drops a request that falls before
+                                            it has acknowledged, and the bridge's next request waits
+                                            until the old acknowledge has fallen.
+==========================================  ==========================================================
+
+Resets
+------
+
+``rst_core_n`` alone
+    The core domain resets: ``run`` = 0, every register to its reset value,
+    the frame counter unlocked, outputs low and zero. The drive port ignores
+    words. SRAM contents are kept, because the flip-flops that drive the
+    macro pins have no reset and cannot change between clock edges. The
+    state macros are then cleared to zero while ``run`` is 0. An AHB
+    transfer that arrives during the reset waits for its end, as above.
+    After the reset ends, software sets
+    ``run`` again (the coefficients and tables need no reload), and the
+    first cavity 0 word locks the frame.
+
+``hresetn`` alone
+    The bridge resets and answers OKAY with ``hreadyout`` high, as the
+    protocol requires. The emulation keeps running with its registers and
+    memories intact, and its converter outputs continue without a gap.
+
+First access after a reset
+    A transfer whose address phase is in the first ``hclk`` cycle after
+    ``hresetn`` rises is accepted and completes normally. A transfer whose
+    address phase is in the first ``hclk`` cycle after ``rst_core_n`` rises
+    also completes normally, after up to five extra wait states while the
+    bridge sees the core leave reset.
+
+``line_sync``
+    A rising edge at least four core cycles before a run's first issue
+    resets the microphonics phase for that run. A pulse must be at least two
+    core cycles long.

@@ -1,0 +1,376 @@
+Passband emulator core
+======================
+
+The passband emulator core stands in for a cryomodule of six five-cell 650 MHz
+cavities on an LLRF controller test stand. Each cavity is modelled by four cell
+modes (pi and its three nearest passband neighbours), each held as a complex
+baseband envelope, so the core holds 24 complex mode states. Once per model
+sample every state takes one step of the discharging integrator described in
+*Fermilab PIP-II Machine Protection System Digitized Data Noise Elimination
+Scheme and its FPGA Implementation*, section "The Dual Time Constant
+Discharging Integrator", equation (1), extended to a complex state and rotated
+by the mode's own detuning. A mechanical unit adds the Lorentz-force and
+microphonics detuning of each cavity.
+
+The block is built in IHP SG13G2 as one flat level, ``passband_emulator``. The
+base revision runs its core clock at 130 MHz (7.692 ns). A timing ECO on the
+routed database then raises it to 136.5 MHz (7.326 ns) without changing the
+netlist's function.
+
+The port, register and memory-map details that a verification engineer needs
+are in the interface description (``doc/interface.rst``). This document covers
+the arithmetic, the schedule, the clocks and the physical plan.
+
+Frame and sample
+----------------
+
+A frame is 16 core cycles. The converter sends six drive words per frame, one
+for each cavity in index order on consecutive cycles, with no back-pressure.
+The core computes one model sample per cavity per frame, which is 8.125 MS/s
+at 130 MHz and 8.53 MS/s at 136.5 MHz.
+
+There are two mode engines. Engine 0 holds modes 0 (pi) and 1 of every cavity,
+engine 1 holds modes 2 and 3. Each engine owns 12 slots, numbered so that slot
+``m`` belongs to cavity ``m / 2`` and to mode ``2e + (m mod 2)`` of engine
+``e``. The number of engines is fixed at two. A single engine would need a
+32-cycle frame and about 29 cycles of latency, which the specification's frame
+and latency limits (16 and 20 cycles) do not allow, so the design has no
+``ENGINES`` parameter.
+
+The frame counter ``f`` (0 to 15) locks to the drive stream. Frame cycle 0 is
+the cycle in which the cavity 0 word is in the drive port register. In every
+frame both engines issue slot ``m`` in frame cycle ``m + 1``, so cavity ``c``
+issues in cycles ``2c + 1`` and ``2c + 2``. The twelve issues of one frame
+form a *run*. Cycles are counted below relative to the run's first issue,
+``I0``, so slot ``m`` issues at ``I0 + m``.
+
+Arithmetic
+----------
+
+All quantities are two's-complement integers. ``x >>> n`` is an arithmetic
+right shift (rounding towards minus infinity), and ``sat_n(x)`` clamps ``x``
+to the range of an ``n``-bit signed integer. Every rounding adds half an LSB
+and shifts, exactly as written.
+
+Word formats
+~~~~~~~~~~~~
+
+======================  ======  ===========  ====================================
+Quantity                Bits    Fraction     Meaning
+======================  ======  ===========  ====================================
+``u`` (drive I, Q)      16      0            drive word of the cavity
+``s`` (state I, Q)      32      14 w.r.t.    state; ``2^14 * x`` is drive ``x``
+                                ``u``        at unit coupling
+``c`` (re, im)          27      26           decay and static rotation,
+                                             ``(1 - a) * exp(j*theta)``
+``k``                   14      13           detuning sensitivity of the mode
+``b``                   18      24           drive coupling
+``p``, ``r``            16      15           probe and reflected coupling
+``D`` (per cavity)      24      26 (rad)     cavity detuning per sample at k = 1
+``d``                   21      26 (rad)     mode detuning per sample
+``e``                   14      26           ``d * d / 2``
+``c'`` (re, im)         27      26           rotated decay
+======================  ======  ===========  ====================================
+
+Mode step
+~~~~~~~~~
+
+For a slot of cavity ``c`` with coefficients ``c, k, b, p, r`` from the active
+set, detuning ``D`` of its cavity and drive ``u``, one sample computes::
+
+    d     = sat21((k * D + 2^12) >>> 13)
+    e     = (d * d + 2^26) >> 27
+    c're  = sat27(c_re + ((-(c_re * e) - c_im * d + 2^25) >>> 26))
+    c'im  = sat27(c_im + ((c_re * d - c_im * e + 2^25) >>> 26))
+    s're  = sat32(((c're * s_re - c'im * s_im + 2^25) >>> 26) + ((b * u_re + 2^9) >>> 10))
+    s'im  = sat32(((c're * s_im + c'im * s_re + 2^25) >>> 26) + ((b * u_im + 2^9) >>> 10))
+
+The rotation ``1 - d*d/2 + j*d`` is second order on purpose. The decay per
+sample of a pi mode with a loaded Q of 1e7 is about 2.5e-5, and a first-order
+rotation grows the magnitude by ``d*d/2`` per sample, which exceeds that decay
+once the detuning passes a few kHz. Writing the rotation as ``c - c*e + j*c*d``
+keeps the products at 27 by 14 and 27 by 21 bits instead of 27 by 27.
+
+With 26 fractional bits the rounding of ``c'`` moves the rotation angle by at
+most about 1.1e-8 rad per sample, which is 0.14% of a 10 Hz detuning at
+8.125 MS/s (7.7e-6 rad). A 23-bit fraction would allow up to 1.9% at some
+static angles, which is why the coefficient fields are 27 bits wide.
+
+Outputs
+~~~~~~~
+
+The probe and reflected outputs use the top 18 bits of each new state,
+``t = s' >>> 14``. For cavity ``c`` the sums run over its four modes (two from
+each engine)::
+
+    probe_re = sat16((sum(p * t_re) + 2^14) >>> 15)
+    probe_im = sat16((sum(p * t_im) + 2^14) >>> 15)
+    refl_re  = sat16((sum(r * t_re) + 2^14) >>> 15)
+    refl_im  = sat16((sum(r * t_im) + 2^14) >>> 15)
+
+Each sum is exact (36 bits) and is rounded once.
+
+Coefficient entry
+~~~~~~~~~~~~~~~~~
+
+Each slot of each of the 16 operating-point sets has a 128-bit entry, split
+over the engine's two coefficient macros. Word A sits in macro A and word B in
+macro B, both at address ``{set, slot}``.
+
+======  =========  ============================================
+Word    Bits       Field
+======  =========  ============================================
+A       26:0       ``c_re``
+A       53:27      ``c_im``
+A       63:54      reserved, stored and not used
+B       17:0       ``b``
+B       31:18      ``k``
+B       47:32      ``p``
+B       63:48      ``r``
+======  =========  ============================================
+
+Mechanical detuning
+-------------------
+
+The mechanical unit computes the detuning ``T(c)`` of each cavity once per
+run. Engine slots of cavity ``c`` in run ``n + 1`` use ``D = T(c)`` from run
+``n``. All four modes of a cavity therefore see one detuning value per sample.
+
+Lorentz force
+~~~~~~~~~~~~~
+
+The pi mode's power drives two mechanical resonances per cavity. When engine 0
+writes back the pi-mode state of cavity ``c`` it also stores::
+
+    P(c) = min(65535, (s_re[31:16]^2 + s_im[31:16]^2) >> 15)
+
+Each resonance ``(c, j)``, ``j`` = 0 or 1, is a complex one-pole state ``z``
+(24-bit real and imaginary parts) with register coefficients decay ``alpha``
+and rotation ``omega`` (18 bits, 27 fractional bits) and gain ``g`` (16 bits).
+Run ``n`` steps it once with the power stored by run ``n - 1``::
+
+    z're = sat24(z_re + ((-(alpha * z_re) - omega * z_im + 2^26) >>> 27) + ((g * P + 2^11) >>> 12))
+    z'im = sat24(z_im + ((omega * z_re - alpha * z_im + 2^26) >>> 27))
+
+The real part is the resonance's contribution to the detuning. A pole of
+``(1 - alpha) + j*omega`` with 27 fractional bits covers mechanical modes up
+to about 1.2 kHz at 8.125 MS/s with a Q of a few hundred.
+
+Microphonics
+~~~~~~~~~~~~
+
+The microphonics tables hold 256 points of one power-line period for each
+cavity, as 16-bit signed values. A 32-bit phase ``phi`` steps once per run by
+the register ``LINE_STEP``, and a synchronized rising edge of ``line_sync``
+sets it back to zero instead. With ``i = phi[31:24]`` and ``w = phi[23:16]``::
+
+    v    = A[i] + (((A[(i + 1) mod 256] - A[i]) * w) >>> 8)
+    M(c) = (v * G(c)) >>> 8
+
+where ``A`` is the cavity's table and ``G(c)`` its 16-bit microphonics gain.
+
+Detuning
+~~~~~~~~
+
+::
+
+    T(c) = sat24(z_re(c, 0) + z_re(c, 1) + M(c))
+
+using the resonance states just stepped in the same run.
+
+Run timing
+~~~~~~~~~~
+
+These times fix which values each run sees, so the reference model can match
+the RTL bit for bit.
+
+==================  =====================================================
+Cycle               Event
+==================  =====================================================
+``I0 - 8``          Prefetch start. The active set is latched for the run.
+``I0 + m - 8``      Coefficient read for slot ``m``.
+``I0``              ``phi`` takes its new value (zero if a line-sync edge is
+                    pending, else ``phi + LINE_STEP``) and the pending edge
+                    is cleared. The microphonics reads follow.
+``I0 + 2c``         The mechanical unit reads ``P(c)``, which still holds
+                    the previous run's value.
+``I0 + 2c + 5``     Engine 0 writes back the pi mode of cavity ``c`` and
+                    ``P(c)`` is updated.
+by ``I0 + 2c + 8``  ``T(c)`` of this run is stored.
+``I0 + 2c - 7``     Both engines take ``T(c)`` for the cavity's two slots
+                    of the next run (this happens 16 or more cycles later).
+==================  =====================================================
+
+A rising edge at ``line_sync`` that occurs at least four core cycles before a
+run's ``I0`` is taken at that run. Later edges are taken at the next run.
+
+Pipeline and latency
+--------------------
+
+A 16 by 16 product takes most of a period at the slow corner, and an SRAM read
+takes 5.1 to 5.4 ns from clock to data there. Every wide product is split over
+two register stages, and SRAM read data goes straight into a register beside
+the macro's pins.
+
+=====================  ===============  ============================================
+Cycle                  Stage            Work
+=====================  ===============  ============================================
+``D = c``              drive in         port register at the west edge
+``D + 1``, ``D + 2``   staging          two register stages toward the engines
+``I - 8``              coefficient      read of ``c, k, b, p, r``
+``I - 7``              capture          coefficient word registered at the macro
+``I - 6`` to ``I - 1`` rotation         ``k * D``, then ``d * d``, then ``c'``
+``I``                  issue            state read address
+``I + 1``              read             state captured beside the SRAM pins
+``I + 2``, ``I + 3``   multiply         ``c' * s`` and ``b * u``
+``I + 4``              sum              add, round, saturate
+``I + 5``              write-back       state written on port B
+``I + 5``, ``I + 6``   output products  ``p * t`` and ``r * t``
+``I + 7`` to ``I + 9`` combine          pair sum, sum across engines, saturate
+``I + 10``             out              output port register at the west edge
+=====================  ===============  ============================================
+
+The output of cavity ``c`` is ready after its second slot, so its output
+register loads 12 + ``c`` cycles after its drive word was loaded into the
+drive port register: 12 cycles for cavity 0 and 17 for cavity 5, against the
+specification's limit of 20. A slot's state is read at ``I`` and written at
+``I + 5``, 11 cycles before the next read of the same slot, so the 16-cycle
+recurrence holds.
+
+Drive words and frame lock
+--------------------------
+
+A word with index ``c`` (0 to 5) is taken for cavity ``c`` of the current
+frame when it is in the port register in frame cycle ``c`` and that frame has
+a run scheduled. A cavity whose word is missing is driven with zero in that
+frame. Words with index 6 or 7, and words that arrive in another cycle, are
+ignored. A word is used by exactly one run.
+
+A cavity 0 word that arrives in a frame cycle other than 0 changes the
+stream's phase (a relock). From the next cycle on the frame counter follows
+the new phase. The run in progress, if any, issues all of its remaining slots
+(with zero for the words it has not received), and the run whose prefetch has
+started but whose first issue has not is cancelled. The frame that begins with
+the relocking word is not a sample: its words are dropped and it gives no
+output. The first run of the new phase is the frame after it, once its
+coefficient prefetch has run. A relock therefore costs one or two frames and
+never lets two runs overlap on a state macro. The frame counter keeps running
+when the stream stops, and those frames run with zero drive.
+
+The first lock after ``run`` is set works the same way: the frame with the
+first cavity 0 word is dropped, and the next frame is the first sample.
+
+The run bit
+-----------
+
+``CONTROL.run`` resets to 0. While it is 0 the drive port ignores words, the
+frame counter is unlocked, no run is scheduled, ``cv_out_valid`` stays low,
+the engines write zero into every state slot, and the mechanical unit holds
+its resonances, powers, ``phi`` and detuning at zero. No coefficient is read
+while ``run`` is 0, so unwritten coefficient memory never reaches a state.
+When ``run`` is cleared during a run, that run still issues its remaining
+slots but writes zero states, and no further output is given. Software loads
+a set and the microphonics tables, then sets ``run``.
+
+Memories
+--------
+
+============  =================================  ===============================================
+Instances     Macro                              Use
+============  =================================  ===============================================
+4             RM_IHPSG13_2P_256x32_c2_bm_bist    state I and state Q, one pair per engine,
+                                                 address = slot
+4             RM_IHPSG13_1P_256x64_c2_bm_bist    coefficient words A and B, one pair per
+                                                 engine, address = ``{set, slot}``
+3             RM_IHPSG13_1P_256x32_c2_bm_bist    microphonics, two cavities per macro
+============  =================================  ===============================================
+
+Each macro sits behind a wrapper (``sram_2p_256x32``, ``sram_1p_256x64``,
+``sram_1p_256x32``) that ties ``A_DLY`` and ``B_DLY`` to 1 and holds the BIST
+inputs inactive. Every flip-flop that drives a macro input pin has no reset,
+so an asynchronous core reset cannot move an address or enable inside the
+macro's hold window. Those flip-flops take their idle values at the first
+clock edge after reset asserts, and the memory contents survive a core reset.
+
+The state macros are read on port A at ``I`` (frame cycles 1 to 12) and
+written on port B at ``I + 5`` (cycles 6 to 15, 0 and 1). The macro has no
+collision handling, so a read and a write of one address in one cycle return
+undefined data. Engine reads and writes of one slot are five cycles apart. An
+AHB read-back uses port A in a cycle that the engine leaves free (cycles 13,
+14, 15 and 0 while locked) and in which port B is not writing the same
+address. The wrapper asserts in simulation on a same-address read and write.
+
+A single-port macro serves the engine or the loader in one cycle, never both,
+and its wrapper asserts that too. The engine always has priority. A
+coefficient macro is read by the engine at ``I - 8`` (frame cycles 9 to 15 and
+0 to 4), which leaves cycles 5 to 8 to the loader. Loader writes use the
+macro's bit mask to write one 32-bit half. A microphonics macro is read twice
+per run, at ``I0`` and ``I0 + 1``, and the loader has every other cycle.
+
+The active set is latched at each run's prefetch start, so a run never mixes
+two sets. A loader write into the active set is seen by the run in progress or
+by the next one, and that order is free. Software writes an inactive set and
+then switches.
+
+Clocks, resets and modes
+------------------------
+
+=============  =============  ==========================  ========================================
+Clock          Source port    Period                      Domain
+=============  =============  ==========================  ========================================
+``clk_core``   ``clk_core``   7.692 ns (7.326 ns in ECO)  everything but the AHB bridge
+``hclk``       ``hclk``       20 ns                       AHB bridge, asynchronous to ``clk_core``
+=============  =============  ==========================  ========================================
+
+The core clock is divided from the 650 MHz RF reference outside the block (by
+5, and by 100/21 after the clock raise), so the block receives the divided
+clock at its port.
+
+``rst_core_n`` asserts asynchronously and is released through a
+``reset_sync`` in the core domain. ``hresetn`` is an AHB system reset, which
+the AMBA AHB-Lite protocol releases synchronously to ``hclk``. It goes
+straight to the bridge's flip-flops and is timed as a synchronous input, so
+the fabric's master and the bridge leave reset on the same edge and the first
+transfer after reset is never lost. Every register that the emulation uses
+lives in the core domain, so a reset of ``hclk`` alone leaves the emulation
+running with its registers intact.
+
+An AHB access crosses by a four-phase request and acknowledge handshake on
+two-flop synchronizers:
+
+* The bridge's address and data holding flip-flops have no reset and stay
+  stable from request to acknowledge. The core's read-data holding register
+  stays stable while acknowledge is high.
+* The bridge's acknowledge synchronizer resets to 1, and the bridge raises a
+  new request only after it has seen acknowledge low.
+* The core's request synchronizer resets to 1, and the core acts on a
+  request only after it has seen the request low once after its own reset.
+  It drops a request whose line falls before it has acknowledged.
+* A ``reset_sync`` on ``hclk`` fed by ``rst_core_n``, followed by a
+  ``sync_cell``, tells the bridge that the core is in reset. The bridge then
+  ends a pending transfer with an ERROR response and drops its request. A
+  new transfer waits, with no request raised, until the core has left reset.
+  The extra ``sync_cell`` keeps the asynchronous assertion away from the
+  bridge's state flip-flops.
+* Every transfer ends within 64 ``hclk`` cycles, with its data or with ERROR.
+
+``line_sync`` is an asynchronous pulse from the power line, synchronized in
+the core domain by a ``sync_cell``.
+
+Clock gating uses ``clock_gate`` around ``sg13g2_slgcp_1``, whose scan enable
+forces the clock on during shift. Each engine, the mechanical unit and the
+register banks have their own gate. The SRAM clock pins are on the ungated
+core clock.
+
+=========  ========  ===============================  ==================================
+Mode       Name      Clocks                           Held by case analysis
+=========  ========  ===============================  ==================================
+Function   ``func``  ``clk_core`` 7.692 ns,           ``test_mode`` = 0, ``scan_en`` = 0
+                     ``hclk`` 20 ns
+Shift      ``shift`` both ports at 40 ns (25 MHz)     ``test_mode`` = 1, ``scan_en`` = 1
+=========  ========  ===============================  ==================================
+
+The design has full scan with muxed-D flip-flops. Chains do not mix clocks.
+Core chains hold at most 640 flip-flops each, and one chain serves ``hclk``.
+``test_mode`` bypasses the reset synchronizers so that the resets are
+controlled from their ports during test.
