@@ -47,7 +47,8 @@ form a *run*. Cycles are counted below relative to the run's first issue,
 Arithmetic
 ----------
 
-All quantities are two's-complement integers. ``x >>> n`` is an arithmetic
+All quantities are two's-complement integers, except ``e`` and ``P``, which
+are unsigned. ``x >>> n`` is an arithmetic
 right shift (rounding towards minus infinity), and ``sat_n(x)`` clamps ``x``
 to the range of an ``n``-bit signed integer. Every rounding adds half an LSB
 and shifts, exactly as written.
@@ -68,7 +69,7 @@ Quantity                Bits    Fraction     Meaning
 ``p``, ``r``            16      15           probe and reflected coupling
 ``D`` (per cavity)      24      26 (rad)     cavity detuning per sample at k = 1
 ``d``                   21      26 (rad)     mode detuning per sample
-``e``                   14      26           ``d * d / 2``
+``e``                   14      26           ``d * d / 2``, unsigned (0 to 8192)
 ``c'`` (re, im)         27      26           rotated decay
 ======================  ======  ===========  ====================================
 
