@@ -145,17 +145,23 @@ writes back the pi-mode state of cavity ``c`` it also stores::
 
     P(c) = min(65535, (s_re[31:16]^2 + s_im[31:16]^2) >> 15)
 
-Each resonance ``(c, j)``, ``j`` = 0 or 1, is a complex one-pole state ``z``
-(24-bit real and imaginary parts) with register coefficients decay ``alpha``
-and rotation ``omega`` (18 bits, 27 fractional bits) and gain ``g`` (16 bits).
-Run ``n`` steps it once with the power stored by run ``n - 1``::
+Each resonance ``n = 2c + j`` (``j`` = 0 or 1) is a complex one-pole state
+``z`` (24-bit real and imaginary parts) with register coefficients decay
+``alpha`` and rotation ``omega`` (18 bits, 25 fractional bits) and gain ``g``
+(16 bits). A step is::
 
-    z're = sat24(z_re + ((-(alpha * z_re) - omega * z_im + 2^26) >>> 27) + ((g * P + 2^11) >>> 12))
-    z'im = sat24(z_im + ((omega * z_re - alpha * z_im + 2^26) >>> 27))
+    z're = sat24(z_re + ((-(alpha * z_re) - omega * z_im + 2^24) >>> 25) + ((g * P + 2^11) >>> 12))
+    z'im = sat24(z_im + ((omega * z_re - alpha * z_im + 2^24) >>> 25))
 
-The real part is the resonance's contribution to the detuning. A pole of
-``(1 - alpha) + j*omega`` with 27 fractional bits covers mechanical modes up
-to about 1.2 kHz at 8.125 MS/s with a Q of a few hundred.
+The real part is the resonance's contribution to the detuning. Mechanical
+modes lie below a few kHz, so a resonance does not need a step every sample.
+Run ``n`` (counted from 0 at the first run after ``run`` is set) steps the
+three resonances ``3q``, ``3q + 1`` and ``3q + 2`` with ``q = n mod 4``, so
+each resonance steps once every four runs (2.03 MS/s at 130 MHz). That lets
+one multiplier serve all twelve. The steps use a copy of ``P`` taken at the
+run's first issue, which holds the powers stored by the previous run. With
+25 fractional bits a pole of ``(1 - alpha) + j*omega`` per step covers
+mechanical modes up to about 1.2 kHz with a Q of a few hundred.
 
 Microphonics
 ~~~~~~~~~~~~
@@ -175,9 +181,10 @@ Detuning
 
 ::
 
-    T(c) = sat24(z_re(c, 0) + z_re(c, 1) + M(c))
+    T(c) = sat24(z_re(2c) + z_re(2c + 1) + M(c))
 
-using the resonance states just stepped in the same run.
+using the resonance states as they stand at the run's first issue, before
+that run's steps, and the run's own ``M(c)``.
 
 Run timing
 ~~~~~~~~~~
@@ -185,22 +192,24 @@ Run timing
 These times fix which values each run sees, so the reference model can match
 the RTL bit for bit.
 
-==================  =====================================================
+=================== =====================================================
 Cycle               Event
-==================  =====================================================
+=================== =====================================================
 ``I0 - 8``          Prefetch start. The active set is latched for the run.
 ``I0 + m - 8``      Coefficient read for slot ``m``.
 ``I0``              ``phi`` takes its new value (zero if a line-sync edge is
                     pending, else ``phi + LINE_STEP``) and the pending edge
                     is cleared. The microphonics reads follow.
-``I0 + 2c``         The mechanical unit reads ``P(c)``, which still holds
-                    the previous run's value.
-``I0 + 2c + 5``     Engine 0 writes back the pi mode of cavity ``c`` and
-                    ``P(c)`` is updated.
-by ``I0 + 2c + 8``  ``T(c)`` of this run is stored.
-``I0 + 2c - 7``     Both engines take ``T(c)`` for the cavity's two slots
-                    of the next run (this happens 16 or more cycles later).
-==================  =====================================================
+``I0``              The mechanical unit copies ``P``, which still holds the
+                    previous run's powers, and the resonance states for
+                    ``T``.
+``I0 + 2c - 7``     Both engines take ``T(c)`` for the cavity's two slots.
+                    It holds the value stored by the previous run.
+``I0 + 2c + 5``     Engine 0 writes back the pi mode of cavity ``c``.
+                    ``P(c)`` takes the new power before the next run.
+``I0 + 2c - 5`` to  ``T(c)`` of this run is stored for the next run.
+``I0 + 2c + 8``
+=================== =====================================================
 
 A rising edge at ``line_sync`` that occurs at least four core cycles before a
 run's ``I0`` is taken at that run. Later edges are taken at the next run.
@@ -213,23 +222,23 @@ takes 5.1 to 5.4 ns from clock to data there. Every wide product is split over
 two register stages, and SRAM read data goes straight into a register beside
 the macro's pins.
 
-=====================  ===============  ============================================
-Cycle                  Stage            Work
-=====================  ===============  ============================================
-``D = c``              drive in         port register at the west edge
-``D + 1``, ``D + 2``   staging          two register stages toward the engines
-``I - 8``              coefficient      read of ``c, k, b, p, r``
-``I - 7``              capture          coefficient word registered at the macro
-``I - 6`` to ``I - 1`` rotation         ``k * D``, then ``d * d``, then ``c'``
-``I``                  issue            state read address
-``I + 1``              read             state captured beside the SRAM pins
-``I + 2``, ``I + 3``   multiply         ``c' * s`` and ``b * u``
-``I + 4``              sum              add, round, saturate
-``I + 5``              write-back       state written on port B
-``I + 5``, ``I + 6``   output products  ``p * t`` and ``r * t``
-``I + 7`` to ``I + 9`` combine          pair sum, sum across engines, saturate
-``I + 10``             out              output port register at the west edge
-=====================  ===============  ============================================
+======================  ===============  ============================================
+Cycle                   Stage            Work
+======================  ===============  ============================================
+``D = c``               drive in         port register at the west edge
+``D + 1``, ``D + 2``    staging          two register stages toward the engines
+``I - 8``               coefficient      read of ``c, k, b, p, r``
+``I - 7``               capture          coefficient word registered at the macro
+``I - 6`` to ``I - 1``  rotation         ``k * D``, then ``d * d``, then ``c'``
+``I``                   issue            state read address
+``I + 1``               read             state captured beside the SRAM pins
+``I + 2``, ``I + 3``    multiply         ``c' * s`` and ``b * u``
+``I + 4``               sum              add, round, saturate
+``I + 5``               write-back       state written on port B
+``I + 5``, ``I + 6``    output products  ``p * t`` and ``r * t``
+``I + 7`` to ``I + 9``  combine          pair sum, sum across engines, saturate
+``I + 10``              out              output port register at the west edge
+======================  ===============  ============================================
 
 The output of cavity ``c`` is ready after its second slot, so its output
 register loads 12 + ``c`` cycles after its drive word was loaded into the
@@ -270,7 +279,10 @@ the engines write zero into every state slot, and the mechanical unit holds
 its resonances, powers, ``phi`` and detuning at zero. No coefficient is read
 while ``run`` is 0, so unwritten coefficient memory never reaches a state.
 When ``run`` is cleared during a run, that run still issues its remaining
-slots but writes zero states, and no further output is given. Software loads
+slots but writes zero states, and no further output is given. A slot writes
+its computed state only if ``run`` was 1 both at its coefficient read and at
+its write-back, so a slot whose coefficients were never read writes zero
+even when ``run`` returns within a frame. Software loads
 a set and the microphonics tables, then sets ``run``.
 
 Memories
@@ -363,13 +375,13 @@ forces the clock on during shift. Each engine, the mechanical unit and the
 register banks have their own gate. The SRAM clock pins are on the ungated
 core clock.
 
-=========  ========  ===============================  ==================================
-Mode       Name      Clocks                           Held by case analysis
-=========  ========  ===============================  ==================================
-Function   ``func``  ``clk_core`` 7.692 ns,           ``test_mode`` = 0, ``scan_en`` = 0
-                     ``hclk`` 20 ns
-Shift      ``shift`` both ports at 40 ns (25 MHz)     ``test_mode`` = 1, ``scan_en`` = 1
-=========  ========  ===============================  ==================================
+==========  =========  ===============================  ==================================
+Mode        Name       Clocks                           Held by case analysis
+==========  =========  ===============================  ==================================
+Function    ``func``   ``clk_core`` 7.692 ns,           ``test_mode`` = 0, ``scan_en`` = 0
+                       ``hclk`` 20 ns
+Shift       ``shift``  both ports at 40 ns (25 MHz)     ``test_mode`` = 1, ``scan_en`` = 1
+==========  =========  ===============================  ==================================
 
 The design has full scan with muxed-D flip-flops. Chains do not mix clocks.
 Core chains hold at most 640 flip-flops each, and one chain serves ``hclk``.

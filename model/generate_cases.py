@@ -156,9 +156,10 @@ def workload():
 
     for cavity in range(CAVITIES):
         for j, (hertz, quality, gain) in enumerate(((180.0, 60.0, -3000), (420.0, 120.0, -1500))):
-            omega = radians(hertz * (1 + 0.05 * cavity))
-            case.resonance(2 * cavity + j, fixed(omega / (2 * quality), 27, 18),
-                           fixed(omega, 27, 18), gain + 150 * cavity)
+            # each resonance steps once every four runs
+            omega = 4 * radians(hertz * (1 + 0.05 * cavity))
+            case.resonance(2 * cavity + j, fixed(omega / (2 * quality), 25, 18),
+                           fixed(omega, 25, 18), gain + 150 * cavity)
     case.micro_gains([150 + 50 * cavity for cavity in range(CAVITIES)])
     case.write(LINE_STEP, 0x000C5A3D)
     case.micro_points(range(4), lambda cavity, point: int(8000 * math.sin(0.7 * point + cavity)))

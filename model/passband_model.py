@@ -91,9 +91,9 @@ def pi_power(state):
 
 def resonance_step(z, alpha, omega, gain, power):
     z_re, z_im = z
-    new_re = z_re + ((-(alpha * z_re) - omega * z_im + (1 << 26)) >> 27) \
+    new_re = z_re + ((-(alpha * z_re) - omega * z_im + (1 << 24)) >> 25) \
         + ((gain * power + (1 << 11)) >> 12)
-    new_im = z_im + ((omega * z_re - alpha * z_im + (1 << 26)) >> 27)
+    new_im = z_im + ((omega * z_re - alpha * z_im + (1 << 24)) >> 25)
     return saturate(new_re, 24), saturate(new_im, 24)
 
 
@@ -229,6 +229,7 @@ class Mechanics:
         self.z = [(0, 0)] * RESONANCES
         self.detune = [0] * CAVITIES
         self.phi = 0
+        self.runs = 0
 
 
 def drive_parts(word):
@@ -253,15 +254,18 @@ def step_run(image, run, states, mechanics, alternate_set):
                     raise ValueError("the alternate set must differ only in p and r")
                 alternate[(engine, slot)] = entry
 
-    # mechanical unit, with the power of the previous run
+    # mechanical unit: detuning from the resonances as they stand, then three steps
     new_detune = []
     for cavity in range(CAVITIES):
-        for number in (2 * cavity, 2 * cavity + 1):
-            mechanics.z[number] = resonance_step(
-                mechanics.z[number], image.res_decay[number], image.res_rotate[number],
-                image.res_gain[number], mechanics.power[cavity])
         micro = microphonics(image.micro_table(cavity), run.phi, image.micro_gain[cavity])
         new_detune.append(detuning(mechanics.z[2 * cavity][0], mechanics.z[2 * cavity + 1][0], micro))
+    group = mechanics.runs % 4
+    for number in range(3 * group, 3 * group + 3):
+        cavity = number // 2
+        mechanics.z[number] = resonance_step(
+            mechanics.z[number], image.res_decay[number], image.res_rotate[number],
+            image.res_gain[number], mechanics.power[cavity])
+    mechanics.runs += 1
 
     # mode engines, with the detuning of the previous run
     new_states = {}
