@@ -158,8 +158,9 @@ modes lie below a few kHz, so a resonance does not need a step every sample.
 Run ``n`` (counted from 0 at the first run after ``run`` is set) steps the
 three resonances ``3q``, ``3q + 1`` and ``3q + 2`` with ``q = n mod 4``, so
 each resonance steps once every four runs (2.03 MS/s at 130 MHz). That lets
-one multiplier serve all twelve. The steps use a copy of ``P`` taken at the
-run's first issue, which holds the powers stored by the previous run. With
+one multiplier serve all twelve. The steps use the powers stored by the
+previous run, and a step's result is in place before the next run's
+detuning reads it. With
 25 fractional bits a pole of ``(1 - alpha) + j*omega`` per step covers
 mechanical modes up to about 1.2 kHz with a Q of a few hundred.
 
@@ -200,14 +201,11 @@ Cycle               Event
 ``I0``              ``phi`` takes its new value (zero if a line-sync edge is
                     pending, else ``phi + LINE_STEP``) and the pending edge
                     is cleared. The microphonics reads follow.
-``I0``              The mechanical unit copies ``P``, which still holds the
-                    previous run's powers, and the resonance states for
-                    ``T``.
 ``I0 + 2c - 7``     Both engines take ``T(c)`` for the cavity's two slots.
                     It holds the value stored by the previous run.
-``I0 + 2c + 5``     Engine 0 writes back the pi mode of cavity ``c``.
-                    ``P(c)`` takes the new power before the next run.
-``I0 + 2c - 5`` to  ``T(c)`` of this run is stored for the next run.
+``I0 + 2c + 5``     Engine 0 writes back the pi mode of cavity ``c``. The
+                    new power is used by the next run's steps.
+``I0 + 2c - 6`` to  ``T(c)`` of this run is stored for the next run.
 ``I0 + 2c + 8``
 =================== =====================================================
 

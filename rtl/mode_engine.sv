@@ -1,0 +1,560 @@
+// Steps the engine's 12 mode slots once per run, one slot per cycle. Each slot's
+// coefficients are read nine cycles before its state, and we form the rotated decay c'
+// from them while the slot waits for its state read. The new state is written back
+// five cycles after the read, and the probe and reflected products of a cavity's two
+// slots are summed for the output combiner.
+module mode_engine #(
+  parameter int ENGINE = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                run,
+  input  logic [3:0]          set_select,
+  input  logic                run_start,
+  input  logic                run_cancel,
+  input  logic [143:0]        detune,
+  input  logic [31:0]         drive_iq,
+  output logic                coef_read,
+  output logic [7:0]          coef_addr,
+  // Word A bits 63:54 are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]         coef_a_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [63:0]         coef_b_rdata,
+  output logic                state_read,
+  output logic [7:0]          state_read_addr,
+  input  logic [31:0]         state_i_rdata,
+  input  logic [31:0]         state_q_rdata,
+  output logic                state_write,
+  output logic [7:0]          state_write_addr,
+  output logic [31:0]         state_i_wdata,
+  output logic [31:0]         state_q_wdata,
+  output logic                pair_valid,
+  output logic [2:0]          pair_cavity,
+  output logic signed [34:0]  pair_probe_re,
+  output logic signed [34:0]  pair_probe_im,
+  output logic signed [34:0]  pair_refl_re,
+  output logic signed [34:0]  pair_refl_im,
+  output logic                pi_valid,
+  output logic [2:0]          pi_cavity,
+  output logic [15:0]         pi_re,
+  output logic [15:0]         pi_im
+);
+
+  // Slot token stages, counted from the coefficient request at I - 9
+  localparam int AT_DETUNE = 2;
+  localparam int AT_READ   = 8;
+  localparam int AT_WRITE  = 13;
+  localparam int AT_PAIR   = 16;
+  localparam int LAST_SLOT = 11;
+
+  localparam logic PI_TAP = (ENGINE == 0);
+
+  logic        gated_clk;
+  logic        gate_enable;
+
+  logic        fetch_valid;
+  logic [3:0]  fetch_slot;
+  logic [3:0]  active_set;
+  logic        run_parity;
+  logic        pending;
+  logic        cancel;
+
+  logic        token_valid [1:AT_PAIR];
+  logic [3:0]  token_slot  [1:AT_PAIR];
+  logic        token_live  [1:AT_WRITE];
+  logic        token_run   [1:AT_READ-1];
+
+  logic        busy;
+  logic        walk;
+  logic [3:0]  walk_slot;
+  logic        keep;
+  logic        write_back;
+
+  // Run sequencer
+  // A cancel only reaches a run whose first issue is still ahead, so the
+  // remaining slots of the run before it are never dropped.
+  assign cancel = run_cancel & pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_slot  <= '0;
+      active_set  <= '0;
+      run_parity  <= 1'b0;
+      pending     <= 1'b0;
+    end else begin
+      if (run_start) begin
+        fetch_valid <= 1'b1;
+        fetch_slot  <= '0;
+        active_set  <= set_select;
+        run_parity  <= ~run_parity;
+      end else if (cancel) begin
+        fetch_valid <= 1'b0;
+      end else if (fetch_valid) begin
+        fetch_slot <= fetch_slot + 4'd1;
+        if (fetch_slot == 4'(LAST_SLOT)) begin
+          fetch_valid <= 1'b0;
+        end
+      end
+
+      if (run_start) begin
+        pending <= 1'b1;
+      end else if (cancel || (token_valid[AT_READ] && token_slot[AT_READ] == 4'd0)) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  assign coef_read = fetch_valid & run;
+  assign coef_addr = {active_set, fetch_slot};
+
+  // Token pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 1; n <= AT_PAIR; n++) begin
+        token_valid[n] <= 1'b0;
+        token_slot[n]  <= '0;
+      end
+      for (int n = 1; n <= AT_WRITE; n++) begin
+        token_live[n] <= 1'b0;
+      end
+      for (int n = 1; n < AT_READ; n++) begin
+        token_run[n] <= 1'b0;
+      end
+    end else begin
+      token_valid[1] <= fetch_valid & ~cancel;
+      token_slot[1]  <= fetch_slot;
+      token_live[1]  <= run;
+      token_run[1]   <= run_parity;
+
+      for (int n = 2; n <= AT_PAIR; n++) begin
+        token_valid[n] <= token_valid[n-1];
+        token_slot[n]  <= token_slot[n-1];
+      end
+      for (int n = 2; n <= AT_WRITE; n++) begin
+        token_live[n] <= token_live[n-1];
+      end
+      for (int n = 2; n < AT_READ; n++) begin
+        token_run[n] <= token_run[n-1];
+      end
+
+      // Drop the cancelled run's slots, which are all still short of the read
+      for (int n = 2; n <= AT_READ; n++) begin
+        if (cancel && token_run[n-1] == run_parity) begin
+          token_valid[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Clock gate
+  // The enable is registered a cycle ahead, so it covers every stage from
+  // the coefficient capture to the pair sum.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b0;
+    end else begin
+      gate_enable <= token_valid[1] | token_valid[2] | token_valid[3] | token_valid[4]
+                   | token_valid[5] | token_valid[6] | token_valid[7] | token_valid[8]
+                   | token_valid[9] | token_valid[10] | token_valid[11] | token_valid[12]
+                   | token_valid[13] | token_valid[14] | token_valid[15];
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // Coefficient and detune capture
+  logic        [53:0] coefficient_a;
+  logic        [63:0] coefficient_b;
+  logic signed [23:0] cavity_detune;
+
+  always_ff @(posedge gated_clk) begin
+    coefficient_a <= coef_a_rdata[53:0];
+    coefficient_b <= coef_b_rdata;
+  end
+
+  // Both slots of a cavity use the value taken for the first one
+  always_ff @(posedge gated_clk) begin
+    if (token_valid[AT_DETUNE] && !token_slot[AT_DETUNE][0]) begin
+      cavity_detune <= detune[24 * token_slot[AT_DETUNE][3:1] +: 24];
+    end
+  end
+
+  logic signed [26:0] capture_decay_re;
+  logic signed [26:0] capture_decay_im;
+  logic signed [13:0] sensitivity;
+
+  assign capture_decay_re = coefficient_a[26:0];
+  assign capture_decay_im = coefficient_a[53:27];
+  assign sensitivity      = coefficient_b[31:18];
+
+  // Coefficients carried with the slot
+  logic signed [26:0] decay_re         [4:8];
+  logic signed [26:0] decay_im         [4:8];
+  logic signed [17:0] drive_coupling   [4:10];
+  logic signed [15:0] probe_coupling   [4:16];
+  logic signed [15:0] reflect_coupling [4:16];
+
+  always_ff @(posedge gated_clk) begin
+    decay_re[4]         <= capture_decay_re;
+    decay_im[4]         <= capture_decay_im;
+    drive_coupling[4]   <= coefficient_b[17:0];
+    probe_coupling[4]   <= coefficient_b[47:32];
+    reflect_coupling[4] <= coefficient_b[63:48];
+    for (int n = 5; n <= 8; n++) begin
+      decay_re[n] <= decay_re[n-1];
+      decay_im[n] <= decay_im[n-1];
+    end
+    for (int n = 5; n <= 10; n++) begin
+      drive_coupling[n] <= drive_coupling[n-1];
+    end
+    for (int n = 5; n <= 16; n++) begin
+      probe_coupling[n]   <= probe_coupling[n-1];
+      reflect_coupling[n] <= reflect_coupling[n-1];
+    end
+  end
+
+  // Mode detune d at I - 5
+  logic signed [26:0] scaled_low;
+  logic signed [25:0] scaled_high;
+  logic signed [24:0] scaled_round;
+  logic signed [20:0] mode_detune;
+
+  partial_products #(.A_WIDTH(14), .B_WIDTH(24), .SPLIT(12)) u_scaled (
+    .clk  (gated_clk),
+    .a    (sensitivity),
+    .b    (cavity_detune),
+    .low  (scaled_low),
+    .high (scaled_high)
+  );
+
+  assign scaled_round = 25'(((38'(scaled_high) <<< 12) + 38'(scaled_low) + 38'sd4096) >>> 13);
+
+  always_ff @(posedge gated_clk) begin
+    if (scaled_round[24:20] == 5'b00000 || scaled_round[24:20] == 5'b11111) begin
+      mode_detune <= scaled_round[20:0];
+    end else if (scaled_round[24]) begin
+      mode_detune <= -21'sd1048576;
+    end else begin
+      mode_detune <= 21'sd1048575;
+    end
+  end
+
+  // e = d * d / 2 at I - 4
+  // e reaches 8192 when d is -2^20, so it is kept unsigned.
+  logic        [40:0] detune_square;
+  logic        [13:0] half_square;
+  logic signed [20:0] square_detune;
+
+  squarer #(.WIDTH(21)) u_square (
+    .value  (mode_detune),
+    .square (detune_square)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    half_square   <= 14'((42'(detune_square) + 42'd67108864) >> 27);
+    square_detune <= mode_detune;
+  end
+
+  // Rotation factors at I - 3
+  // We form c * (-e + j*d) from three products: e * (c_re + c_im),
+  // c_re * (d + e) and c_im * (d - e).
+  logic signed [27:0] decay_sum;
+  logic        [13:0] damp_factor;
+  logic signed [21:0] turn_plus;
+  logic signed [21:0] turn_minus;
+
+  always_ff @(posedge gated_clk) begin
+    decay_sum   <= 28'(decay_re[6]) + 28'(decay_im[6]);
+    damp_factor <= half_square;
+    turn_plus   <= 22'(square_detune) + 22'(half_square);
+    turn_minus  <= 22'(square_detune) - 22'(half_square);
+  end
+
+  // Rotation products at I - 2
+  logic signed [35:0] damp_low;
+  logic signed [35:0] damp_high;
+  logic signed [38:0] turn_re_low;
+  logic signed [37:0] turn_re_high;
+  logic signed [38:0] turn_im_low;
+  logic signed [37:0] turn_im_high;
+
+  partial_products #(.A_WIDTH(28), .B_WIDTH(15), .SPLIT(7)) u_damp (
+    .clk  (gated_clk),
+    .a    (decay_sum),
+    .b    ({1'b0, damp_factor}),
+    .low  (damp_low),
+    .high (damp_high)
+  );
+
+  partial_products #(.A_WIDTH(27), .B_WIDTH(22), .SPLIT(11)) u_turn_re (
+    .clk  (gated_clk),
+    .a    (decay_re[7]),
+    .b    (turn_plus),
+    .low  (turn_re_low),
+    .high (turn_re_high)
+  );
+
+  partial_products #(.A_WIDTH(27), .B_WIDTH(22), .SPLIT(11)) u_turn_im (
+    .clk  (gated_clk),
+    .a    (decay_im[7]),
+    .b    (turn_minus),
+    .low  (turn_im_low),
+    .high (turn_im_high)
+  );
+
+  // c' sum at I - 1
+  logic signed [27:0] rotated_re_wide;
+  logic signed [27:0] rotated_im_wide;
+
+  always_ff @(posedge gated_clk) begin
+    rotated_re_wide <= 28'(((54'(decay_re[8]) <<< 26) - (54'(damp_high) <<< 7) - 54'(damp_low)
+                          - (54'(turn_im_high) <<< 11) - 54'(turn_im_low) + 54'sd33554432) >>> 26);
+    rotated_im_wide <= 28'(((54'(decay_im[8]) <<< 26) - (54'(damp_high) <<< 7) - 54'(damp_low)
+                          + (54'(turn_re_high) <<< 11) + 54'(turn_re_low) + 54'sd33554432) >>> 26);
+  end
+
+  // c' saturation at I, c're + c'im at I + 1
+  logic signed [26:0] rotated_re;
+  logic signed [26:0] rotated_im;
+  logic signed [26:0] multiply_re [2:3];
+  logic signed [26:0] multiply_im [2:3];
+  logic signed [27:0] multiply_sum;
+
+  always_ff @(posedge gated_clk) begin
+    if (rotated_re_wide[27] == rotated_re_wide[26]) begin
+      rotated_re <= rotated_re_wide[26:0];
+    end else if (rotated_re_wide[27]) begin
+      rotated_re <= -27'sd67108864;
+    end else begin
+      rotated_re <= 27'sd67108863;
+    end
+    if (rotated_im_wide[27] == rotated_im_wide[26]) begin
+      rotated_im <= rotated_im_wide[26:0];
+    end else if (rotated_im_wide[27]) begin
+      rotated_im <= -27'sd67108864;
+    end else begin
+      rotated_im <= 27'sd67108863;
+    end
+    multiply_re[2] <= rotated_re;
+    multiply_im[2] <= rotated_im;
+    multiply_sum   <= 28'(rotated_re) + 28'(rotated_im);
+    multiply_re[3] <= multiply_re[2];
+    multiply_im[3] <= multiply_im[2];
+  end
+
+  // State capture beside the macro at I + 1
+  logic signed [31:0] state_re;
+  logic signed [31:0] state_im;
+
+  always_ff @(posedge gated_clk) begin
+    state_re <= state_i_rdata;
+    state_im <= state_q_rdata;
+  end
+
+  // b * u from I + 1, rounded at I + 2
+  logic signed [15:0] drive_re;
+  logic signed [15:0] drive_im;
+  logic signed [26:0] push_re_low;
+  logic signed [25:0] push_re_high;
+  logic signed [26:0] push_im_low;
+  logic signed [25:0] push_im_high;
+  logic signed [23:0] push_re;
+  logic signed [23:0] push_im;
+
+  assign drive_re = drive_iq[15:0];
+  assign drive_im = drive_iq[31:16];
+
+  partial_products #(.A_WIDTH(18), .B_WIDTH(16), .SPLIT(8)) u_push_re (
+    .clk  (gated_clk),
+    .a    (drive_coupling[10]),
+    .b    (drive_re),
+    .low  (push_re_low),
+    .high (push_re_high)
+  );
+
+  partial_products #(.A_WIDTH(18), .B_WIDTH(16), .SPLIT(8)) u_push_im (
+    .clk  (gated_clk),
+    .a    (drive_coupling[10]),
+    .b    (drive_im),
+    .low  (push_im_low),
+    .high (push_im_high)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    push_re <= 24'(((34'(push_re_high) <<< 8) + 34'(push_re_low) + 34'sd512) >>> 10);
+    push_im <= 24'(((34'(push_im_high) <<< 8) + 34'(push_im_low) + 34'sd512) >>> 10);
+  end
+
+  // c' * s from three products, with s_re + s_im and s_im - s_re at I + 2
+  // The shared product (c're + c'im) * s_re starts at I + 2 and the other two
+  // at I + 3, after the state sums. We add them at I + 4 without a register,
+  // because the write data must still leave in that cycle.
+  logic signed [44:0] shared_low;
+  logic signed [43:0] shared_high;
+  logic signed [32:0] state_sum;
+  logic signed [32:0] state_difference;
+
+  partial_products #(.A_WIDTH(28), .B_WIDTH(32), .SPLIT(16)) u_shared (
+    .clk  (gated_clk),
+    .a    (multiply_sum),
+    .b    (state_re),
+    .low  (shared_low),
+    .high (shared_high)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    state_sum        <= 33'(state_re) + 33'(state_im);
+    state_difference <= 33'(state_im) - 33'(state_re);
+  end
+
+  logic signed [43:0] cross_re_low;
+  logic signed [43:0] cross_re_high;
+  logic signed [43:0] cross_im_low;
+  logic signed [43:0] cross_im_high;
+  logic signed [59:0] shared_round;
+  logic        [25:0] shared_low_bits;
+  logic signed [33:0] shared_re;
+  logic signed [33:0] shared_im;
+
+  partial_products #(.A_WIDTH(27), .B_WIDTH(33), .SPLIT(16)) u_cross_re (
+    .clk  (gated_clk),
+    .a    (multiply_im[3]),
+    .b    (state_sum),
+    .low  (cross_re_low),
+    .high (cross_re_high)
+  );
+
+  partial_products #(.A_WIDTH(27), .B_WIDTH(33), .SPLIT(16)) u_cross_im (
+    .clk  (gated_clk),
+    .a    (multiply_re[3]),
+    .b    (state_difference),
+    .low  (cross_im_low),
+    .high (cross_im_high)
+  );
+
+  // b * u enters above bit 26, so both parts share the low bits of the shared product
+  assign shared_round = (60'(shared_high) <<< 16) + 60'(shared_low) + 60'sd33554432;
+
+  always_ff @(posedge gated_clk) begin
+    shared_low_bits <= shared_round[25:0];
+    shared_re       <= shared_round[59:26] + 34'(push_re);
+    shared_im       <= shared_round[59:26] + 34'(push_im);
+  end
+
+  // New state at I + 4
+  logic signed [33:0] update_re;
+  logic signed [33:0] update_im;
+  logic signed [31:0] next_re;
+  logic signed [31:0] next_im;
+
+  assign update_re = 34'(({shared_re, shared_low_bits} - (60'(cross_re_high) <<< 16)
+                          - 60'(cross_re_low)) >>> 26);
+  assign update_im = 34'(({shared_im, shared_low_bits} + (60'(cross_im_high) <<< 16)
+                          + 60'(cross_im_low)) >>> 26);
+
+  always_comb begin
+    if (update_re[33:31] == 3'b000 || update_re[33:31] == 3'b111) begin
+      next_re = update_re[31:0];
+    end else if (update_re[33]) begin
+      next_re = 32'sh8000_0000;
+    end else begin
+      next_re = 32'sh7fff_ffff;
+    end
+    if (update_im[33:31] == 3'b000 || update_im[33:31] == 3'b111) begin
+      next_im = update_im[31:0];
+    end else if (update_im[33]) begin
+      next_im = 32'sh8000_0000;
+    end else begin
+      next_im = 32'sh7fff_ffff;
+    end
+  end
+
+  // Write-back and zero walk
+  // The walk runs only while no slot is between its coefficient request and
+  // its write-back, so it never meets an engine read or write on the macro.
+  always_comb begin
+    busy = fetch_valid;
+    for (int n = 1; n <= AT_WRITE; n++) begin
+      busy = busy | token_valid[n];
+    end
+  end
+
+  assign write_back = token_valid[AT_WRITE];
+  assign keep       = write_back & token_live[AT_WRITE] & run;
+  assign walk       = ~run & ~busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_slot <= '0;
+    end else if (walk) begin
+      walk_slot <= (walk_slot == 4'(LAST_SLOT)) ? 4'd0 : walk_slot + 4'd1;
+    end
+  end
+
+  assign state_read       = token_valid[AT_READ];
+  assign state_read_addr  = {4'd0, token_slot[AT_READ]};
+  assign state_write      = write_back | walk;
+  assign state_write_addr = {4'd0, write_back ? token_slot[AT_WRITE] : walk_slot};
+  assign state_i_wdata    = keep ? next_re : 32'd0;
+  assign state_q_wdata    = keep ? next_im : 32'd0;
+
+  // Pi-mode tap
+  assign pi_valid  = PI_TAP & write_back & ~token_slot[AT_WRITE][0];
+  assign pi_cavity = token_slot[AT_WRITE][3:1];
+  assign pi_re     = state_i_wdata[31:16];
+  assign pi_im     = state_q_wdata[31:16];
+
+  // Output samples t, held for the products at I + 7
+  logic signed [17:0] top_re [5:7];
+  logic signed [17:0] top_im [5:7];
+
+  always_ff @(posedge gated_clk) begin
+    top_re[5] <= state_i_wdata[31:14];
+    top_im[5] <= state_q_wdata[31:14];
+    for (int n = 6; n <= 7; n++) begin
+      top_re[n] <= top_re[n-1];
+      top_im[n] <= top_im[n-1];
+    end
+  end
+
+  // Output products and pair sum at I + 7
+  // The first slot of a cavity loads the pair registers and the second adds
+  // to them, so pair_* is only meaningful while pair_valid is high.
+  logic               second_slot;
+  logic signed [34:0] probe_re_add;
+  logic signed [34:0] probe_im_add;
+  logic signed [34:0] refl_re_add;
+  logic signed [34:0] refl_im_add;
+
+  assign second_slot  = token_slot[AT_PAIR][0];
+  assign probe_re_add = second_slot ? pair_probe_re : 35'sd0;
+  assign probe_im_add = second_slot ? pair_probe_im : 35'sd0;
+  assign refl_re_add  = second_slot ? pair_refl_re : 35'sd0;
+  assign refl_im_add  = second_slot ? pair_refl_im : 35'sd0;
+
+  always_ff @(posedge gated_clk) begin
+    pair_probe_re <= 35'(probe_coupling[16]) * 35'(top_re[7]) + probe_re_add;
+    pair_probe_im <= 35'(probe_coupling[16]) * 35'(top_im[7]) + probe_im_add;
+    pair_refl_re  <= 35'(reflect_coupling[16]) * 35'(top_re[7]) + refl_re_add;
+    pair_refl_im  <= 35'(reflect_coupling[16]) * 35'(top_im[7]) + refl_im_add;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid  <= 1'b0;
+      pair_cavity <= '0;
+    end else begin
+      pair_valid  <= token_valid[AT_PAIR] & token_slot[AT_PAIR][0];
+      pair_cavity <= token_slot[AT_PAIR][3:1];
+    end
+  end
+
+endmodule
