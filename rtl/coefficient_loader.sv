@@ -1,0 +1,214 @@
+// Core side of the AHB handshake. A request is taken only after the request
+// line has been seen low once since reset, it must stay high for two more
+// cycles before we act on it, and it is dropped if the line falls before we
+// acknowledge. Register accesses go to the register file, memory
+// accesses wait for the wrapper's grant and read data comes back through a
+// capture register per macro group before the holding register.
+module coefficient_loader (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         request,
+  input  logic         request_write,
+  input  logic [13:0]  request_address,
+  input  logic [31:0]  request_wdata,
+  output logic         acknowledge,
+  output logic [31:0]  acknowledge_rdata,
+  output logic         register_write,
+  output logic [5:0]   register_address,
+  output logic [31:0]  register_wdata,
+  input  logic [31:0]  register_rdata,
+  output logic         memory_write,
+  output logic [7:0]   memory_addr,
+  output logic [63:0]  memory_wdata,
+  output logic [63:0]  memory_mask,
+  output logic [3:0]   coef_request,
+  input  logic [3:0]   coef_grant,
+  input  logic [255:0] coef_rdata,
+  output logic [3:0]   state_request,
+  input  logic [3:0]   state_grant,
+  input  logic [127:0] state_rdata,
+  output logic [2:0]   micro_request,
+  input  logic [2:0]   micro_grant,
+  input  logic [95:0]  micro_rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CONFIRM_ONE,
+    CONFIRM_TWO,
+    EXECUTE,
+    MACRO,
+    CAPTURE,
+    HOLD,
+    ACKNOWLEDGED
+  } loader_state_t;
+
+  loader_state_t state;
+  logic          request_seen;
+  logic          armed;
+  logic          command_write;
+  logic [13:0]   command_address;
+  logic [31:0]   command_wdata;
+  logic          register_access;
+  logic          state_access;
+  logic          coef_access;
+  logic          micro_access;
+  logic          engine;
+  logic [1:0]    micro_macro;
+  logic [3:0]    coef_select;
+  logic [3:0]    state_select;
+  logic [2:0]    micro_select;
+  logic          granted;
+  logic [31:0]   group_data [3];
+  logic [31:0]   engine_source [2];
+
+  sync_cell #(.RESET_VALUE(1'b1)) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  // Command decode
+  assign register_access = (command_address[13:10] == 4'h0);
+  assign state_access = (command_address[13:10] == 4'h1);
+  assign coef_access = (command_address[13:11] == 3'b001);
+  assign micro_access = (command_address[13:10] == 4'h4);
+  assign engine = coef_access ? command_address[10] : command_address[9];
+  assign micro_macro = command_address[9:8];
+
+  always_comb begin
+    coef_select = '0;
+    state_select = '0;
+    micro_select = '0;
+    coef_select[{engine, command_address[1]}] = coef_access;
+    state_select[{engine, command_address[8]}] = state_access;
+    if (micro_macro != 2'd3) begin
+      micro_select[micro_macro] = micro_access;
+    end
+  end
+
+  // Requests to the register file and the wrappers
+  assign register_write = (state == EXECUTE) & register_access & command_write;
+  assign register_address = command_address[5:0];
+  assign register_wdata = command_wdata;
+
+  assign memory_write = command_write;
+  assign memory_addr = coef_access ? command_address[9:2] : command_address[7:0];
+  assign memory_wdata = {command_wdata, command_wdata};
+  assign memory_mask = command_address[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+  assign coef_request = (state == EXECUTE) ? coef_select : '0;
+  assign state_request = (state == EXECUTE) ? state_select : '0;
+  assign micro_request = (state == EXECUTE) ? micro_select : '0;
+  assign granted = |{coef_request & coef_grant, state_request & state_grant, micro_request & micro_grant};
+
+  // Handshake and access sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      armed <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (!request_seen) begin
+        armed <= 1'b1;
+      end
+      case (state)
+        IDLE: begin
+          if (armed && request_seen) begin
+            state <= CONFIRM_ONE;
+          end
+        end
+
+        // An hresetn pulse can drop the request and let the bridge reload its
+        // holding flops while we capture them. The request line then falls
+        // within two cycles of the capture, so we wait that long before acting.
+        CONFIRM_ONE: begin
+          state <= request_seen ? CONFIRM_TWO : IDLE;
+        end
+        CONFIRM_TWO: begin
+          state <= request_seen ? EXECUTE : IDLE;
+        end
+        EXECUTE: begin
+          if (!request_seen) begin
+            state <= IDLE;
+          end else if (register_access) begin
+            state <= ACKNOWLEDGED;
+            acknowledge <= 1'b1;
+          end else if (granted && command_write) begin
+            state <= ACKNOWLEDGED;
+            acknowledge <= 1'b1;
+          end else if (granted) begin
+            state <= MACRO;
+          end
+        end
+        MACRO: begin
+          state <= request_seen ? CAPTURE : IDLE;
+        end
+        CAPTURE: begin
+          state <= request_seen ? HOLD : IDLE;
+        end
+        HOLD: begin
+          if (request_seen) begin
+            state <= ACKNOWLEDGED;
+            acknowledge <= 1'b1;
+          end else begin
+            state <= IDLE;
+          end
+        end
+        ACKNOWLEDGED: begin
+          if (!request_seen) begin
+            state <= IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Command registers, loaded when a request is taken
+  always_ff @(posedge clk) begin
+    if (state == IDLE && armed && request_seen) begin
+      command_write <= request_write;
+      command_address <= request_address;
+      command_wdata <= request_wdata;
+    end
+  end
+
+  // Read data beside each macro group
+  for (genvar index = 0; index < 2; index++) begin : g_engine_group
+    always_comb begin
+      if (state_access) begin
+        engine_source[index] = command_address[8] ? state_rdata[64 * index + 32 +: 32] : state_rdata[64 * index +: 32];
+      end else begin
+        engine_source[index] = coef_rdata[128 * index + 64 * command_address[1] + 32 * command_address[0] +: 32];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (state == CAPTURE && engine == index[0] && !micro_access) begin
+        group_data[index] <= engine_source[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CAPTURE && micro_access) begin
+      case (micro_macro)
+        2'd0: group_data[2] <= micro_rdata[31:0];
+        2'd1: group_data[2] <= micro_rdata[63:32];
+        default: group_data[2] <= micro_rdata[95:64];
+      endcase
+    end
+  end
+
+  // Holding register, stable while acknowledge is high
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE && register_access && !command_write) begin
+      acknowledge_rdata <= register_rdata;
+    end else if (state == HOLD) begin
+      acknowledge_rdata <= micro_access ? group_data[2] : group_data[{1'b0, engine}];
+    end
+  end
+
+endmodule

@@ -1,0 +1,66 @@
+// Microphonics table memory, one 256x32 single-port macro
+module sram_1p_256x32 (
+  input  logic        clk,
+  input  logic        engine_read,
+  input  logic [7:0]  engine_addr,
+  input  logic        loader_request,
+  input  logic        loader_write,
+  input  logic [7:0]  loader_addr,
+  input  logic [31:0] loader_wdata,
+  input  logic [31:0] loader_mask,
+  output logic        loader_grant,
+  output logic [31:0] rdata
+);
+
+  logic        macro_enable;
+  logic        macro_read;
+  logic        macro_write;
+  logic [7:0]  macro_addr;
+  logic [31:0] macro_wdata;
+  logic [31:0] macro_mask;
+
+  assign loader_grant = loader_request & ~engine_read;
+
+  // Request registers at the macro pins
+  always_ff @(posedge clk) begin
+    macro_enable <= engine_read | loader_grant;
+    macro_read <= engine_read | (loader_grant & ~loader_write);
+    macro_write <= loader_grant & loader_write;
+    if (engine_read) begin
+      macro_addr <= engine_addr;
+    end else if (loader_grant) begin
+      macro_addr <= loader_addr;
+    end
+    if (loader_grant & loader_write) begin
+      macro_wdata <= loader_wdata;
+      macro_mask <= loader_mask;
+    end
+  end
+
+  // Engine and loader never share a macro cycle
+  always_ff @(posedge clk) begin
+    assert (!(engine_read === 1'b1 && loader_grant === 1'b1))
+      else $error("sram_1p_256x32: engine and loader reach the macro in one cycle");
+  end
+
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (macro_enable),
+    .A_WEN       (macro_write),
+    .A_REN       (macro_read),
+    .A_ADDR      (macro_addr),
+    .A_DIN       (macro_wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        (macro_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+endmodule
