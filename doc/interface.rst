@@ -135,6 +135,8 @@ The bridge answers with a two-cycle ERROR response (``hresp`` = 1, first with
   includes one that waited for the core to leave a long reset
 
 IDLE and BUSY transfers, and cycles with ``hsel`` low, get a zero-wait OKAY.
+``hrdata`` is valid only in the last cycle of a read with OKAY. It keeps the
+last read value otherwise.
 
 Requests that meet on one resource
 ----------------------------------

@@ -340,7 +340,8 @@ clock at its port.
 ``rst_core_n`` asserts asynchronously and is released through a
 ``reset_sync`` in the core domain. ``hresetn`` is an AHB system reset, which
 the AMBA AHB-Lite protocol releases synchronously to ``hclk``. It goes
-straight to the bridge's flip-flops and is timed as a synchronous input, so
+straight to the bridge's flip-flops, and its release is timed against
+``hclk`` (recovery and removal), so
 the fabric's master and the bridge leave reset on the same edge and the first
 transfer after reset is never lost. Every register that the emulation uses
 lives in the core domain, so a reset of ``hclk`` alone leaves the emulation
@@ -357,10 +358,16 @@ two-flop synchronizers:
 * The core's request synchronizer resets to 1, and the core acts on a
   request only after it has seen the request low once after its own reset.
   It drops a request whose line falls before it has acknowledged.
+* The core acts on a request only after seeing it high for two more
+  cycles. A short ``hresetn`` pulse can drop the request and let the bridge
+  load new holding values while the core captures the old ones, and the
+  wait keeps such a capture out of use.
 * A ``reset_sync`` on ``hclk`` fed by ``rst_core_n``, followed by a
   ``sync_cell``, tells the bridge that the core is in reset. The bridge then
   ends a pending transfer with an ERROR response and drops its request. A
   new transfer waits, with no request raised, until the core has left reset.
+  The ``sync_cell`` resets to 0, so after ``hresetn`` the bridge waits to
+  see the core running before it raises a request.
   The extra ``sync_cell`` keeps the asynchronous assertion away from the
   bridge's state flip-flops.
 * Every transfer ends within 64 ``hclk`` cycles, with its data or with ERROR.
