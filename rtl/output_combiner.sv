@@ -85,9 +85,9 @@ module output_combiner (
   end
 
   // Both engines finish a cavity in the same cycle
-  pair_sums_together : assert property (@(posedge clk)
+  pair_sums_together : assert property (@(posedge clk) disable iff (!rst_n)
     engine0_pair_valid == engine1_pair_valid);
-  pair_cavities_agree : assert property (@(posedge clk)
+  pair_cavities_agree : assert property (@(posedge clk) disable iff (!rst_n)
     !engine0_pair_valid || engine0_pair_cavity == engine1_pair_cavity);
 
 endmodule
