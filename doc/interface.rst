@@ -132,7 +132,9 @@ The bridge answers with a two-cycle ERROR response (``hresp`` = 1, first with
 * a transfer that is not a word (``hsize`` other than 2) or is not aligned
 * a pending transfer when the core domain enters reset
 * a transfer that the core has not answered within 64 ``hclk`` cycles, which
-  includes one that waited for the core to leave a long reset
+  includes one that waited for the core to leave a long reset. The ERROR
+  response then starts by the 64th cycle of the data phase, so no data
+  phase lasts more than 66 cycles.
 
 IDLE and BUSY transfers, and cycles with ``hsel`` low, get a zero-wait OKAY.
 ``hrdata`` is valid only in the last cycle of a read with OKAY. It keeps the
@@ -163,7 +165,8 @@ AHB transfer while the core is in reset     The bridge waits, with no request ra
                                             has left reset, and then completes the transfer normally.
                                             If the core is still in reset 64 ``hclk`` cycles after
                                             the data phase began, ERROR, and a write has no effect.
-Core reset while a transfer is pending      ERROR, within 64 ``hclk`` cycles. A pending write may or
+Core reset while a transfer is pending      ERROR, starting within 6 ``hclk`` cycles of the reset's
+                                            assertion. A pending write may or
                                             may not have taken effect.
 ``hresetn`` while a transfer is pending     The transfer is abandoned. A write may or may not have
                                             taken effect. The core drops a request that falls before

@@ -370,7 +370,8 @@ two-flop synchronizers:
   see the core running before it raises a request.
   The extra ``sync_cell`` keeps the asynchronous assertion away from the
   bridge's state flip-flops.
-* Every transfer ends within 64 ``hclk`` cycles, with its data or with ERROR.
+* Every transfer ends within 66 ``hclk`` cycles, with its data or with an
+  ERROR response that starts by the 64th.
 
 ``line_sync`` is an asynchronous pulse from the power line, synchronized in
 the core domain by a ``sync_cell``.

@@ -17,6 +17,7 @@ module sram_2p_256x32 (
   logic        write_enable;
   logic [7:0]  write_addr_pin;
   logic [31:0] write_data_pin;
+  logic        request_collision;
   logic        collision;
   logic        read_collision;
   logic [31:0] macro_rdata;
@@ -44,17 +45,21 @@ module sram_2p_256x32 (
 
   // Same-address read and write
   // The macro has no collision logic and returns undefined data, so we
-  // hand the reader X in the cycle its data appears.
-  assign collision = read_enable & write_enable & (read_addr == write_addr_pin);
+  // hand the reader X in the cycle its data appears. The check looks at
+  // the requests, which come from reset logic, so that the unreset pin
+  // registers cannot trip it before reset has acted.
+  assign request_collision = (engine_read | readback_grant) & write
+                           & ((engine_read ? engine_addr : readback_addr) == write_addr);
 
   always_ff @(posedge clk) begin
+    collision <= request_collision;
     read_collision <= collision;
   end
 
   assign rdata = read_collision ? 'x : macro_rdata;
 
   always_ff @(posedge clk) begin
-    assert (collision !== 1'b1)
+    assert (request_collision !== 1'b1)
       else $error("sram_2p_256x32: read and write of one address reach the macro in one cycle");
   end
 
