@@ -1,0 +1,19 @@
+# Tool command lines of the flow
+
+THREADS ?= 4
+
+# Synthesis, as tools/synth.tcl TOP OUT_DIR SDC FILE..
+SYNTHESIZE = FLOW_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# Layout, one OpenROAD Tcl script a stage
+LAYOUT = laypnr -exit
+
+# Pictures, which the router does not draw
+DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Equivalence of a layout netlist with the RTL, as tools/eqcheck.sh WORK NETLIST STAGES FILE..
+PROVE = THREADS=$(THREADS) tools/eqcheck.sh
+
+# Messages of the router that the flow treats as errors, for a constraint that names nothing
+# and an exception that covers nothing
+LAYOUT_ERRORS = STA-0366|STA-0363|STA-0349|STA-0350|STA-0471|STA-0364|STA-0365
