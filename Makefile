@@ -1,0 +1,87 @@
+# Passband emulator core
+
+include tools/flow.mk
+
+DESIGN := passband_emulator
+FLOW := build/flow
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+UNITS := drive_staging mode_engine output_combiner mechanical_detuning register_file coefficient_loader ahb_bridge
+STAGE_ENV = FLOW_OUT=$(FLOW) NETLIST=$(FLOW)/synth/$(DESIGN).v SDC=constraints/func.sdc
+
+.PHONY: synth units floorplan grid global detail congestion flow-ci equivalence early check-floorplan picture clean-flow
+.DELETE_ON_ERROR:
+
+# Each stage reruns when the content of its inputs changes, not their dates. A hash file is
+# rewritten only when the hash of the inputs differs from the one it holds.
+$(FLOW)/hash/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(HASH_$*)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+HASH_synth = $(RTL) tools/synth.tcl constraints/func.sdc
+HASH_floorplan = $(FLOW)/synth/$(DESIGN).v flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc
+HASH_grid = $(FLOW)/floorplan.def flow/settings.tcl flow/load.tcl flow/grid.tcl
+HASH_global = $(FLOW)/grid.def flow/settings.tcl flow/load.tcl flow/global.tcl flow/scan_stitch.tcl constraints/func.sdc
+HASH_detail = $(FLOW)/global.def flow/settings.tcl flow/load.tcl flow/detail.tcl constraints/func.sdc
+
+$(FLOW)/hash/floorplan.sha: $(FLOW)/synth/$(DESIGN).v
+$(FLOW)/hash/grid.sha: $(FLOW)/floorplan.def
+$(FLOW)/hash/global.sha: $(FLOW)/grid.def
+$(FLOW)/hash/detail.sha: $(FLOW)/global.def
+
+# Synthesis
+synth: $(FLOW)/synth/$(DESIGN).v
+# The equivalence check reads the copy of the RTL that synthesis read.
+$(FLOW)/synth/$(DESIGN).v: $(FLOW)/hash/synth.sha
+	rm -rf $(FLOW)/synth
+	mkdir -p $(FLOW)/synth/rtl
+	cp $(RTL) $(FLOW)/synth/rtl/
+	$(SYNTHESIZE) $(DESIGN) $(FLOW)/synth constraints/func.sdc $(addprefix $(FLOW)/synth/rtl/,$(notdir $(RTL))) > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; false)
+
+# Cells and flops by unit, with the units kept whole
+units: $(FLOW)/units/cells_by_module.txt
+$(FLOW)/units/cells_by_module.txt: $(FLOW)/hash/synth.sha
+	rm -rf $(FLOW)/units
+	UNITS="$(UNITS)" $(SYNTHESIZE) $(DESIGN) $(FLOW)/units constraints/func.sdc $(RTL) > $(FLOW)/units.log 2>&1 || (tail -20 $(FLOW)/units.log; false)
+	python3 scripts/unit_table.py $(FLOW)/units/cells_by_module.txt $(FLOW)/units/$(DESIGN).v > $(FLOW)/units/table.rst
+
+# Layout stages, each from the checkpoint of the one before
+floorplan: $(FLOW)/floorplan.def
+grid: $(FLOW)/grid.def
+global: $(FLOW)/global.def
+detail: $(FLOW)/detail.def
+
+$(FLOW)/%.def: $(FLOW)/hash/%.sha
+	$(STAGE_ENV) $(LAYOUT) flow/$*.tcl > $(FLOW)/$*.log 2>&1 || (tail -20 $(FLOW)/$*.log; false)
+	@if grep -E '$(LAYOUT_ERRORS)' $(FLOW)/$*.log; then echo "$*: the constraints name or cover nothing above"; false; fi
+
+# Global routing of the global placement, for its overflow
+congestion: $(FLOW)/congestion.log
+$(FLOW)/congestion.log: $(FLOW)/global.def flow/congestion.tcl
+	$(STAGE_ENV) $(LAYOUT) flow/congestion.tcl > $@.new 2>&1 || (tail -20 $@.new; false)
+	mv $@.new $@
+
+# Continuous integration runs the flow through global placement, proves its netlist against
+# the RTL, holds the constraints to the limits and the layout to the floorplan and scan plan.
+flow-ci: global equivalence early
+	python3 scripts/check_floorplan.py --def $(FLOW)/global.def --settings flow/settings.tcl --stage placed
+
+equivalence: $(FLOW)/equivalence/pass
+$(FLOW)/equivalence/pass: $(FLOW)/global.def
+	rm -f $@
+	$(PROVE) $(FLOW)/equivalence $(FLOW)/global_functional.v $(FLOW)/synth/stages $(addprefix $(FLOW)/synth/rtl/,$(notdir $(RTL)))
+	touch $@
+
+early: $(FLOW)/global.def
+	signoff run signoff/$(DESIGN).toml --early $(FLOW)/global.def --out $(FLOW)/early
+
+check-floorplan: $(FLOW)/detail.def
+	python3 scripts/check_floorplan.py --def $(FLOW)/detail.def --settings flow/settings.tcl --stage placed
+
+picture: $(FLOW)/layout.png
+$(FLOW)/layout.png: $(FLOW)/detail.def flow/picture.tcl
+	FLOW_OUT=$(FLOW) $(DRAW) flow/picture.tcl > $(FLOW)/picture.log 2>&1 || (tail -20 $(FLOW)/picture.log; false)
+
+clean-flow:
+	rm -rf $(FLOW)

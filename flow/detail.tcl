@@ -1,0 +1,27 @@
+source flow/settings.tcl
+source flow/load.tcl
+read_db $out/global.odb
+set free_scan_enable 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+detailed_placement
+optimize_mirroring
+
+# Setup repair on the legal placement, then legal again
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -path_group clk_core -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $out/detail.odb
+write_def $out/detail.def

@@ -1,0 +1,15 @@
+source flow/settings.tcl
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macro_masters {
+  if {[file exists $platform/lef/$macro.lef]} {
+    read_lef $platform/lef/$macro.lef
+  } else {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
+}
+read_def $::env(FLOW_OUT)/detail.def
+
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+save_image -width 1400 $::env(FLOW_OUT)/layout.png

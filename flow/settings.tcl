@@ -1,0 +1,70 @@
+# Layout settings of passband_emulator, by stage
+
+# Design and kit
+set design passband_emulator
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set_thread_count 4
+
+# Cells that no step may choose
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# Outline in um, 1.4 high to 1 wide, for 52% utilization by scripts/outline.py
+set core_width 1851.84
+set core_height 2596.86
+set margin_x 10.08
+set margin_y 11.34
+
+# Share of the placed cell area that the tree, hold cells and timing repair add later
+set closure_growth 0.10
+
+# Macro column against the east edge, from the south.
+# Each sandwich is {below above}: the first is mirrored with its pins up, the second faces it with
+# its pins down. A list in a slot places its macros side by side, from the east.
+set macro_column {
+  {u_state_i0.* u_coef_a0.*}
+  {u_state_q0.* u_coef_b0.*}
+  {{u_micro0.* u_micro1.*} u_micro2.*}
+  {u_state_i1.* u_coef_a1.*}
+  {u_state_q1.* u_coef_b1.*}
+}
+set channel_height 90.0
+set macro_spacing 0.0
+set macro_halo 4.0
+set mouth_keepout 30.0
+set channel_density 0.5
+
+# Pins, by edge
+set west_pins {clk_core rst_core_n cv_drive_valid cv_drive_index* cv_drive_iq* cv_out_valid cv_out_index* cv_out_iq*}
+set west_span 600.0
+set north_pins {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* line_sync}
+set north_span 600.0
+set south_pins {test_mode scan_en scan_in* scan_out*}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Routing
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Power grid
+set rail_width 0.44
+set metal5_width 2.2
+set metal5_pitch 37.8
+set macro_metal5_pitch 15.12
+set top_width 5.0
+set top_pitch 75.6
+
+# Scan
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set chain_limit 640
+
+# Placement
+set place_density 0.55

@@ -1,0 +1,43 @@
+include = "signoff/passband_emulator.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/passband_emulator.v"
+def = "build/flow/final/passband_emulator.def"
+gds = "build/flow/final/passband_emulator.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan flops are swapped in after the floorplan and stitched after the first global placement,
+# so the synthesized netlist has neither; function is compared with the enable held off.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["line_sync"]
+reason = "asynchronous power-line pulse, taken through a sync_cell in the mechanical unit"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through reset_sync in each domain"
