@@ -36,6 +36,8 @@ Signal                 Dir    Width  Meaning
 ``loader_mask``        in     W      1 = write this bit
 ``loader_grant``       out    1      ``loader_request & !engine_read``, same cycle
 ``rdata``              out    W      read data, cycle ``X + 2``
+``loader_rdata``       out    W      the loader's read data, registered beside the
+                                     macro at the end of ``X + 2``
 =====================  =====  =====  ================================================
 
 ``sram_2p_256x32`` (port A reads, port B writes)
@@ -54,6 +56,8 @@ Signal                 Dir    Width  Meaning
 ``write_addr``         in     8
 ``write_data``         in     32
 ``rdata``              out    32     port A read data, cycle ``X + 2``
+``readback_rdata``     out    32     the read-back data, registered beside the macro
+                                     at the end of ``X + 2``
 =====================  =====  =====  ================================================
 
 The two-port wrapper asserts in simulation when a read and a write of one

@@ -2,8 +2,8 @@
 // line has been seen low once since reset, it must stay high for two more
 // cycles before we act on it, and it is dropped if the line falls before we
 // acknowledge. Register accesses go to the register file, memory
-// accesses wait for the wrapper's grant and read data comes back through a
-// capture register per macro group before the holding register.
+// accesses wait for the wrapper's grant, and read data comes from the
+// capture register beside each macro into the holding register.
 module coefficient_loader (
   input  logic         clk,
   input  logic         rst_n,
@@ -59,8 +59,7 @@ module coefficient_loader (
   logic [3:0]    state_select;
   logic [2:0]    micro_select;
   logic          granted;
-  logic [31:0]   group_data [3];
-  logic [31:0]   engine_source [2];
+  logic [31:0]   read_data;
 
   sync_cell #(.RESET_VALUE(1'b1)) u_request_sync (
     .clk   (clk),
@@ -175,30 +174,18 @@ module coefficient_loader (
     end
   end
 
-  // Read data beside each macro group
-  for (genvar index = 0; index < 2; index++) begin : g_engine_group
-    always_comb begin
-      if (state_access) begin
-        engine_source[index] = command_address[8] ? state_rdata[64 * index + 32 +: 32] : state_rdata[64 * index +: 32];
-      end else begin
-        engine_source[index] = coef_rdata[128 * index + 64 * command_address[1] + 32 * command_address[0] +: 32];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (state == CAPTURE && engine == index[0] && !micro_access) begin
-        group_data[index] <= engine_source[index];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == CAPTURE && micro_access) begin
+  // Read data, from the capture registers beside the macros
+  always_comb begin
+    if (micro_access) begin
       case (micro_macro)
-        2'd0: group_data[2] <= micro_rdata[31:0];
-        2'd1: group_data[2] <= micro_rdata[63:32];
-        default: group_data[2] <= micro_rdata[95:64];
+        2'd0: read_data = micro_rdata[31:0];
+        2'd1: read_data = micro_rdata[63:32];
+        default: read_data = micro_rdata[95:64];
       endcase
+    end else if (state_access) begin
+      read_data = state_rdata[64 * engine + 32 * command_address[8] +: 32];
+    end else begin
+      read_data = coef_rdata[128 * engine + 64 * command_address[1] + 32 * command_address[0] +: 32];
     end
   end
 
@@ -207,7 +194,7 @@ module coefficient_loader (
     if (state == EXECUTE && register_access && !command_write) begin
       acknowledge_rdata <= register_rdata;
     end else if (state == HOLD) begin
-      acknowledge_rdata <= micro_access ? group_data[2] : group_data[{1'b0, engine}];
+      acknowledge_rdata <= read_data;
     end
   end
 

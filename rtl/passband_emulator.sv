@@ -1,6 +1,6 @@
 // Passband emulator core
 module passband_emulator #(
-  parameter int SCAN_CHAINS = 14
+  parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core_n,
@@ -75,6 +75,7 @@ module passband_emulator #(
   logic [2:0]   micro_request;
   logic [2:0]   micro_grant;
   logic [95:0]  micro_rdata;
+  logic [95:0]  loader_micro_rdata;
 
   // Engines
   logic         engine0_coef_read;
@@ -184,7 +185,7 @@ module passband_emulator #(
     .state_rdata       (state_rdata),
     .micro_request     (micro_request),
     .micro_grant       (micro_grant),
-    .micro_rdata       (micro_rdata)
+    .micro_rdata       (loader_micro_rdata)
   );
 
   register_file u_registers (
@@ -266,7 +267,8 @@ module passband_emulator #(
     .loader_wdata   (memory_wdata),
     .loader_mask    (memory_mask),
     .loader_grant   (coef_grant[0]),
-    .rdata          (engine0_coef_a_rdata)
+    .rdata          (engine0_coef_a_rdata),
+    .loader_rdata   (coef_rdata[63:0])
   );
 
   sram_1p_256x64 u_coef_b0 (
@@ -279,7 +281,8 @@ module passband_emulator #(
     .loader_wdata   (memory_wdata),
     .loader_mask    (memory_mask),
     .loader_grant   (coef_grant[1]),
-    .rdata          (engine0_coef_b_rdata)
+    .rdata          (engine0_coef_b_rdata),
+    .loader_rdata   (coef_rdata[127:64])
   );
 
   sram_2p_256x32 u_state_i0 (
@@ -292,7 +295,8 @@ module passband_emulator #(
     .write            (engine0_state_write),
     .write_addr       (engine0_state_write_addr),
     .write_data       (engine0_state_i_wdata),
-    .rdata            (engine0_state_i_rdata)
+    .rdata            (engine0_state_i_rdata),
+    .readback_rdata   (state_rdata[31:0])
   );
 
   sram_2p_256x32 u_state_q0 (
@@ -305,13 +309,9 @@ module passband_emulator #(
     .write            (engine0_state_write),
     .write_addr       (engine0_state_write_addr),
     .write_data       (engine0_state_q_wdata),
-    .rdata            (engine0_state_q_rdata)
+    .rdata            (engine0_state_q_rdata),
+    .readback_rdata   (state_rdata[63:32])
   );
-
-  assign coef_rdata[63:0] = engine0_coef_a_rdata;
-  assign coef_rdata[127:64] = engine0_coef_b_rdata;
-  assign state_rdata[31:0] = engine0_state_i_rdata;
-  assign state_rdata[63:32] = engine0_state_q_rdata;
 
   // Engine 1
   // Only engine 0 holds the pi modes, so its twin's tap stays open.
@@ -359,7 +359,8 @@ module passband_emulator #(
     .loader_wdata   (memory_wdata),
     .loader_mask    (memory_mask),
     .loader_grant   (coef_grant[2]),
-    .rdata          (engine1_coef_a_rdata)
+    .rdata          (engine1_coef_a_rdata),
+    .loader_rdata   (coef_rdata[191:128])
   );
 
   sram_1p_256x64 u_coef_b1 (
@@ -372,7 +373,8 @@ module passband_emulator #(
     .loader_wdata   (memory_wdata),
     .loader_mask    (memory_mask),
     .loader_grant   (coef_grant[3]),
-    .rdata          (engine1_coef_b_rdata)
+    .rdata          (engine1_coef_b_rdata),
+    .loader_rdata   (coef_rdata[255:192])
   );
 
   sram_2p_256x32 u_state_i1 (
@@ -385,7 +387,8 @@ module passband_emulator #(
     .write            (engine1_state_write),
     .write_addr       (engine1_state_write_addr),
     .write_data       (engine1_state_i_wdata),
-    .rdata            (engine1_state_i_rdata)
+    .rdata            (engine1_state_i_rdata),
+    .readback_rdata   (state_rdata[95:64])
   );
 
   sram_2p_256x32 u_state_q1 (
@@ -398,13 +401,9 @@ module passband_emulator #(
     .write            (engine1_state_write),
     .write_addr       (engine1_state_write_addr),
     .write_data       (engine1_state_q_wdata),
-    .rdata            (engine1_state_q_rdata)
+    .rdata            (engine1_state_q_rdata),
+    .readback_rdata   (state_rdata[127:96])
   );
-
-  assign coef_rdata[191:128] = engine1_coef_a_rdata;
-  assign coef_rdata[255:192] = engine1_coef_b_rdata;
-  assign state_rdata[95:64] = engine1_state_i_rdata;
-  assign state_rdata[127:96] = engine1_state_q_rdata;
 
   output_combiner u_combiner (
     .clk                   (clk_core),
@@ -460,7 +459,8 @@ module passband_emulator #(
     .loader_wdata   (memory_wdata[31:0]),
     .loader_mask    ({32{1'b1}}),
     .loader_grant   (micro_grant[0]),
-    .rdata          (micro_rdata[31:0])
+    .rdata          (micro_rdata[31:0]),
+    .loader_rdata   (loader_micro_rdata[31:0])
   );
 
   sram_1p_256x32 u_micro1 (
@@ -473,7 +473,8 @@ module passband_emulator #(
     .loader_wdata   (memory_wdata[31:0]),
     .loader_mask    ({32{1'b1}}),
     .loader_grant   (micro_grant[1]),
-    .rdata          (micro_rdata[63:32])
+    .rdata          (micro_rdata[63:32]),
+    .loader_rdata   (loader_micro_rdata[63:32])
   );
 
   sram_1p_256x32 u_micro2 (
@@ -486,7 +487,8 @@ module passband_emulator #(
     .loader_wdata   (memory_wdata[31:0]),
     .loader_mask    ({32{1'b1}}),
     .loader_grant   (micro_grant[2]),
-    .rdata          (micro_rdata[95:64])
+    .rdata          (micro_rdata[95:64]),
+    .loader_rdata   (loader_micro_rdata[95:64])
   );
 
 endmodule

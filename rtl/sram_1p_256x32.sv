@@ -9,7 +9,8 @@ module sram_1p_256x32 (
   input  logic [31:0] loader_wdata,
   input  logic [31:0] loader_mask,
   output logic        loader_grant,
-  output logic [31:0] rdata
+  output logic [31:0] rdata,
+  output logic [31:0] loader_rdata
 );
 
   logic        macro_enable;
@@ -18,6 +19,8 @@ module sram_1p_256x32 (
   logic [7:0]  macro_addr;
   logic [31:0] macro_wdata;
   logic [31:0] macro_mask;
+  logic        loader_read_pin;
+  logic        loader_read_data;
 
   assign loader_grant = loader_request & ~engine_read;
 
@@ -34,6 +37,15 @@ module sram_1p_256x32 (
     if (loader_grant & loader_write) begin
       macro_wdata <= loader_wdata;
       macro_mask <= loader_mask;
+    end
+  end
+
+  // Loader read data, registered beside the macro
+  always_ff @(posedge clk) begin
+    loader_read_pin <= loader_grant & ~loader_write;
+    loader_read_data <= loader_read_pin;
+    if (loader_read_data) begin
+      loader_rdata <= rdata;
     end
   end
 

@@ -9,7 +9,8 @@ module sram_2p_256x32 (
   input  logic        write,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
-  output logic [31:0] rdata
+  output logic [31:0] rdata,
+  output logic [31:0] readback_rdata
 );
 
   logic        read_enable;
@@ -21,6 +22,8 @@ module sram_2p_256x32 (
   logic        collision;
   logic        read_collision;
   logic [31:0] macro_rdata;
+  logic        readback_pin;
+  logic        readback_data;
 
   assign readback_grant = readback_request & ~engine_read & ~(write & (write_addr == readback_addr));
 
@@ -40,6 +43,15 @@ module sram_2p_256x32 (
     if (write) begin
       write_addr_pin <= write_addr;
       write_data_pin <= write_data;
+    end
+  end
+
+  // Read-back data, registered beside the macro
+  always_ff @(posedge clk) begin
+    readback_pin <= readback_grant;
+    readback_data <= readback_pin;
+    if (readback_data) begin
+      readback_rdata <= rdata;
     end
   end
 

@@ -78,12 +78,15 @@ module coefficient_loader_tb;
   logic [3:0]   coef_request;
   logic [3:0]   coef_grant;
   logic [255:0] coef_rdata;
+  logic [255:0] coef_macro_rdata;
   logic [3:0]   state_request;
   logic [3:0]   state_grant;
   logic [127:0] state_rdata;
+  logic [127:0] state_macro_rdata;
   logic [2:0]   micro_request;
   logic [2:0]   micro_grant;
   logic [95:0]  micro_rdata;
+  logic [95:0]  micro_macro_rdata;
   logic         locked = 1'b0;
   logic         relock = 1'b0;
   logic         run;
@@ -176,7 +179,8 @@ module coefficient_loader_tb;
         .loader_wdata   (memory_wdata),
         .loader_mask    (memory_mask),
         .loader_grant   (coef_grant[2 * engine + word]),
-        .rdata          (coef_rdata[128 * engine + 64 * word +: 64])
+        .rdata          (coef_macro_rdata[128 * engine + 64 * word +: 64]),
+        .loader_rdata   (coef_rdata[128 * engine + 64 * word +: 64])
       );
     end
 
@@ -191,7 +195,8 @@ module coefficient_loader_tb;
         .write            (state_write),
         .write_addr       (state_write_addr),
         .write_data       ({8'(engine), 8'(part), 8'd0, state_write_addr}),
-        .rdata            (state_rdata[64 * engine + 32 * part +: 32])
+        .rdata            (state_macro_rdata[64 * engine + 32 * part +: 32]),
+        .readback_rdata   (state_rdata[64 * engine + 32 * part +: 32])
       );
     end
   end
@@ -207,7 +212,8 @@ module coefficient_loader_tb;
       .loader_wdata   (memory_wdata[31:0]),
       .loader_mask    ({32{1'b1}}),
       .loader_grant   (micro_grant[index]),
-      .rdata          (micro_rdata[32 * index +: 32])
+      .rdata          (micro_macro_rdata[32 * index +: 32]),
+      .loader_rdata   (micro_rdata[32 * index +: 32])
     );
   end
 
@@ -356,7 +362,7 @@ module coefficient_loader_tb;
     if (coef_check[2] && coef_check_addr[2][3:0] < 4'd12 && check_engine_view) begin
       for (int engine = 0; engine < 2; engine++) begin
         for (int word = 0; word < 2; word++) begin
-          if (coef_rdata[128 * engine + 64 * word +: 64]
+          if (coef_macro_rdata[128 * engine + 64 * word +: 64]
               !== {8'(engine), 8'(word), 4'd0, coef_check_addr[2][3:0], 8'h1,
                    8'(engine), 8'(word), 4'd0, coef_check_addr[2][3:0], 8'h0}) begin
             fail($sformatf("engine read of slot %0d, engine %0d, word %0d", coef_check_addr[2][3:0], engine, word));
