@@ -17,3 +17,6 @@ PROVE = THREADS=$(THREADS) tools/eqcheck.sh
 # Messages of the router that the flow treats as errors, for a constraint that names nothing
 # and an exception that covers nothing
 LAYOUT_ERRORS = STA-0366|STA-0363|STA-0349|STA-0350|STA-0471|STA-0364|STA-0365
+
+# Simulation: four-state, with the kit's cell and memory models in their functional form
+SIMULATE = poppy sim -DFUNCTIONAL --timescale 1ns/1ps --seed 1
