@@ -85,3 +85,52 @@ $(FLOW)/layout.png: $(FLOW)/detail.def flow/picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Own simulations: unit testbenches, the four-state start and the scan shift
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+UNIT_TESTS := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
+SIM_OUT := build/sim
+
+.PHONY: unit four-state scan-shift model-accuracy cases-check
+
+unit:
+	@mkdir -p $(SIM_OUT)
+	@failed=0; for test in $(UNIT_TESTS); do \
+	  (cd $(SIM_OUT) && $(SIMULATE) $(KIT_MODELS) $(abspath $(RTL)) $(abspath tests/unit/$$test.sv) --top $$test > $$test.log 2>&1) \
+	    && grep -Eq "PASS|passed, 0 failed" $(SIM_OUT)/$$test.log \
+	    && echo "unit: $$test passed" || { echo "unit: $$test FAILED (see $(SIM_OUT)/$$test.log)"; failed=1; }; \
+	done; exit $$failed
+
+four-state:
+	@mkdir -p $(SIM_OUT)
+	cd $(SIM_OUT) && $(SIMULATE) $(KIT_MODELS) $(abspath $(RTL)) $(abspath tests/four_state_tb.sv) --top four_state_tb > four_state.log 2>&1 || (tail -20 four_state.log; false)
+	grep -q "FOUR-STATE PASS" $(SIM_OUT)/four_state.log && grep "FOUR-STATE PASS" $(SIM_OUT)/four_state.log
+
+model-accuracy:
+	python3 model/accuracy.py
+
+# The committed cases must be what the model writes today
+cases-check:
+	python3 model/generate_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+
+# Function checks of the sign-off command: lock, design, bench and mutants
+bench-check:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench
+
+# Continuous integration, the README's test command
+CI_STEPS := model-accuracy cases-check unit four-state bench-check flow-ci
+
+.PHONY: ci bench-check
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
