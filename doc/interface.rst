@@ -39,7 +39,7 @@ Port                   Dir    Width   Clock       Use
 ``scan_out``           out    N       scan        scan chain outputs
 =====================  =====  ======  ==========  =============================================
 
-``N`` is the scan chain count, 16. All ``cv_*``
+``N`` is the scan chain count, 17. All ``cv_*``
 signals are sampled and launched on the rising edge of ``clk_core``. The AHB
 signals follow the AMBA 3 AHB-Lite protocol. ``hburst``, ``hprot`` and
 ``hmastlock`` are not used and have no ports.

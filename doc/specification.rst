@@ -391,7 +391,8 @@ Shift       ``shift``  both ports at 40 ns (25 MHz)     ``test_mode`` = 1, ``sca
 
 The design has full scan with muxed-D flip-flops. Chains do not mix clocks.
 Core chains hold at most 640 flip-flops each, and one chain serves ``hclk``.
-The first synthesis has 9,085 core flip-flops, so the block has 16 chains
-(15 core chains of about 606 flip-flops and the ``hclk`` chain of 96).
+Synthesis gives about 9,500 core flip-flops (run 4), so the block has 17
+chains: 16 core chains of about 594 flip-flops, which leaves room under the
+limit, and the ``hclk`` chain of 96.
 ``test_mode`` bypasses the reset synchronizers so that the resets are
 controlled from their ports during test.

@@ -1,6 +1,6 @@
 // Passband emulator core
 module passband_emulator #(
-  parameter int SCAN_CHAINS = 16
+  parameter int SCAN_CHAINS = 17
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core_n,

@@ -2,3 +2,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 1,2026-12-22,before 13d5b17,synthesis,-1.25,-545.7,,,,1430361,,first synthesis: 111211 cells and 9727 flops; mechanical unit 20226 cells
 2,2026-12-22,75d51b1,synthesis,,,,,,1235000,,93085 cells and 9181 flops after the engine and mechanical area work
 3,2026-12-22,75d51b1,detailed placement,-0.04,-0.04,,136851,,,48.9,worst path: loader read-back mux behind a coefficient macro
+4,2026-12-22,662cfa2,synthesis,,,,,,1264421,,93429 cells and 9587 flops with the loader capture registers

@@ -4,7 +4,7 @@ module four_state_tb;
 
   localparam real CORE_PERIOD = 7.6923;
   localparam real AHB_PERIOD  = 20.0;
-  localparam int  SCAN_CHAINS = 16;
+  localparam int  SCAN_CHAINS = 17;
 
   logic                   clk_core = 1'b0;
   logic                   rst_core_n = 1'b0;

@@ -3,7 +3,7 @@
 module scan_shift_tb;
 
   localparam real SHIFT_PERIOD = 40.0;
-  localparam int  SCAN_CHAINS = 16;
+  localparam int  SCAN_CHAINS = 17;
   localparam int  MAX_LENGTH = 1024;
 
   logic                   clock = 1'b0;
