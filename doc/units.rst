@@ -32,8 +32,9 @@ Signal                 Dir    Width  Meaning
 ``loader_request``     in     1      loader access request
 ``loader_write``       in     1      1 = write, 0 = read
 ``loader_addr``        in     8
-``loader_wdata``       in     W
-``loader_mask``        in     W      1 = write this bit
+``loader_wdata``       in     32     one 32-bit word
+``loader_upper``       in     1      ``sram_1p_256x64`` only: 1 writes bits 63:32 and
+                                     0 bits 31:0 (through the macro's bit mask)
 ``loader_grant``       out    1      ``loader_request & !engine_read``, same cycle
 ``rdata``              out    W      read data, cycle ``X + 2``
 ``loader_rdata``       out    W      the loader's read data, registered beside the

@@ -19,8 +19,8 @@ module coefficient_loader (
   input  logic [31:0]  register_rdata,
   output logic         memory_write,
   output logic [7:0]   memory_addr,
-  output logic [63:0]  memory_wdata,
-  output logic [63:0]  memory_mask,
+  output logic [31:0]  memory_wdata,
+  output logic         memory_upper,
   output logic [3:0]   coef_request,
   input  logic [3:0]   coef_grant,
   input  logic [255:0] coef_rdata,
@@ -94,8 +94,8 @@ module coefficient_loader (
 
   assign memory_write = command_write;
   assign memory_addr = coef_access ? command_address[9:2] : command_address[7:0];
-  assign memory_wdata = {command_wdata, command_wdata};
-  assign memory_mask = command_address[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign memory_wdata = command_wdata;
+  assign memory_upper = command_address[0];
 
   assign coef_request = (state == EXECUTE) ? coef_select : '0;
   assign state_request = (state == EXECUTE) ? state_select : '0;

@@ -64,8 +64,8 @@ module passband_emulator #(
   // Loader ports of the wrappers
   logic         memory_write;
   logic [7:0]   memory_addr;
-  logic [63:0]  memory_wdata;
-  logic [63:0]  memory_mask;
+  logic [31:0]  memory_wdata;
+  logic         memory_upper;
   logic [3:0]   coef_request;
   logic [3:0]   coef_grant;
   logic [255:0] coef_rdata;
@@ -176,7 +176,7 @@ module passband_emulator #(
     .memory_write      (memory_write),
     .memory_addr       (memory_addr),
     .memory_wdata      (memory_wdata),
-    .memory_mask       (memory_mask),
+    .memory_upper      (memory_upper),
     .coef_request      (coef_request),
     .coef_grant        (coef_grant),
     .coef_rdata        (coef_rdata),
@@ -265,7 +265,7 @@ module passband_emulator #(
     .loader_write   (memory_write),
     .loader_addr    (memory_addr),
     .loader_wdata   (memory_wdata),
-    .loader_mask    (memory_mask),
+    .loader_upper   (memory_upper),
     .loader_grant   (coef_grant[0]),
     .rdata          (engine0_coef_a_rdata),
     .loader_rdata   (coef_rdata[63:0])
@@ -279,7 +279,7 @@ module passband_emulator #(
     .loader_write   (memory_write),
     .loader_addr    (memory_addr),
     .loader_wdata   (memory_wdata),
-    .loader_mask    (memory_mask),
+    .loader_upper   (memory_upper),
     .loader_grant   (coef_grant[1]),
     .rdata          (engine0_coef_b_rdata),
     .loader_rdata   (coef_rdata[127:64])
@@ -357,7 +357,7 @@ module passband_emulator #(
     .loader_write   (memory_write),
     .loader_addr    (memory_addr),
     .loader_wdata   (memory_wdata),
-    .loader_mask    (memory_mask),
+    .loader_upper   (memory_upper),
     .loader_grant   (coef_grant[2]),
     .rdata          (engine1_coef_a_rdata),
     .loader_rdata   (coef_rdata[191:128])
@@ -371,7 +371,7 @@ module passband_emulator #(
     .loader_write   (memory_write),
     .loader_addr    (memory_addr),
     .loader_wdata   (memory_wdata),
-    .loader_mask    (memory_mask),
+    .loader_upper   (memory_upper),
     .loader_grant   (coef_grant[3]),
     .rdata          (engine1_coef_b_rdata),
     .loader_rdata   (coef_rdata[255:192])
@@ -456,8 +456,7 @@ module passband_emulator #(
     .loader_request (micro_request[0]),
     .loader_write   (memory_write),
     .loader_addr    (memory_addr),
-    .loader_wdata   (memory_wdata[31:0]),
-    .loader_mask    ({32{1'b1}}),
+    .loader_wdata   (memory_wdata),
     .loader_grant   (micro_grant[0]),
     .rdata          (micro_rdata[31:0]),
     .loader_rdata   (loader_micro_rdata[31:0])
@@ -470,8 +469,7 @@ module passband_emulator #(
     .loader_request (micro_request[1]),
     .loader_write   (memory_write),
     .loader_addr    (memory_addr),
-    .loader_wdata   (memory_wdata[31:0]),
-    .loader_mask    ({32{1'b1}}),
+    .loader_wdata   (memory_wdata),
     .loader_grant   (micro_grant[1]),
     .rdata          (micro_rdata[63:32]),
     .loader_rdata   (loader_micro_rdata[63:32])
@@ -484,8 +482,7 @@ module passband_emulator #(
     .loader_request (micro_request[2]),
     .loader_write   (memory_write),
     .loader_addr    (memory_addr),
-    .loader_wdata   (memory_wdata[31:0]),
-    .loader_mask    ({32{1'b1}}),
+    .loader_wdata   (memory_wdata),
     .loader_grant   (micro_grant[2]),
     .rdata          (micro_rdata[95:64]),
     .loader_rdata   (loader_micro_rdata[95:64])

@@ -7,7 +7,6 @@ module sram_1p_256x32 (
   input  logic        loader_write,
   input  logic [7:0]  loader_addr,
   input  logic [31:0] loader_wdata,
-  input  logic [31:0] loader_mask,
   output logic        loader_grant,
   output logic [31:0] rdata,
   output logic [31:0] loader_rdata
@@ -18,7 +17,6 @@ module sram_1p_256x32 (
   logic        macro_write;
   logic [7:0]  macro_addr;
   logic [31:0] macro_wdata;
-  logic [31:0] macro_mask;
   logic        loader_read_pin;
   logic        loader_read_data;
 
@@ -36,7 +34,6 @@ module sram_1p_256x32 (
     end
     if (loader_grant & loader_write) begin
       macro_wdata <= loader_wdata;
-      macro_mask <= loader_mask;
     end
   end
 
@@ -64,7 +61,7 @@ module sram_1p_256x32 (
     .A_DIN       (macro_wdata),
     .A_DLY       (1'b1),
     .A_DOUT      (rdata),
-    .A_BM        (macro_mask),
+    .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

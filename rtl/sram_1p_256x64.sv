@@ -6,8 +6,8 @@ module sram_1p_256x64 (
   input  logic        loader_request,
   input  logic        loader_write,
   input  logic [7:0]  loader_addr,
-  input  logic [63:0] loader_wdata,
-  input  logic [63:0] loader_mask,
+  input  logic [31:0] loader_wdata,
+  input  logic        loader_upper,
   output logic        loader_grant,
   output logic [63:0] rdata,
   output logic [63:0] loader_rdata
@@ -17,8 +17,8 @@ module sram_1p_256x64 (
   logic        macro_read;
   logic        macro_write;
   logic [7:0]  macro_addr;
-  logic [63:0] macro_wdata;
-  logic [63:0] macro_mask;
+  logic [31:0] macro_wdata;
+  logic        macro_upper;
   logic        loader_read_pin;
   logic        loader_read_data;
 
@@ -36,7 +36,7 @@ module sram_1p_256x64 (
     end
     if (loader_grant & loader_write) begin
       macro_wdata <= loader_wdata;
-      macro_mask <= loader_mask;
+      macro_upper <= loader_upper;
     end
   end
 
@@ -61,10 +61,10 @@ module sram_1p_256x64 (
     .A_WEN       (macro_write),
     .A_REN       (macro_read),
     .A_ADDR      (macro_addr),
-    .A_DIN       (macro_wdata),
+    .A_DIN       ({macro_wdata, macro_wdata}),
     .A_DLY       (1'b1),
     .A_DOUT      (rdata),
-    .A_BM        (macro_mask),
+    .A_BM        ({{32{macro_upper}}, {32{~macro_upper}}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

@@ -73,8 +73,8 @@ module coefficient_loader_tb;
   logic [31:0]  register_rdata;
   logic         memory_write;
   logic [7:0]   memory_addr;
-  logic [63:0]  memory_wdata;
-  logic [63:0]  memory_mask;
+  logic [31:0]  memory_wdata;
+  logic         memory_upper;
   logic [3:0]   coef_request;
   logic [3:0]   coef_grant;
   logic [255:0] coef_rdata;
@@ -113,7 +113,7 @@ module coefficient_loader_tb;
     .memory_write      (memory_write),
     .memory_addr       (memory_addr),
     .memory_wdata      (memory_wdata),
-    .memory_mask       (memory_mask),
+    .memory_upper      (memory_upper),
     .coef_request      (coef_request),
     .coef_grant        (coef_grant),
     .coef_rdata        (coef_rdata),
@@ -177,7 +177,7 @@ module coefficient_loader_tb;
         .loader_write   (memory_write),
         .loader_addr    (memory_addr),
         .loader_wdata   (memory_wdata),
-        .loader_mask    (memory_mask),
+        .loader_upper   (memory_upper),
         .loader_grant   (coef_grant[2 * engine + word]),
         .rdata          (coef_macro_rdata[128 * engine + 64 * word +: 64]),
         .loader_rdata   (coef_rdata[128 * engine + 64 * word +: 64])
@@ -209,8 +209,7 @@ module coefficient_loader_tb;
       .loader_request (micro_request[index]),
       .loader_write   (memory_write),
       .loader_addr    (memory_addr),
-      .loader_wdata   (memory_wdata[31:0]),
-      .loader_mask    ({32{1'b1}}),
+      .loader_wdata   (memory_wdata),
       .loader_grant   (micro_grant[index]),
       .rdata          (micro_macro_rdata[32 * index +: 32]),
       .loader_rdata   (micro_rdata[32 * index +: 32])

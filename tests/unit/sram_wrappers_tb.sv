@@ -15,8 +15,11 @@ module sram_wrappers_tb;
   logic        coef_loader_request = 1'b0;
   logic        coef_loader_write = 1'b0;
   logic [7:0]  coef_loader_addr = '0;
-  logic [63:0] coef_loader_wdata = '0;
-  logic [63:0] coef_loader_mask = '0;
+  logic [31:0] coef_loader_wdata = '0;
+  logic        coef_loader_upper = 1'b0;
+  logic [63:0] coef_loader_mask;
+
+  assign coef_loader_mask = coef_loader_upper ? 64'hffff_ffff_0000_0000 : 64'h0000_0000_ffff_ffff;
   logic        coef_loader_grant;
   logic [63:0] coef_rdata;
 
@@ -28,7 +31,7 @@ module sram_wrappers_tb;
     .loader_write   (coef_loader_write),
     .loader_addr    (coef_loader_addr),
     .loader_wdata   (coef_loader_wdata),
-    .loader_mask    (coef_loader_mask),
+    .loader_upper   (coef_loader_upper),
     .loader_grant   (coef_loader_grant),
     .rdata          (coef_rdata)
   );
@@ -40,7 +43,6 @@ module sram_wrappers_tb;
   logic        micro_loader_write = 1'b0;
   logic [7:0]  micro_loader_addr = '0;
   logic [31:0] micro_loader_wdata = '0;
-  logic [31:0] micro_loader_mask = '0;
   logic        micro_loader_grant;
   logic [31:0] micro_rdata;
 
@@ -52,7 +54,6 @@ module sram_wrappers_tb;
     .loader_write   (micro_loader_write),
     .loader_addr    (micro_loader_addr),
     .loader_wdata   (micro_loader_wdata),
-    .loader_mask    (micro_loader_mask),
     .loader_grant   (micro_loader_grant),
     .rdata          (micro_rdata)
   );
@@ -151,7 +152,7 @@ module sram_wrappers_tb;
       coef_reads++;
     end else if (coef_loader_request) begin
       coef_memory[coef_loader_addr] <= (coef_memory[coef_loader_addr] & ~coef_loader_mask)
-                                      | (coef_loader_wdata & coef_loader_mask);
+                                      | ({coef_loader_wdata, coef_loader_wdata} & coef_loader_mask);
     end
     if (coef_engine_read && coef_loader_request) begin
       coef_blocked++;
@@ -167,8 +168,7 @@ module sram_wrappers_tb;
       micro_expected[1] <= micro_memory[micro_loader_addr];
       micro_reads++;
     end else if (micro_loader_request) begin
-      micro_memory[micro_loader_addr] <= (micro_memory[micro_loader_addr] & ~micro_loader_mask)
-                                        | (micro_loader_wdata & micro_loader_mask);
+      micro_memory[micro_loader_addr] <= micro_loader_wdata;
     end
 
     state_check[1] <= 1'b0;
@@ -196,13 +196,12 @@ module sram_wrappers_tb;
       coef_loader_request = 1'b1;
       coef_loader_write = 1'b1;
       coef_loader_addr = address[7:0];
-      coef_loader_wdata = {$urandom(), $urandom()};
-      coef_loader_mask = '1;
+      coef_loader_wdata = $urandom();
+      coef_loader_upper = 1'($urandom());
       micro_loader_request = 1'b1;
       micro_loader_write = 1'b1;
       micro_loader_addr = address[7:0];
       micro_loader_wdata = $urandom();
-      micro_loader_mask = '1;
       state_write = 1'b1;
       state_write_addr = address[7:0];
       state_write_data = $urandom();
@@ -219,8 +218,8 @@ module sram_wrappers_tb;
     coef_loader_request = 1'b1;
     coef_loader_write = 1'b1;
     coef_loader_addr = 8'd7;
-    coef_loader_wdata = 64'h1111_2222_3333_4444;
-    coef_loader_mask = 64'h0000_0000_ffff_ffff;
+    coef_loader_wdata = 32'h3333_4444;
+    coef_loader_upper = 1'b0;
     @(negedge clk);
     coef_loader_write = 1'b0;
     @(negedge clk);
@@ -243,15 +242,14 @@ module sram_wrappers_tb;
       coef_loader_request = ($urandom_range(1) == 0);
       coef_loader_write = $urandom();
       coef_loader_addr = $urandom_range(15);
-      coef_loader_wdata = {$urandom(), $urandom()};
-      coef_loader_mask = $urandom() ? 64'h0000_0000_ffff_ffff : 64'hffff_ffff_0000_0000;
+      coef_loader_wdata = $urandom();
+      coef_loader_upper = 1'($urandom());
       micro_engine_read = ($urandom_range(3) == 0);
       micro_engine_addr = $urandom();
       micro_loader_request = ($urandom_range(1) == 0);
       micro_loader_write = $urandom();
       micro_loader_addr = $urandom_range(15);
       micro_loader_wdata = $urandom();
-      micro_loader_mask = $urandom();
       state_write = $urandom();
       state_write_addr = $urandom_range(15);
       state_write_data = $urandom();
