@@ -5,8 +5,9 @@ THREADS ?= 4
 # Synthesis, as tools/synth.tcl TOP OUT_DIR SDC FILE..
 SYNTHESIZE = FLOW_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
-# Layout, one OpenROAD Tcl script a stage
-LAYOUT = laypnr -exit
+# Layout, one OpenROAD Tcl script a stage, with the tree builder's own options in a hook
+TREE_HOOK = tools/clock_tree.tcl
+LAYOUT = FLOW_THREADS=$(THREADS) TREE_HOOK=$(TREE_HOOK) laypnr -exit
 
 # Pictures, which the router does not draw
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
