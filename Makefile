@@ -8,7 +8,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 UNITS := drive_staging mode_engine output_combiner mechanical_detuning register_file coefficient_loader ahb_bridge
 STAGE_ENV = FLOW_OUT=$(FLOW) NETLIST=$(FLOW)/synth/$(DESIGN).v SDC=constraints/func.sdc
 
-.PHONY: synth units floorplan grid global detail congestion flow-ci equivalence early check-floorplan picture clean-flow
+.PHONY: synth units floorplan grid global detail cts route final gds signoff congestion flow-ci equivalence early check-floorplan picture routed-picture clean-flow
 .DELETE_ON_ERROR:
 
 # Each stage reruns when the content of its inputs changes, not their dates. A hash file is
@@ -24,11 +24,15 @@ HASH_floorplan = $(FLOW)/synth/$(DESIGN).v flow/settings.tcl flow/load.tcl flow/
 HASH_grid = $(FLOW)/floorplan.def flow/settings.tcl flow/load.tcl flow/grid.tcl
 HASH_global = $(FLOW)/grid.def flow/settings.tcl flow/load.tcl flow/global.tcl flow/scan_stitch.tcl constraints/func.sdc
 HASH_detail = $(FLOW)/global.def flow/settings.tcl flow/load.tcl flow/detail.tcl constraints/func.sdc
+HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/cts.tcl flow/tree_report.tcl $(TREE_HOOK) constraints/func.sdc
+HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/route.tcl constraints/func.sdc
 
 $(FLOW)/hash/floorplan.sha: $(FLOW)/synth/$(DESIGN).v
 $(FLOW)/hash/grid.sha: $(FLOW)/floorplan.def
 $(FLOW)/hash/global.sha: $(FLOW)/grid.def
 $(FLOW)/hash/detail.sha: $(FLOW)/global.def
+$(FLOW)/hash/cts.sha: $(FLOW)/detail.def
+$(FLOW)/hash/route.sha: $(FLOW)/cts.def
 
 # Synthesis
 synth: $(FLOW)/synth/$(DESIGN).v
@@ -51,10 +55,32 @@ floorplan: $(FLOW)/floorplan.def
 grid: $(FLOW)/grid.def
 global: $(FLOW)/global.def
 detail: $(FLOW)/detail.def
+cts: $(FLOW)/cts.def
+route: $(FLOW)/route.def
 
 $(FLOW)/%.def: $(FLOW)/hash/%.sha
 	$(STAGE_ENV) $(LAYOUT) flow/$*.tcl > $(FLOW)/$*.log 2>&1 || (tail -20 $(FLOW)/$*.log; false)
 	@if grep -E '$(LAYOUT_ERRORS)' $(FLOW)/$*.log; then echo "$*: the constraints name or cover nothing above"; false; fi
+
+# Views of the routed design, and its GDS with the kit's cell and SRAM layouts
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+FINAL := $(FLOW)/final/$(DESIGN)
+final: $(FINAL).def
+$(FINAL).def: $(FLOW)/route.def flow/final.tcl
+	$(STAGE_ENV) $(LAYOUT) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; false)
+
+gds: $(FINAL).gds
+$(FINAL).gds: $(FINAL).def scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $(FINAL).def --top $(DESIGN) --out $@ --macros $(MACROS) > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; false)
+
+# Everything from the RTL to GDS, then the sign-off command and the project's own checks. The
+# checks all run, and the target fails if any of them failed.
+signoff: $(FINAL).gds
+	@failed=0; \
+	python3 scripts/check_floorplan.py --def $(FINAL).def --settings flow/settings.tcl --stage routed || failed=1; \
+	$(MAKE) --no-print-directory four-state || failed=1; \
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW) --out build/signoff/$(DESIGN) || failed=1; \
+	exit $$failed
 
 # Global routing of the global placement, for its overflow
 congestion: $(FLOW)/congestion.log
@@ -81,7 +107,11 @@ check-floorplan: $(FLOW)/detail.def
 
 picture: $(FLOW)/layout.png
 $(FLOW)/layout.png: $(FLOW)/detail.def flow/picture.tcl
-	FLOW_OUT=$(FLOW) $(DRAW) flow/picture.tcl > $(FLOW)/picture.log 2>&1 || (tail -20 $(FLOW)/picture.log; false)
+	PICTURE_DEF=$(FLOW)/detail.def PICTURE=$@ $(DRAW) flow/picture.tcl > $(FLOW)/picture.log 2>&1 || (tail -20 $(FLOW)/picture.log; false)
+
+routed-picture: $(FLOW)/routed.png
+$(FLOW)/routed.png: $(FINAL).def flow/picture.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE=$@ $(DRAW) flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 || (tail -20 $(FLOW)/routed_picture.log; false)
 
 clean-flow:
 	rm -rf $(FLOW)

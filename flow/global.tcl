@@ -8,10 +8,22 @@ source $platform/setRC.tcl
 # Timing-driven placement weights the nets of late paths and spreads registers along long late
 # ways, which keeps the SRAM capture registers at the channel pins. The field is under 40% full,
 # and a target density of 0.55 keeps each unit's logic close rather than spread over all of it.
-global_placement -timing_driven -density $place_density
+# Routability-driven placement swells the cells that crowd the channel mouths, which global
+# routing otherwise overflowed, so the layer adjustments of routing are set first.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Chains follow the first placement, then the placement settles around them.
 source flow/scan_stitch.tcl
+
+# Each flop without a reset ties RESET_B high, so one tie net reached 6,700 pins across the die.
+# A tie cell beside each load keeps those wires out of the routing and the fanout within limits.
+foreach tie_pin {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+  set library [get_name [get_property [lindex [get_lib_cells */[file dirname $tie_pin]] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$tie_pin
+}
 repair_design
 global_placement -incremental -density $place_density
 

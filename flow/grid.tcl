@@ -20,7 +20,9 @@ set row_height 3.78
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
   -offset [expr {$row_height - $metal5_width / 2}] -spacing [expr {5 * $row_height - $metal5_width}] -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset [expr {$top_pitch / 4}] -spacing [expr {$top_pitch / 2 - $top_width}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# A rail and the Metal5 stripe above it are joined by a short via stack. An array over the whole
+# overlap put a wall on Metal2 to Metal4 every 18.9 um, which no vertical route could cross.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 2
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -1,4 +1,4 @@
-# Libraries at the slow corner, and the physical views
+# Libraries at the slow and fast corners, and the physical views
 
 # The platform's technology LEF, which sign-off reads too, and its macro views where it has them
 read_lef $platform/lef/sg13g2_tech.lef
@@ -11,9 +11,13 @@ foreach macro $macro_masters {
   }
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Setup binds at the slow corner and hold at both, so repairs see the fast one too.
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 
 set_dont_use $dont_use_cells

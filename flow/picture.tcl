@@ -8,8 +8,8 @@ foreach macro $macro_masters {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
   }
 }
-read_def $::env(FLOW_OUT)/detail.def
+read_def $::env(PICTURE_DEF)
 
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 1400 $::env(FLOW_OUT)/layout.png
+save_image -width 1400 $::env(PICTURE)

@@ -5,19 +5,19 @@ set design passband_emulator
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # Cells that no step may choose
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
 # Outline in um, 1.4 high to 1 wide, for 52% utilization by scripts/outline.py
-set core_width 1851.84
-set core_height 2596.86
+set core_width 1849.92
+set core_height 2593.08
 set margin_x 10.08
 set margin_y 11.34
 
 # Share of the placed cell area that the tree, hold cells and timing repair add later
-set closure_growth 0.10
+set closure_growth 0.065
 
 # Macro column against the east edge, from the south.
 # Each sandwich is {below above}: the first is mirrored with its pins up, the second faces it with
@@ -68,3 +68,18 @@ set chain_limit 640
 
 # Placement
 set place_density 0.55
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the leaves. A buffer distance of 160 um strung 29 to 36
+# levels and 3.9 ns of insertion, so the builder spaces its own buffers.
+set tree_cluster_size 8
+set tree_skew_limit 0.15
+set port_register_lead 0.4
+set sram_clock_lead 0.3
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Routing and fill
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

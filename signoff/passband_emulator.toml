@@ -1,10 +1,18 @@
 include = "signoff/passband_emulator.limits.toml"
 design = "design.json"
 
+# The flow's output folder, as make's FLOW (signoff run ... -D flow=DIR)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/passband_emulator.v"
-def = "build/flow/final/passband_emulator.def"
-gds = "build/flow/final/passband_emulator.gds"
+synth = "$flow/synth/passband_emulator.v"
+def = "$flow/final/passband_emulator.def"
+gds = "$flow/final/passband_emulator.gds"
+
+# The block's decks run without the extra rules, as at a release of over 10,000 cells.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,26 @@
+source flow/settings.tcl
+source flow/load.tcl
+read_db $out/route.odb
+set clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# Views for sign-off, written before extraction drops the router's patches
+file mkdir $out/final
+write_db $out/final/$design.odb
+write_def $out/final/$design.def
+write_verilog $out/final/$design.v
+write_sdc $out/final/$design.sdc
+
+# Timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+report_design_area
+report_tns
+report_wns
+report_worst_slack -min
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -path_group clk_core -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

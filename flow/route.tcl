@@ -1,0 +1,39 @@
+source flow/settings.tcl
+source flow/load.tcl
+read_db $out/cts.odb
+set free_scan_enable 1
+set clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# Global routing
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/route_congestion.rpt -verbose
+
+# Repairs on the global routes
+estimate_parasitics -global_routing
+report_wns
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/route_congestion_repaired.rpt
+
+# Antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Fill goes in before detailed routing, plain fill cells only because decap cells break M1.b.
+filler_placement $fill_cells
+global_connect
+
+# Detailed routing
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+check_antennas
+
+write_db $out/route.odb
+write_def $out/route.def
