@@ -21,3 +21,6 @@ LAYOUT_ERRORS = STA-0366|STA-0363|STA-0349|STA-0350|STA-0471|STA-0364|STA-0365
 
 # Simulation: four-state, with the kit's cell and memory models in their functional form
 SIMULATE = poppy sim -DFUNCTIONAL --timescale 1ns/1ps --seed 1
+
+# Gate-level simulation of a layout netlist: cell models without their timing
+SIMULATE_NETLIST = poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --seed 1
