@@ -154,7 +154,7 @@ bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench
 
 # Continuous integration, the README's test command
-CI_STEPS := model-accuracy cases-check unit four-state bench-check flow-ci
+CI_STEPS := model-accuracy cases-check unit four-state bench-check flow-ci scan-shift check-sram-pins
 
 .PHONY: ci bench-check
 ci:
@@ -164,3 +164,15 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Scan shift through every chain of the netlist stitched after global placement
+scan-shift: $(FLOW)/global.def
+	@mkdir -p $(SIM_OUT)
+	grep '^scan: chain [0-9]* of' $(FLOW)/global.log | awk '{ printf "%x\n", $$5 }' > $(SIM_OUT)/chain_lengths.hex
+	test -s $(SIM_OUT)/chain_lengths.hex
+	cd $(SIM_OUT) && $(SIMULATE_NETLIST) $(KIT_MODELS) $(abspath $(FLOW)/global.v) $(abspath tests/scan_shift_tb.sv) --top scan_shift_tb +lengths=chain_lengths.hex > scan_shift.log 2>&1 || (tail -20 scan_shift.log; false)
+	grep -q "SCAN PASS" $(SIM_OUT)/scan_shift.log && grep "SCAN PASS" $(SIM_OUT)/scan_shift.log
+
+# Every SRAM input pin comes from a flip-flop without reset or a constant
+check-sram-pins: $(FLOW)/synth/$(DESIGN).v
+	python3 scripts/check_sram_pins.py $(FLOW)/synth/$(DESIGN).v
