@@ -396,3 +396,73 @@ chains: 16 core chains of about 594 flip-flops, which leaves room under the
 limit, and the ``hclk`` chain of 96.
 ``test_mode`` bypasses the reset synchronizers so that the resets are
 controlled from their ports during test.
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+The block is a rectangle 1.4 high to 1 wide, so the west edge, which carries
+the converter ports, is the long one. It is sized for 52% utilization, counted
+as placed standard-cell area (without fill) plus macro area, over core area.
+``scripts/outline.py`` derives it from the synthesized cell report: cell area
+without buffers, plus the scan flip-flops' extra area, plus 15% for placement
+buffering, tie cells, the clock tree and hold repair, plus the macros'
+906,254 um2, all over 0.52. For the synthesis of 92,079 cells (1.23 mm2 of
+cells) that gives a core of about 1,850 by 2,593 um and a die of 1,870 by
+2,616 um. Both the routed base database and the ECO database must read within
+0.5 points of 52%.
+
+The eleven macros stand in one column against the east edge, paired into
+sandwiches with one macro mirrored (MX, pins up) below a channel and one
+unmirrored (R0, pins down) above it. From south to north: engine 0's state I
+with coefficient A, engine 0's state Q with coefficient B, the microphonics
+sandwich (two 256x32 side by side below, one above), and engine 1's two
+sandwiches. Each macro's signal pins are spread along its whole bottom edge,
+so a channel carries several hundred nets along its length, and the channel
+height sets how many it can carry. The macros block Metal1 to Metal4, so no
+signal crosses one.
+
+Converter ports and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The converter's front end takes 65% of the period outside the block, counted
+from the clock at the pin, which leaves 35% for the path between the pin and
+the first or last flip-flop: 2.69 ns at 7.692 ns and 2.56 ns at 7.326 ns. An
+output register launches at its clock insertion ``L``. With about 0.40 ns of
+clock-to-output, 0.22 ns to the pin and its load, 5% derate and the setup
+uncertainty of 0.231 ns, the output path needs::
+
+    1.05 * (L + 0.40 + 0.22) + 0.231 <= 2.56 ns
+
+at 136.5 MHz, so ``L`` must stay at or below 1.60 ns at the slow corner. The
+input path, about 0.2 ns from pin to port register, has ample margin. The
+AHB ports take 40% of the 20 ns ``hclk`` period outside, which leaves 12 ns.
+
+Clock tree
+~~~~~~~~~~
+
+The farthest sinks sit about 2.3 mm of wire from the west clock pin, so the
+balanced insertion is well above a nanosecond. The tree is budgeted at a mean
+insertion of at most 1.9 ns at the slow corner, with the converter port
+registers 0.3 to 0.5 ns ahead of the mean. That keeps them inside the 500 ps
+window that sign-off allows around the mean for registers on port paths, and
+below the 1.60 ns output limit. There is no separate short branch to the port
+registers, because one would fall outside that window. The SRAM clock pins
+are clocked a little ahead of their registers, which gives both the read path
+(5.1 to 5.4 ns from clock to data at the slow corner) and the macros' input
+hold (0.85 to 0.97 ns) some room. The tree is frozen before the ECO, so it is
+checked at 7.326 ns as soon as it is built.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal5 and TopMetal1 only, because TopMetal2 belongs to the
+chip. TopMetal1 carries vertical VDD and VSS stripes, which are the block's
+supply pins. Metal5 carries horizontal stripes over the rows and across each
+SRAM's Metal4 supply pins, and Metal1 follows the rows, joined to Metal5 by
+short via stacks. The specification allows 3% static drop per rail. The grid
+is frozen before the ECO while the current rises with the clock by 5%, so it
+is sized for at most 2.5% at 130 MHz. The integration notes give the block's
+own drop from its TopMetal1 pins, so that the chip can budget its part above.
