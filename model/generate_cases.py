@@ -168,8 +168,9 @@ def workload():
     lead = 3
     case.idle(lead)
     phases = [rng.uniform(0, 2 * math.pi) for _ in range(CAVITIES)]
-    for frame in range(201):
-        on = 1 <= frame <= 70 or 121 <= frame <= 170
+    spans = ((1, 70), (121, 170), (221, 290), (321, 370))
+    for frame in range(401):
+        on = any(first <= frame <= last for first, last in spans)
         values = []
         for cavity in range(CAVITIES):
             if on:
@@ -180,7 +181,7 @@ def workload():
                 values.append(0j)
         case.frame(values)
     case.idle(2 * FRAME_CYCLES)
-    for frame in (30, 80, 130, 180):
+    for frame in range(30, 400, 50):
         case.line_sync(lead + FRAME_CYCLES * frame + 5)
     case.keep_states = True
     return case
