@@ -151,7 +151,7 @@ cases-check:
 
 # Function checks of the sign-off command: lock, design, bench and mutants
 bench-check:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Continuous integration, the README's test command
 CI_STEPS := model-accuracy cases-check unit four-state bench-check flow-ci scan-shift check-sram-pins

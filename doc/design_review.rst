@@ -73,7 +73,7 @@ the second.
      - medium
      - The ``run`` bit, reset to 0, under which no coefficient is read and
        every state is written zero.
-     - bench run ``run_bit``, four-state simulation (not yet built)
+     - bench run ``run_bit``, ``make four-state``
    * - P9
      - Hold cells and ECO buffers move utilization by up to a point inside
        one frozen outline.
@@ -94,8 +94,8 @@ the second.
      - high
      - Every flip-flop that drives a macro input has no reset, so the pins
        change only on clock edges, and the contents survive a core reset.
-     - bench run ``core_reset`` (contents survive); structural check of the
-       macro pin drivers (not yet built)
+     - bench run ``core_reset`` (contents survive), ``make check-sram-pins``
+       on the synthesized netlist
    * - S2
      - The core-in-reset flag reaches the bridge's state flip-flops with an
        asynchronous assertion.

@@ -138,7 +138,7 @@ The bridge answers with a two-cycle ERROR response (``hresp`` = 1, first with
 
 IDLE and BUSY transfers, and cycles with ``hsel`` low, get a zero-wait OKAY.
 ``hrdata`` is valid only in the last cycle of a read with OKAY. It keeps the
-last read value otherwise.
+last read value otherwise, and ``hresetn`` clears it to zero.
 
 Requests that meet on one resource
 ----------------------------------

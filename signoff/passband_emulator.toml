@@ -49,3 +49,13 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through reset_sync in each domain"
+
+[[coverage.exclude]]
+module = "register_file"
+text = ["end else if (register_write) begin"]
+reason = "the register bank's clock gate opens only on a write, so no clock edge reaches this block without one"
+
+[[coverage.exclude]]
+module = "sram_2p_256x32"
+text = ["assign rdata = read_collision ? 'x : macro_rdata;"]
+reason = "a read and a write of one address never reach the macro together; the wrapper asserts it, and the X arm exists only to poison such a read in simulation"
