@@ -25,7 +25,7 @@ HASH_grid = $(FLOW)/floorplan.def flow/settings.tcl flow/load.tcl flow/grid.tcl
 HASH_global = $(FLOW)/grid.def flow/settings.tcl flow/load.tcl flow/global.tcl flow/scan_stitch.tcl constraints/func.sdc
 HASH_detail = $(FLOW)/global.def flow/settings.tcl flow/load.tcl flow/detail.tcl constraints/func.sdc
 HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/cts.tcl flow/tree_report.tcl $(TREE_HOOK) constraints/func.sdc
-HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/route.tcl constraints/func.sdc
+HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/route.tcl $(ROUTE_HOOK) constraints/func.sdc
 
 $(FLOW)/hash/floorplan.sha: $(FLOW)/synth/$(DESIGN).v
 $(FLOW)/hash/grid.sha: $(FLOW)/floorplan.def
@@ -176,3 +176,10 @@ scan-shift: $(FLOW)/global.def
 # Every SRAM input pin comes from a flip-flop without reset or a constant
 check-sram-pins: $(FLOW)/synth/$(DESIGN).v
 	python3 scripts/check_sram_pins.py $(FLOW)/synth/$(DESIGN).v
+
+# Hand-off views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF and SDC by mode
+VIEW_CORNERS := slow typ fast
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/$(DESIGN)_$(corner).lib)
+$(FLOW)/views/$(DESIGN)_%.lib: $(FINAL).gds flow/views.tcl
+	FLOW_OUT=$(FLOW) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; false)

@@ -209,18 +209,20 @@ def saturation():
     case.load_set(active, modes)
 
     case.micro_gains((32767, 0, 32767, 32767, 0, -32768))
-    for cavity, (decay, rotate, gain) in ((4, (131071, -131072, 32767)), (5, (-131072, 131071, -32768))):
+    for cavity, (decay, rotate, gain) in ((0, (0, 0, -32768)), (4, (131071, -131072, 32767)),
+                                          (5, (-131072, 131071, -32768))):
         case.resonance(2 * cavity, decay, rotate, gain)
         case.resonance(2 * cavity + 1, 0, 0, gain)
     case.write(LINE_STEP, 0x00100000)
     levels = (32767, -32768, 32767, 32767, 0, -32768)
-    case.micro_points(range(5), lambda cavity, point: levels[cavity] if point % 2 == 0 else levels[cavity] // 3)
+    case.micro_points(range(10), lambda cavity, point: levels[cavity] if point % 2 == 0 else levels[cavity] // 3)
     case.start(active)
 
     case.idle(1)
     high = complex(32767, 32767)
     low = complex(-32768, -32768)
-    for frame in range(61):
+    # long enough for the undamped resonances to reach their clamp
+    for frame in range(121):
         flip = high if frame < 25 else low
         case.frame([high, low, complex(32767, -32768), complex(-32768, 32767), high, flip])
     return case

@@ -37,9 +37,12 @@ Six stay, each for a reason the ports cannot show:
   assertions out.
 * Two clock-gate enables stuck on change power only.
 
-Coverage on the same commit is 98.99% of lines and 98.20% of branches. The
-gaps are the saturation arms of the mechanical unit's resonance sum and
-detuning sum, which no top-level case reaches (the unit testbench does), the
+Coverage on commit a80029e was 98.99% of lines and 98.20% of branches. The
+gaps were the saturation arms of the mechanical unit's resonance sum and
+detuning sum, which no top-level case reached (the unit testbench did), the
 register bank's no-write arm behind its own clock gate, and the X arm of the
-two-port wrapper's collision. The last two are excluded with their reasons in
-the sign-off configuration. The two saturation gaps remain.
+two-port wrapper's collision. The saturation case now runs 120 frames with
+undamped resonances on cavities 0 and 4, so the resonance and detuning sums
+clamp at both ends (the model counts 73 low and 55 high detuning clamps), and
+the RTL matches it. The other two arms are excluded with their reasons in the
+sign-off configuration. With that, lines and branches are both at 100%.

@@ -1,0 +1,40 @@
+# Hand-off views of the routed block: abstract LEF and one timing model per corner
+
+set out $::env(FLOW_OUT)
+source flow/settings.tcl
+
+# One corner a session, so a fast view never takes the slow corner's delays
+set corner $::env(VIEW_CORNER)
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macro_masters {
+  if {[file exists $platform/lef/$macro.lef]} {
+    read_lef $platform/lef/$macro.lef
+  } else {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro $macro_masters {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+}
+
+read_db $out/final/$design.odb
+set clock_tree_built 1
+read_sdc constraints/func.sdc
+read_spef $out/final/$design.spef
+
+# Views
+file mkdir $out/views
+write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef $out/views/$design.lef
+  write_verilog $out/views/$design.v
+  file copy -force $out/final/$design.spef $out/views/$design.spef
+  file copy -force $out/final/$design.gds $out/views/$design.gds
+  file copy -force constraints/func.sdc $out/views/${design}_func.sdc
+  file copy -force constraints/shift.sdc $out/views/${design}_shift.sdc
+}
