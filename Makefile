@@ -24,8 +24,8 @@ HASH_floorplan = $(FLOW)/synth/$(DESIGN).v flow/settings.tcl flow/load.tcl flow/
 HASH_grid = $(FLOW)/floorplan.def flow/settings.tcl flow/load.tcl flow/grid.tcl
 HASH_global = $(FLOW)/grid.def flow/settings.tcl flow/load.tcl flow/global.tcl flow/scan_stitch.tcl constraints/func.sdc
 HASH_detail = $(FLOW)/global.def flow/settings.tcl flow/load.tcl flow/detail.tcl constraints/func.sdc
-HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/cts.tcl flow/tree_report.tcl $(TREE_HOOK) constraints/func.sdc
-HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/route.tcl $(ROUTE_HOOK) constraints/func.sdc
+HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/cts.tcl flow/tree_report.tcl flow/shift_outputs.tcl $(TREE_HOOK) constraints/func.sdc
+HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/route.tcl flow/shift_outputs.tcl $(ROUTE_HOOK) constraints/func.sdc
 
 $(FLOW)/hash/floorplan.sha: $(FLOW)/synth/$(DESIGN).v
 $(FLOW)/hash/grid.sha: $(FLOW)/floorplan.def
@@ -66,7 +66,7 @@ $(FLOW)/%.def: $(FLOW)/hash/%.sha
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 FINAL := $(FLOW)/final/$(DESIGN)
 final: $(FINAL).def
-$(FINAL).def: $(FLOW)/route.def flow/final.tcl
+$(FINAL).def: $(FLOW)/route.def flow/final.tcl flow/shift_outputs.tcl
 	$(STAGE_ENV) $(LAYOUT) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; false)
 
 gds: $(FINAL).gds
@@ -91,7 +91,7 @@ $(FLOW)/congestion.log: $(FLOW)/global.def flow/congestion.tcl
 # Continuous integration runs the flow through global placement, proves its netlist against
 # the RTL, holds the constraints to the limits and the layout to the floorplan and scan plan.
 flow-ci: global equivalence early
-	python3 scripts/check_floorplan.py --def $(FLOW)/global.def --settings flow/settings.tcl --stage placed
+	python3 scripts/check_floorplan.py --def $(FLOW)/global.def --settings flow/settings.tcl --stage global
 
 equivalence: $(FLOW)/equivalence/pass
 $(FLOW)/equivalence/pass: $(FLOW)/global.def

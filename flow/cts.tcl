@@ -36,6 +36,7 @@ detailed_placement
 # Port budgets now count from the tree's mean arrival.
 set clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/shift_outputs.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_wns

@@ -5,6 +5,15 @@ set free_scan_enable 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
+# The legalizer reads a density limit as a hard blockage and would empty the channels, so the
+# limits over the channels end with global placement.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 detailed_placement
 optimize_mirroring
 

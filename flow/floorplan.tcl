@@ -55,48 +55,60 @@ proc snap {value step {direction down}} {
   expr {$steps * $step}
 }
 
+# Sandwiches stand back to back, apart by their two halos, and the channels share the rest of
+# the height. The top sandwich stands against the north edge, so its channel takes what the rows
+# leave over and no cell is trapped behind a macro.
 set row_height 3.78
+set back_gap [expr {2 * $macro_halo}]
 set stack 0.0
 foreach sandwich $macro_column {
   lassign $sandwich below above
-  set stack [expr {$stack + [slot_height $below] + $channel_height + [slot_height $above]}]
+  set stack [expr {$stack + [slot_height $below] + [slot_height $above]}]
 }
 set sandwich_count [llength $macro_column]
-set gap [expr {($core_height - $stack - $sandwich_count * $row_height) / ($sandwich_count - 1)}]
-if {$gap < 0} {
-  error "the macro column needs [format %.1f $stack] um of core height"
+set free [expr {$core_height - $stack - ($sandwich_count - 1) * ($back_gap + $row_height)}]
+set channel [snap [expr {$free / $sandwich_count}] $row_height down]
+if {$channel < $channel_height} {
+  error "the column leaves channels of [format %.1f $channel] um"
 }
 
 set placed {}
 set channels {}
+set gaps {}
 set bottom $margin_y
+set position 0
 foreach sandwich $macro_column {
   lassign $sandwich below above
+  incr position
   set below_top [expr {$bottom + [slot_height $below]}]
-  set above_bottom [expr {$margin_y + [snap [expr {$below_top + $channel_height - $margin_y}] $row_height up]}]
-  set left $core_right
-  foreach pattern $below {
-    set name [find_macro $pattern]
-    lassign [macro_size $name] width height
-    set left [expr {$left - $width}]
-    place_macro -macro_name $name -location [list $left $bottom] -orientation MX -exact
-    lappend placed $name
-    set left [expr {$left - $macro_spacing}]
+  if {$position == $sandwich_count} {
+    set above_bottom [expr {$core_top - [slot_height $above]}]
+  } else {
+    set above_bottom [expr {$margin_y + [snap [expr {$below_top + $channel - $margin_y}] $row_height up]}]
   }
-  set channel_left [expr {$left + $macro_spacing}]
-  set left $core_right
-  foreach pattern $above {
-    set name [find_macro $pattern]
-    lassign [macro_size $name] width height
-    set left [expr {$left - $width}]
-    place_macro -macro_name $name -location [list $left $above_bottom] -orientation R0 -exact
-    lappend placed $name
-    set left [expr {$left - $macro_spacing}]
+  set lefts {}
+  foreach side {below above} orientation {MX R0} y [list $bottom $above_bottom] {
+    set left $core_right
+    foreach pattern [set $side] {
+      set name [find_macro $pattern]
+      lassign [macro_size $name] width height
+      set left [expr {$left - $width}]
+      place_macro -macro_name $name -location [list $left $y] -orientation $orientation -exact
+      lappend placed $name
+      set left [expr {$left - $macro_spacing}]
+    }
+    lappend lefts [expr {$left + $macro_spacing}]
   }
-  set channel_left [expr {min($channel_left, $left + $macro_spacing)}]
-  lappend channels [list $channel_left $below_top $core_right $above_bottom]
+  lappend channels [list [tcl::mathfunc::min {*}$lefts] $below_top $core_right $above_bottom]
   set top [expr {$above_bottom + [slot_height $above]}]
-  set bottom [expr {$margin_y + [snap [expr {$top + $gap - $margin_y}] $row_height down]}]
+  set bottom [expr {$margin_y + [snap [expr {$top + $back_gap - $margin_y}] $row_height up]}]
+  lappend gaps [list [expr {[lindex $lefts 1] - $macro_halo}] $top $core_right $bottom]
+}
+if {$top > $core_top + 1e-6} {
+  error "the macro column overruns the core by [format %.2f [expr {$top - $core_top}]] um"
+}
+foreach channel $channels {
+  puts [format "floorplan: channel %.2f um high from y %.2f" [expr {[lindex $channel 3] - [lindex $channel 1]}] [lindex $channel 1]]
 }
 if {[llength $placed] != [llength $macros]} {
   error "the column places [llength $placed] of [llength $macros] macros"
@@ -115,6 +127,9 @@ foreach name $placed {
   set x1 [expr {min($core_right, [ord::dbu_to_microns [$box xMax]] + $macro_halo)}]
   set y1 [expr {min($core_top, [ord::dbu_to_microns [$box yMax]] + $macro_halo)}]
   create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+foreach gap [lrange $gaps 0 end-1] {
+  create_blockage -region $gap
 }
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1

@@ -4,6 +4,7 @@ read_db $out/cts.odb
 set free_scan_enable 1
 set clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/shift_outputs.tcl
 source $platform/setRC.tcl
 
 # Global routing
@@ -33,6 +34,16 @@ global_connect
 
 # Detailed routing
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# Hold on the SRAM inputs read 0.06 ns short on extracted wires after repair on the global routes,
+# so timing is repaired once more on the routed design.
+define_process_corner -ext_model_index 0 X
+set extraction_options [list -ext_model_file $platform/IHP_rcx_patterns.rules]
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
+global_connect
+check_placement -verbose
 check_antennas
 
 write_db $out/route.odb

@@ -11,13 +11,13 @@ set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
 # Outline in um, 1.4 high to 1 wide, for 52% utilization by scripts/outline.py
-set core_width 1849.92
-set core_height 2593.08
+set core_width 1811.52
+set core_height 2543.94
 set margin_x 10.08
 set margin_y 11.34
 
 # Share of the placed cell area that the tree, hold cells and timing repair add later
-set closure_growth 0.065
+set closure_growth 0.025
 
 # Macro column against the east edge, from the south.
 # Each sandwich is {below above}: the first is mirrored with its pins up, the second faces it with
@@ -29,7 +29,8 @@ set macro_column {
   {u_state_i1.* u_coef_a1.*}
   {u_state_q1.* u_coef_b1.*}
 }
-set channel_height 90.0
+# Least channel height. The channels share the height that the macros leave.
+set channel_height 200.0
 set macro_spacing 0.0
 set macro_halo 4.0
 set mouth_keepout 30.0
@@ -74,12 +75,15 @@ set place_density 0.55
 # levels and 3.9 ns of insertion, so the builder spaces its own buffers.
 set tree_cluster_size 8
 set tree_skew_limit 0.15
-set port_register_lead 0.4
+# The tree lands the port registers about 0.05 ns short of the lead asked for, and a mean near
+# 2.0 ns needs them 0.4 ns ahead for the output budget at 136.5 MHz.
+set port_register_lead 0.45
 set sram_clock_lead 0.3
 set setup_margin 0.0
 set hold_margin 0.1
 
 # Routing and fill
+set routed_hold_margin 0.05
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -187,7 +187,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--stage", choices=("placed", "routed"), required=True)
+    parser.add_argument("--stage", choices=("global", "placed", "routed"), required=True)
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -231,7 +231,7 @@ def main():
     macro_area = sum(cells[component["master"]]["size"][0] * cells[component["master"]]["size"][1]
                      for component in macros.values())
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    growth = settings["closure_growth"] if arguments.stage == "placed" else 0.0
+    growth = settings["closure_growth"] if arguments.stage != "routed" else 0.0
     expected = 100.0 * (cell_area * (1.0 + growth) + macro_area) / core_area
     figures.append(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2")
     figures.append(f"utilization {utilization:.2f}%, {expected:.2f}% with {growth:.0%} closure growth")
@@ -284,7 +284,8 @@ def main():
         mouth = [box for kind, box in layout["blockages"] if kind == "soft"
                  and abs(box[2] - left) < 1.0 and box[2] - box[0] >= settings["mouth_keepout"] - 0.01
                  and box[1] <= below_top + 0.01 and box[3] >= above_bottom - 0.01]
-        if not partial:
+        # The density limits serve global placement alone, and the flow drops them before legalizing.
+        if not partial and arguments.stage == "global":
             faults.append(f"sandwich {position} has no density limit over its channel")
         if not mouth:
             faults.append(f"sandwich {position} has no keep-out at its channel mouth")

@@ -11,10 +11,10 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN_X = 10.08
 MARGIN_Y = 11.34
-# Scan twins replace each flop. Placement and its repairs then add about 7%, a tie cell for
-# each flop without reset 3.5%, and the tree and hold repair about 4%.
+# Scan twins replace each flop. From that netlist to the routed database, tie cells, repairs, the
+# tree and hold cells added 10.5% on the stacked column, and the ECO's cells come on top.
 SCAN_TWINS = {"sg13g2_dfrbpq_1": 63.504, "sg13g2_dfrbpq_2": 72.576, "sg13g2_dfrbp_1": 68.9472}
-CLOSURE = 0.15
+CLOSURE = 0.11
 
 
 def main():

@@ -23,6 +23,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The bridge serves NONSEQ and SEQ transfers alike, so synthesis keeps only htrans[1].
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells a transfer from IDLE or BUSY"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -49,6 +55,21 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_request", "u_loader.acknowledge"]
+reason = "four-phase request and acknowledge of the AHB handshake, each taken through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_write", "u_bridge.core_address", "u_bridge.core_wdata"]
+reason = "the bridge holds the transfer from request to acknowledge, and the loader captures it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_loader.acknowledge_rdata"]
+reason = "read data held while acknowledge is high, taken by the bridge after the synchronized acknowledge"
 
 [[coverage.exclude]]
 module = "register_file"
