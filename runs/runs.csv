@@ -3,3 +3,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 2,2026-12-22,75d51b1,synthesis,,,,,,1235000,,93085 cells and 9181 flops after the engine and mechanical area work
 3,2026-12-22,75d51b1,detailed placement,-0.04,-0.04,,136851,,,48.9,worst path: loader read-back mux behind a coefficient macro
 4,2026-12-22,662cfa2,synthesis,,,,,,1264421,,93429 cells and 9587 flops with the loader capture registers
+5,2026-12-22,e3c1cb4,GDS (signed off once),0.245,0,-0.105,127,0,1478593,51.75,sign-off FAIL: structure crossings electrical slack rtl record; IR 2.63%; power 97.2 mW
+6,2026-12-22,e3c1cb4,GDS,0.03,0,-0.03,,0,,51.80,shift output hold repaired in the flow; not signed off
