@@ -36,7 +36,6 @@ detailed_placement
 # Port budgets now count from the tree's mean arrival.
 set clock_tree_built 1
 read_sdc $::env(SDC)
-source flow/shift_outputs.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_wns
@@ -45,6 +44,12 @@ report_worst_slack -min
 # Setup, then hold with a margin for the SRAM inputs
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# The converter outputs must change after the mean clock arrival for scan shift and settle within
+# the function budget from the clock pin, a window of about 0.2 ns at the slow corner. Their hold
+# is repaired on its own with a small margin, so that the shift requirement does not spend the
+# function budget.
+source flow/shift_outputs.tcl
+repair_timing -hold -hold_margin $output_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -18,6 +18,32 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Chains follow the first placement, then the placement settles around them.
 source flow/scan_stitch.tcl
 
+# Every port but the clocks meets one buffer, so that the outside sees a single known pin and
+# the repairs behind it stay inside the block. buffer_ports leaves out inputs under case analysis,
+# such as test_mode, and those get a buffer of their own below.
+buffer_ports -inputs -outputs
+set unbuffered 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in $clock_ports || [$net getSigType] ni {SIGNAL}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  # An unread input, as listed for the sign-off, stays without a buffer.
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getMaster] ne "NULL"
+      && [[[[lindex $iterms 0] getInst] getMaster] getName] in $port_buffer_masters} {
+    continue
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]
+  insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+    -buffer_name ${name}port -net_name ${name}port
+  incr unbuffered
+}
+puts "ports: $unbuffered more ports buffered after buffer_ports"
+
 # Each flop without a reset ties RESET_B high, so one tie net reached 6,700 pins across the die.
 # A tie cell beside each load keeps those wires out of the routing and the fanout within limits.
 foreach tie_pin {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {

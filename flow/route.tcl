@@ -4,7 +4,6 @@ read_db $out/cts.odb
 set free_scan_enable 1
 set clock_tree_built 1
 read_sdc $::env(SDC)
-source flow/shift_outputs.tcl
 source $platform/setRC.tcl
 
 # Global routing
@@ -21,6 +20,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# The converter outputs' shift hold with its own small margin, as in the tree stage
+source flow/shift_outputs.tcl
+repair_timing -hold -hold_margin $output_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repaired.rpt
 

@@ -36,6 +36,11 @@ set macro_halo 4.0
 set mouth_keepout 30.0
 set channel_density 0.5
 
+# Ports that the clock tree drives, and the buffer at every other port
+set clock_ports {clk_core hclk}
+set port_buffer_cell sg13g2_buf_2
+set port_buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Pins, by edge
 set west_pins {clk_core rst_core_n cv_drive_valid cv_drive_index* cv_drive_iq* cv_out_valid cv_out_index* cv_out_iq*}
 set west_span 600.0
@@ -75,12 +80,17 @@ set place_density 0.55
 # levels and 3.9 ns of insertion, so the builder spaces its own buffers.
 set tree_cluster_size 8
 set tree_skew_limit 0.15
-# The tree lands the port registers about 0.05 ns short of the lead asked for, and a mean near
-# 2.0 ns needs them 0.4 ns ahead for the output budget at 136.5 MHz.
-set port_register_lead 0.45
+# The tree lands the port registers about 0.05 ns short of the lead asked for. The outputs must
+# settle within the function budget at the slow corner and change after the mean arrival in scan
+# shift at the fast corner, where the lead is about 0.63 of the slow one and a hold cell is about
+# 2.8 times slower at the slow corner. A lead of 0.45 needed 0.11 ns of hold cells at the fast
+# corner, which cost about 0.3 ns of the output budget at the slow one; near 0.3 the two balance.
+set port_register_lead 0.35
 set sram_clock_lead 0.3
 set setup_margin 0.0
 set hold_margin 0.1
+# Hold margin of the converter outputs in scan shift
+set output_hold_margin 0.03
 
 # Routing and fill
 set routed_hold_margin 0.05
