@@ -32,7 +32,7 @@ module drive_staging (
   logic        abort;
   logic        word_taken;
 
-  logic [31:0] buffer [CAVITIES];
+  logic [31:0] buffer [CAVITIES-1:0];
   logic        issuing;
   logic [3:0]  slot;
   logic [31:0] slot_word;

@@ -223,7 +223,7 @@ module mechanical_detuning (
   assign power_write = square_second;
 
   // Power bank
-  logic [15:0] power [CAVITIES];
+  logic [15:0] power [CAVITIES-1:0];
   logic [15:0] power_bus;
 
   assign power_bus = run ? power_value : 16'd0;
@@ -251,8 +251,8 @@ module mechanical_detuning (
   end
 
   // Resonance banks
-  logic signed [23:0] state_re [RESONANCES];
-  logic signed [23:0] state_im [RESONANCES];
+  logic signed [23:0] state_re [RESONANCES-1:0];
+  logic signed [23:0] state_im [RESONANCES-1:0];
   logic        [23:0] state_re_bus;
   logic        [23:0] state_im_bus;
   logic        [RESONANCES-1:0] state_re_write;

@@ -61,10 +61,10 @@ module mode_engine #(
   logic        pending;
   logic        cancel;
 
-  logic        token_valid [0:AT_PAIR];
-  logic [3:0]  token_slot  [0:AT_PAIR];
-  logic        token_live  [0:AT_WRITE];
-  logic        token_run   [0:AT_READ-1];
+  logic        token_valid [AT_PAIR:0];
+  logic [3:0]  token_slot  [AT_PAIR:0];
+  logic        token_live  [AT_WRITE:0];
+  logic        token_run   [AT_READ-1:0];
 
   logic        busy;
   logic        walk;
@@ -196,11 +196,11 @@ module mode_engine #(
   assign sensitivity      = coefficient_b[31:18];
 
   // Coefficients carried with the slot
-  logic signed [26:0] decay_re         [0:8];
-  logic signed [26:0] decay_im         [0:8];
-  logic signed [17:0] drive_coupling   [0:10];
-  logic signed [15:0] probe_coupling   [0:16];
-  logic signed [15:0] reflect_coupling [0:16];
+  logic signed [26:0] decay_re         [8:0];
+  logic signed [26:0] decay_im         [8:0];
+  logic signed [17:0] drive_coupling   [10:0];
+  logic signed [15:0] probe_coupling   [16:0];
+  logic signed [15:0] reflect_coupling [16:0];
 
   always_ff @(posedge gated_clk) begin
     decay_re[4]         <= capture_decay_re;
@@ -324,8 +324,8 @@ module mode_engine #(
   // c' saturation at I, c're + c'im at I + 1
   logic signed [26:0] rotated_re;
   logic signed [26:0] rotated_im;
-  logic signed [26:0] multiply_re [0:3];
-  logic signed [26:0] multiply_im [0:3];
+  logic signed [26:0] multiply_re [3:0];
+  logic signed [26:0] multiply_im [3:0];
   logic signed [27:0] multiply_sum;
 
   always_ff @(posedge gated_clk) begin
@@ -513,8 +513,8 @@ module mode_engine #(
   assign pi_im     = state_q_wdata[31:16];
 
   // Output samples t, held for the products at I + 7
-  logic signed [17:0] top_re [0:7];
-  logic signed [17:0] top_im [0:7];
+  logic signed [17:0] top_re [7:0];
+  logic signed [17:0] top_im [7:0];
 
   always_ff @(posedge gated_clk) begin
     top_re[5] <= state_i_wdata[31:14];

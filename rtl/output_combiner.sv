@@ -23,12 +23,12 @@ module output_combiner (
   localparam int PARTS = 4;
   localparam logic signed [36:0] HALF = 37'sd16384;
 
-  logic signed [34:0] engine0_part [PARTS];
-  logic signed [34:0] engine1_part [PARTS];
-  logic signed [36:0] sum [PARTS];
+  logic signed [34:0] engine0_part [PARTS-1:0];
+  logic signed [34:0] engine1_part [PARTS-1:0];
+  logic signed [36:0] sum [PARTS-1:0];
   logic               sum_valid;
   logic [2:0]         sum_cavity;
-  logic [15:0]        rounded [PARTS];
+  logic [15:0]        rounded [PARTS-1:0];
 
   assign engine0_part[0] = engine0_pair_probe_re;
   assign engine0_part[1] = engine0_pair_probe_im;
