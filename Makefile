@@ -74,12 +74,16 @@ $(FINAL).gds: $(FINAL).def scripts/stream_gds.py
 	python3 scripts/stream_gds.py --def $(FINAL).def --top $(DESIGN) --out $@ --macros $(MACROS) > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; false)
 
 # Everything from the RTL to GDS, then the sign-off command and the project's own checks. The
-# checks all run, and the target fails if any of them failed.
+# checks all run, and the target fails if any of them failed. RECORD=--record renews the sign-off
+# record in runs/signoff.csv, which is then committed.
+RECORD ?=
 signoff: $(FINAL).gds
 	@failed=0; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --settings flow/settings.tcl --stage routed || failed=1; \
 	$(MAKE) --no-print-directory four-state || failed=1; \
-	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW) --out build/signoff/$(DESIGN) || failed=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v || failed=1; \
+	$(MAKE) --no-print-directory check-sram-pins || failed=1; \
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW) $(RECORD) --out build/signoff/$(DESIGN) || failed=1; \
 	exit $$failed
 
 # Global routing of the global placement, for its overflow
@@ -165,12 +169,14 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Scan shift through every chain of the netlist stitched after global placement
+# Scan shift through every chain of the netlist stitched after global placement, or of the routed
+# netlist with SCAN_NETLIST=$(FINAL).v
+SCAN_NETLIST ?= $(FLOW)/global.v
 scan-shift: $(FLOW)/global.def
 	@mkdir -p $(SIM_OUT)
 	grep '^scan: chain [0-9]* of' $(FLOW)/global.log | awk '{ printf "%x\n", $$5 }' > $(SIM_OUT)/chain_lengths.hex
 	test -s $(SIM_OUT)/chain_lengths.hex
-	cd $(SIM_OUT) && $(SIMULATE_NETLIST) $(KIT_MODELS) $(abspath $(FLOW)/global.v) $(abspath tests/scan_shift_tb.sv) --top scan_shift_tb +lengths=chain_lengths.hex > scan_shift.log 2>&1 || (tail -20 scan_shift.log; false)
+	cd $(SIM_OUT) && $(SIMULATE_NETLIST) $(KIT_MODELS) $(abspath $(SCAN_NETLIST)) $(abspath tests/scan_shift_tb.sv) --top scan_shift_tb +lengths=chain_lengths.hex > scan_shift.log 2>&1 || (tail -20 scan_shift.log; false)
 	grep -q "SCAN PASS" $(SIM_OUT)/scan_shift.log && grep "SCAN PASS" $(SIM_OUT)/scan_shift.log
 
 # Every SRAM input pin comes from a flip-flop without reset or a constant
@@ -183,3 +189,12 @@ VIEW_CORNERS := slow typ fast
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/$(DESIGN)_$(corner).lib)
 $(FLOW)/views/$(DESIGN)_%.lib: $(FINAL).gds flow/views.tcl
 	FLOW_OUT=$(FLOW) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; false)
+
+# Clock tree and slack of the routed base design at 136.5 MHz, ahead of the timing ECO: the
+# configuration with the 7.326 ns functional SDC in place of the 130 MHz one
+.PHONY: eco-clock-check
+eco-clock-check: $(FINAL).gds
+	@mkdir -p build/eco_clock
+	sed 's#constraints/func.sdc#constraints/func_eco.sdc#' signoff/$(DESIGN).toml > build/eco_clock/$(DESIGN).toml
+	grep -q 'constraints/func_eco.sdc' build/eco_clock/$(DESIGN).toml
+	signoff run build/eco_clock/$(DESIGN).toml -D flow=$(FLOW) --only clocks,slack --out build/signoff/eco_clock
