@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who
-had only the requirements and the plan. They worked concrete cases through
-it and reported the faults they could show. The table keeps each failing
-case, the fix that went into the specification, and the test or run that
-covers it. Findings P1 to P10 come from the first review and S1 to S6 from
-the second.
+The plan was read against the requirements before design work, by working
+concrete cases through it, and findings P1 to P10 are that review's. S1 to S6
+are six further failing cases found against the specification before RTL
+freeze. The table keeps each case, the fix that went into the specification,
+and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
