@@ -409,10 +409,12 @@ as placed standard-cell area (without fill) plus macro area, over core area.
 ``scripts/outline.py`` derives it from the synthesized cell report: cell area
 without buffers, plus the scan flip-flops' extra area, plus 15% for placement
 buffering, tie cells, the clock tree and hold repair, plus the macros'
-906,254 um2, all over 0.52. For the synthesis of 92,079 cells (1.23 mm2 of
-cells) that gives a core of about 1,850 by 2,593 um and a die of 1,870 by
-2,616 um. Both the routed base database and the ECO database must read within
-0.5 points of 52%.
+906,254 um2, all over 0.52. The outline was then set from the routed design
+so that it reads 52% with room for the closure's hold cells and the ECO's
+buffers: a core of 1,811.52 by 2,543.94 um (4,608,398 um2) inside a die of
+1,831.68 by 2,566.62 um (4,701,227 um2), margins of 10.08 um at the sides and
+11.34 um at the top and bottom. Run 7 reads 51.90% on it. Both the routed base
+database and the ECO database must read within 0.5 points of 52%.
 
 The eleven macros stand in one column against the east edge, paired into
 sandwiches with one macro mirrored (MX, pins up) below a channel and one
@@ -437,7 +439,18 @@ uncertainty of 0.231 ns, the output path needs::
     1.05 * (L + 0.40 + 0.22) + 0.231 <= 2.56 ns
 
 at 136.5 MHz, so ``L`` must stay at or below 1.60 ns at the slow corner. The
-input path, about 0.2 ns from pin to port register, has ample margin. The
+input path, about 0.2 ns from pin to port register, has ample margin.
+
+Scan shift times every port from the mean clock arrival, with no time outside
+for hold, so the converter outputs must also change after the mean arrival at
+every corner. The port registers run ahead of the mean, so their outputs need
+some delay at the fast corner, and a delay cell costs about 2.8 times as much
+at the slow corner as it gains at the fast one. The outputs thus have a window
+of a few tenths of a nanosecond: late enough for shift hold at the fast corner
+and early enough for the function budget at the slow one. The port registers
+lead the mean by about 0.3 ns, where the two balance, and the flow repairs
+the shift hold of these outputs separately, with a smaller margin than the
+SRAM inputs take. The
 AHB ports take 40% of the 20 ns ``hclk`` period outside, which leaves 12 ns.
 
 Clock tree
@@ -466,3 +479,14 @@ short via stacks. The specification allows 3% static drop per rail. The grid
 is frozen before the ECO while the current rises with the clock by 5%, so it
 is sized for at most 2.5% at 130 MHz. The integration notes give the block's
 own drop from its TopMetal1 pins, so that the chip can budget its part above.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4a65f19, after the sign-off's RTL comparison
+called for descending array ranges. Run 7 signed off that RTL at 130 MHz with
+100% line and branch coverage, a check that continuous integration also
+runs, and the outline
+above is the one for the locked limits. An RTL change after freeze needs a
+reason from a report, a review finding or a failing test, and is named with
+it in the commit.

@@ -12,4 +12,5 @@ read_def $::env(PICTURE_DEF)
 
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 1400 $::env(PICTURE)
+# Wide enough to read the macro names, small enough to commit
+save_image -width 600 $::env(PICTURE)
