@@ -8,7 +8,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 UNITS := drive_staging mode_engine output_combiner mechanical_detuning register_file coefficient_loader ahb_bridge
 STAGE_ENV = FLOW_OUT=$(FLOW) NETLIST=$(FLOW)/synth/$(DESIGN).v SDC=constraints/func.sdc
 
-.PHONY: synth units floorplan grid global detail cts route final gds signoff congestion flow-ci equivalence early check-floorplan picture routed-picture clean-flow
+.PHONY: synth units floorplan grid global detail cts route closure final gds signoff congestion flow-ci equivalence early check-floorplan picture routed-picture clean-flow
 .DELETE_ON_ERROR:
 
 # Each stage reruns when the content of its inputs changes, not their dates. A hash file is
@@ -20,12 +20,13 @@ $(FLOW)/hash/%.sha: FORCE
 FORCE:
 
 HASH_synth = $(RTL) tools/synth.tcl constraints/func.sdc
-HASH_floorplan = $(FLOW)/synth/$(DESIGN).v flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc
+HASH_floorplan = $(FLOW)/synth/$(DESIGN).v flow/settings.tcl flow/load.tcl flow/rc.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc
 HASH_grid = $(FLOW)/floorplan.def flow/settings.tcl flow/load.tcl flow/grid.tcl
-HASH_global = $(FLOW)/grid.def flow/settings.tcl flow/load.tcl flow/global.tcl flow/scan_stitch.tcl constraints/func.sdc
-HASH_detail = $(FLOW)/global.def flow/settings.tcl flow/load.tcl flow/detail.tcl constraints/func.sdc
-HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/cts.tcl flow/tree_report.tcl flow/shift_outputs.tcl $(TREE_HOOK) constraints/func.sdc
-HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/route.tcl flow/shift_outputs.tcl $(ROUTE_HOOK) constraints/func.sdc
+HASH_global = $(FLOW)/grid.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/global.tcl flow/scan_stitch.tcl constraints/func.sdc
+HASH_detail = $(FLOW)/global.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/detail.tcl constraints/func.sdc
+HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/cts.tcl flow/tree_report.tcl flow/shift_outputs.tcl $(TREE_HOOK) constraints/func.sdc
+HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/route.tcl flow/shift_outputs.tcl $(ROUTE_HOOK) constraints/func.sdc
+HASH_closure = $(FLOW)/route.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/closure.tcl flow/shift_outputs.tcl constraints/func.sdc
 
 $(FLOW)/hash/floorplan.sha: $(FLOW)/synth/$(DESIGN).v
 $(FLOW)/hash/grid.sha: $(FLOW)/floorplan.def
@@ -33,6 +34,7 @@ $(FLOW)/hash/global.sha: $(FLOW)/grid.def
 $(FLOW)/hash/detail.sha: $(FLOW)/global.def
 $(FLOW)/hash/cts.sha: $(FLOW)/detail.def
 $(FLOW)/hash/route.sha: $(FLOW)/cts.def
+$(FLOW)/hash/closure.sha: $(FLOW)/route.def
 
 # Synthesis
 synth: $(FLOW)/synth/$(DESIGN).v
@@ -57,6 +59,7 @@ global: $(FLOW)/global.def
 detail: $(FLOW)/detail.def
 cts: $(FLOW)/cts.def
 route: $(FLOW)/route.def
+closure: $(FLOW)/closure.def
 
 $(FLOW)/%.def: $(FLOW)/hash/%.sha
 	$(STAGE_ENV) $(LAYOUT) flow/$*.tcl > $(FLOW)/$*.log 2>&1 || (tail -20 $(FLOW)/$*.log; false)
@@ -66,7 +69,7 @@ $(FLOW)/%.def: $(FLOW)/hash/%.sha
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 FINAL := $(FLOW)/final/$(DESIGN)
 final: $(FINAL).def
-$(FINAL).def: $(FLOW)/route.def flow/final.tcl flow/shift_outputs.tcl
+$(FINAL).def: $(FLOW)/closure.def flow/final.tcl flow/rc.tcl flow/parasitics.tcl flow/shift_outputs.tcl
 	$(STAGE_ENV) $(LAYOUT) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; false)
 
 gds: $(FINAL).gds
@@ -88,7 +91,7 @@ signoff: $(FINAL).gds
 
 # Global routing of the global placement, for its overflow
 congestion: $(FLOW)/congestion.log
-$(FLOW)/congestion.log: $(FLOW)/global.def flow/congestion.tcl
+$(FLOW)/congestion.log: $(FLOW)/global.def flow/congestion.tcl flow/rc.tcl
 	$(STAGE_ENV) $(LAYOUT) flow/congestion.tcl > $@.new 2>&1 || (tail -20 $@.new; false)
 	mv $@.new $@
 

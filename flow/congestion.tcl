@@ -3,7 +3,7 @@ source flow/load.tcl
 read_db $out/global.odb
 set free_scan_enable 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 # Congestion of the global placement, with the capacity cuts that routing will use
 foreach {layer adjustment} $layer_adjustments {

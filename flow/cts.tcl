@@ -3,7 +3,7 @@ source flow/load.tcl
 read_db $out/detail.odb
 set free_scan_enable 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 # Registers at the converter ports
 set converter_inputs [get_ports {cv_drive_valid cv_drive_index[*] cv_drive_iq[*]}]
@@ -44,12 +44,9 @@ report_worst_slack -min
 # Setup, then hold with a margin for the SRAM inputs
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# The converter outputs must change after the mean clock arrival for scan shift and settle within
-# the function budget from the clock pin, a window of about 0.2 ns at the slow corner. Their hold
-# is repaired on its own with a small margin, so that the shift requirement does not spend the
-# function budget.
-source flow/shift_outputs.tcl
-repair_timing -hold -hold_margin $output_hold_margin
+# The converter outputs' scan-shift hold is left to closure on the routed design: their window
+# between the function budget at the slow corner and shift hold at the fast one is a few tens of
+# picoseconds wide, narrower than the estimates here are true.
 detailed_placement
 check_placement -verbose
 

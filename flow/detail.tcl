@@ -3,7 +3,7 @@ source flow/load.tcl
 read_db $out/global.odb
 set free_scan_enable 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 # The legalizer reads a density limit as a hard blockage and would empty the channels, so the
 # limits over the channels end with global placement.

@@ -1,10 +1,11 @@
 source flow/settings.tcl
 source flow/load.tcl
-read_db $out/route.odb
+read_db $out/closure.odb
 set clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/shift_outputs.tcl
-source $platform/setRC.tcl
+set lef_cut_resistance 1
+source flow/rc.tcl
 
 # Views for sign-off, written before extraction drops the router's patches
 file mkdir $out/final
@@ -14,11 +15,8 @@ write_verilog $out/final/$design.v
 write_sdc $out/final/$design.sdc
 
 # Timing on extracted wires, which the timer sees only once read back from SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/final/$design.spef
-read_spef -corner slow $out/final/$design.spef
-read_spef -corner fast $out/final/$design.spef
+source flow/parasitics.tcl
+corner_parasitics $out/final/$design
 report_design_area
 report_tns
 report_wns

@@ -5,7 +5,7 @@ read_verilog $::env(NETLIST)
 link_design $design
 set free_scan_enable 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 # Outline
 set core_right [expr {$margin_x + $core_width}]

@@ -3,7 +3,7 @@ source flow/load.tcl
 read_db $out/grid.odb
 set free_scan_enable 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 # Timing-driven placement weights the nets of late paths and spreads registers along long late
 # ways, which keeps the SRAM capture registers at the channel pins. The field is under 40% full,

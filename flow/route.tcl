@@ -4,7 +4,8 @@ read_db $out/cts.odb
 set free_scan_enable 1
 set clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
+set lef_cut_resistance 1
+source flow/rc.tcl
 
 # Global routing
 foreach {layer adjustment} $layer_adjustments {
@@ -20,9 +21,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# The converter outputs' shift hold with its own small margin, as in the tree stage
-source flow/shift_outputs.tcl
-repair_timing -hold -hold_margin $output_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repaired.rpt
 
@@ -41,6 +39,9 @@ detailed_route -output_drc $out/route_drc.rpt -verbose 1
 # so timing is repaired once more on the routed design.
 define_process_corner -ext_model_index 0 X
 set extraction_options [list -ext_model_file $platform/IHP_rcx_patterns.rules]
+# The repair extracts at one capacitance for both corners, 12% under the sign-off's at the slow
+# corner, so it aims for a setup margin that covers that on the paths with the most wire.
+set setup_margin $routed_setup_margin
 if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
 }

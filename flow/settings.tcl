@@ -58,7 +58,6 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Power grid
 set rail_width 0.44
 set metal5_width 2.2
-set metal5_pitch 37.8
 set macro_metal5_pitch 15.12
 set top_width 5.0
 set top_pitch 75.6
@@ -80,20 +79,27 @@ set place_density 0.55
 # levels and 3.9 ns of insertion, so the builder spaces its own buffers.
 set tree_cluster_size 8
 set tree_skew_limit 0.15
-# The tree lands the port registers about 0.05 ns short of the lead asked for. The outputs must
-# settle within the function budget at the slow corner and change after the mean arrival in scan
-# shift at the fast corner, where the lead is about 0.63 of the slow one and a hold cell is about
-# 2.8 times slower at the slow corner. A lead of 0.45 needed 0.11 ns of hold cells at the fast
-# corner, which cost about 0.3 ns of the output budget at the slow one; near 0.3 the two balance.
+# The tree lands the port registers about 0.03 ns short of the lead asked for. The converter
+# outputs must settle within the function budget at the slow corner and change after the mean
+# arrival in scan shift at the fast corner, where a delay cell costs about 2.8 times what it
+# gives; a smaller lead needs fewer such cells. A lead asked of 0.23 ns landed at 0.15 ns with
+# the same mean arrival of 1.75 ns; with stronger output buffers as well, 0.24 ns gave a tree of
+# 15 levels and 2.21 ns, against 11 levels and 1.74 ns here. The lead stays at 0.35 ns, within
+# the plan's 0.3 to 0.5 ns, for the function budget at 130 MHz.
 set port_register_lead 0.35
 set sram_clock_lead 0.3
 set setup_margin 0.0
 set hold_margin 0.1
-# Hold margin of the converter outputs in scan shift
-set output_hold_margin 0.03
 
 # Routing and fill
-set routed_hold_margin 0.05
+set routed_hold_margin 0.02
+set routed_setup_margin 0.05
+# Closure on the sign-off's parasitics after routing
+set closure_rounds 2
+set closure_setup_margin 0.02
+set closure_hold_margin 0.02
+# Wire capacitance by corner against the extraction, as the sign-off takes it
+set corner_capacitance_scale {slow 1.12 fast 0.88}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

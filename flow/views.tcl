@@ -25,7 +25,12 @@ foreach macro $macro_masters {
 read_db $out/final/$design.odb
 set clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef $out/final/$design.spef
+# The corner's own parasitics: the slow and fast copies carry the corner's capacitance unit
+if {$corner eq "typ"} {
+  read_spef $out/final/$design.spef
+} else {
+  read_spef $out/final/${design}_$corner.spef
+}
 
 # Views
 file mkdir $out/views
