@@ -16,7 +16,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset [expr {$top_pitch / 4}] -spacing [expr {$top_pitch / 2 - $top_width}] -extend_to_boundary
 # Every rail is joined to each TopMetal1 stripe of its net by a via stack, so no rail carries
-# current further than a quarter of the stripe pitch. Metal5 stripes over the rows had to be
+# current further than half the stripe pitch. Metal5 stripes over the rows had to be
 # joined to the rails below them by one via array along the whole overlap: unbounded it put a wall
 # on Metal2 to Metal4 every 18.9 um, which no vertical route could cross, and bounded to two
 # columns it fed a rail of 1 mm at one point, where the sign-off read 2.99% of static drop.
