@@ -201,3 +201,14 @@ eco-clock-check: $(FINAL).gds
 	sed 's#constraints/func.sdc#constraints/func_eco.sdc#' signoff/$(DESIGN).toml > build/eco_clock/$(DESIGN).toml
 	grep -q 'constraints/func_eco.sdc' build/eco_clock/$(DESIGN).toml
 	signoff run build/eco_clock/$(DESIGN).toml -D flow=$(FLOW) --only clocks,slack --out build/signoff/eco_clock
+
+# Window of each converter output on the sign-off's parasitics of the last whole run: setup at
+# the slow corner in function at WINDOW_PERIOD, against scan-shift hold at the fast corner
+WINDOW_PERIOD ?= 7.326
+PARASITICS := build/signoff/$(DESIGN)/parasitics
+.PHONY: output-window
+output-window:
+	@mkdir -p build/window
+	FLOW_OUT=$(FLOW) WINDOW_CORNER=slow WINDOW_SDC=constraints/func.sdc WINDOW_PERIOD=$(WINDOW_PERIOD) WINDOW_SPEF=$(PARASITICS)/slow_1p08V_125C.spef $(LAYOUT) flow/output_window.tcl > build/window/setup.log 2>&1 || (tail -20 build/window/setup.log; false)
+	FLOW_OUT=$(FLOW) WINDOW_CORNER=fast WINDOW_SDC=constraints/shift.sdc WINDOW_SPEF=$(PARASITICS)/fast_1p32V_m40C.spef $(LAYOUT) flow/output_window.tcl > build/window/hold.log 2>&1 || (tail -20 build/window/hold.log; false)
+	python3 scripts/output_window.py build/window/setup.log build/window/hold.log | tee build/window/window.txt
