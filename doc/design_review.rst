@@ -59,16 +59,17 @@ and the test or run that covers it.
      - No separate branch. The tree's mean insertion is at most 1.9 ns at
        the slow corner, with the port registers 0.3 to 0.5 ns ahead.
      - ``make eco-clock-check`` (sign-off ``clocks,slack`` at 7.326 ns) on
-       run 7's tree: clocks pass, slack misses by 0.072 ns on 35 converter
-       outputs (``runs/signoff/run7_eco_clock.txt``)
+       the trees of runs 7 and 8: clocks pass, and slack misses only on the
+       converter outputs, by 0.072 and 0.109 ns
+       (``runs/signoff/run8_eco_clock.txt``, ``make output-window``)
    * - P7
      - A grid reading 2.9% at 130 MHz reads about 3.05% once the current
        rises by 5% in the ECO.
      - high
      - The grid is sized for 2.5% at 130 MHz, and the integration notes
        give the block's own drop.
-     - sign-off ``ir`` on run 7: 2.99% on VDD, which misses the 2.5% goal;
-       the ECO database is not built yet
+     - sign-off ``ir``: run 7 read 2.99% on VDD; with every rail joined to
+       TopMetal1, run 8 reads 0.08%; the ECO database is not built yet
    * - P8
      - Unwritten coefficient memory makes every state X and can saturate
        the states in silicon.
@@ -83,7 +84,7 @@ and the test or run that covers it.
      - Utilization is read on the routed base and on the ECO database, each
        within 0.5 points of 52%.
      - ``make check-floorplan`` on the placed design, and the routed check
-       in ``make signoff``: run 7 reads 51.90%; the ECO database is not
+       in ``make signoff``: run 8 reads 51.95%; the ECO database is not
        built yet
    * - P10
      - With one engine, two 256-word macros hold only 10 sets.

@@ -413,7 +413,7 @@ buffering, tie cells, the clock tree and hold repair, plus the macros'
 so that it reads 52% with room for the closure's hold cells and the ECO's
 buffers: a core of 1,811.52 by 2,543.94 um (4,608,398 um2) inside a die of
 1,831.68 by 2,566.62 um (4,701,227 um2), margins of 10.08 um at the sides and
-11.34 um at the top and bottom. Run 7 reads 51.90% on it. Both the routed base
+11.34 um at the top and bottom. Run 8 reads 51.95% on it. Both the routed base
 database and the ECO database must read within 0.5 points of 52%.
 
 The eleven macros stand in one column against the east edge, paired into
@@ -446,11 +446,13 @@ for hold, so the converter outputs must also change after the mean arrival at
 every corner. The port registers run ahead of the mean, so their outputs need
 some delay at the fast corner, and a delay cell costs about 2.8 times as much
 at the slow corner as it gains at the fast one. The outputs thus have a window
-of a few tenths of a nanosecond: late enough for shift hold at the fast corner
+of a few tens of picoseconds: late enough for shift hold at the fast corner
 and early enough for the function budget at the slow one. The port registers
-lead the mean by about 0.3 ns, where the two balance, and the flow repairs
-the shift hold of these outputs separately, with a smaller margin than the
-SRAM inputs take. The
+lead the mean by about 0.32 ns, and the flow repairs the shift hold of these
+outputs only in its closure stage, on the parasitics that the sign-off
+reads, where that window can be seen. At 136.5 MHz the window is the binding
+constraint of the block: a smaller lead needs fewer delay cells, and the ECO
+has to trade the cells it has against the fast corner's hold. The
 AHB ports take 40% of the 20 ns ``hclk`` period outside, which leaves 12 ns.
 
 Clock tree
@@ -472,21 +474,26 @@ Power grid
 ~~~~~~~~~~
 
 The grid uses Metal5 and TopMetal1 only, because TopMetal2 belongs to the
-chip. TopMetal1 carries vertical VDD and VSS stripes, which are the block's
-supply pins. Metal5 carries horizontal stripes over the rows and across each
-SRAM's Metal4 supply pins, and Metal1 follows the rows, joined to Metal5 by
-short via stacks. The specification allows 3% static drop per rail. The grid
-is frozen before the ECO while the current rises with the clock by 5%, so it
-is sized for at most 2.5% at 130 MHz. The integration notes give the block's
+chip. TopMetal1 carries vertical VDD and VSS stripes, 5 um wide at a pitch of
+75.6 um, which are the block's supply pins. Metal1 follows the rows, and every
+rail is joined to each TopMetal1 stripe of its net by a via stack, so no rail
+carries current further than half the pitch, 37.8 um. Metal5 carries stripes
+only across each SRAM's Metal4 supply pins, and is free for signals over the
+logic. The plan also had Metal5 stripes over the rows, but the grid generator
+joins a rail to a stripe above it by one via array along their whole overlap,
+which either walls off Metal2 to Metal4 or, cut down to a few vias, feeds a
+rail of a millimetre at one point: run 7 read 2.99% of static drop there. The
+specification allows 3% static drop per rail. The grid is frozen before the
+ECO while the current rises with the clock by 5%, so it is sized for at most
+2.5% at 130 MHz. The integration notes give the block's
 own drop from its TopMetal1 pins, so that the chip can budget its part above.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 4a65f19, after the sign-off's RTL comparison
-called for descending array ranges. Run 7 signed off that RTL at 130 MHz with
-100% line and branch coverage, a check that continuous integration also
-runs, and the outline
-above is the one for the locked limits. An RTL change after freeze needs a
-reason from a report, a review finding or a failing test, and is named with
-it in the commit.
+called for descending array ranges. Runs 7 and 8 signed off that RTL at
+130 MHz with 100% line and branch coverage, a check that continuous
+integration also runs, and the outline above is the one for the locked
+limits. An RTL change after freeze needs a reason from a report, a review
+finding or a failing test, and is named with it in the commit.
