@@ -24,7 +24,20 @@ foreach macro $macro_masters {
 
 read_db $out/final/$design.odb
 set clock_tree_built 1
-read_sdc constraints/func.sdc
+# The timing model leaves the drive of the inputs to the chip: with the SDC's driving cell, each
+# arc from an input, the clock's included, would carry that cell's delay as well. The model is
+# written from a copy of the SDC without it.
+file mkdir $out/views
+set source [open constraints/func.sdc]
+set copy [open $out/views/model_$corner.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+read_sdc $out/views/model_$corner.sdc
 # The corner's own parasitics: the slow and fast copies carry the corner's capacitance unit
 if {$corner eq "typ"} {
   read_spef $out/final/$design.spef
