@@ -55,6 +55,11 @@ Mutants, all and control                              96.7%, 80%
 DRC, LVS, antennas, routing      clean                clean
 ===============================  ===================  ==========================
 
+Global routing ended with an overflow of 134 tracks on 114 gcell edges
+(26,177 on its first routes), and after the repairs on the global routes the
+router counted 137; detailed routing and both closure rounds left no
+violation, and the sign-off's routing, drc and antenna checks pass.
+
 The project's own checks in the same run passed: the routed floorplan check
 (51.95%, aspect 1.4012), the four-state start, the scan shift through all
 17 chains of the routed netlist and the SRAM pin check.
