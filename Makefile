@@ -24,9 +24,9 @@ HASH_floorplan = $(FLOW)/synth/$(DESIGN).v flow/settings.tcl flow/load.tcl flow/
 HASH_grid = $(FLOW)/floorplan.def flow/settings.tcl flow/load.tcl flow/grid.tcl
 HASH_global = $(FLOW)/grid.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/global.tcl flow/scan_stitch.tcl constraints/func.sdc
 HASH_detail = $(FLOW)/global.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/detail.tcl constraints/func.sdc
-HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/cts.tcl flow/tree_report.tcl flow/shift_outputs.tcl $(TREE_HOOK) constraints/func.sdc
-HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/route.tcl flow/shift_outputs.tcl $(ROUTE_HOOK) constraints/func.sdc
-HASH_closure = $(FLOW)/route.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/closure.tcl flow/shift_outputs.tcl constraints/func.sdc
+HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/cts.tcl flow/tree_report.tcl $(TREE_HOOK) constraints/func.sdc
+HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/route.tcl $(ROUTE_HOOK) constraints/func.sdc
+HASH_closure = $(FLOW)/route.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/closure.tcl constraints/func.sdc
 
 $(FLOW)/hash/floorplan.sha: $(FLOW)/synth/$(DESIGN).v
 $(FLOW)/hash/grid.sha: $(FLOW)/floorplan.def
@@ -69,7 +69,7 @@ $(FLOW)/%.def: $(FLOW)/hash/%.sha
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 FINAL := $(FLOW)/final/$(DESIGN)
 final: $(FINAL).def
-$(FINAL).def: $(FLOW)/closure.def flow/final.tcl flow/rc.tcl flow/parasitics.tcl flow/shift_outputs.tcl
+$(FINAL).def: $(FLOW)/closure.def flow/final.tcl flow/rc.tcl flow/parasitics.tcl
 	$(STAGE_ENV) $(LAYOUT) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; false)
 
 gds: $(FINAL).gds

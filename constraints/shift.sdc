@@ -32,13 +32,14 @@ set core_reference [at_mean_arrival clk_core]
 set hclk_reference [at_mean_arrival hclk]
 set half [expr {0.50 * $shift_period}]
 
-# Converter interface
+# Converter interface, timed from the clock pin as in function: the same converter front end
+# sits on the other side of these pins in every mode.
 set converter_inputs [get_ports {cv_drive_valid cv_drive_index[*] cv_drive_iq[*]}]
 set converter_outputs [get_ports {cv_out_valid cv_out_index[*] cv_out_iq[*]}]
-set_input_delay {*}$core_reference -max $half $converter_inputs
-set_input_delay {*}$core_reference -min 0.0 $converter_inputs
-set_output_delay {*}$core_reference -max $half $converter_outputs
-set_output_delay {*}$core_reference -min 0.0 $converter_outputs
+set_input_delay -clock clk_core -max $half $converter_inputs
+set_input_delay -clock clk_core -min 0.0 $converter_inputs
+set_output_delay -clock clk_core -max $half $converter_outputs
+set_output_delay -clock clk_core -min 0.0 $converter_outputs
 
 # AHB-Lite
 set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]

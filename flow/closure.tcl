@@ -4,16 +4,14 @@ read_db $out/route.odb
 set free_scan_enable 1
 set clock_tree_built 1
 read_sdc $::env(SDC)
-source flow/shift_outputs.tcl
 set lef_cut_resistance 1
 source flow/rc.tcl
 source flow/parasitics.tcl
 
 # Timing closure on the routed design with the parasitics that the sign-off reads at each corner.
-# The router's own repair extracts once for both corners, and the converter outputs' window
-# between function setup at the slow corner and shift hold at the fast one is narrower than
-# what that leaves unseen. Each round repairs setup, then hold, places the new cells among the
-# fill and routes the changed nets again.
+# The router's own repair extracts once for both corners, which leaves about 0.1 ns of the slow
+# corner's wire delay unseen on the longest paths. Each round repairs setup, then hold, places the
+# new cells among the fill and routes the changed nets again.
 file mkdir $out/closure
 for {set round 1} {$round <= $closure_rounds} {incr round} {
   corner_parasitics $out/closure/round$round

@@ -44,9 +44,6 @@ report_worst_slack -min
 # Setup, then hold with a margin for the SRAM inputs
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# The converter outputs' scan-shift hold is left to closure on the routed design: their window
-# between the function budget at the slow corner and shift hold at the fast one is a few tens of
-# picoseconds wide, narrower than the estimates here are true.
 detailed_placement
 check_placement -verbose
 

@@ -3,7 +3,6 @@ source flow/load.tcl
 read_db $out/closure.odb
 set clock_tree_built 1
 read_sdc $::env(SDC)
-source flow/shift_outputs.tcl
 set lef_cut_resistance 1
 source flow/rc.tcl
 
