@@ -89,6 +89,27 @@ signoff: $(FINAL).gds
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW) $(RECORD) --out build/signoff/$(DESIGN) || failed=1; \
 	exit $$failed
 
+# Congestion map of the routing stage's global route: guide demand per gcell edge, with the gcells
+# that the router reported over capacity marked
+CONGESTION_LAYERS := --layer Metal2 vertical 0.48 0.55 --layer Metal3 horizontal 0.42 0.5 \
+  --layer Metal4 vertical 0.48 0.1 --layer Metal5 horizontal 0.42 0.15
+.PHONY: congestion-map
+congestion-map: $(FLOW)/congestion.png
+$(FLOW)/congestion.png: $(FLOW)/route.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --guide $(FLOW)/route.guide --def $(FLOW)/cts.def \
+	  --report $(FLOW)/route_congestion_repaired.rpt --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef $(CONGESTION_LAYERS) --out $@ | tee $(FLOW)/congestion.txt
+
+# Supply feed of the IR check: the chip's TopMetal2 straps, 10 um wide, each net every 151.2 um
+SUPPLY_STRAPS := --strap-width 10 --strap-pitch 151.2
+.PHONY: supply-feed supply-feed-check
+supply-feed:
+	python3 scripts/supply_feed.py $(SUPPLY_STRAPS) --out signoff/supply_feed.toml
+supply-feed-check:
+	@mkdir -p build
+	python3 scripts/supply_feed.py $(SUPPLY_STRAPS) --out build/supply_feed.toml
+	cmp build/supply_feed.toml signoff/supply_feed.toml
+
 # Global routing of the global placement, for its overflow
 congestion: $(FLOW)/congestion.log
 $(FLOW)/congestion.log: $(FLOW)/global.def flow/congestion.tcl flow/rc.tcl
@@ -161,7 +182,7 @@ bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Continuous integration, the README's test command
-CI_STEPS := model-accuracy cases-check unit four-state bench-check flow-ci scan-shift check-sram-pins
+CI_STEPS := model-accuracy cases-check supply-feed-check unit four-state bench-check flow-ci scan-shift check-sram-pins
 
 .PHONY: ci bench-check
 ci:

@@ -74,6 +74,7 @@ if {$channel < $channel_height} {
 
 set placed {}
 set channels {}
+set mouths {}
 set gaps {}
 set bottom $margin_y
 set position 0
@@ -88,7 +89,7 @@ foreach sandwich $macro_column {
   }
   set lefts {}
   foreach side {below above} orientation {MX R0} y [list $bottom $above_bottom] {
-    set left $core_right
+    set left [expr {$core_right - $east_corridor}]
     foreach pattern [set $side] {
       set name [find_macro $pattern]
       lassign [macro_size $name] width height
@@ -100,6 +101,8 @@ foreach sandwich $macro_column {
     lappend lefts [expr {$left + $macro_spacing}]
   }
   lappend channels [list [tcl::mathfunc::min {*}$lefts] $below_top $core_right $above_bottom]
+  lappend mouths [list [expr {[tcl::mathfunc::min {*}$lefts] - $mouth_keepout}] [expr {$below_top - $corner_keepout}] \
+    [tcl::mathfunc::max {*}$lefts] [expr {$above_bottom + $corner_keepout}]]
   set top [expr {$above_bottom + [slot_height $above]}]
   set bottom [expr {$margin_y + [snap [expr {$top + $back_gap - $margin_y}] $row_height up]}]
   lappend gaps [list [expr {[lindex $lefts 1] - $macro_halo}] $top $core_right $bottom]
@@ -122,7 +125,7 @@ foreach name $placed {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 foreach name $placed {
   set box [[$block findInst $name] getBBox]
-  set x0 [expr {max($margin_x, [ord::dbu_to_microns [$box xMin]] - $macro_halo)}]
+  set x0 [expr {max($margin_x, [ord::dbu_to_microns [$box xMin]] - $macro_west_halo)}]
   set y0 [expr {max($margin_y, [ord::dbu_to_microns [$box yMin]] - $macro_halo)}]
   set x1 [expr {min($core_right, [ord::dbu_to_microns [$box xMax]] + $macro_halo)}]
   set y1 [expr {min($core_top, [ord::dbu_to_microns [$box yMax]] + $macro_halo)}]
@@ -131,10 +134,15 @@ foreach name $placed {
 foreach gap [lrange $gaps 0 end-1] {
   create_blockage -region $gap
 }
+create_blockage -region [list [expr {$core_right - $east_corridor}] $margin_y $core_right $core_top]
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
   create_blockage -region [list $x0 $y0 $x1 $y1] -max_density [expr {round($channel_density * 100)}]
-  create_blockage -region [list [expr {$x0 - $mouth_keepout}] $y0 $x0 $y1] -soft
+}
+# The mouth's keep-out reaches past both macros' corners.
+foreach mouth $mouths {
+  lassign $mouth x0 y0 x1 y1
+  create_blockage -region [list $x0 [expr {max($margin_y, $y0)}] $x1 [expr {min($core_top, $y1)}]] -soft
 }
 
 # Pins

@@ -20,7 +20,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -
 # joined to the rails below them by one via array along the whole overlap: unbounded it put a wall
 # on Metal2 to Metal4 every 18.9 um, which no vertical route could cross, and bounded to two
 # columns it fed a rail of 1 mm at one point, where the sign-off read 2.99% of static drop.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each stack is two cuts wide: at the stripe's full width its pads on Metal2 to Metal5 left the
+# router a few of the vertical tracks under every stripe, in every row. Two cuts a level carry a
+# rail's share of current for half a stripe pitch with a drop far below a millivolt.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_cuts
 
 # Metal5 stripes across the SRAM supply pins, joined to TopMetal1
 define_pdn_grid -name sram -macro -cells $macro_masters -grid_over_boundary

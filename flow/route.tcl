@@ -11,7 +11,9 @@ source flow/rc.tcl
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $out/route_congestion.rpt -verbose
+# The router keeps an older congestion report when a route has no overflow.
+file delete -force $out/route_congestion.rpt $out/route_congestion_repaired.rpt
+global_route -guide_file $out/route.guide -congestion_report_file $out/route_congestion.rpt -verbose
 
 # Repairs on the global routes
 estimate_parasitics -global_routing
@@ -22,7 +24,14 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/route_congestion_repaired.rpt
+global_route -end_incremental
+# An incremental route leaves settled nets where they are, which left a track or two of overflow
+# beside the stripes' via stacks. The whole design is routed again on the repaired placement.
+global_route -guide_file $out/route.guide -congestion_report_file $out/route_congestion_repaired.rpt -verbose
+# No report is written for a route without overflow, so an empty one stands for it.
+if {![file exists $out/route_congestion_repaired.rpt]} {
+  close [open $out/route_congestion_repaired.rpt w]
+}
 
 # Antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

@@ -33,7 +33,15 @@ set macro_column {
 set channel_height 200.0
 set macro_spacing 0.0
 set macro_halo 4.0
+# Cells beside a macro's west face take the Metal2 tracks that its read data needs on the way
+# round the macro.
+set macro_west_halo 20.0
+# Routes between channels pass the column on its east side, and the die's margin alone overflowed.
+set east_corridor 14.4
 set mouth_keepout 30.0
+# The SRAMs' read data leaves the channels at their corners, where the global route overflowed
+# Metal2 on the gcells beside the macros' west faces. The mouth's keep-out reaches past them.
+set corner_keepout 15.0
 set channel_density 0.5
 
 # Ports that the clock tree drives, and the buffer at every other port
@@ -53,7 +61,7 @@ set pin_layer_vertical Metal2
 # Routing
 set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.55 Metal3 0.5 Metal4 0.1 Metal5 0.15}
 
 # Power grid
 set rail_width 0.44
@@ -61,6 +69,7 @@ set metal5_width 2.2
 set macro_metal5_pitch 15.12
 set top_width 5.0
 set top_pitch 75.6
+set rail_stack_cuts 2
 
 # Scan
 set scan_twins {
@@ -79,13 +88,9 @@ set place_density 0.55
 # levels and 3.9 ns of insertion, so the builder spaces its own buffers.
 set tree_cluster_size 8
 set tree_skew_limit 0.15
-# The tree lands the port registers about 0.03 ns short of the lead asked for. The converter
-# outputs must settle within the function budget at the slow corner and change after the mean
-# arrival in scan shift at the fast corner, where a delay cell costs about 2.8 times what it
-# gives; a smaller lead needs fewer such cells. A lead asked of 0.23 ns landed at 0.15 ns with
-# the same mean arrival of 1.75 ns; with stronger output buffers as well, 0.24 ns gave a tree of
-# 15 levels and 2.21 ns, against 11 levels and 1.74 ns here. The lead stays at 0.35 ns, within
-# the plan's 0.3 to 0.5 ns, for the function budget at 130 MHz.
+# The converter budget is spent from the clock pin, so the port registers run ahead of the mean
+# arrival. The tree lands them about 0.03 ns short of the lead asked for. The lead stays within
+# the plan's 0.3 to 0.5 ns, for the function budget of the converter outputs.
 set port_register_lead 0.35
 set sram_clock_lead 0.3
 set setup_margin 0.0

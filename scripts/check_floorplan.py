@@ -22,6 +22,7 @@ SETTINGS_DUMP = r"""
 proc set_thread_count {args} {}
 source [lindex $argv 0]
 foreach name {core_width core_height margin_x margin_y channel_height macro_halo mouth_keepout
+              macro_west_halo corner_keepout east_corridor
               west_span north_span chain_limit signal_layers closure_growth} {
   puts "value $name [set $name]"
 }
@@ -238,8 +239,13 @@ def main():
     if abs(expected - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization {expected:.2f}% is not {TARGET_UTILIZATION}% within {UTILIZATION_TOLERANCE} points")
 
-    # Macro column and orientation
-    right = core[2]
+    # Macro column and orientation, with a routing corridor along the east edge
+    right = core[2] - settings["east_corridor"]
+    corridor = [box for kind, box in layout["blockages"] if kind == "hard"
+                and box[0] <= right + 0.01 and box[2] >= core[2] - 0.01
+                and box[1] <= core[1] + 0.01 and box[3] >= core[3] - 0.01]
+    if not corridor:
+        faults.append(f"no corridor of {settings['east_corridor']} um kept free along the east edge")
     boxes = {name: box_of(component, cells) for name, component in macros.items()}
     placed = set()
     previous_top = core[1] - 1.0
@@ -277,13 +283,16 @@ def main():
             faults.append(f"sandwich {position} is out of order from the south")
         previous_top = max(boxes[name][3] for name in sides["above"])
         left = min(boxes[name][0] for name in sides["below"] + sides["above"])
+        inner_left = max(min(boxes[name][0] for name in sides[side]) for side in ("below", "above"))
+        corner = settings["corner_keepout"]
 
         # Density limit over the channel, soft keep-out at its mouth
         partial = [box for kind, box in layout["blockages"] if kind == "partial"
                    and box[1] <= below_top + 0.01 and box[3] >= above_bottom - 0.01 and box[2] >= right - 0.01]
         mouth = [box for kind, box in layout["blockages"] if kind == "soft"
-                 and abs(box[2] - left) < 1.0 and box[2] - box[0] >= settings["mouth_keepout"] - 0.01
-                 and box[1] <= below_top + 0.01 and box[3] >= above_bottom - 0.01]
+                 and abs(box[2] - inner_left) < 1.0 and box[0] <= left - settings["mouth_keepout"] + 0.01
+                 and box[1] <= max(core[1], below_top - corner) + 0.01
+                 and box[3] >= min(core[3], above_bottom + corner) - 0.01]
         # The density limits serve global placement alone, and the flow drops them before legalizing.
         if not partial and arguments.stage == "global":
             faults.append(f"sandwich {position} has no density limit over its channel")
@@ -293,15 +302,16 @@ def main():
     if missing:
         faults.append(f"macros outside the column: {', '.join(missing)}")
 
-    # Hard halo round each macro, with no cell in it
+    # Hard halo round each macro, wider on its west face, with no cell in it
     halo = settings["macro_halo"]
+    west_halo = settings["macro_west_halo"]
     hard = [box for kind, box in layout["blockages"] if kind == "hard"]
     halos = []
     for name, (x0, y0, x1, y1) in boxes.items():
-        wanted = (max(x0 - halo, core[0]), max(y0 - halo, core[1]), min(x1 + halo, core[2]), min(y1 + halo, core[3]))
+        wanted = (max(x0 - west_halo, core[0]), max(y0 - halo, core[1]), min(x1 + halo, core[2]), min(y1 + halo, core[3]))
         if not any(box[0] <= wanted[0] + 0.01 and box[1] <= wanted[1] + 0.01 and box[2] >= wanted[2] - 0.01
                    and box[3] >= wanted[3] - 0.01 for box in hard):
-            faults.append(f"{name} has no halo of {halo} um")
+            faults.append(f"{name} has no halo of {halo} um, {west_halo} um on its west face")
         halos.append(wanted)
     if arguments.stage == "routed" or all(component["status"] != "UNPLACED" for component in components.values()):
         intruders = 0

@@ -1,4 +1,4 @@
-include = "signoff/passband_emulator.limits.toml"
+include = ["signoff/passband_emulator.limits.toml", "signoff/supply_feed.toml"]
 design = "design.json"
 
 # The flow's output folder, as make's FLOW (signoff run ... -D flow=DIR)
