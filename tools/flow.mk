@@ -17,6 +17,9 @@ DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # Equivalence of a layout netlist with the RTL, as tools/eqcheck.sh WORK NETLIST STAGES FILE..
 PROVE = THREADS=$(THREADS) tools/eqcheck.sh
 
+# Equivalence of two netlists, as tools/eqcheck_netlists.sh WORK GOLDEN CANDIDATE
+PROVE_NETLISTS = THREADS=$(THREADS) tools/eqcheck_netlists.sh
+
 # Messages of the router that the flow treats as errors, for a constraint that names nothing
 # and an exception that covers nothing
 LAYOUT_ERRORS = STA-0366|STA-0363|STA-0349|STA-0350|STA-0471|STA-0364|STA-0365
