@@ -76,11 +76,18 @@ gds: $(FINAL).gds
 $(FINAL).gds: $(FINAL).def scripts/stream_gds.py
 	python3 scripts/stream_gds.py --def $(FINAL).def --top $(DESIGN) --out $@ --macros $(MACROS) > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; false)
 
-# Everything from the RTL to GDS, then the sign-off command and the project's own checks. The
-# checks all run, and the target fails if any of them failed. RECORD=--record renews the sign-off
-# record in runs/signoff.csv, which is then committed.
+# Both revisions from the RTL, each through the sign-off command and the project's own checks.
+# The checks all run, and a target fails if any of them failed. RECORD=--record renews the
+# sign-off record in runs/signoff.csv, which is then committed.
 RECORD ?=
-signoff: $(FINAL).gds
+.PHONY: signoff signoff-base signoff-eco
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-base || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco || failed=1; \
+	exit $$failed
+
+signoff-base: $(FINAL).gds
 	@failed=0; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --settings flow/settings.tcl --stage routed || failed=1; \
 	$(MAKE) --no-print-directory four-state || failed=1; \
@@ -88,6 +95,49 @@ signoff: $(FINAL).gds
 	$(MAKE) --no-print-directory check-sram-pins || failed=1; \
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW) $(RECORD) --out build/signoff/$(DESIGN) || failed=1; \
 	exit $$failed
+
+signoff-eco: eco
+	@failed=0; \
+	python3 scripts/check_floorplan.py --def $(ECO_LAST).def --settings flow/settings.tcl --stage routed || failed=1; \
+	python3 scripts/check_frozen_supply.py --base $(FINAL).def --eco $(ECO_LAST).def || failed=1; \
+	$(MAKE) --no-print-directory four-state || failed=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_LAST).v || failed=1; \
+	$(MAKE) --no-print-directory check-sram-pins || failed=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -D flow=$(FLOW) -D eco=$(dir $(ECO_LAST)) $(RECORD) --out build/signoff/$(DESIGN)_eco || failed=1; \
+	exit $$failed
+
+# Timing ECO to 136.5 MHz on the routed base. Each round is a script on the database of the one
+# before, with the sign-off's parasitics of that database at each corner, and is proved equal to
+# the base netlist. The base's parasitics come from a slack-only sign-off run of its own.
+ECO := build/eco
+ECO_ROUNDS := round1
+ECO_LAST := $(ECO)/$(lastword $(ECO_ROUNDS))/$(DESIGN)
+ECO_START_PARASITICS := build/signoff/eco_start/parasitics
+HASH_eco_start = $(FINAL).def $(FINAL).gds signoff/$(DESIGN).toml constraints/func.sdc constraints/shift.sdc
+HASH_eco_round1 = $(FINAL).def $(ECO_START_PARASITICS)/slow_1p08V_125C.spef $(ECO_START_PARASITICS)/fast_1p32V_m40C.spef \
+  eco/eco.tcl eco/round1.tcl flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl constraints/func_eco.sdc constraints/func.sdc
+$(FLOW)/hash/eco_start.sha: $(FINAL).gds
+$(FLOW)/hash/eco_round1.sha: $(ECO_START_PARASITICS)/slow_1p08V_125C.spef
+
+.PHONY: eco
+eco: $(foreach round,$(ECO_ROUNDS),$(ECO)/$(round)/$(DESIGN).gds $(ECO)/$(round)/equivalence/pass)
+
+$(ECO_START_PARASITICS)/slow_1p08V_125C.spef: $(FLOW)/hash/eco_start.sha
+	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW) --only slack --out build/signoff/eco_start > build/signoff/eco_start.log 2>&1 || (tail -20 build/signoff/eco_start.log; false)
+	test -s $(ECO_START_PARASITICS)/slow_1p08V_125C.spef && test -s $(ECO_START_PARASITICS)/fast_1p32V_m40C.spef
+
+$(ECO)/round1/$(DESIGN).def: $(FLOW)/hash/eco_round1.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_OUT=$(FLOW) ECO_START=$(FINAL).odb ECO_OUT=$(@D) ECO_SDC=constraints/func_eco.sdc ECO_PARASITICS=$(ECO_START_PARASITICS) \
+	  $(LAYOUT) eco/round1.tcl > $(ECO)/round1.log 2>&1 || (tail -20 $(ECO)/round1.log; false)
+	@if grep -E '$(LAYOUT_ERRORS)' $(ECO)/round1.log; then echo "round1: the constraints name or cover nothing above"; false; fi
+
+$(ECO)/%/$(DESIGN).gds: $(ECO)/%/$(DESIGN).def scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $< --top $(DESIGN) --out $@ --macros $(MACROS) > $(ECO)/$*_gds.log 2>&1 || (tail -20 $(ECO)/$*_gds.log; false)
+
+$(ECO)/%/equivalence/pass: $(ECO)/%/$(DESIGN).def
+	$(PROVE_NETLISTS) $(ECO)/$*/equivalence $(FINAL).v $(ECO)/$*/$(DESIGN).v
+	touch $@
 
 # Congestion map of the routing stage's global route: guide demand per gcell edge, with the gcells
 # that the router reported over capacity marked
@@ -182,7 +232,7 @@ bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Continuous integration, the README's test command
-CI_STEPS := model-accuracy cases-check supply-feed-check unit four-state bench-check flow-ci scan-shift check-sram-pins
+CI_STEPS := model-accuracy cases-check supply-feed-check unit four-state bench-check flow-ci scan-shift check-sram-pins frozen-supply-test
 
 .PHONY: ci bench-check
 ci:
@@ -203,16 +253,47 @@ scan-shift: $(FLOW)/global.def
 	cd $(SIM_OUT) && $(SIMULATE_NETLIST) $(KIT_MODELS) $(abspath $(SCAN_NETLIST)) $(abspath tests/scan_shift_tb.sv) --top scan_shift_tb +lengths=chain_lengths.hex > scan_shift.log 2>&1 || (tail -20 scan_shift.log; false)
 	grep -q "SCAN PASS" $(SIM_OUT)/scan_shift.log && grep "SCAN PASS" $(SIM_OUT)/scan_shift.log
 
+# The frozen-supply check of the ECO, seen to fail on damaged copies of a layout
+.PHONY: frozen-supply-test
+frozen-supply-test: $(FLOW)/global.def
+	tests/check_frozen_supply_damaged.sh $(FLOW)/global.def
+
 # Every SRAM input pin comes from a flip-flop without reset or a constant
 check-sram-pins: $(FLOW)/synth/$(DESIGN).v
 	python3 scripts/check_sram_pins.py $(FLOW)/synth/$(DESIGN).v
 
-# Hand-off views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF and SDC by mode
+# Hand-off views of each revision: GDS, abstract LEF, Liberty at three corners (one session a
+# corner), netlist, SPEF by corner and SDC by mode, each read back by scripts/check_views.py
 VIEW_CORNERS := slow typ fast
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/$(DESIGN)_$(corner).lib)
-$(FLOW)/views/$(DESIGN)_%.lib: $(FINAL).gds flow/views.tcl
-	FLOW_OUT=$(FLOW) VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; false)
+VIEWS := build/views
+.PHONY: views views-base views-eco
+views: views-base views-eco
+views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/base/$(DESIGN)_$(corner).lib)
+	python3 scripts/check_views.py --views $(VIEWS)/base --rtl rtl/$(DESIGN).sv --top $(DESIGN)
+views-eco: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/eco/$(DESIGN)_$(corner).lib)
+	python3 scripts/check_views.py --views $(VIEWS)/eco --rtl rtl/$(DESIGN).sv --top $(DESIGN)
+# The read-back check, seen to fail on damaged copies of the base's views
+.PHONY: views-test
+views-test: views-base
+	tests/check_views_damaged.sh $(VIEWS)/base
+
+$(VIEWS)/base/$(DESIGN)_%.lib: $(FINAL).gds flow/views.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	VIEW_SOURCE=$(FLOW)/final VIEW_OUT=$(@D) VIEW_PERIOD=7.692 VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || (tail -20 $(@D)/views_$*.log; false)
+$(VIEWS)/eco/$(DESIGN)_%.lib: $(ECO_LAST).gds flow/views.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	VIEW_SOURCE=$(dir $(ECO_LAST)) VIEW_OUT=$(@D) VIEW_PERIOD=7.326 VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || (tail -20 $(@D)/views_$*.log; false)
+
+# Ten worst setup endpoints by group at the slow corner, on the parasitics of the last whole
+# sign-off run of each revision
+.PHONY: worst-endpoints
+worst-endpoints:
+	@mkdir -p build/window
+	WORST_DB=$(FINAL).odb WORST_SPEF=build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef WORST_PERIOD=7.692 \
+	  $(LAYOUT) flow/worst_endpoints.tcl > build/window/worst_base.log 2>&1 || (tail -20 build/window/worst_base.log; false)
+	WORST_DB=$(ECO_LAST).odb WORST_SPEF=build/signoff/$(DESIGN)_eco/parasitics/slow_1p08V_125C.spef WORST_PERIOD=7.326 \
+	  $(LAYOUT) flow/worst_endpoints.tcl > build/window/worst_eco.log 2>&1 || (tail -20 build/window/worst_eco.log; false)
+	grep -h '^worst:' build/window/worst_base.log build/window/worst_eco.log
 
 # Clock tree and slack of the routed base design at 136.5 MHz, ahead of the timing ECO: the
 # configuration with the 7.326 ns functional SDC in place of the 130 MHz one

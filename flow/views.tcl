@@ -1,7 +1,9 @@
 # Hand-off views of the routed block: abstract LEF and one timing model per corner
 
-set out $::env(FLOW_OUT)
 source flow/settings.tcl
+set source_dir $::env(VIEW_SOURCE)
+set views $::env(VIEW_OUT)
+set period [expr {[info exists ::env(VIEW_PERIOD)] ? $::env(VIEW_PERIOD) : 7.692}]
 
 # One corner a session, so a fast view never takes the slow corner's delays
 set corner $::env(VIEW_CORNER)
@@ -22,14 +24,15 @@ foreach macro $macro_masters {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
 
-read_db $out/final/$design.odb
+read_db $source_dir/$design.odb
 set clock_tree_built 1
 # The timing model leaves the drive of the inputs to the chip: with the SDC's driving cell, each
 # arc from an input, the clock's included, would carry that cell's delay as well. The model is
 # written from a copy of the SDC without it.
-file mkdir $out/views
+file mkdir $views
 set source [open constraints/func.sdc]
-set copy [open $out/views/model_$corner.sdc w]
+set copy [open $views/model_$corner.sdc w]
+puts $copy "set core_period $period"
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" [string trim $line]]} {
     puts $copy $line
@@ -37,22 +40,23 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
-read_sdc $out/views/model_$corner.sdc
+read_sdc $views/model_$corner.sdc
 # The corner's own parasitics: the slow and fast copies carry the corner's capacitance unit
 if {$corner eq "typ"} {
-  read_spef $out/final/$design.spef
+  read_spef $source_dir/$design.spef
 } else {
-  read_spef $out/final/${design}_$corner.spef
+  read_spef $source_dir/${design}_$corner.spef
 }
 
 # Views
-file mkdir $out/views
-write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef $out/views/$design.lef
-  write_verilog $out/views/$design.v
-  file copy -force $out/final/$design.spef $out/views/$design.spef
-  file copy -force $out/final/$design.gds $out/views/$design.gds
-  file copy -force constraints/func.sdc $out/views/${design}_func.sdc
-  file copy -force constraints/shift.sdc $out/views/${design}_shift.sdc
+  write_abstract_lef $views/$design.lef
+  write_verilog $views/$design.v
+  file copy -force $source_dir/$design.spef $views/${design}_typ.spef
+  file copy -force $source_dir/${design}_slow.spef $views/${design}_slow.spef
+  file copy -force $source_dir/${design}_fast.spef $views/${design}_fast.spef
+  file copy -force $source_dir/$design.gds $views/$design.gds
+  file copy -force $source_dir/$design.sdc $views/${design}_func.sdc
+  file copy -force constraints/shift.sdc $views/${design}_shift.sdc
 }
