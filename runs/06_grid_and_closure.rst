@@ -1,7 +1,12 @@
 Run 8: the grid for 2.5%, and closure on the sign-off's parasitics
 ====================================================================
 
-Run 8 is ``make signoff RECORD=--record THREADS=8`` on commit 16037db. The
+Run 8 is ``make signoff RECORD=--record THREADS=8`` on a local commit,
+16037db, that never landed. The landed commit 7167a9d rebuilds its routed
+database bit for bit (``make gds THREADS=8`` gives the final DEF whose sha256,
+ffc79174, the run's ``report.json`` lists), and its constraints, RTL and
+testbench have the hashes that the run read, so run 8's figures belong to
+7167a9d. The
 layout was rebuilt from the floorplan on, since the grid and the flow's
 settings changed, and the sign-off ended with **SIGNOFF PASS** (29 checks
 passed; frozen, rebuilt, levels, faults and record had nothing to judge).

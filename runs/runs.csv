@@ -6,4 +6,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 5,2026-12-22,e3c1cb4,GDS (signed off once),0.245,0,-0.105,127,0,1478593,51.75,sign-off FAIL: structure crossings electrical slack rtl record; IR 2.63%; power 97.2 mW
 6,2026-12-22,e3c1cb4,GDS,0.03,0,-0.03,,0,,51.80,shift output hold repaired in the flow; not signed off
 7,2026-12-22,32b487c,GDS (signed off),0.056,0,0.072,,0,1485607,51.90,"SIGNOFF PASS at 130 MHz; IR 2.99% (plan goal 2.5% missed); power 98.7 mW; at 7.326 ns output setup -0.072 ns on 35 converter outputs"
-8,2026-12-22,16037db,GDS (signed off),0.019,0,0.107,,0,1487906,51.95,"SIGNOFF PASS at 130 MHz; IR 0.08% on the new grid; power 98.1 mW; at 7.326 ns output setup -0.109 ns on the converter outputs"
+8,2026-12-22,7167a9d,GDS (signed off),0.019,0,0.107,,0,1487906,51.95,"SIGNOFF PASS at 130 MHz; IR 0.08% on the new grid; power 98.1 mW; at 7.326 ns output setup -0.109 ns on the converter outputs"
