@@ -8,7 +8,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 UNITS := drive_staging mode_engine output_combiner mechanical_detuning register_file coefficient_loader ahb_bridge
 STAGE_ENV = FLOW_OUT=$(FLOW) NETLIST=$(FLOW)/synth/$(DESIGN).v SDC=constraints/func.sdc
 
-.PHONY: synth units floorplan grid global detail cts route closure final gds signoff congestion flow-ci equivalence early check-floorplan picture routed-picture clean-flow
+.PHONY: synth units floorplan grid global detail cts route closure final gds signoff congestion flow-ci equivalence early check-floorplan picture routed-picture routed-picture-eco clean-flow
 .DELETE_ON_ERROR:
 
 # Each stage reruns when the content of its inputs changes, not their dates. A hash file is
@@ -190,6 +190,10 @@ $(FLOW)/layout.png: $(FLOW)/detail.def flow/picture.tcl
 routed-picture: $(FLOW)/routed.png
 $(FLOW)/routed.png: $(FINAL).def flow/picture.tcl
 	PICTURE_DEF=$(FINAL).def PICTURE=$@ $(DRAW) flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 || (tail -20 $(FLOW)/routed_picture.log; false)
+
+routed-picture-eco: $(ECO)/routed.png
+$(ECO)/routed.png: $(ECO_LAST).def flow/picture.tcl
+	PICTURE_DEF=$(ECO_LAST).def PICTURE=$@ $(DRAW) flow/picture.tcl > $(ECO)/routed_picture.log 2>&1 || (tail -20 $(ECO)/routed_picture.log; false)
 
 clean-flow:
 	rm -rf $(FLOW)

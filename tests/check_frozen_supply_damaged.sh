@@ -75,8 +75,8 @@ damage '
             if ($field == "PLACED") { $(field + 2) += 480; moved = 1; break }
     }
     section == "NETS" && !rerouted && $1 == "NEW" && $3 == "(" { $4 += 10; rerouted = 1 }
-    moved && rerouted { done = 1 }'
-expect "standard cell moved and signal rerouted" PASS "" --base "$base" --eco "$work/eco.def"
+    moved { done = 1 }'
+expect "standard cell moved, and a signal wire where the layout is routed" PASS "" --base "$base" --eco "$work/eco.def"
 
 damage 'section == "SPECIALNETS" && !done && $1 == "NEW" && $2 == "Metal3" && $7 == "(" { $9 = ""; done = 1 }'
 expect "unreadable supply line" FAIL "cannot read the layout" --base "$base" --eco "$work/eco.def"
