@@ -58,10 +58,12 @@ and the test or run that covers it.
      - high
      - No separate branch. The tree's mean insertion is at most 1.9 ns at
        the slow corner, with the port registers 0.3 to 0.5 ns ahead.
-     - ``make eco-clock-check`` (sign-off ``clocks,slack`` at 7.326 ns) on
-       the trees of runs 7 and 8: clocks pass, and slack misses only on the
-       converter outputs, by 0.072 and 0.109 ns
-       (``runs/signoff/run8_eco_clock.txt``, ``make output-window``)
+     - ``make eco-clock-check`` (sign-off ``clocks,slack`` at 7.326 ns): on
+       the trees of runs 7 and 8 clocks pass and slack misses on the
+       converter outputs by 0.072 and 0.109 ns; on run 9's tree (mean
+       1.909 ns, port registers 0.25 ns ahead) both pass, +0.092 ns
+       (``runs/signoff/run9_eco_clock.txt``); run 10's sign-off at
+       7.326 ns
    * - P7
      - A grid reading 2.9% at 130 MHz reads about 3.05% once the current
        rises by 5% in the ECO.
@@ -69,7 +71,9 @@ and the test or run that covers it.
      - The grid is sized for 2.5% at 130 MHz, and the integration notes
        give the block's own drop.
      - sign-off ``ir``: run 7 read 2.99% on VDD; with every rail joined to
-       TopMetal1, run 8 reads 0.08%; the ECO database is not built yet
+       TopMetal1, run 8 read 0.08% fed along every stripe; fed only at the
+       chip's TopMetal2 strap crossings, run 9 reads 0.147% at 130 MHz and
+       run 10 0.155% at 136.5 MHz
    * - P8
      - Unwritten coefficient memory makes every state X and can saturate
        the states in silicon.
@@ -84,8 +88,8 @@ and the test or run that covers it.
      - Utilization is read on the routed base and on the ECO database, each
        within 0.5 points of 52%.
      - ``make check-floorplan`` on the placed design, and the routed check
-       in ``make signoff``: run 8 reads 51.95%; the ECO database is not
-       built yet
+       in ``make signoff``: run 9 reads 52.08% on the base and run 10
+       52.08% on the ECO database
    * - P10
      - With one engine, two 256-word macros hold only 10 sets.
      - medium

@@ -24,33 +24,46 @@ north   ``hclk``, ``hresetn``, the AHB-Lite signals and ``line_sync``, toward
 south   ``test_mode``, ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
 ======  ====================================================================
 
-The east edge has no pins. The SRAM column stands against it, so the chip
-can abut another block there.
+The east edge has no pins. The SRAM column stands 14.4 um inside it, with
+that strip kept free of cells for routes between the SRAM channels, so the
+chip can abut another block there.
 
 Layers and supplies
 -------------------
 
 Signals use Metal1 to Metal5. The block's supply pins are its vertical
-TopMetal1 stripes, VDD and VSS, at 1.2 V. TopMetal2 is free over the whole
-block, so the chip's grid can cross it there and drop vias onto the
-TopMetal1 stripes.
+TopMetal1 stripes, VDD and VSS at 1.2 V, 5 um wide, 24 of each net at a
+pitch of 75.6 um (VSS first, 28.98 um from the west die edge, VDD 37.8 um
+east of each VSS stripe). TopMetal2 is free over the whole block.
 
-The specification allows 3% static drop per rail for the block and the chip
-together. The block's grid is sized for at most 2.5% at 130 MHz, measured
-from its own TopMetal1 pins, so the chip's grid above those pins must keep
-its own share within what remains. The measured figure is given in the
-README's targets table once the sign-off run has read it.
+We assume the chip crosses the block with horizontal TopMetal2 straps, 10 um
+wide, VDD and VSS alternating, each net every 151.2 um (the first VDD strap
+at 49.14 um from the south die edge, VSS 75.6 um above each VDD strap), and
+joins them to the TopMetal1 stripes of the same net where they cross. That
+is twice the stripe pitch with straps wider than the kit's reference grid
+(2.2 um at 75.6 um), since this block draws about 100 mW through 4.7 mm2.
+The sign-off's ir check is fed at those 408 crossings a net and nowhere
+else (``signoff/supply_feed.toml``, written by ``scripts/supply_feed.py``).
+With that feed the block's own static drop is 0.147% on VDD and 0.13% on
+VSS at 130 MHz (run 9) and 0.155% on VDD at 136.5 MHz (run 10). The
+specification allows 3% per rail for block and chip together, so the chip's
+straps and everything above them may take the rest. A chip with sparser
+straps should run the ir check again with its own crossings.
 
 Clocks and resets
 -----------------
 
-``clk_core`` is the divided RF clock (130 MHz, 136.5 MHz after the ECO), and
-the block contains its own tree. The tree's mean insertion at the slow
-corner is about 2 ns, and the converter port registers are clocked 0.3 to
-0.5 ns ahead of that mean, so the converter's front end sees the port timing
-against the clock at the pin, with 65% of the period on its side.
-``hclk`` is the 50 MHz fabric clock, asynchronous to ``clk_core``, with 40%
-of its period outside the block on every AHB signal.
+``clk_core`` is the divided RF clock (130 MHz for the base revision and
+136.5 MHz for the ECO revision), and the block contains its own tree, which
+the ECO leaves as it is. Its mean insertion at the slow corner is 1.909 ns
+(0.825 ns at the fast corner), with 0.39 ns between the earliest and the
+latest register and a clock slew of 57 ps at the typical corner (run 9). The
+converter port registers are clocked 0.25 ns ahead of that mean, so the
+converter's front end sees the port timing against the clock at the pin,
+with 65% of the period on its side in function and 50% of the shift period
+in scan shift. ``hclk`` is the 50 MHz fabric clock, asynchronous to
+``clk_core``, with 40% of its period outside the block on every AHB signal;
+its mean insertion is 0.851 ns at the slow corner.
 
 ``rst_core_n`` may assert at any time. ``hresetn`` must be released
 synchronously to ``hclk``, as the AMBA AHB-Lite protocol requires, since it
@@ -67,10 +80,25 @@ In shift, both clocks run at 25 MHz with ``test_mode`` and ``scan_en`` at 1,
 and the 17 chains (16 on ``clk_core`` and one on ``hclk``) are at most 640
 flip-flops long. ``test_mode`` passes both resets straight from their ports.
 
-Views
------
+Revisions and views
+-------------------
 
-``make views`` writes the block's GDS, abstract LEF, Liberty at the slow,
-typical and fast corners (each from a session with only that corner loaded),
-the routed netlist, SPEF and the SDC of each mode into ``build/flow/views/``.
-None of them is committed.
+Both revisions come from one synthesized netlist and one routed base
+database. The ECO revision differs only in the cells that its round sized,
+buffered or moved, and is proved equal to the base netlist.
+
+============  ===========  ==========  ========================  ======================
+Revision      Clock        Sign-off    Database                  Views
+============  ===========  ==========  ========================  ======================
+Base          130 MHz      run 9       ``build/flow/final/``     ``build/views/base/``
+ECO           136.5 MHz    run 10      ``build/eco/round1/``     ``build/views/eco/``
+============  ===========  ==========  ========================  ======================
+
+``make views`` writes for each revision the GDS, the abstract LEF, Liberty
+at the slow, typical and fast corners (each from a session with only that
+corner loaded, and from a copy of the functional SDC without the driving
+cell), the routed netlist, SPEF at each corner, the functional SDC as the
+timer resolved it and the shift SDC. ``scripts/check_views.py`` then reads
+them back: LEF and Liberty pins against the RTL's ports, each Liberty file's
+corner and the netlist's top. The shift SDC sources the sign-off command's
+helper for the clocks' mean arrival. None of the views is committed.

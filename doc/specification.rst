@@ -413,10 +413,10 @@ buffering, tie cells, the clock tree and hold repair, plus the macros'
 so that it reads 52% with room for the closure's hold cells and the ECO's
 buffers: a core of 1,811.52 by 2,543.94 um (4,608,398 um2) inside a die of
 1,831.68 by 2,566.62 um (4,701,227 um2), margins of 10.08 um at the sides and
-11.34 um at the top and bottom. Run 8 reads 51.95% on it. Both the routed base
+11.34 um at the top and bottom. Run 9 reads 52.08% on it. Both the routed base
 database and the ECO database must read within 0.5 points of 52%.
 
-The eleven macros stand in one column against the east edge, paired into
+The eleven macros stand in one column 14.4 um inside the east edge, paired into
 sandwiches with one macro mirrored (MX, pins up) below a channel and one
 unmirrored (R0, pins down) above it. From south to north: engine 0's state I
 with coefficient A, engine 0's state Q with coefficient B, the microphonics
@@ -441,18 +441,13 @@ uncertainty of 0.231 ns, the output path needs::
 at 136.5 MHz, so ``L`` must stay at or below 1.60 ns at the slow corner. The
 input path, about 0.2 ns from pin to port register, has ample margin.
 
-Scan shift times every port from the mean clock arrival, with no time outside
-for hold, so the converter outputs must also change after the mean arrival at
-every corner. The port registers run ahead of the mean, so their outputs need
-some delay at the fast corner, and a delay cell costs about 2.8 times as much
-at the slow corner as it gains at the fast one. The outputs thus have a window
-of a few tens of picoseconds: late enough for shift hold at the fast corner
-and early enough for the function budget at the slow one. The port registers
-lead the mean by about 0.32 ns, and the flow repairs the shift hold of these
-outputs only in its closure stage, on the parasitics that the sign-off
-reads, where that window can be seen. At 136.5 MHz the window is the binding
-constraint of the block: a smaller lead needs fewer delay cells, and the ECO
-has to trade the cells it has against the fast corner's hold. The
+In scan shift the converter ports are also timed from the clock at the pin,
+with half the 40 ns shift period outside, since the same front end sits on
+the other side of these pins in every mode. The outputs then change long
+after the pin's edge (0.76 ns of shift hold to spare at the fast corner in
+run 9), so they need no delay cells, and the inputs need the same hold delay
+as in function. With the register lead of 0.25 ns that run 9's tree gave,
+the outputs keep +0.22 ns at 7.692 ns and +0.09 ns at 7.326 ns. The
 AHB ports take 40% of the 20 ns ``hclk`` period outside, which leaves 12 ns.
 
 Clock tree
@@ -470,23 +465,33 @@ are clocked a little ahead of their registers, which gives both the read path
 hold (0.85 to 0.97 ns) some room. The tree is frozen before the ECO, so it is
 checked at 7.326 ns as soon as it is built.
 
+Run 9's tree misses this budget slightly: its mean insertion is 1.909 ns, and
+the port registers lead it by only 0.25 ns, at 1.66 ns, above the 1.60 ns
+limit. Their clock-to-output and port buffer are faster than the estimate
+above, so the outputs still meet 7.326 ns by 0.09 ns at sign-off.
+
 Power grid
 ~~~~~~~~~~
 
 The grid uses Metal5 and TopMetal1 only, because TopMetal2 belongs to the
 chip. TopMetal1 carries vertical VDD and VSS stripes, 5 um wide at a pitch of
 75.6 um, which are the block's supply pins. Metal1 follows the rows, and every
-rail is joined to each TopMetal1 stripe of its net by a via stack, so no rail
-carries current further than half the pitch, 37.8 um. Metal5 carries stripes
-only across each SRAM's Metal4 supply pins, and is free for signals over the
-logic. The plan also had Metal5 stripes over the rows, but the grid generator
-joins a rail to a stripe above it by one via array along their whole overlap,
-which either walls off Metal2 to Metal4 or, cut down to a few vias, feeds a
-rail of a millimetre at one point: run 7 read 2.99% of static drop there. The
-specification allows 3% static drop per rail. The grid is frozen before the
-ECO while the current rises with the clock by 5%, so it is sized for at most
-2.5% at 130 MHz. The integration notes give the block's
-own drop from its TopMetal1 pins, so that the chip can budget its part above.
+rail is joined to each TopMetal1 stripe of its net by a via stack two cuts
+wide, so no rail carries current further than half the pitch, 37.8 um. A
+stack as wide as the stripe took about ten vertical tracks under every stripe
+in every row, and the global route overflowed beside the macros. Metal5
+carries stripes only across each SRAM's Metal4 supply pins, and is free for
+signals over the logic. The plan also had Metal5 stripes over the rows, but
+the grid generator joins a rail to a stripe above it by one via array along
+their whole overlap, which either walls off Metal2 to Metal4 or, cut down to a
+few vias, feeds a rail of a millimetre at one point: run 7 read 2.99% of
+static drop there.
+
+The specification allows 3% static drop per rail. The grid is frozen before
+the ECO while the current rises with the clock by 5%, so it is sized for at
+most 2.5% at 130 MHz. The drop is judged with the supply fed only where the
+chip's TopMetal2 straps cross the stripes (the integration notes give the
+straps): run 9 reads 0.147% on VDD and 0.13% on VSS.
 
 RTL freeze
 ----------

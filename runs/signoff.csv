@@ -1,16 +1,34 @@
 name,figure,value
 passband_emulator,bench_frame_cycles,16
 passband_emulator,bench_latency_cycles,17
-passband_emulator,cell_area_um2,1.48791e+06
+passband_emulator,cell_area_um2,1.49357e+06
 passband_emulator,core_area_um2,4.6084e+06
 passband_emulator,die_area_um2,4.70123e+06
+passband_emulator,die_aspect,1.40124
 passband_emulator,excepted_endpoints,6054
 passband_emulator,exceptions,20
-passband_emulator,hold_slack_ns,0.106637
+passband_emulator,hold_slack_ns,0.100176
 passband_emulator,max_delays_ns,7.3
 passband_emulator,period_ns,7.692
-passband_emulator,power_mw,98.0716
-passband_emulator,setup_slack_ns,0.018963
+passband_emulator,power_mw,100.374
+passband_emulator,setup_slack_ns,0.219882
 passband_emulator,synth_cells,92068
 passband_emulator,timed_endpoints,44344
-passband_emulator,wire_length_um,5.67525e+06
+passband_emulator,wire_length_um,5.54368e+06
+passband_emulator_eco,bench_frame_cycles,16
+passband_emulator_eco,bench_latency_cycles,17
+passband_emulator_eco,cell_area_um2,1.49381e+06
+passband_emulator_eco,core_area_um2,4.6084e+06
+passband_emulator_eco,die_area_um2,4.70123e+06
+passband_emulator_eco,die_aspect,1.40124
+passband_emulator_eco,eco_touched_pct,0.0643507
+passband_emulator_eco,excepted_endpoints,6054
+passband_emulator_eco,exceptions,20
+passband_emulator_eco,hold_slack_ns,0.104803
+passband_emulator_eco,max_delays_ns,7.3
+passband_emulator_eco,period_ns,7.326
+passband_emulator_eco,power_mw,105.173
+passband_emulator_eco,setup_slack_ns,0.091782
+passband_emulator_eco,synth_cells,92068
+passband_emulator_eco,timed_endpoints,44344
+passband_emulator_eco,wire_length_um,5.5438e+06
