@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 8,2026-12-22,7167a9d,GDS (signed off),0.019,0,0.107,,0,1487906,51.95,"SIGNOFF PASS at 130 MHz; IR 0.08% on the new grid; power 98.1 mW; at 7.326 ns output setup -0.109 ns on the converter outputs"
 9,2026-12-22,18a5d6b,GDS (signed off),0.220,0,0.100,0,0,1493570,52.08,"SIGNOFF PASS at 130 MHz under the amended limits; IR 0.147% fed at the chip straps; power 100.4 mW; converter outputs +0.092 ns at 7.326 ns; no delay cells on them"
 10,2026-12-22,0a91f5a,GDS ECO round 1 (signed off),0.092,0,0.105,,0,1493812,52.08,"SIGNOFF PASS at 136.5 MHz; 68 instances touched (0.064%); IR 0.155% at the chip straps; power 105.2 mW"
+11,2026-12-22,010d3ce,release 1.0 (signoff --release),,,,,,,,"SIGNOFF PASS with --release on both configurations, on the databases of runs 9 and 10"
