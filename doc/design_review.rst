@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements before design work, by working
 concrete cases through it, and findings P1 to P10 are that review's. S1 to S6
 are six further failing cases found against the specification before RTL
-freeze. The table keeps each case, the fix that went into the specification,
+freeze. P12 to P15 are the review of the power recovery plan of release 1.1. The table keeps each case, the fix that went into the specification,
 and the test or run that covers it.
 
 .. list-table::
@@ -139,3 +139,43 @@ and the test or run that covers it.
      - Two engines, fixed. The first synthesis only sizes the outline and
        the scan chains.
      - synthesis record in ``runs/``
+   * - P12
+     - The measures as first written save about 8 mW, not the 10.4 mW that
+       90.0 mW at 130 MHz needs, because a stage register that reloads its
+       own value in an empty cycle saves only its clock pin and leaf nets.
+     - high
+     - Each measure is priced from the 1.0 per-instance table and the
+       workload's activity before any RTL change. The SRAM measure is struck.
+       The table gives 4.8 uW for a flop clocked in every cycle, not 2.7 uW.
+       The coupling lines become rings so that only the entry written is
+       clocked.
+     - ``make power-budget`` and the power tables by class and unit of each
+       1.1 run against 1.0 in ``runs/``
+   * - P13
+     - Stage gates near the root part the multiplier paths' launch and
+       capture clocks high in the tree, and the 5% derate and the skew
+       between subtrees take the engines' 0.06 to 0.08 ns at 7.326 ns.
+     - high
+     - Gates of 18 to 94 flops, each beside its registers and a leaf of the
+       engine's branch. Setup is repaired at 7.326 ns from the tree on, so the
+       base meets the ECO's clock before the tree is frozen.
+     - ``make eco-clock-check STAGE=tree`` and ``STAGE=cts`` before routing
+       (the route stage waits for both), and the ECO revision's sign-off
+   * - P14
+     - Included limit files add up, so a 90.0 mW bar in both configurations
+       fails the 136.5 MHz revision at about 94 mW.
+     - medium
+     - The target is energy per core cycle, ``power_mw * period_ns`` at most
+       692.3 pJ, a goal in each revision's configuration.
+     - the goals check of both sign-off runs
+   * - P15
+     - The tree rule asked for the converter port registers at 1.60 ns or
+       less, which 1.0 never met (1.66 ns, 0.25 ns ahead of the mean). With
+       the tree frozen, a register later than about 1.75 ns fails the outputs
+       at 136.5 MHz.
+     - medium
+     - The estimate is corrected to the measured clock-to-output and port
+       buffer, and the lead asked of the tree is raised from 0.35 to 0.42 ns.
+       The tree is accepted on the outputs' setup at 7.326 ns right after it
+       is built, inside the sign-off's 500 ps window.
+     - ``make eco-clock-check STAGE=tree``, and the ECO revision's sign-off

@@ -377,9 +377,9 @@ two-flop synchronizers:
 the core domain by a ``sync_cell``.
 
 Clock gating uses ``clock_gate`` around ``sg13g2_slgcp_1``, whose scan enable
-forces the clock on during shift. Each engine, the mechanical unit and the
-register banks have their own gate. The SRAM clock pins are on the ungated
-core clock.
+forces the clock on during shift, so the scan chains pass through every flop.
+The gates and what each covers are listed under Power. The SRAM clock pins and
+the converter port registers are on the ungated core clock.
 
 ==========  =========  ===============================  ==================================
 Mode        Name       Clocks                           Held by case analysis
@@ -492,6 +492,137 @@ the ECO while the current rises with the clock by 5%, so it is sized for at
 most 2.5% at 130 MHz. The drop is judged with the supply fed only where the
 chip's TopMetal2 straps cross the stripes (the integration notes give the
 straps): run 9 reads 0.147% on VDD and 0.13% on VSS.
+
+Power
+-----
+
+The block's power is judged on the sustained workload at the typical corner,
+as energy per core cycle (``power_mw * period_ns``). Release 1.1 must draw at
+most 692.3 pJ per cycle in both revisions, which is 90.0 mW at 130 MHz and
+94.5 mW at 136.5 MHz. This is the specification's target for release 1.1, a
+goal ``energy_per_cycle_pj`` in the sign-off configuration of each revision.
+Release 1.0 drew 100.4 mW at 130 MHz (772 pJ) and 105.2 mW at 136.5 MHz
+(770 pJ).
+
+Where release 1.0's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's per-instance table of release 1.0 at 130 MHz splits as below.
+Unnamed cells are given to the unit whose registers or macros their outputs
+reach, and clock tree cells to the unit whose registers they clock.
+
+=================  =======  =================================================
+Class              mW       Note
+=================  =======  =================================================
+Flip-flops         39.9     9,111 flops, about 5.4 uW each in the engines
+Clock tree         16.7     1,798 buffers and inverters, 5.1 mW of it shared
+SRAM macros        21.4     15.6 mW in the four state macros
+Timing repair      6.4      15,435 cells, 4.8 mW of it rebuffering
+Other logic        15.8
+Clock gates        0.1      42 gates
+=================  =======  =================================================
+
+By unit, each engine takes about 26 mW (14 mW of it in its 2,600 flops and
+3.3 mW in its part of the tree), the four state memories 19.5 mW with their
+macros, the four coefficient memories 9.5 mW, the mechanical unit 7.1 mW and
+the drive staging 2.3 mW. The full tables stand at the end of this section.
+
+A flop that is clocked costs power even when it holds its value. A fit over
+the table's 8,544 ``sg13g2_sdfrbpq_1`` flops against their activity gives
+4.8 uW for a flop clocked in every cycle at 130 MHz (0.037 pJ a cycle), plus
+2.7 uW per output toggle a cycle. The tree below the engines' gates adds
+2.1 uW per register clocked in every cycle. So a gate saves about 6.9 uW for
+each flop it keeps from a clock edge in every cycle, where the plan counted
+2.7 uW. In 1.0 the engine gates were open in 62% of the workload's cycles,
+while a slot sits in each stage in only 46%, and the register files' 765
+flops behind their gates took 0.1 mW in all.
+
+Measures
+~~~~~~~~
+
+Each measure's estimate below counts only the clock edges it removes, from
+the 1.0 table and the workload's activity (``make power-budget``). A gate costs
+2.1 uW plus 5.2 uW times the share of cycles it is open, and its clock pin
+loads the tree like a register. A gate covers at least 16 flops.
+
+* Stage gates in the engines. The registers of stage ``s`` take an edge only
+  when a slot moves into them, so each gate opens on ``token_valid[s-1]``,
+  itself a register. That replaces the one gate per engine of 1.0, which was
+  open while any stage held a slot.
+* Coupling rings. The probe and reflection couplings are carried twelve
+  stages and the drive coupling six. Each now waits in one entry of a ring of
+  12 (or 6) entries that a free-running count selects, and the same count
+  reads it back into a stage register when its slot comes round, so only the
+  entry written takes an edge.
+* Gates on registers that load once per transfer, per frame or per cavity:
+  the loader's read and write data in every memory wrapper, the state
+  memories' read-back data, the six drive staging words, the combiner's sums,
+  the loader's command and holding registers, and the cavity detune.
+
+.. include:: power_budget.rst
+
+These measures come to about 15.2 mW at 130 MHz, against the 10.4 mW that
+the target needs. Four more were weighed and not taken:
+
+* The SRAM enables are asserted only on an access already, so they have
+  nothing left to save.
+* The state memories' write address and data registers load on 84% of
+  cycles, which leaves about 0.1 mW. They capture the engines' worst path, so
+  they stay on the core clock.
+* Timing repair took 6.4 mW in 1.0. Release 1.1 repairs setup at 7.326 ns
+  from the tree on, because the tree is frozen in the ECO, and that adds
+  repair cells rather than removing them.
+* The tree's own power, 16.7 mW in 1.0. The gates stop the branches below
+  them, which the estimates above count. The buffer sizes stay as they are,
+  because the converter port registers' lead depends on them and the tree is
+  frozen in the ECO.
+
+Gates
+~~~~~
+
+Each engine has 55 gates: 34 stage gates, 13 on the coupling ring and its
+output register, 7 on the drive ring and its output register, and one on the
+cavity detune. A gate drives only its own registers, so the placer puts it
+beside them, and each gate is a leaf of the engine's branch of the tree with
+a short subtree below it.
+
+==============================  =====  ==============================  ======
+Gates (each engine)             Stage  Registers                       Flops
+==============================  =====  ==============================  ======
+coefficient A, coefficient B    3      coefficient capture             118
+detune                          3      cavity detune, even slots only  24
+scaled, decay 4                 4      ``d`` products, decay           95
+coupling ring entries (12)      4      probe and reflection couplings  384
+drive ring entries (6)          4      drive coupling                  108
+decay 5, mode detune            5      decay, ``d``                    75
+decay 6, square                 6      decay, ``e``                    89
+decay 7, decay sum, turn        7      decay, rotation factors         140
+decay 8, damp, turn re, turn    8      decay, rotation products        280
+im
+rotated wide                    9      ``c'`` sums                     56
+rotated, drive coupling         10     ``c'``, drive coupling          72
+multiply, state re, state im,   11     ``c'`` copies, state capture,   236
+push re, push im                       ``b * u`` products
+multiply late, push, shared     12     ``c'``, ``b * u``, shared       257
+product, state sums                    product, state sums
+cross re, cross im, shared      13     cross products, shared sums     270
+top 5, top 6, top 7, output     14-16  output samples, couplings       140
+coupling
+pair probe, pair refl           17     pair sums                       140
+==============================  =====  ==============================  ======
+
+Outside the engines, each coefficient memory wrapper gates its loader read
+data (64 flops) and write data (33), each microphonics wrapper its loader
+read data (32) and write data (32), and each state memory wrapper its
+read-back data (32). The drive staging gates each of its six words (32), the
+combiner its sums (91), and the loader its command registers (47) and
+holding register (32). The mechanical unit and the register banks keep the
+gates of 1.0.
+
+Release 1.0's tables
+~~~~~~~~~~~~~~~~~~~~
+
+.. include:: power_1.0.rst
 
 RTL freeze
 ----------

@@ -80,3 +80,9 @@ reason = "the register bank's clock gate opens only on a write, so no clock edge
 module = "sram_2p_256x32"
 text = ["assign rdata = read_collision ? 'x : macro_rdata;"]
 reason = "a read and a write of one address never reach the macro together; the wrapper asserts it, and the X arm exists only to poison such a read in simulation"
+
+# Energy per core cycle on the sustained workload, the specification's target for release 1.1
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 692.3

@@ -99,6 +99,12 @@ workload = "test=workload +period_ns=7.326"
 figure = "period_clk_core_ns"
 max = 7.3261
 
+# Energy per core cycle on the sustained workload, the specification's target for release 1.1
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 692.3
+
 # Instances added, removed, resized or moved in all rounds, against the base's placed instances
 [[goal]]
 figure = "eco_touched_pct"
