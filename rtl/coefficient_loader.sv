@@ -7,6 +7,7 @@
 module coefficient_loader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         request,
   input  logic         request_write,
   input  logic [13:0]  request_address,
@@ -166,12 +167,14 @@ module coefficient_loader (
   end
 
   // Command registers, loaded when a request is taken
-  always_ff @(posedge clk) begin
-    if (state == IDLE && armed && request_seen) begin
-      command_write <= request_write;
-      command_address <= request_address;
-      command_wdata <= request_wdata;
-    end
+  logic command_clk;
+
+  clock_gate u_command_gate (.clk, .enable (state == IDLE && armed && request_seen), .scan_en, .gated_clk (command_clk));
+
+  always_ff @(posedge command_clk) begin
+    command_write <= request_write;
+    command_address <= request_address;
+    command_wdata <= request_wdata;
   end
 
   // Read data, from the capture registers beside the macros
@@ -190,11 +193,18 @@ module coefficient_loader (
   end
 
   // Holding register, stable while acknowledge is high
-  always_ff @(posedge clk) begin
-    if (state == EXECUTE && register_access && !command_write) begin
-      acknowledge_rdata <= register_rdata;
-    end else if (state == HOLD) begin
+  logic hold_clk;
+  logic hold_load;
+
+  assign hold_load = (state == EXECUTE && register_access && !command_write) || state == HOLD;
+
+  clock_gate u_hold_gate (.clk, .enable (hold_load), .scan_en, .gated_clk (hold_clk));
+
+  always_ff @(posedge hold_clk) begin
+    if (state == HOLD) begin
       acknowledge_rdata <= read_data;
+    end else begin
+      acknowledge_rdata <= register_rdata;
     end
   end
 

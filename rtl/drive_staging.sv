@@ -6,6 +6,7 @@
 // whose issue has not begun and zeroes the words a running run has not yet had.
 module drive_staging (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        run,
   input  logic        cv_drive_valid,
@@ -32,7 +33,7 @@ module drive_staging (
   logic        abort;
   logic        word_taken;
 
-  logic [31:0] buffer [CAVITIES-1:0];
+  logic [CAVITIES-1:0][31:0] buffer;
   logic        issuing;
   logic [3:0]  slot;
   logic [31:0] slot_word;
@@ -87,20 +88,30 @@ module drive_staging (
   // cleared, because they still hold the previous frame's words.
   assign word_taken = scheduled & run & port_valid & (port_index == frame_cycle[2:0]) & (frame_cycle < 4'd6);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CAVITIES; c++) begin
-        buffer[c] <= 32'd0;
-      end
-    end else begin
-      for (int c = 0; c < CAVITIES; c++) begin
-        if (scheduled && frame_cycle == 4'(c)) begin
-          buffer[c] <= word_taken ? port_iq : 32'd0;
-        end else if (abort && frame_cycle < 4'(c)) begin
-          buffer[c] <= 32'd0;
-        end
+  // Each word takes a clock edge only in its own frame cycle or when cleared.
+  for (genvar cavity = 0; cavity < CAVITIES; cavity++) begin : g_buffer
+    logic        word_clk;
+    logic        word_load;
+    logic [31:0] word;
+
+    assign word_load = scheduled & (frame_cycle == 4'(cavity));
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (word_load | (abort & (frame_cycle < 4'(cavity)))),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= 32'd0;
+      end else begin
+        word <= (word_load & word_taken) ? port_iq : 32'd0;
       end
     end
+
+    assign buffer[cavity] = word;
   end
 
   // Issue sequence

@@ -2,7 +2,9 @@
 // coefficients are read nine cycles before its state, and we form the rotated decay c'
 // from them while the slot waits for its state read. The new state is written back
 // five cycles after the read, and the probe and reflected products of a cavity's two
-// slots are summed for the output combiner.
+// slots are summed for the output combiner. Each stage's registers take a clock edge only
+// when a slot moves into them, and the couplings wait in rings of which only the entry
+// written takes an edge.
 module mode_engine #(
   parameter int ENGINE = 0
 ) (
@@ -50,9 +52,6 @@ module mode_engine #(
   localparam int LAST_SLOT = 11;
 
   localparam logic PI_TAP = (ENGINE == 0);
-
-  logic        gated_clk;
-  logic        gate_enable;
 
   logic        fetch_valid;
   logic [3:0]  fetch_slot;
@@ -149,42 +148,59 @@ module mode_engine #(
     end
   end
 
-  // Clock gate
-  // The enable is registered a cycle ahead, so it covers every stage from
-  // the coefficient capture to the pair sum.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gate_enable <= 1'b0;
-    end else begin
-      gate_enable <= token_valid[1] | token_valid[2] | token_valid[3] | token_valid[4]
-                   | token_valid[5] | token_valid[6] | token_valid[7] | token_valid[8]
-                   | token_valid[9] | token_valid[10] | token_valid[11] | token_valid[12]
-                   | token_valid[13] | token_valid[14] | token_valid[15];
+  // Stage gates
+  // A stage's registers load when a slot moves into them, so each gate opens on the token
+  // of the stage before, itself a register. A stage with no slot keeps its old value,
+  // which only that slot's successors read.
+  logic [17:3] stage_open;
+
+  always_comb begin
+    for (int n = 3; n <= 17; n++) begin
+      stage_open[n] = token_valid[n-1];
     end
   end
-
-  clock_gate u_clock_gate (
-    .clk       (clk),
-    .enable    (gate_enable),
-    .scan_en   (scan_en),
-    .gated_clk (gated_clk)
-  );
 
   // Coefficient and detune capture
   logic        [53:0] coefficient_a;
   logic        [63:0] coefficient_b;
   logic signed [23:0] cavity_detune;
 
-  always_ff @(posedge gated_clk) begin
+  logic        coefficient_a_clk;
+  logic        coefficient_b_clk;
+  logic        detune_clk;
+
+  clock_gate u_coefficient_a_gate (
+    .clk       (clk),
+    .enable    (stage_open[3]),
+    .scan_en   (scan_en),
+    .gated_clk (coefficient_a_clk)
+  );
+
+  clock_gate u_coefficient_b_gate (
+    .clk       (clk),
+    .enable    (stage_open[3]),
+    .scan_en   (scan_en),
+    .gated_clk (coefficient_b_clk)
+  );
+
+  always_ff @(posedge coefficient_a_clk) begin
     coefficient_a <= coef_a_rdata[53:0];
+  end
+
+  always_ff @(posedge coefficient_b_clk) begin
     coefficient_b <= coef_b_rdata;
   end
 
   // Both slots of a cavity use the value taken for the first one
-  always_ff @(posedge gated_clk) begin
-    if (token_valid[AT_DETUNE] && !token_slot[AT_DETUNE][0]) begin
-      cavity_detune <= detune[24 * token_slot[AT_DETUNE][3:1] +: 24];
-    end
+  clock_gate u_detune_gate (
+    .clk       (clk),
+    .enable    (token_valid[AT_DETUNE] & ~token_slot[AT_DETUNE][0]),
+    .scan_en   (scan_en),
+    .gated_clk (detune_clk)
+  );
+
+  always_ff @(posedge detune_clk) begin
+    cavity_detune <= detune[24 * token_slot[AT_DETUNE][3:1] +: 24];
   end
 
   logic signed [26:0] capture_decay_re;
@@ -195,30 +211,140 @@ module mode_engine #(
   assign capture_decay_im = coefficient_a[53:27];
   assign sensitivity      = coefficient_b[31:18];
 
-  // Coefficients carried with the slot
-  logic signed [26:0] decay_re         [8:0];
-  logic signed [26:0] decay_im         [8:0];
-  logic signed [17:0] drive_coupling   [10:0];
-  logic signed [15:0] probe_coupling   [16:0];
-  logic signed [15:0] reflect_coupling [16:0];
+  // Decay carried with the slot
+  logic signed [26:0] decay_re_4;
+  logic signed [26:0] decay_im_4;
+  logic signed [26:0] decay_re_5;
+  logic signed [26:0] decay_im_5;
+  logic signed [26:0] decay_re_6;
+  logic signed [26:0] decay_im_6;
+  logic signed [26:0] decay_re_7;
+  logic signed [26:0] decay_im_7;
+  logic signed [26:0] decay_re_8;
+  logic signed [26:0] decay_im_8;
+  logic               decay_4_clk;
+  logic               decay_5_clk;
+  logic               decay_6_clk;
+  logic               decay_7_clk;
+  logic               decay_8_clk;
 
-  always_ff @(posedge gated_clk) begin
-    decay_re[4]         <= capture_decay_re;
-    decay_im[4]         <= capture_decay_im;
-    drive_coupling[4]   <= coefficient_b[17:0];
-    probe_coupling[4]   <= coefficient_b[47:32];
-    reflect_coupling[4] <= coefficient_b[63:48];
-    for (int n = 5; n <= 8; n++) begin
-      decay_re[n] <= decay_re[n-1];
-      decay_im[n] <= decay_im[n-1];
+  clock_gate u_decay_4_gate (.clk, .enable (stage_open[4]), .scan_en, .gated_clk (decay_4_clk));
+  clock_gate u_decay_5_gate (.clk, .enable (stage_open[5]), .scan_en, .gated_clk (decay_5_clk));
+  clock_gate u_decay_6_gate (.clk, .enable (stage_open[6]), .scan_en, .gated_clk (decay_6_clk));
+  clock_gate u_decay_7_gate (.clk, .enable (stage_open[7]), .scan_en, .gated_clk (decay_7_clk));
+  clock_gate u_decay_8_gate (.clk, .enable (stage_open[8]), .scan_en, .gated_clk (decay_8_clk));
+
+  always_ff @(posedge decay_4_clk) begin
+    decay_re_4 <= capture_decay_re;
+    decay_im_4 <= capture_decay_im;
+  end
+
+  always_ff @(posedge decay_5_clk) begin
+    decay_re_5 <= decay_re_4;
+    decay_im_5 <= decay_im_4;
+  end
+
+  always_ff @(posedge decay_6_clk) begin
+    decay_re_6 <= decay_re_5;
+    decay_im_6 <= decay_im_5;
+  end
+
+  always_ff @(posedge decay_7_clk) begin
+    decay_re_7 <= decay_re_6;
+    decay_im_7 <= decay_im_6;
+  end
+
+  always_ff @(posedge decay_8_clk) begin
+    decay_re_8 <= decay_re_7;
+    decay_im_8 <= decay_im_7;
+  end
+
+  // Coupling rings
+  // The probe and reflection couplings are used twelve cycles after their capture and the
+  // drive coupling six. Each waits in the entry of its ring that a free-running count
+  // selects, and the same count reads it back into a stage register when its slot comes
+  // round. Only the entry written takes a clock edge.
+  localparam int COUPLING_DEPTH = 12;
+  localparam int DRIVE_DEPTH = 6;
+
+  logic [3:0] coupling_index;
+  logic [2:0] drive_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coupling_index <= '0;
+      drive_index    <= '0;
+    end else begin
+      coupling_index <= (coupling_index == 4'(COUPLING_DEPTH - 1)) ? 4'd0 : coupling_index + 4'd1;
+      drive_index    <= (drive_index == 3'(DRIVE_DEPTH - 1)) ? 3'd0 : drive_index + 3'd1;
     end
-    for (int n = 5; n <= 10; n++) begin
-      drive_coupling[n] <= drive_coupling[n-1];
+  end
+
+  logic [COUPLING_DEPTH-1:0][31:0] coupling_entries;
+  logic [DRIVE_DEPTH-1:0][17:0]    drive_entries;
+
+  for (genvar entry = 0; entry < COUPLING_DEPTH; entry++) begin : g_coupling_ring
+    logic        entry_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_open[4] & (coupling_index == 4'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= coefficient_b[63:32];
     end
-    for (int n = 5; n <= 16; n++) begin
-      probe_coupling[n]   <= probe_coupling[n-1];
-      reflect_coupling[n] <= reflect_coupling[n-1];
+
+    assign coupling_entries[entry] = word;
+  end
+
+  for (genvar entry = 0; entry < DRIVE_DEPTH; entry++) begin : g_drive_ring
+    logic        entry_clk;
+    logic [17:0] word;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_open[4] & (drive_index == 3'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= coefficient_b[17:0];
     end
+
+    assign drive_entries[entry] = word;
+  end
+
+  logic signed [17:0] drive_coupling;
+  logic signed [15:0] probe_coupling;
+  logic signed [15:0] reflect_coupling;
+  logic               drive_coupling_clk;
+  logic               output_coupling_clk;
+
+  clock_gate u_drive_coupling_gate (
+    .clk       (clk),
+    .enable    (stage_open[10]),
+    .scan_en   (scan_en),
+    .gated_clk (drive_coupling_clk)
+  );
+
+  always_ff @(posedge drive_coupling_clk) begin
+    drive_coupling <= drive_entries[drive_index];
+  end
+
+  clock_gate u_output_coupling_gate (
+    .clk       (clk),
+    .enable    (stage_open[16]),
+    .scan_en   (scan_en),
+    .gated_clk (output_coupling_clk)
+  );
+
+  always_ff @(posedge output_coupling_clk) begin
+    {reflect_coupling, probe_coupling} <= coupling_entries[coupling_index];
   end
 
   // Mode detune d at I - 5
@@ -227,8 +353,12 @@ module mode_engine #(
   logic signed [24:0] scaled_round;
   logic signed [20:0] mode_detune;
 
+  logic scaled_clk;
+
+  clock_gate u_scaled_gate (.clk, .enable (stage_open[4]), .scan_en, .gated_clk (scaled_clk));
+
   partial_products #(.A_WIDTH(14), .B_WIDTH(24), .SPLIT(12)) u_scaled (
-    .clk  (gated_clk),
+    .clk  (scaled_clk),
     .a    (sensitivity),
     .b    (cavity_detune),
     .low  (scaled_low),
@@ -237,7 +367,11 @@ module mode_engine #(
 
   assign scaled_round = 25'(((38'(scaled_high) <<< 12) + 38'(scaled_low) + 38'sd4096) >>> 13);
 
-  always_ff @(posedge gated_clk) begin
+  logic mode_detune_clk;
+
+  clock_gate u_mode_detune_gate (.clk, .enable (stage_open[5]), .scan_en, .gated_clk (mode_detune_clk));
+
+  always_ff @(posedge mode_detune_clk) begin
     if (scaled_round[24:20] == 5'b00000 || scaled_round[24:20] == 5'b11111) begin
       mode_detune <= scaled_round[20:0];
     end else if (scaled_round[24]) begin
@@ -258,7 +392,11 @@ module mode_engine #(
     .square (detune_square)
   );
 
-  always_ff @(posedge gated_clk) begin
+  logic square_clk;
+
+  clock_gate u_square_gate (.clk, .enable (stage_open[6]), .scan_en, .gated_clk (square_clk));
+
+  always_ff @(posedge square_clk) begin
     half_square   <= 14'((42'(detune_square) + 42'd67108864) >> 27);
     square_detune <= mode_detune;
   end
@@ -271,8 +409,17 @@ module mode_engine #(
   logic signed [21:0] turn_plus;
   logic signed [21:0] turn_minus;
 
-  always_ff @(posedge gated_clk) begin
-    decay_sum   <= 28'(decay_re[6]) + 28'(decay_im[6]);
+  logic decay_sum_clk;
+  logic turn_clk;
+
+  clock_gate u_decay_sum_gate (.clk, .enable (stage_open[7]), .scan_en, .gated_clk (decay_sum_clk));
+  clock_gate u_turn_gate (.clk, .enable (stage_open[7]), .scan_en, .gated_clk (turn_clk));
+
+  always_ff @(posedge decay_sum_clk) begin
+    decay_sum <= 28'(decay_re_6) + 28'(decay_im_6);
+  end
+
+  always_ff @(posedge turn_clk) begin
     damp_factor <= half_square;
     turn_plus   <= 22'(square_detune) + 22'(half_square);
     turn_minus  <= 22'(square_detune) - 22'(half_square);
@@ -286,8 +433,16 @@ module mode_engine #(
   logic signed [38:0] turn_im_low;
   logic signed [37:0] turn_im_high;
 
+  logic damp_clk;
+  logic turn_re_clk;
+  logic turn_im_clk;
+
+  clock_gate u_damp_gate (.clk, .enable (stage_open[8]), .scan_en, .gated_clk (damp_clk));
+  clock_gate u_turn_re_gate (.clk, .enable (stage_open[8]), .scan_en, .gated_clk (turn_re_clk));
+  clock_gate u_turn_im_gate (.clk, .enable (stage_open[8]), .scan_en, .gated_clk (turn_im_clk));
+
   partial_products #(.A_WIDTH(28), .B_WIDTH(15), .SPLIT(7)) u_damp (
-    .clk  (gated_clk),
+    .clk  (damp_clk),
     .a    (decay_sum),
     .b    ({1'b0, damp_factor}),
     .low  (damp_low),
@@ -295,16 +450,16 @@ module mode_engine #(
   );
 
   partial_products #(.A_WIDTH(27), .B_WIDTH(22), .SPLIT(11)) u_turn_re (
-    .clk  (gated_clk),
-    .a    (decay_re[7]),
+    .clk  (turn_re_clk),
+    .a    (decay_re_7),
     .b    (turn_plus),
     .low  (turn_re_low),
     .high (turn_re_high)
   );
 
   partial_products #(.A_WIDTH(27), .B_WIDTH(22), .SPLIT(11)) u_turn_im (
-    .clk  (gated_clk),
-    .a    (decay_im[7]),
+    .clk  (turn_im_clk),
+    .a    (decay_im_7),
     .b    (turn_minus),
     .low  (turn_im_low),
     .high (turn_im_high)
@@ -313,22 +468,34 @@ module mode_engine #(
   // c' sum at I - 1
   logic signed [27:0] rotated_re_wide;
   logic signed [27:0] rotated_im_wide;
+  logic               rotated_wide_clk;
 
-  always_ff @(posedge gated_clk) begin
-    rotated_re_wide <= 28'(((54'(decay_re[8]) <<< 26) - (54'(damp_high) <<< 7) - 54'(damp_low)
+  clock_gate u_rotated_wide_gate (.clk, .enable (stage_open[9]), .scan_en, .gated_clk (rotated_wide_clk));
+
+  always_ff @(posedge rotated_wide_clk) begin
+    rotated_re_wide <= 28'(((54'(decay_re_8) <<< 26) - (54'(damp_high) <<< 7) - 54'(damp_low)
                           - (54'(turn_im_high) <<< 11) - 54'(turn_im_low) + 54'sd33554432) >>> 26);
-    rotated_im_wide <= 28'(((54'(decay_im[8]) <<< 26) - (54'(damp_high) <<< 7) - 54'(damp_low)
+    rotated_im_wide <= 28'(((54'(decay_im_8) <<< 26) - (54'(damp_high) <<< 7) - 54'(damp_low)
                           + (54'(turn_re_high) <<< 11) + 54'(turn_re_low) + 54'sd33554432) >>> 26);
   end
 
   // c' saturation at I, c're + c'im at I + 1
   logic signed [26:0] rotated_re;
   logic signed [26:0] rotated_im;
-  logic signed [26:0] multiply_re [3:0];
-  logic signed [26:0] multiply_im [3:0];
+  logic signed [26:0] multiply_re;
+  logic signed [26:0] multiply_im;
+  logic signed [26:0] multiply_re_late;
+  logic signed [26:0] multiply_im_late;
   logic signed [27:0] multiply_sum;
+  logic               rotated_clk;
+  logic               multiply_clk;
+  logic               multiply_late_clk;
 
-  always_ff @(posedge gated_clk) begin
+  clock_gate u_rotated_gate (.clk, .enable (stage_open[10]), .scan_en, .gated_clk (rotated_clk));
+  clock_gate u_multiply_gate (.clk, .enable (stage_open[11]), .scan_en, .gated_clk (multiply_clk));
+  clock_gate u_multiply_late_gate (.clk, .enable (stage_open[12]), .scan_en, .gated_clk (multiply_late_clk));
+
+  always_ff @(posedge rotated_clk) begin
     if (rotated_re_wide[27] == rotated_re_wide[26]) begin
       rotated_re <= rotated_re_wide[26:0];
     end else if (rotated_re_wide[27]) begin
@@ -343,19 +510,33 @@ module mode_engine #(
     end else begin
       rotated_im <= 27'sd67108863;
     end
-    multiply_re[2] <= rotated_re;
-    multiply_im[2] <= rotated_im;
+  end
+
+  always_ff @(posedge multiply_clk) begin
+    multiply_re  <= rotated_re;
+    multiply_im  <= rotated_im;
     multiply_sum   <= 28'(rotated_re) + 28'(rotated_im);
-    multiply_re[3] <= multiply_re[2];
-    multiply_im[3] <= multiply_im[2];
+  end
+
+  always_ff @(posedge multiply_late_clk) begin
+    multiply_re_late <= multiply_re;
+    multiply_im_late <= multiply_im;
   end
 
   // State capture beside the macro at I + 1
   logic signed [31:0] state_re;
   logic signed [31:0] state_im;
+  logic               state_re_clk;
+  logic               state_im_clk;
 
-  always_ff @(posedge gated_clk) begin
+  clock_gate u_state_re_gate (.clk, .enable (stage_open[11]), .scan_en, .gated_clk (state_re_clk));
+  clock_gate u_state_im_gate (.clk, .enable (stage_open[11]), .scan_en, .gated_clk (state_im_clk));
+
+  always_ff @(posedge state_re_clk) begin
     state_re <= state_i_rdata;
+  end
+
+  always_ff @(posedge state_im_clk) begin
     state_im <= state_q_rdata;
   end
 
@@ -372,23 +553,31 @@ module mode_engine #(
   assign drive_re = drive_iq[15:0];
   assign drive_im = drive_iq[31:16];
 
+  logic push_re_clk;
+  logic push_im_clk;
+  logic push_clk;
+
+  clock_gate u_push_re_gate (.clk, .enable (stage_open[11]), .scan_en, .gated_clk (push_re_clk));
+  clock_gate u_push_im_gate (.clk, .enable (stage_open[11]), .scan_en, .gated_clk (push_im_clk));
+  clock_gate u_push_gate (.clk, .enable (stage_open[12]), .scan_en, .gated_clk (push_clk));
+
   partial_products #(.A_WIDTH(18), .B_WIDTH(16), .SPLIT(8)) u_push_re (
-    .clk  (gated_clk),
-    .a    (drive_coupling[10]),
+    .clk  (push_re_clk),
+    .a    (drive_coupling),
     .b    (drive_re),
     .low  (push_re_low),
     .high (push_re_high)
   );
 
   partial_products #(.A_WIDTH(18), .B_WIDTH(16), .SPLIT(8)) u_push_im (
-    .clk  (gated_clk),
-    .a    (drive_coupling[10]),
+    .clk  (push_im_clk),
+    .a    (drive_coupling),
     .b    (drive_im),
     .low  (push_im_low),
     .high (push_im_high)
   );
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge push_clk) begin
     push_re <= 24'(((34'(push_re_high) <<< 8) + 34'(push_re_low) + 34'sd512) >>> 10);
     push_im <= 24'(((34'(push_im_high) <<< 8) + 34'(push_im_low) + 34'sd512) >>> 10);
   end
@@ -402,15 +591,21 @@ module mode_engine #(
   logic signed [32:0] state_sum;
   logic signed [32:0] state_difference;
 
+  logic shared_product_clk;
+  logic state_sums_clk;
+
+  clock_gate u_shared_product_gate (.clk, .enable (stage_open[12]), .scan_en, .gated_clk (shared_product_clk));
+  clock_gate u_state_sums_gate (.clk, .enable (stage_open[12]), .scan_en, .gated_clk (state_sums_clk));
+
   partial_products #(.A_WIDTH(28), .B_WIDTH(32), .SPLIT(16)) u_shared (
-    .clk  (gated_clk),
+    .clk  (shared_product_clk),
     .a    (multiply_sum),
     .b    (state_re),
     .low  (shared_low),
     .high (shared_high)
   );
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge state_sums_clk) begin
     state_sum        <= 33'(state_re) + 33'(state_im);
     state_difference <= 33'(state_im) - 33'(state_re);
   end
@@ -424,17 +619,25 @@ module mode_engine #(
   logic signed [33:0] shared_re;
   logic signed [33:0] shared_im;
 
+  logic cross_re_clk;
+  logic cross_im_clk;
+  logic shared_clk;
+
+  clock_gate u_cross_re_gate (.clk, .enable (stage_open[13]), .scan_en, .gated_clk (cross_re_clk));
+  clock_gate u_cross_im_gate (.clk, .enable (stage_open[13]), .scan_en, .gated_clk (cross_im_clk));
+  clock_gate u_shared_gate (.clk, .enable (stage_open[13]), .scan_en, .gated_clk (shared_clk));
+
   partial_products #(.A_WIDTH(27), .B_WIDTH(33), .SPLIT(16)) u_cross_re (
-    .clk  (gated_clk),
-    .a    (multiply_im[3]),
+    .clk  (cross_re_clk),
+    .a    (multiply_im_late),
     .b    (state_sum),
     .low  (cross_re_low),
     .high (cross_re_high)
   );
 
   partial_products #(.A_WIDTH(27), .B_WIDTH(33), .SPLIT(16)) u_cross_im (
-    .clk  (gated_clk),
-    .a    (multiply_re[3]),
+    .clk  (cross_im_clk),
+    .a    (multiply_re_late),
     .b    (state_difference),
     .low  (cross_im_low),
     .high (cross_im_high)
@@ -443,7 +646,7 @@ module mode_engine #(
   // b * u enters above bit 26, so both parts share the low bits of the shared product
   assign shared_round = (60'(shared_high) <<< 16) + 60'(shared_low) + 60'sd33554432;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge shared_clk) begin
     shared_low_bits <= shared_round[25:0];
     shared_re       <= shared_round[59:26] + 34'(push_re);
     shared_im       <= shared_round[59:26] + 34'(push_im);
@@ -513,16 +716,33 @@ module mode_engine #(
   assign pi_im     = state_q_wdata[31:16];
 
   // Output samples t, held for the products at I + 7
-  logic signed [17:0] top_re [7:0];
-  logic signed [17:0] top_im [7:0];
+  logic signed [17:0] top_re_5;
+  logic signed [17:0] top_im_5;
+  logic signed [17:0] top_re_6;
+  logic signed [17:0] top_im_6;
+  logic signed [17:0] top_re_7;
+  logic signed [17:0] top_im_7;
+  logic               top_5_clk;
+  logic               top_6_clk;
+  logic               top_7_clk;
 
-  always_ff @(posedge gated_clk) begin
-    top_re[5] <= state_i_wdata[31:14];
-    top_im[5] <= state_q_wdata[31:14];
-    for (int n = 6; n <= 7; n++) begin
-      top_re[n] <= top_re[n-1];
-      top_im[n] <= top_im[n-1];
-    end
+  clock_gate u_top_5_gate (.clk, .enable (stage_open[14]), .scan_en, .gated_clk (top_5_clk));
+  clock_gate u_top_6_gate (.clk, .enable (stage_open[15]), .scan_en, .gated_clk (top_6_clk));
+  clock_gate u_top_7_gate (.clk, .enable (stage_open[16]), .scan_en, .gated_clk (top_7_clk));
+
+  always_ff @(posedge top_5_clk) begin
+    top_re_5 <= state_i_wdata[31:14];
+    top_im_5 <= state_q_wdata[31:14];
+  end
+
+  always_ff @(posedge top_6_clk) begin
+    top_re_6 <= top_re_5;
+    top_im_6 <= top_im_5;
+  end
+
+  always_ff @(posedge top_7_clk) begin
+    top_re_7 <= top_re_6;
+    top_im_7 <= top_im_6;
   end
 
   // Output products and pair sum at I + 7
@@ -540,11 +760,20 @@ module mode_engine #(
   assign refl_re_add  = second_slot ? pair_refl_re : 35'sd0;
   assign refl_im_add  = second_slot ? pair_refl_im : 35'sd0;
 
-  always_ff @(posedge gated_clk) begin
-    pair_probe_re <= 35'(probe_coupling[16]) * 35'(top_re[7]) + probe_re_add;
-    pair_probe_im <= 35'(probe_coupling[16]) * 35'(top_im[7]) + probe_im_add;
-    pair_refl_re  <= 35'(reflect_coupling[16]) * 35'(top_re[7]) + refl_re_add;
-    pair_refl_im  <= 35'(reflect_coupling[16]) * 35'(top_im[7]) + refl_im_add;
+  logic pair_probe_clk;
+  logic pair_refl_clk;
+
+  clock_gate u_pair_probe_gate (.clk, .enable (stage_open[17]), .scan_en, .gated_clk (pair_probe_clk));
+  clock_gate u_pair_refl_gate (.clk, .enable (stage_open[17]), .scan_en, .gated_clk (pair_refl_clk));
+
+  always_ff @(posedge pair_probe_clk) begin
+    pair_probe_re <= 35'(probe_coupling) * 35'(top_re_7) + probe_re_add;
+    pair_probe_im <= 35'(probe_coupling) * 35'(top_im_7) + probe_im_add;
+  end
+
+  always_ff @(posedge pair_refl_clk) begin
+    pair_refl_re <= 35'(reflect_coupling) * 35'(top_re_7) + refl_re_add;
+    pair_refl_im <= 35'(reflect_coupling) * 35'(top_im_7) + refl_im_add;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,6 +2,7 @@
 module output_combiner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
   input  logic        engine0_pair_valid,
   input  logic [2:0]  engine0_pair_cavity,
@@ -40,15 +41,26 @@ module output_combiner (
   assign engine1_part[3] = engine1_pair_refl_im;
 
   // Sum across engines, with the rounding half
+  // The sums take a clock edge only when the engines present a cavity's pair sums.
+  logic sum_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= run & engine0_pair_valid & engine1_pair_valid;
+    end
+  end
+
+  clock_gate u_sum_gate (.clk, .enable (engine0_pair_valid), .scan_en, .gated_clk (sum_clk));
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_cavity <= 3'd0;
       for (int n = 0; n < PARTS; n++) begin
         sum[n] <= '0;
       end
     end else begin
-      sum_valid <= run & engine0_pair_valid & engine1_pair_valid;
       sum_cavity <= engine0_pair_cavity;
       for (int n = 0; n < PARTS; n++) begin
         sum[n] <= 37'(engine0_part[n]) + 37'(engine1_part[n]) + HALF;

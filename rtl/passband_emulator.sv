@@ -163,6 +163,7 @@ module passband_emulator #(
   coefficient_loader u_loader (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .request           (core_request),
     .request_write     (core_write),
     .request_address   (core_address),
@@ -210,6 +211,7 @@ module passband_emulator #(
   drive_staging u_drive (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .run            (run),
     .cv_drive_valid (cv_drive_valid),
     .cv_drive_index (cv_drive_index),
@@ -259,6 +261,7 @@ module passband_emulator #(
 
   sram_1p_256x64 u_coef_a0 (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .engine_read    (engine0_coef_read),
     .engine_addr    (engine0_coef_addr),
     .loader_request (coef_request[0]),
@@ -273,6 +276,7 @@ module passband_emulator #(
 
   sram_1p_256x64 u_coef_b0 (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .engine_read    (engine0_coef_read),
     .engine_addr    (engine0_coef_addr),
     .loader_request (coef_request[1]),
@@ -287,6 +291,7 @@ module passband_emulator #(
 
   sram_2p_256x32 u_state_i0 (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .engine_read      (engine0_state_read),
     .engine_addr      (engine0_state_read_addr),
     .readback_request (state_request[0]),
@@ -301,6 +306,7 @@ module passband_emulator #(
 
   sram_2p_256x32 u_state_q0 (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .engine_read      (engine0_state_read),
     .engine_addr      (engine0_state_read_addr),
     .readback_request (state_request[1]),
@@ -351,6 +357,7 @@ module passband_emulator #(
 
   sram_1p_256x64 u_coef_a1 (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .engine_read    (engine1_coef_read),
     .engine_addr    (engine1_coef_addr),
     .loader_request (coef_request[2]),
@@ -365,6 +372,7 @@ module passband_emulator #(
 
   sram_1p_256x64 u_coef_b1 (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .engine_read    (engine1_coef_read),
     .engine_addr    (engine1_coef_addr),
     .loader_request (coef_request[3]),
@@ -379,6 +387,7 @@ module passband_emulator #(
 
   sram_2p_256x32 u_state_i1 (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .engine_read      (engine1_state_read),
     .engine_addr      (engine1_state_read_addr),
     .readback_request (state_request[2]),
@@ -393,6 +402,7 @@ module passband_emulator #(
 
   sram_2p_256x32 u_state_q1 (
     .clk              (clk_core),
+    .scan_en          (scan_en),
     .engine_read      (engine1_state_read),
     .engine_addr      (engine1_state_read_addr),
     .readback_request (state_request[3]),
@@ -408,6 +418,7 @@ module passband_emulator #(
   output_combiner u_combiner (
     .clk                   (clk_core),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .run                   (run),
     .engine0_pair_valid    (engine0_pair_valid),
     .engine0_pair_cavity   (engine0_pair_cavity),
@@ -451,6 +462,7 @@ module passband_emulator #(
   // Microphonics tables
   sram_1p_256x32 u_micro0 (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .engine_read    (micro_read),
     .engine_addr    (micro_addr),
     .loader_request (micro_request[0]),
@@ -464,6 +476,7 @@ module passband_emulator #(
 
   sram_1p_256x32 u_micro1 (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .engine_read    (micro_read),
     .engine_addr    (micro_addr),
     .loader_request (micro_request[1]),
@@ -477,6 +490,7 @@ module passband_emulator #(
 
   sram_1p_256x32 u_micro2 (
     .clk            (clk_core),
+    .scan_en        (scan_en),
     .engine_read    (micro_read),
     .engine_addr    (micro_addr),
     .loader_request (micro_request[2]),

@@ -1,6 +1,7 @@
 // Microphonics table memory, one 256x32 single-port macro
 module sram_1p_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        engine_read,
   input  logic [7:0]  engine_addr,
   input  logic        loader_request,
@@ -32,18 +33,29 @@ module sram_1p_256x32 (
     end else if (loader_grant) begin
       macro_addr <= loader_addr;
     end
-    if (loader_grant & loader_write) begin
-      macro_wdata <= loader_wdata;
-    end
+  end
+
+  // Loader write data, clocked only on a loader write
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (.clk, .enable (loader_grant & loader_write), .scan_en, .gated_clk (wdata_clk));
+
+  always_ff @(posedge wdata_clk) begin
+    macro_wdata <= loader_wdata;
   end
 
   // Loader read data, registered beside the macro
+  logic loader_rdata_clk;
+
   always_ff @(posedge clk) begin
     loader_read_pin <= loader_grant & ~loader_write;
     loader_read_data <= loader_read_pin;
-    if (loader_read_data) begin
-      loader_rdata <= rdata;
-    end
+  end
+
+  clock_gate u_loader_rdata_gate (.clk, .enable (loader_read_data), .scan_en, .gated_clk (loader_rdata_clk));
+
+  always_ff @(posedge loader_rdata_clk) begin
+    loader_rdata <= rdata;
   end
 
   // Engine and loader never share a macro cycle

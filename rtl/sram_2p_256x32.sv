@@ -1,6 +1,7 @@
 // State memory, one 256x32 two-port macro (port A reads, port B writes)
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        engine_read,
   input  logic [7:0]  engine_addr,
   input  logic        readback_request,
@@ -47,12 +48,17 @@ module sram_2p_256x32 (
   end
 
   // Read-back data, registered beside the macro
+  logic readback_clk;
+
   always_ff @(posedge clk) begin
     readback_pin <= readback_grant;
     readback_data <= readback_pin;
-    if (readback_data) begin
-      readback_rdata <= rdata;
-    end
+  end
+
+  clock_gate u_readback_gate (.clk, .enable (readback_data), .scan_en, .gated_clk (readback_clk));
+
+  always_ff @(posedge readback_clk) begin
+    readback_rdata <= rdata;
   end
 
   // Same-address read and write

@@ -99,6 +99,7 @@ module coefficient_loader_tb;
 
   coefficient_loader u_loader (
     .clk               (clk),
+    .scan_en           (1'b0),
     .rst_n             (rst_n),
     .request           (core_request),
     .request_write     (core_write),
@@ -171,6 +172,7 @@ module coefficient_loader_tb;
     for (genvar word = 0; word < 2; word++) begin : g_word
       sram_1p_256x64 u_coef (
         .clk            (clk),
+        .scan_en        (1'b0),
         .engine_read    (coef_read),
         .engine_addr    (coef_addr),
         .loader_request (coef_request[2 * engine + word]),
@@ -187,6 +189,7 @@ module coefficient_loader_tb;
     for (genvar part = 0; part < 2; part++) begin : g_part
       sram_2p_256x32 u_state (
         .clk              (clk),
+        .scan_en          (1'b0),
         .engine_read      (state_read),
         .engine_addr      ({4'd0, frame - 4'd1}),
         .readback_request (state_request[2 * engine + part]),
@@ -204,6 +207,7 @@ module coefficient_loader_tb;
   for (genvar index = 0; index < 3; index++) begin : g_micro
     sram_1p_256x32 u_micro (
       .clk            (clk),
+      .scan_en        (1'b0),
       .engine_read    (micro_read),
       .engine_addr    (8'd0),
       .loader_request (micro_request[index]),

@@ -21,6 +21,7 @@ module drive_staging_tb;
 
   drive_staging dut (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst_n          (rst_n),
     .run            (run),
     .cv_drive_valid (cv_drive_valid),

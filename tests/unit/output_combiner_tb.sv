@@ -17,6 +17,7 @@ module output_combiner_tb;
 
   output_combiner dut (
     .clk                   (clk),
+    .scan_en               (1'b0),
     .rst_n                 (rst_n),
     .run                   (run),
     .engine0_pair_valid    (pair_valid[0]),

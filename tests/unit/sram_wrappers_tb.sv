@@ -25,6 +25,7 @@ module sram_wrappers_tb;
 
   sram_1p_256x64 u_coef (
     .clk            (clk),
+    .scan_en        (1'b0),
     .engine_read    (coef_engine_read),
     .engine_addr    (coef_engine_addr),
     .loader_request (coef_loader_request),
@@ -48,6 +49,7 @@ module sram_wrappers_tb;
 
   sram_1p_256x32 u_micro (
     .clk            (clk),
+    .scan_en        (1'b0),
     .engine_read    (micro_engine_read),
     .engine_addr    (micro_engine_addr),
     .loader_request (micro_loader_request),
@@ -71,6 +73,7 @@ module sram_wrappers_tb;
 
   sram_2p_256x32 u_state (
     .clk              (clk),
+    .scan_en          (1'b0),
     .engine_read      (state_engine_read),
     .engine_addr      (state_engine_addr),
     .readback_request (state_readback_request),
