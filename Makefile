@@ -33,7 +33,7 @@ $(FLOW)/hash/grid.sha: $(FLOW)/floorplan.def
 $(FLOW)/hash/global.sha: $(FLOW)/grid.def
 $(FLOW)/hash/detail.sha: $(FLOW)/global.def
 $(FLOW)/hash/cts.sha: $(FLOW)/detail.def
-$(FLOW)/hash/route.sha: $(FLOW)/cts.def
+$(FLOW)/hash/route.sha: $(FLOW)/cts.def $(FLOW)/tree_check.pass
 $(FLOW)/hash/closure.sha: $(FLOW)/route.def
 
 # Synthesis
@@ -64,6 +64,13 @@ closure: $(FLOW)/closure.def
 $(FLOW)/%.def: $(FLOW)/hash/%.sha
 	$(STAGE_ENV) $(LAYOUT) flow/$*.tcl > $(FLOW)/$*.log 2>&1 || (tail -20 $(FLOW)/$*.log; false)
 	@if grep -E '$(LAYOUT_ERRORS)' $(FLOW)/$*.log; then echo "$*: the constraints name or cover nothing above"; false; fi
+
+# The tree is frozen in the ECO, so routing starts only once the tree as built and its repaired
+# placement meet the converter outputs at 7.326 ns
+$(FLOW)/tree_check.pass: $(FLOW)/cts.def flow/tree_check.tcl flow/tree_report.tcl constraints/func_eco.sdc
+	$(MAKE) --no-print-directory eco-clock-check STAGE=tree
+	$(MAKE) --no-print-directory eco-clock-check STAGE=cts
+	touch $@
 
 # Views of the routed design, and its GDS with the kit's cell and SRAM layouts
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -218,6 +225,19 @@ unit:
 	    && echo "unit: $$test passed" || { echo "unit: $$test FAILED (see $(SIM_OUT)/$$test.log)"; failed=1; }; \
 	done; exit $$failed
 
+# Clock gate edges against each gate's opening condition, the sign-off's extra bench, and the
+# same bench seen to fail on copies of the RTL with a gate enable forced open
+.PHONY: gate-edges gate-edges-test
+GATE_EDGES_ARGS ?=
+gate-edges:
+	@mkdir -p $(SIM_OUT)
+	cd $(SIM_OUT) && $(SIMULATE) $(KIT_MODELS) $(abspath $(RTL)) $(abspath tests/gate_edges_tb.sv) --top gate_edges_tb $(GATE_EDGES_ARGS) > gate_edges.log 2>&1 || (tail -20 gate_edges.log; false)
+	@grep "gates judged" $(SIM_OUT)/gate_edges.log
+	test "$$(tail -n 1 $(SIM_OUT)/gate_edges.log)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(SIM_OUT)/gate_edges.log
+
+gate-edges-test:
+	SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" SIM_OUT=$(SIM_OUT) tests/gate_edges_stuck_open.sh $(RTL)
+
 four-state:
 	@mkdir -p $(SIM_OUT)
 	cd $(SIM_OUT) && $(SIMULATE) $(KIT_MODELS) $(abspath $(RTL)) $(abspath tests/four_state_tb.sv) --top four_state_tb > four_state.log 2>&1 || (tail -20 four_state.log; false)
@@ -236,7 +256,7 @@ bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Continuous integration, the README's test command
-CI_STEPS := model-accuracy cases-check supply-feed-check unit four-state bench-check flow-ci scan-shift check-sram-pins frozen-supply-test
+CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test
 
 .PHONY: ci bench-check
 ci:
@@ -268,25 +288,26 @@ check-sram-pins: $(FLOW)/synth/$(DESIGN).v
 
 # Hand-off views of each revision: GDS, abstract LEF, Liberty at three corners (one session a
 # corner), netlist, SPEF by corner and SDC by mode, each read back by scripts/check_views.py
+# against the routed DEF. The logs stay beside each folder, which holds the views alone.
 VIEW_CORNERS := slow typ fast
 VIEWS := build/views
 .PHONY: views views-base views-eco
 views: views-base views-eco
 views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/base/$(DESIGN)_$(corner).lib)
-	python3 scripts/check_views.py --views $(VIEWS)/base --rtl rtl/$(DESIGN).sv --top $(DESIGN)
+	python3 scripts/check_views.py --views $(VIEWS)/base --rtl rtl/$(DESIGN).sv --top $(DESIGN) --def $(FINAL).def
 views-eco: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/eco/$(DESIGN)_$(corner).lib)
-	python3 scripts/check_views.py --views $(VIEWS)/eco --rtl rtl/$(DESIGN).sv --top $(DESIGN)
+	python3 scripts/check_views.py --views $(VIEWS)/eco --rtl rtl/$(DESIGN).sv --top $(DESIGN) --def $(ECO_LAST).def
 # The read-back check, seen to fail on damaged copies of the base's views
 .PHONY: views-test
 views-test: views-base
-	tests/check_views_damaged.sh $(VIEWS)/base
+	tests/check_views_damaged.sh $(VIEWS)/base $(FINAL).def
 
-$(VIEWS)/base/$(DESIGN)_%.lib: $(FINAL).gds flow/views.tcl constraints/func.sdc
+$(VIEWS)/base/$(DESIGN)_%.lib: $(FINAL).gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
-	VIEW_SOURCE=$(FLOW)/final VIEW_OUT=$(@D) VIEW_PERIOD=7.692 VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || (tail -20 $(@D)/views_$*.log; false)
-$(VIEWS)/eco/$(DESIGN)_%.lib: $(ECO_LAST).gds flow/views.tcl constraints/func.sdc
+	VIEW_SOURCE=$(FLOW)/final VIEW_OUT=$(@D) VIEW_PERIOD=7.692 VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/base_$*.log 2>&1 || (tail -20 $(VIEWS)/base_$*.log; false)
+$(VIEWS)/eco/$(DESIGN)_%.lib: $(ECO_LAST).gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
-	VIEW_SOURCE=$(dir $(ECO_LAST)) VIEW_OUT=$(@D) VIEW_PERIOD=7.326 VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || (tail -20 $(@D)/views_$*.log; false)
+	VIEW_SOURCE=$(dir $(ECO_LAST)) VIEW_OUT=$(@D) VIEW_PERIOD=7.326 VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/eco_$*.log 2>&1 || (tail -20 $(VIEWS)/eco_$*.log; false)
 
 # Ten worst setup endpoints by group at the slow corner, on the parasitics of the last whole
 # sign-off run of each revision
@@ -299,14 +320,55 @@ worst-endpoints:
 	  $(LAYOUT) flow/worst_endpoints.tcl > build/window/worst_eco.log 2>&1 || (tail -20 build/window/worst_eco.log; false)
 	grep -h '^worst:' build/window/worst_base.log build/window/worst_eco.log
 
-# Clock tree and slack of the routed base design at 136.5 MHz, ahead of the timing ECO: the
-# configuration with the 7.326 ns functional SDC in place of the 130 MHz one
+# Clock tree and slack of the base design at 136.5 MHz, ahead of the timing ECO. With STAGE=tree
+# (the tree as built) or STAGE=cts (its repaired placement, before routing), flow/tree_check.tcl
+# times the placement at 7.326 ns. Without STAGE, the sign-off times the routed design with the
+# 7.326 ns functional SDC in place of the 130 MHz one.
 .PHONY: eco-clock-check
+ifdef STAGE
+eco-clock-check: $(FLOW)/cts.def flow/tree_check.tcl flow/tree_report.tcl
+	$(STAGE_ENV) CHECK_STAGE=$(STAGE) $(LAYOUT) flow/tree_check.tcl > $(FLOW)/tree_check_$(STAGE).log 2>&1 \
+	  || (grep -E '^tree' $(FLOW)/tree_check_$(STAGE).log; tail -5 $(FLOW)/tree_check_$(STAGE).log; false)
+	grep -E '^tree' $(FLOW)/tree_check_$(STAGE).log
+else
 eco-clock-check: $(FINAL).gds
 	@mkdir -p build/eco_clock
 	sed 's#constraints/func.sdc#constraints/func_eco.sdc#' signoff/$(DESIGN).toml > build/eco_clock/$(DESIGN).toml
 	grep -q 'constraints/func_eco.sdc' build/eco_clock/$(DESIGN).toml
 	signoff run build/eco_clock/$(DESIGN).toml -D flow=$(FLOW) --only clocks,slack --out build/signoff/eco_clock
+endif
+
+# Power of the clock-gating measures against release 1.0, whose sign-off outputs (power and
+# activity tables, report and routed netlist of each revision) stand in build/reference/1.0 and
+# build/reference/1.0_eco, copied from a make signoff on a checkout of commit 010d3ce
+REFERENCE := build/reference/1.0
+.PHONY: power-budget power-tables power-table-test power-budget-test
+power-budget:
+	python3 scripts/power_budget.py --table $(REFERENCE)/instances.tsv --activity $(REFERENCE)/activity.tcl \
+	  --netlist $(REFERENCE)/$(DESIGN).v --label "the sign-off of release 1.0 at 130 MHz" > doc/power_budget.rst
+	python3 scripts/power_table.py --table 1.0=$(REFERENCE)/instances.tsv --netlist $(REFERENCE)/$(DESIGN).v \
+	  --report 1.0=$(REFERENCE)/report.json --out doc/power_1.0.rst
+# Each revision's power beside release 1.0's, from the last whole sign-off of each
+power-tables:
+	python3 scripts/power_table.py --table 1.0=$(REFERENCE)/instances.tsv --netlist $(REFERENCE)/$(DESIGN).v \
+	  --report 1.0=$(REFERENCE)/report.json --table 1.1=build/signoff/$(DESIGN)/power/instances.tsv \
+	  --netlist $(FINAL).v --report 1.1=build/signoff/$(DESIGN)/report.json --out runs/power_base.rst
+	python3 scripts/power_table.py --table 1.0=$(REFERENCE)_eco/instances.tsv --netlist $(REFERENCE)_eco/$(DESIGN).v \
+	  --report 1.0=$(REFERENCE)_eco/report.json --table 1.1=build/signoff/$(DESIGN)_eco/power/instances.tsv \
+	  --netlist $(ECO_LAST).v --report 1.1=build/signoff/$(DESIGN)_eco/report.json --out runs/power_eco.rst
+power-table-test:
+	tests/power_table_bad_input.sh
+power-budget-test:
+	tests/power_budget_bad_input.sh
+
+# The tree check, seen to fail on the repaired placement timed at 6.5 ns
+.PHONY: tree-check-test
+tree-check-test: $(FLOW)/cts.def
+	@mkdir -p build/tree_check
+	printf 'set core_period 6.5\nsource constraints/func.sdc\n' > build/tree_check/fast.sdc
+	if $(STAGE_ENV) CHECK_STAGE=cts CHECK_SDC=build/tree_check/fast.sdc $(LAYOUT) flow/tree_check.tcl > build/tree_check/fast.log 2>&1; then \
+	  echo "tree check passed a placement that misses 6.5 ns"; false; fi
+	grep 'tree check: FAIL converter outputs miss setup' build/tree_check/fast.log
 
 # Window of each converter output on the sign-off's parasitics of the last whole run: setup at
 # the slow corner in function at WINDOW_PERIOD, against scan-shift hold at the fast corner

@@ -18,7 +18,10 @@ for {set round 1} {$round <= $closure_rounds} {incr round} {
   puts "closure: round $round starts at setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
   remove_fillers
   global_route -start_incremental
+  read_sdc $eco_sdc
   repair_timing -setup -setup_margin $closure_setup_margin
+  unset -nocomplain core_period
+  read_sdc $::env(SDC)
   repair_timing -hold -hold_margin $closure_hold_margin
   detailed_placement
   global_route -end_incremental

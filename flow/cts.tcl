@@ -27,6 +27,7 @@ if {[info exists ::env(TREE_HOOK)]} {
 }
 clock_tree_synthesis {*}$tree_options
 unset_clock_latency [concat $port_clock_pins $sram_clock_pins]
+write_db $out/tree.odb
 
 # scan_en, a buffer tree like any other net of high fanout
 estimate_parasitics -placement
@@ -41,8 +42,13 @@ report_clock_skew
 report_wns
 report_worst_slack -min
 
-# Setup, then hold with a margin for the SRAM inputs
+# Setup at the ECO's clock, then hold with a margin for the SRAM inputs
+read_sdc $eco_sdc
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+unset -nocomplain core_period
+read_sdc $::env(SDC)
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

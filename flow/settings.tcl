@@ -89,12 +89,20 @@ set place_density 0.55
 set tree_cluster_size 8
 set tree_skew_limit 0.15
 # The converter budget is spent from the clock pin, so the port registers run ahead of the mean
-# arrival. The tree lands them about 0.03 ns short of the lead asked for. The lead stays within
-# the plan's 0.3 to 0.5 ns, for the function budget of the converter outputs.
-set port_register_lead 0.35
+# arrival. The tree is frozen in the ECO, so the lead is sized for the converter outputs at
+# 7.326 ns, where a port register later than about 1.75 ns misses. A longer lead costs the
+# converter inputs their setup, and the sign-off allows 0.5 ns from the mean. Asked for 0.42 ns
+# the tree gave a mean of 1.82 ns and the registers 0.38 to 0.42 ns ahead of it. Asked for 0.38
+# and 0.40 ns it gave means of 2.12 and 1.97 ns, with the registers at 1.77 and 1.64 ns.
+set port_register_lead 0.42
+# Latest converter port register at the slow corner that meets the outputs at 7.326 ns, with
+# the 0.47 ns of clock to output and port buffer that release 1.0 measured at sign-off
+set port_register_limit 1.75
 set sram_clock_lead 0.3
 set setup_margin 0.0
 set hold_margin 0.1
+# Setup is repaired at the ECO's clock from the tree on, since the ECO keeps the tree.
+set eco_sdc constraints/func_eco.sdc
 
 # Routing and fill
 set routed_hold_margin 0.02

@@ -1,0 +1,63 @@
+# Tree check at the ECO's clock on a placed stage: converter outputs and engine paths at 7.326 ns,
+# and the converter port registers against the mean arrival. CHECK_STAGE names the checkpoint.
+source flow/settings.tcl
+source flow/load.tcl
+read_db $out/$::env(CHECK_STAGE).odb
+source flow/rc.tcl
+set clock_tree_built 1
+read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $eco_sdc}]
+estimate_parasitics -placement
+
+# Registers at the converter ports and SRAM clock pins, as the tree step finds them
+set converter_inputs [get_ports {cv_drive_valid cv_drive_index[*] cv_drive_iq[*]}]
+set converter_outputs [get_ports {cv_out_valid cv_out_index[*] cv_out_iq[*]}]
+set port_cells [get_cells -of_objects [get_fanout -from $converter_inputs -endpoints_only -flat]]
+set port_cells [concat $port_cells [get_cells -of_objects [get_fanin -to $converter_outputs -startpoints_only -flat]]]
+set port_clock_pins [get_pins -of_objects $port_cells -filter "name == CLK"]
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK || name == B_CLK"]
+source flow/tree_report.tcl
+
+# Worst setup at the slow corner
+proc worst_setup {args} {
+  set path [lindex [find_timing_paths -path_delay max -scene slow -sort_by_slack {*}$args] 0]
+  if {$path eq ""} {
+    error "tree check: no path for $args"
+  }
+  list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+set results [dict create]
+dict set results converter_outputs [worst_setup -to $converter_outputs]
+dict set results engine0 [worst_setup -to [get_pins u_engine0.*/D]]
+dict set results engine1 [worst_setup -to [get_pins u_engine1.*/D]]
+dict set results state_write [worst_setup -to [get_pins u_state_*.write_data_pin*/D]]
+dict set results all [worst_setup]
+dict for {name result} $results {
+  puts [format "tree check: %s worst setup %.3f ns (%s)" $name {*}$result]
+}
+
+# Verdict
+# Right after the tree, the output paths still have their first port buffers, so the tree is
+# judged by the port registers' latest arrival against the limit that the measured clock to
+# output and port buffer leave. Once the placement is repaired, the outputs' setup decides.
+set failed 0
+set port_arrivals [lmap pin $port_clock_pins {slow_arrival $pin}]
+set latest [tcl::mathfunc::max {*}$port_arrivals]
+puts [format "tree check: converter port registers latest at %.3f ns, limit %.2f ns" $latest $port_register_limit]
+if {$::env(CHECK_STAGE) eq "tree"} {
+  if {$latest > $port_register_limit} {
+    puts "tree check: FAIL converter port registers are too late"
+    set failed 1
+  }
+} elseif {[lindex [dict get $results converter_outputs] 0] < 0} {
+  puts "tree check: FAIL converter outputs miss setup"
+  set failed 1
+}
+foreach offset $offsets {
+  if {abs($offset) > 0.5} {
+    puts [format "tree check: FAIL a converter port register lies %.3f ns from the mean" $offset]
+    set failed 1
+  }
+}
+puts [expr {$failed ? "tree check: FAIL" : "tree check: PASS"}]
+if {[info exists ::env(CHECK_DETAIL)]} { report_checks -path_delay max -to [get_ports cv_out_iq[8]] -format full_clock_expanded -digits 3 }
+exit $failed
