@@ -86,3 +86,11 @@ reason = "a read and a write of one address never reach the macro together; the 
 figure = "energy_per_cycle_pj"
 value = "power_mw * period_ns"
 max = 692.3
+
+# Clock gate edges against each gate's opening condition. A gate enable held open changes no
+# output, so only this bench sees it. It watches only the gate cells and the macro pins, which
+# keep their names in the flattened netlist that the mutant runs simulate.
+[[extra_bench]]
+top = "gate_edges_tb"
+files = ["tests/gate_edges_tb.sv"]
+plusargs = ["+verbose"]
