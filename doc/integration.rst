@@ -97,8 +97,36 @@ ECO           136.5 MHz    run 10      ``build/eco/round1/``     ``build/views/e
 ``make views`` writes for each revision the GDS, the abstract LEF, Liberty
 at the slow, typical and fast corners (each from a session with only that
 corner loaded, and from a copy of the functional SDC without the driving
-cell), the routed netlist, SPEF at each corner, the functional SDC as the
-timer resolved it and the shift SDC. ``scripts/check_views.py`` then reads
-them back: LEF and Liberty pins against the RTL's ports, each Liberty file's
-corner and the netlist's top. The shift SDC sources the sign-off command's
-helper for the clocks' mean arrival. None of the views is committed.
+cell), the routed netlist, SPEF at each corner and one SDC for each mode.
+The timer writes each SDC after reading that mode's constraints on the
+routed database, so the file holds plain numbers, ports and pins, and it
+sources nothing and needs no file from the build machine. Port delays are
+given against the register whose clock arrival is nearest the mean: the
+functional SDC keeps the reference pins of the routed layout, and the shift
+SDC takes them at the slow corner. Both read without a warning into OpenSTA
+with the views' netlist and slow SPEF. None of the views is committed.
+
+``scripts/check_views.py`` then reads every view back. The LEF and Liberty
+pins must match the RTL's ports, and each LEF pin must have the layer and
+rectangles of the routed DEF. Each Liberty file must be at its own corner,
+with a setup and a hold arc to its clock on every input and a rising-edge
+arc from its clock on every output, the clocks taken from the port table in
+the interface description. The scan chains run on ``clk_core``, except the
+last one (``scan_in[16]``, ``scan_out[16]``) on ``hclk``. A few inputs have
+other arcs in the models:
+
+============================  ==================================================
+Input                         Arcs in the Liberty models
+============================  ==================================================
+``clk_core``, ``hclk``        clock period, pulse width and insertion delay
+``rst_core_n``                setup only, to both clocks, from its delay bound
+``line_sync``                 setup only, to ``clk_core``, from its delay bound
+``test_mode``, ``scan_en``    none, because function holds them at 0
+``htrans[0]``                 none, because the bridge decodes ``htrans[1]``
+                              alone and the bit drives nothing in the netlist
+============================  ==================================================
+
+The check also fails on any text file in the views folder that names an
+absolute path or a folder above it, or includes a file that is not there,
+and on an SDC that still holds a Tcl variable, a ``source`` or other Tcl
+commands. The session logs are therefore written beside the folder.

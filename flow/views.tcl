@@ -1,4 +1,4 @@
-# Hand-off views of the routed block: abstract LEF and one timing model per corner
+# Hand-off views of the routed block: abstract LEF, one timing model per corner and SDC by mode
 
 source flow/settings.tcl
 set source_dir $::env(VIEW_SOURCE)
@@ -28,10 +28,11 @@ read_db $source_dir/$design.odb
 set clock_tree_built 1
 # The timing model leaves the drive of the inputs to the chip: with the SDC's driving cell, each
 # arc from an input, the clock's included, would carry that cell's delay as well. The model is
-# written from a copy of the SDC without it.
+# written from a copy of the SDC without it, kept out of the views folder because it still
+# sources the sign-off helper.
 file mkdir $views
 set source [open constraints/func.sdc]
-set copy [open $views/model_$corner.sdc w]
+set copy [file tempfile model_sdc model.sdc]
 puts $copy "set core_period $period"
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" [string trim $line]]} {
@@ -40,7 +41,8 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
-read_sdc $views/model_$corner.sdc
+read_sdc $model_sdc
+file delete $model_sdc
 # The corner's own parasitics: the slow and fast copies carry the corner's capacitance unit
 if {$corner eq "typ"} {
   read_spef $source_dir/$design.spef
@@ -57,6 +59,13 @@ if {$corner eq "slow"} {
   file copy -force $source_dir/${design}_slow.spef $views/${design}_slow.spef
   file copy -force $source_dir/${design}_fast.spef $views/${design}_fast.spef
   file copy -force $source_dir/$design.gds $views/$design.gds
-  file copy -force $source_dir/$design.sdc $views/${design}_func.sdc
-  file copy -force constraints/shift.sdc $views/${design}_shift.sdc
+
+  # SDC by mode, as the timer resolves it on the routed database: numbers, reference pins and
+  # port lists only. set_mode drops the previous mode's constraints and moves the corner's scene
+  # to the new one, so the shift helper measures clock arrival on this layout's parasitics.
+  foreach {mode constraints} [list func $source_dir/$design.sdc shift constraints/shift.sdc] {
+    set_mode $mode
+    read_sdc $constraints
+    write_sdc -no_timestamp -digits 4 $views/${design}_$mode.sdc
+  }
 }

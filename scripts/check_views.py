@@ -17,6 +17,22 @@ CORNERS = {
 TOLERANCES = {"V": 0.005, "C": 0.5}
 LISTED_DIFFERENCES = 6
 
+# Port clocks as the interface description gives them (section "Ports"). The scan chains run on
+# clk_core but for the last one, which runs on hclk.
+CLOCK_PORTS = {"clk_core", "hclk"}
+PORT_CLOCKS = [
+    (r"cv_drive_valid|cv_drive_index\[\d+\]|cv_drive_iq\[\d+\]", "clk_core"),
+    (r"cv_out_valid|cv_out_index\[\d+\]|cv_out_iq\[\d+\]", "clk_core"),
+    (r"hresetn|hsel|haddr\[\d+\]|htrans\[\d+\]|hwrite|hsize\[\d+\]|hwdata\[\d+\]|hready", "hclk"),
+    (r"hreadyout|hresp|hrdata\[\d+\]", "hclk"),
+]
+SCAN_PORTS = ("scan_in", "scan_out")
+# Inputs that get no setup or hold arc. The asynchronous ones only reach synchronizers, and the
+# functional model holds the static test inputs at 0 by case analysis, which removes their arcs.
+UNCLOCKED_INPUTS = {"rst_core_n", "line_sync", "test_mode", "scan_en"}
+INPUT_ARCS = ("setup_rising", "hold_rising")
+OUTPUT_ARCS = ("rising_edge",)
+
 
 class ParseError(Exception):
     pass
@@ -339,6 +355,36 @@ class LefReader:
                 raise self.fault(line, f"unexpected '{keyword}' in {block}")
             self.statement()
 
+    def port_shapes(self, block):
+        """Shapes of one PORT as (layer, kind, coordinates in microns or None)."""
+        shapes = []
+        layer = None
+        while True:
+            line, keyword = self.next()
+            if keyword == "END":
+                return shapes
+            if keyword not in LEF_GEOMETRY:
+                raise self.fault(line, f"unexpected '{keyword}' in {block}")
+            words = self.statement()
+            if keyword == "LAYER":
+                if not words:
+                    raise self.fault(line, f"LAYER without a name in {block}")
+                layer = words[0]
+            elif keyword in ("RECT", "POLYGON", "PATH", "VIA"):
+                if keyword != "VIA" and layer is None:
+                    raise self.fault(line, f"{keyword} before any LAYER in {block}")
+                if words[:1] == ["MASK"]:
+                    words = words[2:]
+                coordinates = None
+                if keyword == "RECT":
+                    try:
+                        coordinates = tuple(float(word) for word in words)
+                    except ValueError:
+                        coordinates = ()
+                    if len(coordinates) != 4:
+                        raise self.fault(line, f"unparsed RECT {' '.join(words)} in {block}")
+                shapes.append((words[-1] if keyword == "VIA" else layer, keyword, coordinates))
+
     def read(self):
         macros = {}
         bus_characters = "[]"
@@ -349,10 +395,10 @@ class LefReader:
                     raise self.fault(line, "END outside a block")
                 return macros, bus_characters
             if keyword == "MACRO":
-                name, pins = self.macro()
+                name, pins, outline = self.macro()
                 if name in macros:
                     raise self.fault(line, f"MACRO {name} defined twice")
-                macros[name] = pins
+                macros[name] = (pins, outline)
             elif keyword == "BUSBITCHARS":
                 words = self.statement()
                 bus_characters = words[0].strip('"') if words else ""
@@ -368,6 +414,7 @@ class LefReader:
     def macro(self):
         _, name = self.next()
         pins = {}
+        outline = {"size": None, "origin": (0.0, 0.0)}
         while True:
             line, keyword = self.next()
             if keyword == "PIN":
@@ -381,7 +428,18 @@ class LefReader:
                 _, end_name = self.next()
                 if end_name != name:
                     raise self.fault(line, f"END {end_name} inside MACRO {name}")
-                return name, pins
+                return name, pins, outline
+            elif keyword in ("SIZE", "ORIGIN"):
+                words = self.statement()
+                try:
+                    if keyword == "SIZE" and len(words) == 3 and words[1] == "BY":
+                        outline["size"] = (float(words[0]), float(words[2]))
+                    elif keyword == "ORIGIN" and len(words) == 2:
+                        outline["origin"] = (float(words[0]), float(words[1]))
+                    else:
+                        raise ValueError
+                except ValueError:
+                    raise self.fault(line, f"unparsed {keyword} {' '.join(words)} of MACRO {name}") from None
             elif keyword in LEF_MACRO_STATEMENTS:
                 self.statement()
             else:
@@ -389,11 +447,11 @@ class LefReader:
 
     def pin(self):
         _, name = self.next()
-        pin = {"direction": None, "use": "SIGNAL", "ports": 0}
+        pin = {"direction": None, "use": "SIGNAL", "ports": 0, "shapes": []}
         while True:
             line, keyword = self.next()
             if keyword == "PORT":
-                self.skip_geometry(f"PIN {name}")
+                pin["shapes"] += self.port_shapes(f"PIN {name}")
                 pin["ports"] += 1
             elif keyword == "END":
                 _, end_name = self.next()
@@ -419,14 +477,166 @@ class LefReader:
 
 
 def read_lef(path, top):
+    """Pins of macro top by bus-bit name, and its SIZE and ORIGIN."""
     macros, bus_characters = LefReader(path).read()
     if list(macros) != [top]:
         raise ParseError(f"{path}: macros {listed(macros) or 'none'}, expected only {top}")
     pins = {}
     opening, closing = map(re.escape, bus_characters)
-    for name, pin in macros[top].items():
+    for name, pin in macros[top][0].items():
         pins[re.sub(rf"{opening}(\d+){closing}$", r"[\1]", name)] = pin
-    return pins
+    return pins, macros[top][1]
+
+
+# DEF
+
+DEF_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTMASKSHIFT",
+                "COMPONENTS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS",
+                "SCANCHAINS", "GROUPS", "BEGINEXT"}
+DEF_PLACEMENTS = {"PLACED", "FIXED", "COVER"}
+# (x, y) of a shape point after the pin's orientation, about the pin's own origin
+DEF_ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+}
+
+
+def def_point(tokens, position, where):
+    """The point '( x y )' at position, and the position after it."""
+    if tokens[position:position + 1] != ["("] or tokens[position + 3:position + 4] != [")"]:
+        raise ParseError(f"{where}: expected a point '( x y )' at '{' '.join(tokens[position:position + 4])}'")
+    try:
+        return (int(tokens[position + 1]), int(tokens[position + 2])), position + 4
+    except ValueError:
+        raise ParseError(f"{where}: point '( {tokens[position + 1]} {tokens[position + 2]} )' is not in integers") from None
+
+
+def def_pin(tokens, where, bus_characters):
+    """Name and shapes of one '- name ... ;' statement of the PINS section."""
+    if len(tokens) < 2 or tokens[0] != "-":
+        raise ParseError(f"{where}: pin statement does not start with '- name'")
+    name = tokens[1].replace("\\", "")
+    opening, closing = map(re.escape, bus_characters)
+    name = re.sub(rf"{opening}(\d+){closing}$", r"[\1]", name)
+    where = f"{where}: pin {name}"
+    ports = []
+    use = "SIGNAL"
+    position = 2
+    while position < len(tokens):
+        if tokens[position] != "+":
+            raise ParseError(f"{where}: unexpected '{tokens[position]}'")
+        keyword = tokens[position + 1] if position + 1 < len(tokens) else ""
+        position += 2
+        if keyword == "PORT" or (not ports and keyword in {"LAYER", "POLYGON", "VIA"} | DEF_PLACEMENTS):
+            ports.append({"shapes": [], "place": None})
+            if keyword == "PORT":
+                continue
+        if keyword == "LAYER":
+            layer = tokens[position]
+            position += 1
+            while position < len(tokens) and tokens[position] != "(":
+                position += 1
+            first, position = def_point(tokens, position, where)
+            second, position = def_point(tokens, position, where)
+            ports[-1]["shapes"].append((layer, "RECT", first + second))
+        elif keyword in ("POLYGON", "VIA"):
+            ports[-1]["shapes"].append((tokens[position], keyword, None))
+        elif keyword in DEF_PLACEMENTS:
+            place, position = def_point(tokens, position, where)
+            orientation = tokens[position] if position < len(tokens) else ""
+            if orientation not in DEF_ORIENTATIONS:
+                raise ParseError(f"{where}: unparsed orientation '{orientation}'")
+            position += 1
+            ports[-1]["place"] = (place, orientation)
+        elif keyword == "USE":
+            use = tokens[position]
+        while position < len(tokens) and tokens[position] != "+":
+            position += 1
+
+    shapes = []
+    for port in ports:
+        if port["place"] is None:
+            if port["shapes"]:
+                raise ParseError(f"{where}: shapes without PLACED, FIXED or COVER")
+            continue
+        (x, y), orientation = port["place"]
+        turn = DEF_ORIENTATIONS[orientation]
+        for layer, kind, corners in port["shapes"]:
+            if corners is None:
+                shapes.append((layer, kind, None))
+                continue
+            x1, y1 = turn(corners[0], corners[1])
+            x2, y2 = turn(corners[2], corners[3])
+            shapes.append((layer, kind, (x + min(x1, x2), y + min(y1, y2), x + max(x1, x2), y + max(y1, y2))))
+    return name, {"use": use, "shapes": shapes}
+
+
+def read_def_pins(path):
+    """Database units, die area and the pins of a DEF, read up to the end of its PINS section."""
+    header = {"dbu": None, "die": None}
+    bus_characters = "[]"
+    pins = None
+    skipping = None
+    statement = []
+    with open(path, errors="replace") as stream:
+        for number, line in enumerate(stream, 1):
+            words = re.sub(r"(^|\s)#.*", "", line).split()
+            if not words:
+                continue
+            if skipping:
+                if words[:2] == ["END", skipping]:
+                    skipping = None
+                continue
+            if pins is None:
+                if statement or words[0] in ("UNITS", "DIEAREA", "BUSBITCHARS"):
+                    statement += words
+                    if statement[-1] != ";":
+                        continue
+                    where = f"{path}:{number}"
+                    if statement[0] == "UNITS":
+                        if len(statement) != 5 or statement[1:3] != ["DISTANCE", "MICRONS"] or not statement[3].isdigit():
+                            raise ParseError(f"{where}: unparsed UNITS {' '.join(statement[1:-1])}")
+                        header["dbu"] = int(statement[3])
+                    elif statement[0] == "DIEAREA":
+                        points = []
+                        position = 1
+                        while statement[position] == "(":
+                            point, position = def_point(statement, position, where)
+                            points.append(point)
+                        if len(points) != 2:
+                            raise ParseError(f"{where}: DIEAREA with {len(points)} points, only a rectangle is read")
+                        header["die"] = points[0] + points[1]
+                    elif statement[0] == "BUSBITCHARS":
+                        bus_characters = statement[1].strip('"')
+                        if len(bus_characters) != 2:
+                            raise ParseError(f"{where}: unparsed BUSBITCHARS")
+                    statement = []
+                elif words[0] == "PINS":
+                    pins = {}
+                elif words[0] in DEF_SECTIONS:
+                    skipping = words[0]
+                continue
+            if words[:2] == ["END", "PINS"]:
+                if statement:
+                    raise ParseError(f"{path}:{number}: last pin does not end with ';'")
+                break
+            statement += words
+            while ";" in statement:
+                end = statement.index(";")
+                name, pin = def_pin(statement[:end], f"{path}:{number}", bus_characters)
+                if name in pins:
+                    raise ParseError(f"{path}:{number}: pin {name} defined twice")
+                pins[name] = pin
+                statement = statement[end + 1:]
+        else:
+            raise ParseError(f"{path}: no PINS section" if pins is None else f"{path}: no END PINS")
+    if header["dbu"] is None:
+        raise ParseError(f"{path}: no UNITS DISTANCE MICRONS before PINS")
+    if header["die"] is None:
+        raise ParseError(f"{path}: no DIEAREA before PINS")
+    return header["dbu"], header["die"], pins
 
 
 # Liberty
@@ -565,6 +775,11 @@ def liberty_direction(group, where, inherited=None):
 
 
 def liberty_pins(library, cell, where):
+    return {name: direction for name, (direction, _) in liberty_pin_timing(library, cell, where).items()}
+
+
+def liberty_pin_timing(library, cell, where):
+    """Direction and timing groups of every bit; a bus's own timing groups apply to each of its bits."""
     types = {}
     for group in library.children("type") + cell.children("type"):
         for name in group.names:
@@ -575,16 +790,16 @@ def liberty_pins(library, cell, where):
 
     pins = {}
 
-    def add(name, direction, line):
+    def add(name, direction, timing, line):
         if name in pins:
             raise ParseError(f"{where}:{line}: pin {name} defined twice")
-        pins[name] = direction
+        pins[name] = (direction, timing)
 
     if cell.children("bundle"):
         raise ParseError(f"{where}: bundle groups are not supported")
     for group in cell.children("pin"):
         for name in group.names:
-            add(name, liberty_direction(group, where), group.line)
+            add(name, liberty_direction(group, where), group.children("timing"), group.line)
     for bus in cell.children("bus"):
         if len(bus.names) != 1:
             raise ParseError(f"{where}:{bus.line}: bus group with {len(bus.names)} names")
@@ -597,6 +812,7 @@ def liberty_pins(library, cell, where):
         indices = set(range(first, last + step, step))
         bus_direction = bus.simple.get("direction", [None])[-1]
         directions = {index: bus_direction for index in indices}
+        timings = {index: list(bus.children("timing")) for index in indices}
         for member in bus.children("pin"):
             for member_name in member.names:
                 match = re.fullmatch(rf"(?:{re.escape(name)})?\[?(\d+)(?::(\d+))?\]?", member_name)
@@ -607,10 +823,11 @@ def liberty_pins(library, cell, where):
                     if index not in indices:
                         raise ParseError(f"{where}:{member.line}: pin {member_name} is outside bus {name}")
                     directions[index] = liberty_direction(member, where, bus_direction)
+                    timings[index] += member.children("timing")
         for index in sorted(indices, reverse=True):
             if directions[index] is None:
                 raise ParseError(f"{where}:{bus.line}: bit {index} of bus {name} has no direction")
-            add(f"{name}[{index}]", directions[index], bus.line)
+            add(f"{name}[{index}]", directions[index], timings[index], bus.line)
     return pins
 
 
@@ -689,6 +906,178 @@ def check_spef(path, top):
     return faults, f"SPEF header for {top}"
 
 
+# Paths in a view: absolute, from a home folder or up out of the folder, at the start of a word
+PATH_STARTS = (re.compile(rb"/[\w.+-]+(?:/|\.[A-Za-z]\w{0,4}\b)"), re.compile(rb"\.\./"))
+WORD_BOUNDARY = b" \t\r\n\"'{([=,;~"
+INCLUDES = (re.compile(rb'include_file\s*\(\s*"?([^")\s]+)'), re.compile(rb'`include\s+"([^"]+)"'))
+BINARY_PROBE = 65536
+
+
+def line_of(data, position):
+    return data[:position].count(b"\n") + 1
+
+
+def check_references(path, folder):
+    if not os.path.isfile(path):
+        raise ParseError("not a file")
+    with open(path, "rb") as stream:
+        if b"\0" in stream.read(BINARY_PROBE):
+            raise ParseError("binary file, expected text")
+    if os.path.getsize(path) == 0:
+        return [], "empty"
+    with open(path, "rb") as stream, mmap.mmap(stream.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        paths = {}
+        for match in (match for pattern in PATH_STARTS for match in pattern.finditer(data)):
+            start = match.start()
+            if start > 0 and data[start - 1] not in WORD_BOUNDARY:
+                continue
+            end = start
+            while end < len(data) and data[end] not in b" \t\r\n\"'{}()[];,":
+                end += 1
+            name = data[start:end].decode(errors="replace")
+            if name not in paths:
+                paths[name] = line_of(data, start)
+        outside = []
+        for match in (match for pattern in INCLUDES for match in pattern.finditer(data)):
+            if match.start() > 0 and re.match(rb"\w", data[match.start() - 1:match.start()]):
+                continue
+            target = match[1].decode(errors="replace")
+            if os.path.basename(target) != target or not os.path.isfile(os.path.join(folder, target)):
+                outside.append(f"{target} (line {line_of(data, match.start())})")
+    faults = []
+    if paths:
+        faults.append(f"names paths outside the views: {listed(f'{name} (line {line})' for name, line in paths.items())}")
+    if outside:
+        faults.append(f"includes files that are not in the views: {listed(outside)}")
+    return faults, "no path or include out of the views"
+
+
+# Tcl in a written SDC: a resolved file holds plain commands with literal arguments
+TCL_VARIABLE_COMMANDS = {"set", "unset", "incr", "append", "lappend", "global", "variable", "upvar", "array", "dict"}
+TCL_FILE_COMMANDS = {"source", "read_sdc", "open", "exec", "file", "load", "package", "glob", "cd"}
+TCL_SCRIPT_COMMANDS = {"proc", "if", "for", "foreach", "while", "expr", "eval", "uplevel", "namespace", "apply",
+                       "catch", "switch", "return", "info", "lmap", "llength", "lindex", "string", "format"}
+TCL_VARIABLE = re.compile(r"\$(?:\{[^}]*\}|(?:::)?\w+(?:::\w+)*)")
+
+
+def tcl_commands(text, where):
+    """Line, first word and substituted variables of every command, those inside brackets included."""
+    commands = []
+    length = len(text)
+
+    def substitution(position, found):
+        if text[position] == "$":
+            match = TCL_VARIABLE.match(text, position)
+            if match:
+                found.append(match[0])
+                return match.end()
+            return position + 1
+        return script(position + 1, True)
+
+    def word(position, nested, found):
+        if text.startswith("{*}", position) and position + 3 < length and not text[position + 3].isspace():
+            position += 3
+        start = position
+        if text[position] == "{":
+            depth = 0
+            while position < length:
+                character = text[position]
+                if character == "\\":
+                    position += 2
+                    continue
+                if character == "{":
+                    depth += 1
+                elif character == "}":
+                    depth -= 1
+                    if depth == 0:
+                        return text[start + 1:position], position + 1
+                position += 1
+            raise ParseError(f"{where}:{text.count(chr(10), 0, start) + 1}: unbalanced braces")
+        if text[position] == '"':
+            position += 1
+            while position < length and text[position] != '"':
+                if text[position] == "\\":
+                    position += 2
+                elif text[position] in "$[":
+                    position = substitution(position, found)
+                else:
+                    position += 1
+            if position >= length:
+                raise ParseError(f"{where}:{text.count(chr(10), 0, start) + 1}: unbalanced quotes")
+            return None, position + 1
+        literal = True
+        while position < length and text[position] not in " \t\n;" and not (nested and text[position] == "]"):
+            if text[position] == "\\":
+                if text.startswith("\\\n", position):
+                    break
+                position += 2
+            elif text[position] in "$[":
+                position = substitution(position, found)
+                literal = False
+            else:
+                position += 1
+        return (text[start:position] if literal else None), position
+
+    def script(position, nested):
+        while True:
+            while position < length and (text[position] in " \t\n;" or text.startswith("\\\n", position)):
+                position += 2 if text[position] == "\\" else 1
+            if position >= length:
+                if nested:
+                    raise ParseError(f"{where}: unbalanced brackets")
+                return position
+            if nested and text[position] == "]":
+                return position + 1
+            if text[position] == "#":
+                while position < length and text[position] != "\n":
+                    position += 2 if text[position] == "\\" else 1
+                continue
+            line = text.count("\n", 0, position) + 1
+            words = []
+            found = []
+            while position < length and text[position] not in "\n;" and not (nested and text[position] == "]"):
+                if text[position] in " \t":
+                    position += 1
+                    continue
+                if text.startswith("\\\n", position):
+                    position += 2
+                    continue
+                value, position = word(position, nested, found)
+                words.append(value)
+            commands.append((line, words, found))
+
+    script(0, False)
+    return commands
+
+
+def check_sdc_resolved(path):
+    with open(path, errors="replace") as stream:
+        commands = tcl_commands(stream.read(), path)
+    variables = {}
+    files = []
+    scripts = {}
+    for line, words, found in commands:
+        for variable in found:
+            variables.setdefault(variable, line)
+        name = words[0]
+        if name is None:
+            scripts.setdefault("a substituted command name", line)
+        elif name in TCL_VARIABLE_COMMANDS:
+            variables.setdefault(f"{name} {words[1] if len(words) > 1 and words[1] else ''}".strip(), line)
+        elif name in TCL_FILE_COMMANDS:
+            files.append(f"{' '.join(word or '...' for word in words[:2])} (line {line})")
+        elif name in TCL_SCRIPT_COMMANDS:
+            scripts.setdefault(name, line)
+    faults = []
+    if files:
+        faults.append(f"reads files: {listed(files)}")
+    if variables:
+        faults.append(f"Tcl variables: {listed(f'{name} (line {line})' for name, line in variables.items())}")
+    if scripts:
+        faults.append(f"Tcl script commands: {listed(f'{name} (line {line})' for name, line in scripts.items())}")
+    return faults, f"{len(commands)} commands with literal arguments"
+
+
 def check_sdc(path):
     with open(path, errors="replace") as stream:
         clocks = [line for line in stream if re.match(r"\s*create_clock\b", line)]
@@ -711,7 +1100,7 @@ def rtl_bits(report, rtl, top):
 
 def check_lef_pins(report, path, top, rtl, power, ground):
     expected = rtl_bits(report, rtl, top)
-    pins = report.load(read_lef, path, top)
+    pins, _ = report.load(read_lef, path, top)
     signals = {name: pin["direction"] for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     faults = compare_bits(expected, signals)
     for supply in (power, ground):
@@ -723,8 +1112,56 @@ def check_lef_pins(report, path, top, rtl, power, ground):
     return faults, f"{len(signals)} signal pins match the RTL"
 
 
+def shape_text(shapes):
+    return ", ".join(f"{layer} {kind} {' '.join(map(str, corners)) if corners else ''}".strip()
+                     for layer, kind, corners in shapes)
+
+
+def check_lef_shapes(report, path, top, layout):
+    pins, outline = report.load(read_lef, path, top)
+    dbu, die, placed = report.load(read_def_pins, layout)
+    faults = []
+    width, height = die[2] - die[0], die[3] - die[1]
+    if outline["size"] is None:
+        faults.append("no SIZE")
+    elif tuple(round(value * dbu) for value in outline["size"]) != (width, height):
+        faults.append(f"SIZE {outline['size'][0]:g} BY {outline['size'][1]:g}, the DEF die is "
+                      f"{width / dbu:g} by {height / dbu:g}")
+
+    # LEF coordinates are microns from the macro origin, DEF ones database units from the die's corner
+    origin_x, origin_y = (round(value * dbu) for value in outline["origin"])
+    unread = []
+    moved = []
+    for name in sorted(set(pins) & set(placed)):
+        abstract = []
+        for layer, kind, corners in pins[name]["shapes"]:
+            if corners is not None:
+                x1, y1, x2, y2 = (round(value * dbu) for value in corners)
+                corners = (min(x1, x2) + origin_x, min(y1, y2) + origin_y, max(x1, x2) + origin_x, max(y1, y2) + origin_y)
+            abstract.append((layer, kind, corners))
+        routed = [(layer, kind, corners and (corners[0] - die[0], corners[1] - die[1], corners[2] - die[0], corners[3] - die[1]))
+                  for layer, kind, corners in placed[name]["shapes"]]
+        if any(kind != "RECT" for _, kind, _ in abstract + routed):
+            unread.append(name)
+        elif sorted(abstract) != sorted(routed):
+            moved.append((name, sorted(abstract), sorted(routed)))
+    if set(pins) - set(placed):
+        faults.append(f"not in the DEF {listed(set(pins) - set(placed))}")
+    if set(placed) - set(pins):
+        faults.append(f"not in the LEF {listed(set(placed) - set(pins))}")
+    if unread:
+        faults.append(f"shapes other than rectangles, which are not compared, on {listed(unread)}")
+    if moved:
+        name, abstract, routed = moved[0]
+        faults.append(f"layer or place differs on {listed(name for name, _, _ in moved)} "
+                      f"({name}: LEF {shape_text(abstract) or 'no shapes'}, DEF {shape_text(routed) or 'no shapes'}, "
+                      f"in database units from the die corner)")
+    shapes = sum(len(pin["shapes"]) for pin in pins.values())
+    return faults, f"{len(pins)} pins, {shapes} rectangles, on the same layers and places as in {os.path.basename(layout)}"
+
+
 def check_lef_supply(report, path, top, supply, use):
-    pins = report.load(read_lef, path, top)
+    pins, _ = report.load(read_lef, path, top)
     if supply not in pins:
         return [f"no PIN {supply}"], ""
     if pins[supply]["use"] != use:
@@ -795,6 +1232,97 @@ def check_cell(report, path, top, power, ground):
     return faults, f"one cell {top} with pg_pins {power} and {ground}"
 
 
+def port_clock(name, last_chain):
+    for pattern, clock in PORT_CLOCKS:
+        if re.fullmatch(pattern, name):
+            return clock
+    match = re.fullmatch(rf"(?:{'|'.join(SCAN_PORTS)})\[(\d+)\]", name)
+    if match:
+        return "hclk" if int(match[1]) == last_chain else "clk_core"
+    return None
+
+
+def read_netlist_body(path, top):
+    """Statements of module top other than declarations, for finding what a port drives."""
+    with open(path, errors="replace") as stream:
+        text = strip_verilog(stream.read())
+    header = re.search(rf"\bmodule\s+{re.escape(top)}\b", text)
+    if not header:
+        raise ParseError(f"{path}: no module {top}")
+    end = re.compile(r"\bendmodule\b").search(text, header.end())
+    if not end:
+        raise ParseError(f"{path}: module {top} has no endmodule")
+    opening = text.index("(", header.end())
+    body = text[balanced(text, opening, f"{path}: module {top}") + 1:end.start()]
+    kept = [statement for statement in body.split(";")
+            if not re.match(r"\s*(input|output|inout|wire|reg|logic|tri|supply0|supply1)\b", statement)]
+    return ";".join(kept)
+
+
+def netlist_uses(body, name):
+    """Whether a statement of the netlist names the bit, by itself or through its whole bus."""
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+    base, index = (match[1], int(match[2])) if match else (name, None)
+    for reference in re.finditer(rf"(?<![\w$\\]){re.escape(base)}(?![\w$])\s*(\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\])?", body):
+        if index is None or not reference[1]:
+            return True
+        low, high = sorted((int(reference[2]), int(reference[3] or reference[2])))
+        if low <= index <= high:
+            return True
+    return False
+
+
+def check_arcs(report, path, top, rtl, netlist):
+    expected = rtl_bits(report, rtl, top)
+    library, cell = liberty_cell(report, path, top)
+    pins = liberty_pin_timing(library, cell, path)
+    scan_chains = [int(name[len(SCAN_PORTS[0]) + 1:-1]) for name in expected
+                   if re.fullmatch(rf"{SCAN_PORTS[0]}\[\d+\]", name)]
+    last_chain = max(scan_chains, default=None)
+    faults = []
+    missing = {}
+    unconnected = []
+    absent_pins = []
+    counts = {"input": 0, "output": 0}
+    for name, direction in sorted(expected.items()):
+        if name in CLOCK_PORTS or (direction == "input" and name in UNCLOCKED_INPUTS):
+            continue
+        clock = port_clock(name, last_chain)
+        if clock is None:
+            faults.append(f"no clock is known for {name}")
+            continue
+        if name not in pins:
+            absent_pins.append(name)
+            continue
+        # Conditional groups are left out: this writer puts the early times in groups with an
+        # sdf_cond, and an arc under a when condition does not hold for every state.
+        found = set()
+        for timing in pins[name][1]:
+            if "when" in timing.simple or "sdf_cond" in timing.simple:
+                continue
+            related = " ".join(timing.simple.get("related_pin", [])).split()
+            if clock in related:
+                found.add(timing.simple.get("timing_type", ["combinational"])[-1])
+        needed = INPUT_ARCS if direction == "input" else OUTPUT_ARCS
+        absent = [arc for arc in needed if arc not in found]
+        if direction == "input" and len(absent) == len(needed) \
+                and not netlist_uses(report.load(read_netlist_body, netlist, top), name):
+            unconnected.append(name)
+            continue
+        for arc in absent:
+            missing.setdefault((arc, clock), []).append(name)
+        if not absent:
+            counts[direction] += 1
+    if absent_pins:
+        faults.append(f"no pin {listed(absent_pins)}")
+    for (arc, clock), names in sorted(missing.items()):
+        faults.append(f"no {arc} arc to {clock} on {listed(names)}")
+    summary = f"setup and hold on {counts['input']} inputs, clock to output on {counts['output']} outputs"
+    if unconnected:
+        summary += f"; without arcs, driving nothing in the netlist: {listed(unconnected)}"
+    return faults, summary
+
+
 def check_cell_pins(report, path, top, rtl):
     expected = rtl_bits(report, rtl, top)
     library, cell = liberty_cell(report, path, top)
@@ -828,6 +1356,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
     arguments = parser.parse_args()
@@ -855,6 +1384,13 @@ def main():
         report.check(f"spef {os.path.basename(spef)}", check_spef, spef, top)
     for sdc in sdcs:
         report.check(f"sdc {os.path.basename(sdc)}", check_sdc, sdc)
+        report.check(f"sdc {os.path.basename(sdc)} resolved", check_sdc_resolved, sdc)
+
+    # Every text file that goes with the views, named above or not
+    for name in sorted(os.listdir(arguments.views)):
+        path = os.path.join(arguments.views, name)
+        if path != gds:
+            report.check(f"refs {name}", check_references, path, arguments.views)
 
     # RTL ports
     report.check(f"rtl {rtl}", check_rtl, report, rtl, top)
@@ -863,6 +1399,7 @@ def main():
     report.check("lef signal pins", check_lef_pins, report, lef, top, rtl, power, ground)
     report.check(f"lef supply {power}", check_lef_supply, report, lef, top, power, "POWER")
     report.check(f"lef supply {ground}", check_lef_supply, report, lef, top, ground, "GROUND")
+    report.check("lef pin shapes", check_lef_shapes, report, lef, top, arguments.def_file)
 
     # Timing models
     for corner, path in libraries.items():
@@ -870,6 +1407,7 @@ def main():
         report.check(f"lib {name} corner", check_corner, report, path, corner, power, ground)
         report.check(f"lib {name} cell", check_cell, report, path, top, power, ground)
         report.check(f"lib {name} pins", check_cell_pins, report, path, top, rtl)
+        report.check(f"lib {name} arcs", check_arcs, report, path, top, rtl, netlist)
 
     # Netlist
     report.check(f"netlist {os.path.basename(netlist)} ports", check_netlist, report, netlist, top, rtl)

@@ -2,18 +2,19 @@
 # Hand-off view check on good views, then on damaged copies that it must reject
 set -euo pipefail
 
-if [ $# -ne 1 ] || [ ! -d "$1" ]; then
-  echo "usage: $0 VIEWS_DIR" >&2
+if [ $# -ne 2 ] || [ ! -d "$1" ] || [ ! -f "$2" ]; then
+  echo "usage: $0 VIEWS_DIR ROUTED_DEF" >&2
   exit 2
 fi
 views=$(cd "$1" && pwd)
+layout=$(cd "$(dirname "$2")" && pwd)/$(basename "$2")
 root=$(cd "$(dirname "$0")/.." && pwd)
 top=passband_emulator
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
 check() {
-  python3 "$root/scripts/check_views.py" --views "$1" --rtl "$root/rtl/$top.sv" --top "$top"
+  python3 "$root/scripts/check_views.py" --views "$1" --rtl "$root/rtl/$top.sv" --top "$top" --def "$layout"
 }
 
 # Good views
@@ -44,6 +45,24 @@ damage() {
     echo "check_views_damaged: FAIL the edit left $file unchanged"
     exit 1
   fi
+}
+
+# Liberty without the timing groups of one type on one pin, as drop_timing PIN TIMING_TYPE
+drop_timing() {
+  awk -v pin="pin(\"$1\")" -v kind="timing_type : $2;" '
+    !inside && index($0, pin) { inside = 1; depth = 0 }
+    inside && held == "" && /^[ \t]*timing\(\)[ \t]*\{/ { held = $0 "\n"; level = 1; next }
+    held != "" {
+      held = held $0 "\n"
+      level += gsub(/\{/, "{") - gsub(/\}/, "}")
+      if (level == 0) {
+        if (!index(held, kind)) printf "%s", held
+        held = ""
+      }
+      next
+    }
+    inside { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) inside = 0 }
+    { print }'
 }
 
 missed=0
@@ -99,6 +118,57 @@ expect_failure netlist_top_renamed "$folder" '^FAIL netlist .*0 definitions of m
 folder=$(copy_views netlist_bus_narrowed)
 damage "$folder" $top.v sed 's/^ input \[15:0\] haddr;/ input [14:0] haddr;/'
 expect_failure netlist_bus_narrowed "$folder" '^FAIL netlist .*haddr is input \[14:0\]'
+
+# LEF pin moved by 0.96 um
+folder=$(copy_views lef_pin_moved)
+damage "$folder" $top.lef awk '
+  /^[ \t]*PIN hsel[ \t]*$/ { inside = 1 }
+  inside && $1 == "RECT" { $2 += 0.96; $4 += 0.96; inside = 0 }
+  { print }'
+expect_failure lef_pin_moved "$folder" '^FAIL lef pin shapes: layer or place differs on hsel'
+
+# LEF pin on another layer
+folder=$(copy_views lef_pin_layer)
+damage "$folder" $top.lef awk '
+  /^[ \t]*PIN hsel[ \t]*$/ { inside = 1 }
+  inside && $1 == "LAYER" { sub(/Metal2/, "Metal4"); inside = 0 }
+  { print }'
+expect_failure lef_pin_layer "$folder" '^FAIL lef pin shapes: .*hsel: LEF Metal4'
+
+# Liberty input without its hold arc
+folder=$(copy_views lib_hold_removed)
+damage "$folder" ${top}_typ.lib drop_timing 'hwdata[5]' hold_rising
+expect_failure lib_hold_removed "$folder" '^FAIL lib '"${top}"'_typ.lib arcs: no hold_rising arc to hclk on hwdata\[5\]$'
+
+# Liberty output without its clock-to-output arc
+folder=$(copy_views lib_output_arc_removed)
+damage "$folder" ${top}_fast.lib drop_timing hreadyout rising_edge
+expect_failure lib_output_arc_removed "$folder" '^FAIL lib '"${top}"'_fast.lib arcs: no rising_edge arc to hclk on hreadyout$'
+
+# SDC naming a library by its path on the build machine
+folder=$(copy_views sdc_absolute_path)
+damage "$folder" ${top}_func.sdc sed '0,/-library sg13g2_stdcell_slow_1p08V_125C /s##-library /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib #'
+expect_failure sdc_absolute_path "$folder" '^FAIL refs '"${top}"'_func.sdc: names paths outside the views: /opt/pdk/'
+
+# SDC sourcing a helper, by a name without a folder
+folder=$(copy_views sdc_source)
+damage "$folder" ${top}_shift.sdc sed '/^current_design /a source sdc_helpers.tcl'
+expect_failure sdc_source "$folder" '^FAIL sdc '"${top}"'_shift.sdc resolved: reads files: source sdc_helpers.tcl'
+
+# SDC with the period left as a variable
+folder=$(copy_views sdc_variable)
+damage "$folder" ${top}_shift.sdc sed 's/^create_clock -name clk_core -period 40.0000 /create_clock -name clk_core -period $shift_period /'
+expect_failure sdc_variable "$folder" '^FAIL sdc '"${top}"'_shift.sdc resolved: Tcl variables: \$shift_period'
+
+# Liberty including a file that is not handed off
+folder=$(copy_views lib_include_file)
+damage "$folder" ${top}_slow.lib sed '/^library (/a\  include_file(common_templates.lib);'
+expect_failure lib_include_file "$folder" '^FAIL refs '"${top}"'_slow.lib: includes files that are not in the views: common_templates.lib'
+
+# A session log left in the views folder
+folder=$(copy_views stray_log)
+printf 'read /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef\n' > "$folder/views_slow.log"
+expect_failure stray_log "$folder" '^FAIL refs views_slow.log: names paths outside the views: /opt/'
 
 # Files removed or emptied
 for file in $top.lef ${top}_slow.lib $top.v ${top}_fast.spef $top.gds ${top}_func.sdc ${top}_shift.sdc; do
