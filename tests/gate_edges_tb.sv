@@ -364,6 +364,21 @@ module gate_edges_tb;
     read_expect(micro_address(round % 3, 200 + round), pattern(2000 + round));
   endtask
 
+  bit stream_start = 1'b0;
+  bit stream_done = 1'b0;
+
+  initial begin
+    wait (stream_start);
+    stream({16, 16, 16, 16, 18, 16, 16, 16, 26, 16, 16, 16, 16, 16, 16});
+    stream_done = 1'b1;
+  end
+
+  task automatic traffic_rounds();
+    for (int round = 0; round < 5; round++) begin
+      memory_traffic(round);
+    end
+  endtask
+
   // Reference
   // Names are paths under the bench. Cycles follow the wrapper timing: a request
   // presented in cycle X is at the macro pins in X + 1, and its read data is
@@ -733,10 +748,11 @@ module gate_edges_tb;
     // Run stays set to the end, because the bench follows the slots by their
     // coefficient reads, and with run low the engines move slots without reading.
     write_word(CONTROL, {24'd0, SET, 4'd1});
-    fork
-      stream({16, 16, 16, 16, 18, 16, 16, 16, 26, 16, 16, 16, 16, 16, 16});
-      for (int round = 0; round < 5; round++) memory_traffic(round);
-    join
+    // The stream runs in its own process beside the memory traffic. A fork here
+    // breaks the sign-off's coverage build.
+    stream_start = 1'b1;
+    traffic_rounds();
+    wait (stream_done);
     repeat (64) @(negedge clk_core);
     report();
   end
