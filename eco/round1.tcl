@@ -4,14 +4,15 @@ source eco/eco.tcl
 freeze_clock_tree
 set before [instance_snapshot]
 
-# The base meets 7.326 ns. Its closest register paths are the engines' multiplier and rotation
-# products, 0.06 to 0.17 ns from the edge at the slow corner, and they get sizing and buffering to
-# 0.15 ns. The converter outputs, at about 0.09 ns, are one register and a port buffer behind the
-# frozen tree, so the round leaves them out of its repair; the sign-off still times them.
-set_false_path -to [get_ports {cv_out_valid cv_out_index[*] cv_out_iq[*]}]
+# The base is repaired at 7.326 ns from the tree on, so it meets the ECO's clock already. Its
+# closest ends at the slow corner are the converter inputs, 0.07 to 0.12 ns from the pin to the
+# port register through the delay cells that the fast corner's hold needs, so sizing gains
+# nothing there: with a margin of 0.15 ns the repair upsized five of those cells and lost
+# 4 ps. The engines' pair sums follow at 0.19 ns and the converter outputs at 0.24 ns. The
+# round keeps a setup margin of 0.05 ns and repairs hold.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.15
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.02
 set changes [place_and_route_changes $before]
 report_changes $changes
