@@ -87,5 +87,16 @@ expect engine_stage FAIL "dut.u_engine0.u_decay_5_gate dut.u_engine1.u_decay_5_g
 make_copy coefficient_write rtl/sram_1p_256x64.sv u_wdata_gate "loader_grant & loader_write"
 expect coefficient_write FAIL "dut.u_coef_a0.u_wdata_gate dut.u_coef_a1.u_wdata_gate dut.u_coef_b0.u_wdata_gate dut.u_coef_b1.u_wdata_gate "
 
+# The test enable of the mechanical unit's resonance gates held high, which opens
+# them in function although their own enables are intact
+make_copy mechanical_test_enable "" "" ""
+target=$work/mechanical_test_enable/mechanical_detuning.sv
+awk '/\.enable    \(clearing \| state_im_write\[n\]\),/ { print; getline; sub(/\(scan_en\)/, "(1'"'"'b1)") } { print }' \
+    "$root/rtl/mechanical_detuning.sv" > "$target"
+[ "$(diff "$root/rtl/mechanical_detuning.sv" "$target" | grep -c '^>')" = 1 ] \
+    || { echo "holding the resonance gates' test enable high changed other than one line" >&2; exit 1; }
+forced=$(for n in $(seq 0 11); do echo "dut.u_mechanical.g_state[$n].u_im_gate"; done | sort | tr '\n' ' ')
+expect mechanical_test_enable FAIL "$forced"
+
 echo "gate edges: $passed passed, $failures failed"
 [ $failures -eq 0 ]

@@ -13,6 +13,7 @@ package gate_edges_pkg;
   class gate_log;
     string name;
     int    edges [$];
+    int    test_open = 0;
     bit    expected [int];
     function new(input string path);
       name = path;
@@ -66,6 +67,7 @@ endpackage
 // Rising edges of one gate cell, by core cycle
 module gate_cell_monitor (
   input logic CLK,
+  input logic SCE,
   input logic GCLK
 );
 
@@ -88,6 +90,7 @@ module gate_cell_monitor (
   always @(negedge CLK) begin
     if (gate_edges_pkg::recording) begin
       repeat (rising) log.edges.push_back(gate_edges_pkg::cycle);
+      if (SCE !== 1'b0) log.test_open++;
     end
     rising = 0;
   end
@@ -124,7 +127,7 @@ module macro_port_monitor (
 
 endmodule
 
-bind sg13g2_slgcp_1 gate_cell_monitor gate_edges (.CLK (CLK), .GCLK (GCLK));
+bind sg13g2_slgcp_1 gate_cell_monitor gate_edges (.CLK (CLK), .SCE (SCE), .GCLK (GCLK));
 
 bind RM_IHPSG13_1P_256x64_c2_bm_bist macro_port_monitor macro_pins (
   .A_CLK (A_CLK), .A_MEN (A_MEN), .A_REN (A_REN), .A_WEN (A_WEN), .A_ADDR (A_ADDR)
@@ -670,6 +673,16 @@ module gate_edges_tb;
     $display("%0d complete and %0d cancelled runs, %0d frames cut short by a relock", complete_runs, cancelled_runs,
              buffer_aborts);
     if (cancelled_runs == 0 || buffer_aborts == 0 || complete_runs == 0) fail("the stream did not run, cancel and cut short frames");
+
+    // Every gate, those without a reference too, sees its test enable low while scan_en is low
+    foreach (gate_edges_pkg::gates[name]) begin
+      if (gate_edges_pkg::gates[name].test_open > 0) begin
+        $display("gate %s: test enable high in %0d cycles with scan_en low, FAILED", name,
+                 gate_edges_pkg::gates[name].test_open);
+        if (gate_failures == 0) first_failure = {name, " (test enable high)"};
+        gate_failures++;
+      end
+    end
 
     // Verdicts
     foreach (gate_edges_pkg::gates[name]) begin
