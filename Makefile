@@ -356,10 +356,30 @@ power-tables:
 	python3 scripts/power_table.py --table 1.0=$(REFERENCE)_eco/instances.tsv --netlist $(REFERENCE)_eco/$(DESIGN).v \
 	  --report 1.0=$(REFERENCE)_eco/report.json --table 1.1=build/signoff/$(DESIGN)_eco/power/instances.tsv \
 	  --netlist $(ECO_LAST).v --report 1.1=build/signoff/$(DESIGN)_eco/report.json --out runs/power_eco.rst
+	python3 scripts/power_measured.py --before $(REFERENCE)/instances.tsv --after build/signoff/$(DESIGN)/power/instances.tsv \
+	  --budget doc/power_budget.rst --label "the base against release 1.0 at 130 MHz" > runs/power_measured.rst
 power-table-test:
 	tests/power_table_bad_input.sh
 power-budget-test:
 	tests/power_budget_bad_input.sh
+	tests/power_measured_bad_input.sh
+
+# Enable slack of every clock gate, setup at the slow corner and hold at the fast corner, on the
+# sign-off's parasitics of each revision's last whole run
+.PHONY: gate-slack
+gate-slack:
+	@mkdir -p build/window
+	@for revision in base eco; do \
+	  if [ $$revision = base ]; then db=$(FINAL).odb; period=7.692; run=$(DESIGN); \
+	  else db=$(ECO_LAST).odb; period=7.326; run=$(DESIGN)_eco; fi; \
+	  for corner in slow fast; do \
+	    spef=build/signoff/$$run/parasitics/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	    GATE_DB=$$db GATE_CORNER=$$corner GATE_SPEF=$$spef GATE_PERIOD=$$period \
+	      $(LAYOUT) flow/gate_slack.tcl > build/window/gate_$${revision}_$$corner.log 2>&1 \
+	      || { tail -20 build/window/gate_$${revision}_$$corner.log; exit 1; }; \
+	    grep '^gate slack' build/window/gate_$${revision}_$$corner.log | sed "s/^/$$revision /"; \
+	  done; \
+	done
 
 # The tree check, seen to fail on the repaired placement timed at 6.5 ns
 .PHONY: tree-check-test

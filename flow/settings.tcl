@@ -96,8 +96,8 @@ set tree_skew_limit 0.15
 # and 0.40 ns it gave means of 2.12 and 1.97 ns, with the registers at 1.77 and 1.64 ns.
 set port_register_lead 0.42
 # Latest converter port register at the slow corner that meets the outputs at 7.326 ns, with
-# the 0.47 ns of clock to output and port buffer that release 1.0 measured at sign-off
-set port_register_limit 1.75
+# 0.655 ns of clock to output and port buffer and 0.231 ns of uncertainty
+set port_register_limit 1.68
 set sram_clock_lead 0.3
 set setup_margin 0.0
 set hold_margin 0.1
