@@ -41,11 +41,11 @@ wide, VDD and VSS alternating, each net every 151.2 um (the first VDD strap
 at 49.14 um from the south die edge, VSS 75.6 um above each VDD strap), and
 joins them to the TopMetal1 stripes of the same net where they cross. That
 is twice the stripe pitch with straps wider than the kit's reference grid
-(2.2 um at 75.6 um), since this block draws about 100 mW through 4.7 mm2.
+(2.2 um at 75.6 um), since this block draws about 90 mW through 4.7 mm2.
 The sign-off's ir check is fed at those 408 crossings a net and nowhere
 else (``signoff/supply_feed.toml``, written by ``scripts/supply_feed.py``).
-With that feed the block's own static drop is 0.147% on VDD and 0.13% on
-VSS at 130 MHz (run 9) and 0.155% on VDD at 136.5 MHz (run 10). The
+With that feed the block's own static drop is 0.111% on VDD and 0.108% on
+VSS at 130 MHz (run 12) and 0.116% on VDD at 136.5 MHz (run 13). The
 specification allows 3% per rail for block and chip together, so the chip's
 straps and everything above them may take the rest. A chip with sparser
 straps should run the ir check again with its own crossings.
@@ -55,15 +55,15 @@ Clocks and resets
 
 ``clk_core`` is the divided RF clock (130 MHz for the base revision and
 136.5 MHz for the ECO revision), and the block contains its own tree, which
-the ECO leaves as it is. Its mean insertion at the slow corner is 1.909 ns
-(0.825 ns at the fast corner), with 0.39 ns between the earliest and the
-latest register and a clock slew of 57 ps at the typical corner (run 9). The
-converter port registers are clocked 0.25 ns ahead of that mean, so the
+the ECO leaves as it is. Its mean insertion at the slow corner is 1.795 ns
+(0.744 ns at the fast corner), with a clock slew of at most 64 ps at the
+typical corner (run 12). The converter port registers are clocked about
+0.4 ns ahead of that mean (the earliest 0.444 ns), so the
 converter's front end sees the port timing against the clock at the pin,
 with 65% of the period on its side in function and 50% of the shift period
 in scan shift. ``hclk`` is the 50 MHz fabric clock, asynchronous to
 ``clk_core``, with 40% of its period outside the block on every AHB signal;
-its mean insertion is 0.851 ns at the slow corner.
+its mean insertion is 0.771 ns at the slow corner.
 
 ``rst_core_n`` may assert at any time. ``hresetn`` must be released
 synchronously to ``hclk``, as the AMBA AHB-Lite protocol requires, since it
@@ -78,7 +78,9 @@ Test
 ``test_mode`` and ``scan_en`` are static in function and must be held at 0.
 In shift, both clocks run at 25 MHz with ``test_mode`` and ``scan_en`` at 1,
 and the 17 chains (16 on ``clk_core`` and one on ``hclk``) are at most 640
-flip-flops long. ``test_mode`` passes both resets straight from their ports.
+flip-flops long. ``test_mode`` passes both resets straight from their ports,
+and ``scan_en`` opens every one of the block's 177 clock gates, so the chains
+shift through every flip-flop.
 
 Revisions and views
 -------------------
@@ -90,8 +92,8 @@ buffered or moved, and is proved equal to the base netlist.
 ============  ===========  ==========  ========================  ======================
 Revision      Clock        Sign-off    Database                  Views
 ============  ===========  ==========  ========================  ======================
-Base          130 MHz      run 9       ``build/flow/final/``     ``build/views/base/``
-ECO           136.5 MHz    run 10      ``build/eco/round1/``     ``build/views/eco/``
+Base          130 MHz      run 12      ``build/flow/final/``     ``build/views/base/``
+ECO           136.5 MHz    run 13      ``build/eco/round1/``     ``build/views/eco/``
 ============  ===========  ==========  ========================  ======================
 
 ``make views`` writes for each revision the GDS, the abstract LEF, Liberty

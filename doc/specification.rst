@@ -413,7 +413,8 @@ buffering, tie cells, the clock tree and hold repair, plus the macros'
 so that it reads 52% with room for the closure's hold cells and the ECO's
 buffers: a core of 1,811.52 by 2,543.94 um (4,608,398 um2) inside a die of
 1,831.68 by 2,566.62 um (4,701,227 um2), margins of 10.08 um at the sides and
-11.34 um at the top and bottom. Run 9 reads 52.08% on it. Both the routed base
+11.34 um at the top and bottom. Run 12 reads 52.46% on it (release 1.0 read
+52.08%), with the 135 clock gates and the repair at 7.326 ns. Both the routed base
 database and the ECO database must read within 0.5 points of 52%.
 
 The eleven macros stand in one column 14.4 um inside the east edge, paired into
@@ -432,22 +433,27 @@ Converter ports and budgets
 The converter's front end takes 65% of the period outside the block, counted
 from the clock at the pin, which leaves 35% for the path between the pin and
 the first or last flip-flop: 2.69 ns at 7.692 ns and 2.56 ns at 7.326 ns. An
-output register launches at its clock insertion ``L``. With about 0.40 ns of
-clock-to-output, 0.22 ns to the pin and its load, 5% derate and the setup
-uncertainty of 0.231 ns, the output path needs::
+output register launches at its clock insertion ``L``, read late at the slow
+corner with the 5% derate. Its clock-to-output and port buffer took 0.655 ns
+in run 12 (a ``sg13g2_sdfrbpq_2`` and a ``sg13g2_buf_8``), and the setup
+uncertainty is 0.231 ns, so the output path needs::
 
-    1.05 * (L + 0.40 + 0.22) + 0.231 <= 2.56 ns
+    L + 0.655 + 0.231 <= 2.56 ns
 
-at 136.5 MHz, so ``L`` must stay at or below 1.60 ns at the slow corner. The
-input path, about 0.2 ns from pin to port register, has ample margin.
+at 136.5 MHz, which keeps ``L`` at or below 1.68 ns. The plan's estimate of
+0.62 ns before derate and ``L`` of 1.60 ns was not met by release 1.0, whose
+registers were clocked at 1.66 ns and whose faster output path still met
+7.326 ns. The input path from the pin to the port register carries the delay
+cells that the fast corner's hold needs, and it keeps 0.07 ns at 7.326 ns in
+run 12.
 
 In scan shift the converter ports are also timed from the clock at the pin,
 with half the 40 ns shift period outside, since the same front end sits on
 the other side of these pins in every mode. The outputs then change long
 after the pin's edge (0.76 ns of shift hold to spare at the fast corner in
 run 9), so they need no delay cells, and the inputs need the same hold delay
-as in function. With the register lead of 0.25 ns that run 9's tree gave,
-the outputs keep +0.22 ns at 7.692 ns and +0.09 ns at 7.326 ns. The
+as in function. With run 12's tree, the outputs keep +0.381 ns at 7.692 ns
+and +0.253 ns at 7.326 ns. The
 AHB ports take 40% of the 20 ns ``hclk`` period outside, which leaves 12 ns.
 
 Clock tree
@@ -458,17 +464,22 @@ balanced insertion is well above a nanosecond. The tree is budgeted at a mean
 insertion of at most 1.9 ns at the slow corner, with the converter port
 registers 0.3 to 0.5 ns ahead of the mean. That keeps them inside the 500 ps
 window that sign-off allows around the mean for registers on port paths, and
-below the 1.60 ns output limit. There is no separate short branch to the port
+below the output limit above. There is no separate short branch to the port
 registers, because one would fall outside that window. The SRAM clock pins
 are clocked a little ahead of their registers, which gives both the read path
 (5.1 to 5.4 ns from clock to data at the slow corner) and the macros' input
-hold (0.85 to 0.97 ns) some room. The tree is frozen before the ECO, so it is
-checked at 7.326 ns as soon as it is built.
+hold (0.85 to 0.97 ns) some room.
 
-Run 9's tree misses this budget slightly: its mean insertion is 1.909 ns, and
-the port registers lead it by only 0.25 ns, at 1.66 ns, above the 1.60 ns
-limit. Their clock-to-output and port buffer are faster than the estimate
-above, so the outputs still meet 7.326 ns by 0.09 ns at sign-off.
+The tree is frozen in the ECO, so the base is closed against 7.326 ns before
+it is frozen. Setup is repaired at 7.326 ns from the tree on, and routing
+starts only after two checks at 7.326 ns on the placement: right after the
+tree, the port registers must be clocked by 1.68 ns, and after the repair
+the converter outputs must meet setup (``make eco-clock-check STAGE=tree``
+and ``STAGE=cts``). The tree is asked for a lead of 0.42 ns. In run 12 its
+mean insertion is 1.82 ns, and the port registers lead it by 0.38 to 0.44 ns
+at sign-off, 0.056 ns inside the window. Asked for 0.38 ns, the tree came out
+with a mean of 2.12 ns and the port registers at 1.77 ns, and the first check
+stopped it before routing.
 
 Power grid
 ~~~~~~~~~~
@@ -491,7 +502,8 @@ The specification allows 3% static drop per rail. The grid is frozen before
 the ECO while the current rises with the clock by 5%, so it is sized for at
 most 2.5% at 130 MHz. The drop is judged with the supply fed only where the
 chip's TopMetal2 straps cross the stripes (the integration notes give the
-straps): run 9 reads 0.147% on VDD and 0.13% on VSS.
+straps): run 12 reads 0.111% on VDD and 0.108% on VSS, and run 13 0.116% and
+0.113%.
 
 Power
 -----
@@ -627,9 +639,9 @@ Release 1.0's tables
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4a65f19, after the sign-off's RTL comparison
-called for descending array ranges. Runs 7 and 8 signed off that RTL at
-130 MHz with 100% line and branch coverage, a check that continuous
-integration also runs, and the outline above is the one for the locked
-limits. An RTL change after freeze needs a reason from a report, a review
-finding or a failing test, and is named with it in the commit.
+The RTL was frozen at commit 4a65f19 for release 1.0. Release 1.1 changes it
+once, for power, at commit 644eb5a, which is the new freeze: the stage gates,
+the coupling rings and the once-per-transfer gates listed under Power, with
+the function unchanged on every locked test. An RTL change after freeze needs
+a reason from a report, a review finding or a failing test, and is named with
+it in the commit.

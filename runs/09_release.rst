@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 010d3ce, tagged v1.0. On that commit, with the
+Release 1.0 is commit 010d3ce. On that commit, with the
 databases of runs 9 and 10, ``signoff run --release`` passed on both
 configurations:
 
