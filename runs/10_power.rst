@@ -176,9 +176,12 @@ caught all 24 damaged copies of the base's views.
 Left open and weaknesses
 ------------------------
 
-* Global routing leaves 16 tracks of overflow on 16 gcell edges in the strip
-  east of the macro column, where release 1.0 had none. Detailed routing
-  clears them, and the routing and DRC checks pass.
+* The global route before the repairs overflows by 4 tracks on 4 gcell edges
+  in the strip east of the macro column, where release 1.0 had none. The
+  route after the repairs has none (its final congestion report reads 0 on
+  every layer), and the routing and DRC checks pass. That route's congestion
+  report file still holds 37 markers of an earlier route in the same session
+  (the router warns so), and ``runs/congestion.png`` marks them.
 * Utilization is 52.46%, 0.04 points inside the limit of 52.5%.
 * The earliest converter port register is 0.444 ns ahead of the mean, 56 ps
   inside the sign-off's window, and the tree is frozen in the ECO.

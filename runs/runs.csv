@@ -10,6 +10,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 9,2026-12-22,18a5d6b,GDS (signed off),0.220,0,0.100,0,0,1493570,52.08,"SIGNOFF PASS at 130 MHz under the amended limits; IR 0.147% fed at the chip straps; power 100.4 mW; converter outputs +0.092 ns at 7.326 ns; no delay cells on them"
 10,2026-12-22,0a91f5a,GDS ECO round 1 (signed off),0.092,0,0.105,,0,1493812,52.08,"SIGNOFF PASS at 136.5 MHz; 68 instances touched (0.064%); IR 0.155% at the chip straps; power 105.2 mW"
 11,2026-12-22,010d3ce,release 1.0 (signoff --release),,,,,,,,"SIGNOFF PASS with --release on both configurations, on the databases of runs 9 and 10"
-12,2026-12-23,de1be37,GDS (signed off),0.219,0,0.072,16,0,1511455,52.46,"release 1.1 base: SIGNOFF PASS at 130 MHz; 86.04 mW, 661.8 pJ per cycle; IR 0.111% at the chip straps; converter outputs +0.253 ns at 7.326 ns; global route leaves 16 tracks that detailed routing clears"
+12,2026-12-23,de1be37,GDS (signed off),0.219,0,0.072,0,0,1511455,52.46,"release 1.1 base: SIGNOFF PASS at 130 MHz; 86.04 mW, 661.8 pJ per cycle; IR 0.111% at the chip straps; converter outputs +0.253 ns at 7.326 ns; global route 4 tracks over before the repairs, none after"
 13,2026-12-23,de1be37,GDS ECO round 1 (signed off),0.091,0,0.072,,0,1511477,52.46,"release 1.1 ECO: SIGNOFF PASS at 136.5 MHz; 90.14 mW, 660.3 pJ per cycle; 3 instances touched (0.003%); IR 0.116% at the chip straps"
 14,2026-12-23,f7faf16,release 1.1 (signoff --release),,,,,,,,"SIGNOFF PASS with --release on both configurations, on the databases of runs 12 and 13; energy 661.8 and 660.3 pJ per cycle"
