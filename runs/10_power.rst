@@ -190,3 +190,6 @@ Left open and weaknesses
   their opening condition, only that their test enable stays low in function.
   It counts for mutants and coverage, not at a release.
 * Survivor 99 of the control draw stays, as in release 1.0.
+* The sign-off's rtl check rests 1,733 of 30,296 compare points (the engines'
+  squaring path) on 20,000 random cycles instead of a proof, as release 1.0
+  did for 1,747.

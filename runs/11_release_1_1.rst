@@ -33,3 +33,16 @@ Release 1.0 stays commit 010d3ce. ``make signoff`` on a checkout of it
 rebuilds both of its revisions, and ``build/reference/`` holds copies of that
 sign-off's power tables for the comparisons of ``make power-budget`` and
 ``make power-tables``.
+
+A ``make signoff THREADS=8`` on a fresh clone of f7faf16, with an empty build
+folder, rebuilt both revisions from the RTL in 41 minutes: the base and ECO
+DEFs came out bit for bit as runs 12 and 13, and both sign-offs ended in
+SIGNOFF PASS (29 and 30 checks; lock had no lock copy to compare beside that
+clone, and was not applicable there).
+
+The sign-off's rtl check, which compares the RTL with the routed netlist,
+proves all but 1,733 of its 30,296 compare points and rests those, in the
+engines' squaring path (``half_square`` and its fan-in), on 20,000 random
+cycles, in both revisions. Release 1.0 read 1,747 of 30,260. The equivalence
+checker proved the ECO round's netlist equal to the base netlist in strict
+mode, and CI proves the netlist after global placement against the RTL.
