@@ -256,7 +256,7 @@ bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Continuous integration, the README's test command
-CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test
+CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test
 
 .PHONY: ci bench-check
 ci:
@@ -363,6 +363,28 @@ power-table-test:
 power-budget-test:
 	tests/power_budget_bad_input.sh
 	tests/power_measured_bad_input.sh
+
+# Area by class and unit of each release, and the area budget of run 12, the base of release 1.1.
+# Its sign-off outputs and stage DEFs stand in build/reference/1.1, copied from a make signoff on a
+# checkout of commit f7faf16.
+RUN12 := build/reference/1.1
+AREA_LEFS := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef \
+  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+.PHONY: area-tables area-budget area-test
+area-budget:
+	python3 scripts/area_budget.py --table $(RUN12)/instances.tsv --netlist $(RUN12)/$(DESIGN).v \
+	  --report $(RUN12)/report.json $(foreach stage,global detail cts route closure,--def $(stage)=$(RUN12)/$(stage).def) \
+	  $(AREA_LEFS) --label "run 12, the base revision of release 1.1 at 130 MHz" --out doc/area_budget.rst
+area-tables:
+	python3 scripts/area_table.py --table 1.1=$(RUN12)/instances.tsv --netlist 1.1=$(RUN12)/$(DESIGN).v \
+	  --report 1.1=$(RUN12)/report.json --table 1.2=build/signoff/$(DESIGN)/power/instances.tsv \
+	  --netlist 1.2=$(FINAL).v --report 1.2=build/signoff/$(DESIGN)/report.json $(AREA_LEFS) --out runs/area_base.rst
+	python3 scripts/area_table.py --table 1.1=$(RUN12)_eco/instances.tsv --netlist 1.1=$(RUN12)_eco/$(DESIGN).v \
+	  --report 1.1=$(RUN12)_eco/report.json --table 1.2=build/signoff/$(DESIGN)_eco/power/instances.tsv \
+	  --netlist 1.2=$(ECO_LAST).v --report 1.2=build/signoff/$(DESIGN)_eco/report.json $(AREA_LEFS) --out runs/area_eco.rst
+area-test:
+	tests/area_table_bad_input.sh
+	tests/area_budget_bad_input.sh
 
 # Enable slack of every clock gate, setup at the slow corner and hold at the fast corner, on the
 # sign-off's parasitics of each revision's last whole run

@@ -427,6 +427,103 @@ so a channel carries several hundred nets along its length, and the channel
 height sets how many it can carry. The macros block Metal1 to Metal4, so no
 signal crosses one.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layers of the 136.5 MHz revision are the ones that
+are released, so a later change of function must be made in metal alone. The
+block therefore carries spare cells that are already placed, tied, powered,
+clocked and scanned. They stand in clusters at the nodes of a 200 um grid
+(origin at x 105 um, y 130 um), wherever a node falls on the standard-cell
+field or in a macro channel. A cluster may move up to 20 um from its node to
+clear a macro halo, and a node with no room within that distance gets no
+cluster. The grid's origin gives each channel one row of nodes and keeps the
+field's last column within 200 um of the macro column. This gives 87
+clusters: 65 on the field west of the column, 20 in the five channels and two
+beside the microphonics sandwich.
+
+=====================  ==================  =====  ===========
+Kind                   Cell                Count  um2 each
+=====================  ==================  =====  ===========
+Scan flip-flop         ``sg13g2_sdfrbpq_1``    2  63.50
+NAND2                  ``sg13g2_nand2_1``      2  7.26
+NOR2                   ``sg13g2_nor2_1``       2  7.26
+Inverter               ``sg13g2_inv_1``        2  5.44
+Strong buffer          ``sg13g2_buf_8``        1  23.59
+XOR2                   ``sg13g2_xor2_1``       1  14.52
+MUX2                   ``sg13g2_mux2_1``       1  18.14
+AOI21                  ``sg13g2_a21oi_1``      1  9.07
+OAI21                  ``sg13g2_o21ai_1``      1  9.07
+Tie-low                ``sg13g2_tielo``        2  7.26
+Tie-high               ``sg13g2_tiehi``        2  7.26
+Antenna diode          ``sg13g2_antennanp``    2  5.44
+=====================  ==================  =====  ===========
+
+A cluster takes 281.2 um2 in three rows (flip-flops, gates, then inverters,
+ties and diodes), 24,464 um2 for all 87. Every tied input (24 a cluster) goes
+to one of the cluster's ties, none with more than 8 loads, Liberty's fanout
+limit. The plan's three ties would leave the tie-high full, and a later change
+that needs a register without reset moves that register's ``RESET_B`` to a
+tie-high, so the cluster has a second one with four loads on each. The two
+diodes stay unconnected: a metal-only round cannot add a diode, and a spare
+input on a 200 um wire breaks the cumulative antenna ratio.
+
+The clusters are created right after the first global placement, before the
+chains are stitched, and are placed FIXED. The gates, ties, diodes and tie
+nets are kept from every repair (dont_touch). The flip-flops are left free,
+because the tree builder stops at a dont_touch flip-flop, and so are their
+chain nets, which shift-mode hold repair may buffer. A spare flip-flop takes
+``D`` from a tie, ``CLK`` from ``clk_core``, ``SCE`` from ``scan_en`` and
+``RESET_B`` from the core reset, so it joins a ``clk_core`` chain. Spares have
+no function, so the equivalence checks compare nothing of theirs.
+``scripts/check_spares.py`` checks the grid, its coverage (every point of the
+field within one pitch of a cluster in x and in y), each cluster's kinds and
+counts, and each spare's master, place and tie connections against the
+creation record, on every stage from global placement to the ECO database.
+
+Area
+~~~~
+
+The utilization limit is 52.5%. Release 1.2 aims at most 52.4% on the routed
+base and on the ECO database, spares counted, so that 0.1 point stays for a
+later change. With run 12's macros and core that is 1,508,546 um2 of standard
+cells, against run 12's 1,511,455 um2. The spares add 24,464 um2, so about
+27,400 um2 must be given back, and more where the ECO adds cells.
+
+The measures were priced from run 12's instance table, its stage databases and
+its routed netlist before the flow changed (``make area-budget`` writes the
+tables into ``doc/area_budget.rst``). A cell is removed or downsized only where
+both corners keep their margin at 7.326 ns.
+
+==============================  ======================================  ==========
+Measure                         Basis in run 12                         Estimate
+==============================  ======================================  ==========
+Shared ties                     1,914 ties on SRAM test pins, one a     -10,700
+                                pin; 441 serve them at up to 8 loads
+                                within 20 um
+Repair priced for area          22,500 um2 of cells above drive 1,      -14,000
+                                83,961 um2 of setup buffers; repair
+                                gives its surplus slack back and
+                                prices 1% of period at 0.6% of area
+Hold margin at the SRAMs only   1,217 register hold cells, 12,100 um2,  -3,000
+                                repaired with the SRAMs' 0.1 ns margin
+Recovery on closure parasitics  slack above 0.05 ns at 7.326 ns on      -1,500
+                                the first closure round
+Spare clusters                  87 clusters of 281.2 um2                +24,464
+Tree                            174 more sinks, about 22 leaf buffers   +400
+Total                                                                   -4,300
+==============================  ======================================  ==========
+
+The SRAM inputs read about 0.06 ns worse on extracted wires than on the
+estimates, which is why release 1.1 repaired hold with a margin of 0.1 ns.
+From release 1.2 only the SRAM inputs keep that margin, given as hold
+uncertainty on the SRAM clock pins while the placement and the global routes
+are repaired, and the registers are repaired with 0.05 ns.
+Mapping was not changed. Synthesized logic is 96% at drive 1 and the scan
+flip-flops are fixed by the scan plan, so mapping offers little. Downsizing the
+788 flip-flops of drive 2 would give 1,430 um2 before the repair that they
+need. The results of each measure are in the run records.
+
 Converter ports and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

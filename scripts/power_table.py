@@ -173,8 +173,8 @@ def net_list(expression, buses, where):
     return nets
 
 
-def read_netlist(path):
-    """Cells with their input and output nets, and the nets of the output ports."""
+def read_connections(path):
+    """Cells with the nets of each pin, and the nets of the input and output ports."""
     cells = {}
     buses = {}
     input_ports = set()
@@ -229,8 +229,7 @@ def read_netlist(path):
         macro = MACRO.match(cell) is not None
         if not macro and not cell.startswith("sg13g2_"):
             raise InputError(f"{where}: cell {cell} is neither an sg13g2 cell nor an SRAM macro")
-        inputs = []
-        outputs = []
+        pins = []
         position = 0
         while position < len(body):
             if body[position:].isspace():
@@ -248,7 +247,7 @@ def read_netlist(path):
                 output = False
             else:
                 raise InputError(f"{where}: pin {pin} of {cell} is not known as an input or an output")
-            (outputs if output else inputs).extend(nets)
+            pins.append((pin, nets, output))
             position = connection.end()
             if connection.group(3) == "":
                 break
@@ -256,7 +255,7 @@ def read_netlist(path):
             raise InputError(f"{where}: cannot read the pins of {name}")
         if name in cells:
             raise InputError(f"{where}: instance {name} appears twice")
-        cells[name] = (cell, inputs, outputs, number)
+        cells[name] = (cell, pins, number)
     if modules != 1:
         raise InputError(f"{path}: no module")
 
@@ -271,10 +270,26 @@ def read_netlist(path):
         return net
 
     if aliases:
-        for name, (cell, inputs, outputs, number) in cells.items():
-            cells[name] = (cell, [resolve(net) for net in inputs], [resolve(net) for net in outputs], number)
+        for name, (cell, pins, number) in cells.items():
+            cells[name] = (cell, [(pin, [resolve(net) for net in nets], output) for pin, nets, output in pins],
+                           number)
         output_ports = [resolve(net) for net in output_ports]
     return cells, input_ports, set(net for net in output_ports if net is not None)
+
+
+def by_direction(connections):
+    cells = {}
+    for name, (cell, pins, number) in connections.items():
+        inputs = [net for pin, nets, output in pins if not output for net in nets]
+        outputs = [net for pin, nets, output in pins if output for net in nets]
+        cells[name] = (cell, inputs, outputs, number)
+    return cells
+
+
+def read_netlist(path):
+    """Cells with their input and output nets, and the nets of the output ports."""
+    connections, input_ports, output_ports = read_connections(path)
+    return by_direction(connections), input_ports, output_ports
 
 
 def classify(name, cell, input_ports):
@@ -419,20 +434,23 @@ def attribute(cells, classes, output_ports):
     return units
 
 
-def tabulate(label, table_path, netlist_path, report_path):
-    power = read_power(table_path)
-    cells, input_ports, output_ports = read_netlist(netlist_path)
-
-    # Both files must list the same instances of the same cells.
+def check_same_instances(power, cells, table_path, netlist_path):
+    """Both files must list the same instances of the same cells."""
     for name, (cell, watts, number) in power.items():
         if name not in cells:
             raise InputError(f"{table_path}:{number}: instance {name} is not in {netlist_path}")
         if cells[name][0] != cell:
             raise InputError(f"{table_path}:{number}: instance {name} is {cell} in the table "
                              f"but {cells[name][0]} in {netlist_path}")
-    for name, (cell, inputs, outputs, number) in cells.items():
+    for name, (cell, *_, number) in cells.items():
         if name not in power:
             raise InputError(f"{netlist_path}:{number}: instance {name} is not in {table_path}")
+
+
+def tabulate(label, table_path, netlist_path, report_path):
+    power = read_power(table_path)
+    cells, input_ports, output_ports = read_netlist(netlist_path)
+    check_same_instances(power, cells, table_path, netlist_path)
 
     classes = {name: classify(name, cell, input_ports) for name, (cell, inputs, outputs, number) in cells.items()}
     units = attribute(cells, classes, output_ports)
