@@ -20,13 +20,13 @@ $(FLOW)/hash/%.sha: FORCE
 FORCE:
 
 HASH_synth = $(RTL) tools/synth.tcl constraints/func.sdc
-HASH_floorplan = $(FLOW)/synth/$(DESIGN).v flow/settings.tcl flow/load.tcl flow/rc.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc
+HASH_floorplan = $(FLOW)/synth/$(DESIGN).v flow/settings.tcl flow/load.tcl flow/rc.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc $(REPAIR_HOOK)
 HASH_grid = $(FLOW)/floorplan.def flow/settings.tcl flow/load.tcl flow/grid.tcl
-HASH_global = $(FLOW)/grid.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/global.tcl flow/scan_stitch.tcl constraints/func.sdc
-HASH_detail = $(FLOW)/global.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/detail.tcl constraints/func.sdc
-HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/cts.tcl flow/tree_report.tcl $(TREE_HOOK) constraints/func.sdc
-HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/route.tcl $(ROUTE_HOOK) constraints/func.sdc
-HASH_closure = $(FLOW)/route.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/closure.tcl constraints/func.sdc
+HASH_global = $(FLOW)/grid.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/global.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_share.tcl constraints/func.sdc $(REPAIR_HOOK)
+HASH_detail = $(FLOW)/global.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/detail.tcl constraints/func.sdc $(REPAIR_HOOK)
+HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/cts.tcl flow/tree_report.tcl $(TREE_HOOK) constraints/func.sdc $(REPAIR_HOOK)
+HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/route.tcl $(ROUTE_HOOK) constraints/func.sdc $(REPAIR_HOOK)
+HASH_closure = $(FLOW)/route.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/closure.tcl constraints/func.sdc $(REPAIR_HOOK)
 
 $(FLOW)/hash/floorplan.sha: $(FLOW)/synth/$(DESIGN).v
 $(FLOW)/hash/grid.sha: $(FLOW)/floorplan.def
@@ -97,6 +97,8 @@ signoff:
 signoff-base: $(FINAL).gds
 	@failed=0; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --settings flow/settings.tcl --stage routed || failed=1; \
+	for stage in global detail cts route; do $(CHECK_SPARES) --def $(FLOW)/$$stage.def --stage $$stage || failed=1; done; \
+	$(CHECK_SPARES) --def $(FINAL).def --stage final || failed=1; \
 	$(MAKE) --no-print-directory four-state || failed=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v || failed=1; \
 	$(MAKE) --no-print-directory check-sram-pins || failed=1; \
@@ -107,6 +109,7 @@ signoff-eco: eco
 	@failed=0; \
 	python3 scripts/check_floorplan.py --def $(ECO_LAST).def --settings flow/settings.tcl --stage routed || failed=1; \
 	python3 scripts/check_frozen_supply.py --base $(FINAL).def --eco $(ECO_LAST).def || failed=1; \
+	$(CHECK_SPARES) --def $(ECO_LAST).def --stage eco || failed=1; \
 	$(MAKE) --no-print-directory four-state || failed=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_LAST).v || failed=1; \
 	$(MAKE) --no-print-directory check-sram-pins || failed=1; \
@@ -177,6 +180,13 @@ $(FLOW)/congestion.log: $(FLOW)/global.def flow/congestion.tcl flow/rc.tcl
 # the RTL, holds the constraints to the limits and the layout to the floorplan and scan plan.
 flow-ci: global equivalence early
 	python3 scripts/check_floorplan.py --def $(FLOW)/global.def --settings flow/settings.tcl --stage global
+	$(CHECK_SPARES) --def $(FLOW)/global.def --stage global
+
+# Spare clusters against their creation record: grid, coverage, kinds, places and ties
+CHECK_SPARES = python3 scripts/check_spares.py --record $(FLOW)/spares.tsv --settings flow/settings.tcl --scan-log $(FLOW)/global.log
+.PHONY: spares-test
+spares-test: $(FLOW)/global.def
+	tests/check_spares_damaged.sh $(FLOW)/global.def $(FLOW)/spares.tsv flow/settings.tcl $(FLOW)/global.log
 
 equivalence: $(FLOW)/equivalence/pass
 $(FLOW)/equivalence/pass: $(FLOW)/global.def
@@ -256,7 +266,7 @@ bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Continuous integration, the README's test command
-CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test
+CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test spares-test
 
 .PHONY: ci bench-check
 ci:

@@ -16,7 +16,8 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
 # The setup margin stays at 3% of 7.692 ns when the ECO shortens the period.
 set_clock_uncertainty -setup 0.231 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+set hold_uncertainty 0.05
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -6,6 +6,9 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 set lef_cut_resistance 1
 source flow/rc.tcl
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 source flow/parasitics.tcl
 
 # Timing closure on the routed design with the parasitics that the sign-off reads at each corner.
@@ -19,6 +22,9 @@ for {set round 1} {$round <= $closure_rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
   read_sdc $eco_sdc
+  if {$round == 1} {
+    repair_timing -recover_power 100 -setup_margin $closure_recover_margin
+  }
   repair_timing -setup -setup_margin $closure_setup_margin
   unset -nocomplain core_period
   read_sdc $::env(SDC)

@@ -4,6 +4,9 @@ read_db $out/detail.odb
 set free_scan_enable 1
 read_sdc $::env(SDC)
 source flow/rc.tcl
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 
 # Registers at the converter ports
 set converter_inputs [get_ports {cv_drive_valid cv_drive_index[*] cv_drive_iq[*]}]
@@ -42,12 +45,13 @@ report_clock_skew
 report_wns
 report_worst_slack -min
 
-# Setup at the ECO's clock, then hold with a margin for the SRAM inputs
+# Setup at the ECO's clock, then hold, wider at the SRAM inputs
 read_sdc $eco_sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 unset -nocomplain core_period
 read_sdc $::env(SDC)
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,6 +4,9 @@ read_db $out/global.odb
 set free_scan_enable 1
 read_sdc $::env(SDC)
 source flow/rc.tcl
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 
 # The legalizer reads a density limit as a hard blockage and would empty the channels, so the
 # limits over the channels end with global placement.

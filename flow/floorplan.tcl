@@ -6,6 +6,9 @@ link_design $design
 set free_scan_enable 1
 read_sdc $::env(SDC)
 source flow/rc.tcl
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 
 # Outline
 set core_right [expr {$margin_x + $core_width}]

@@ -4,6 +4,9 @@ read_db $out/grid.odb
 set free_scan_enable 1
 read_sdc $::env(SDC)
 source flow/rc.tcl
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 
 # Timing-driven placement weights the nets of late paths and spreads registers along long late
 # ways, which keeps the SRAM capture registers at the channel pins. The field is under 40% full,
@@ -14,6 +17,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Spare clusters stand on the first placement, ahead of the chains, which take their flops in.
+source flow/spares.tcl
 
 # Chains follow the first placement, then the placement settles around them.
 source flow/scan_stitch.tcl
@@ -51,6 +57,7 @@ foreach tie_pin {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
   repair_tie_fanout -separation 1.0 $library/$tie_pin
 }
 repair_design
+source flow/tie_share.tcl
 global_placement -incremental -density $place_density
 
 # Reports

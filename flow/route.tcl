@@ -6,6 +6,9 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 set lef_cut_resistance 1
 source flow/rc.tcl
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 
 # Global routing
 foreach {layer adjustment} $layer_adjustments {
@@ -22,7 +25,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK || name == B_CLK"]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold $hold_uncertainty $sram_clock_pins
 detailed_placement
 global_route -end_incremental
 # An incremental route leaves settled nets where they are, which left a track or two of overflow

@@ -82,6 +82,9 @@ set chain_limit 640
 
 # Placement
 set place_density 0.55
+# Tied pins of one level within this reach share a tie, up to Liberty's fanout limit of 8.
+set tie_share_distance 20.0
+set tie_share_loads 8
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the leaves. A buffer distance of 160 um strung 29 to 36
@@ -100,7 +103,10 @@ set port_register_lead 0.42
 set port_register_limit 1.68
 set sram_clock_lead 0.3
 set setup_margin 0.0
-set hold_margin 0.1
+# Hold margins of the repairs on placement and global routes. The SRAM inputs read 0.06 ns worse
+# on extracted wires, so they keep a wider one, given as hold uncertainty on the SRAM clock pins.
+set hold_margin 0.05
+set sram_hold_margin 0.1
 # Setup is repaired at the ECO's clock from the tree on, since the ECO keeps the tree.
 set eco_sdc constraints/func_eco.sdc
 
@@ -110,9 +116,39 @@ set routed_setup_margin 0.05
 # Closure on the sign-off's parasitics after routing
 set closure_rounds 2
 set closure_setup_margin 0.02
+# The first round gives back area where setup at 7.326 ns keeps this much.
+set closure_recover_margin 0.05
 set closure_hold_margin 0.02
 # Wire capacitance by corner against the extraction, as the sign-off takes it
 set corner_capacitance_scale {slow 1.12 fast 0.88}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Spare cells for metal-only changes (flow/spares.tcl), one cluster at each node of a 200 um grid
+# that falls on the standard-cell field or a macro channel. The grid's origin gives each channel
+# one row of nodes and keeps the field's last column within 200 um of the macro column.
+set spare_pitch 200.0
+set spare_origin {105.0 130.0}
+# A cluster moves at most this far from its node to clear a macro, a halo or a blockage.
+set spare_shift_limit 20.0
+set spare_kinds {
+  flop sg13g2_sdfrbpq_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 inv sg13g2_inv_1 buf sg13g2_buf_8
+  xor sg13g2_xor2_1 mux sg13g2_mux2_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1
+  tielo sg13g2_tielo tiehi sg13g2_tiehi diode sg13g2_antennanp
+}
+# Rows of a cluster from its lower edge
+set spare_rows {
+  {flop0 flop1}
+  {buf0 mux0 xor0 aoi0 oai0 nand0 nand1}
+  {nor0 nor1 inv0 inv1 tielo0 tielo1 tiehi0 tiehi1 diode0 diode1}
+}
+# Tied inputs, at most 8 on a tie (Liberty's fanout limit). Two tie-highs leave room for a
+# register without reset, whose RESET_B a change moves to a tie-high.
+set spare_ties {
+  tielo0 {flop0/D flop1/D nand0/A nand0/B nand1/A nand1/B xor0/A xor0/B}
+  tielo1 {nor0/A nor0/B nor1/A nor1/B inv0/A inv1/A buf0/A mux0/S}
+  tiehi0 {mux0/A0 mux0/A1 aoi0/A1 aoi0/A2}
+  tiehi1 {aoi0/B1 oai0/A1 oai0/A2 oai0/B1}
+}
+set spare_tie_pins {sg13g2_tielo L_LO sg13g2_tiehi L_HI}

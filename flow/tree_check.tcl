@@ -59,5 +59,5 @@ foreach offset $offsets {
   }
 }
 puts [expr {$failed ? "tree check: FAIL" : "tree check: PASS"}]
-if {[info exists ::env(CHECK_DETAIL)]} { report_checks -path_delay max -to [get_ports cv_out_iq[8]] -format full_clock_expanded -digits 3 }
+if {[info exists ::env(CHECK_DETAIL)]} { report_checks -path_delay max -to [get_ports $::env(CHECK_DETAIL)] -format full_clock_expanded -digits 3 }
 exit $failed
