@@ -5,11 +5,12 @@ THREADS ?= 4
 # Synthesis, as tools/synth.tcl TOP OUT_DIR SDC FILE..
 SYNTHESIZE = FLOW_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
-# Layout, one OpenROAD Tcl script a stage, with the tree builder's own options and the repair on
-# extracted wires in hooks
+# Layout, one OpenROAD Tcl script a stage, with the tree builder's own options, the repair
+# settings and the repair on extracted wires in hooks
 TREE_HOOK = tools/clock_tree.tcl
+REPAIR_HOOK = tools/repair_settings.tcl
 ROUTE_HOOK = tools/routed_repair.tcl
-LAYOUT = FLOW_THREADS=$(THREADS) TREE_HOOK=$(TREE_HOOK) ROUTE_HOOK=$(ROUTE_HOOK) laypnr -exit
+LAYOUT = FLOW_THREADS=$(THREADS) TREE_HOOK=$(TREE_HOOK) REPAIR_HOOK=$(REPAIR_HOOK) ROUTE_HOOK=$(ROUTE_HOOK) laypnr -exit
 
 # Pictures, which the router does not draw
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
