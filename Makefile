@@ -149,6 +149,23 @@ $(ECO)/%/equivalence/pass: $(ECO)/%/$(DESIGN).def
 	$(PROVE_NETLISTS) $(ECO)/$*/equivalence $(FINAL).v $(ECO)/$*/$(DESIGN).v
 	touch $@
 
+# Trial of a metal-only change on a copy of the ECO database: a register cloned onto a spare
+# flop and a net of about 200 um driven through a spare buffer, in two clusters far apart. It
+# is signed off on its own, with every cell and fill cell and TopMetal1 frozen.
+TRIAL := build/trial
+.PHONY: trial trial-signoff
+trial: $(TRIAL)/$(DESIGN).gds
+$(TRIAL)/$(DESIGN).def: $(ECO_LAST).def eco/trial.tcl eco/eco.tcl flow/parasitics.tcl
+	rm -rf $(TRIAL) && mkdir -p $(TRIAL)
+	FLOW_OUT=$(FLOW) ECO_START=$(ECO_LAST).odb ECO_OUT=$(TRIAL) ECO_SDC=constraints/func_eco.sdc ECO_SPEF=$(ECO_LAST) \
+	  $(LAYOUT) eco/trial.tcl > build/trial.log 2>&1 || (tail -20 build/trial.log; false)
+	@grep '^trial:' build/trial.log
+$(TRIAL)/$(DESIGN).gds: $(TRIAL)/$(DESIGN).def scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $< --top $(DESIGN) --out $@ --macros $(MACROS) > build/trial_gds.log 2>&1 || (tail -20 build/trial_gds.log; false)
+trial-signoff: trial
+	signoff run signoff/$(DESIGN)_trial.toml -D flow=$(FLOW) -D eco=$(dir $(ECO_LAST)) -D trial=$(TRIAL) \
+	  --only frozen,equiv,rtl,routing,antenna,drc,lvs,slack --out build/signoff/$(DESIGN)_trial
+
 # Congestion map of the routing stage's global route: guide demand per gcell edge, with the gcells
 # that the router reported over capacity marked
 CONGESTION_LAYERS := --layer Metal2 vertical 0.48 0.55 --layer Metal3 horizontal 0.42 0.5 \

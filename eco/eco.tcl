@@ -12,8 +12,14 @@ set clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set lef_cut_resistance 1
 source flow/rc.tcl
-read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+if {[info exists ::env(ECO_PARASITICS)]} {
+  read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+} else {
+  # A round's own extraction, at each corner
+  read_spef -corner slow $::env(ECO_SPEF)_slow.spef
+  read_spef -corner fast $::env(ECO_SPEF)_fast.spef
+}
 puts "eco: period [get_property [get_clocks clk_core] period] ns"
 puts "eco: starts at setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
 
