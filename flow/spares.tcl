@@ -236,7 +236,7 @@ foreach node_y $node_ys {
     # Tie nets first, then the cells row by row
     set nets [dict create]
     foreach {tie_kind loads} $spare_ties {
-      dict set nets $tie_kind [odb::dbNet_create $block ${name}_$tie_kind]
+      dict set nets $tie_kind [odb::dbNet_create $block ${name}_${tie_kind}_net]
     }
     for {set k 0} {$k < $cluster_rows_count} {incr k} {
       set y [lindex $row_ys [expr {$index + $k}]]

@@ -370,7 +370,7 @@ def main():
     for net, connections in nets.items():
         for connection in connections:
             net_of_pin[connection] = net
-    tie_nets = {f"{cluster}_{tie}" for cluster in clusters for tie in settings["ties"]}
+    tie_nets = {f"{cluster}_{tie}_net" for cluster in clusters for tie in settings["ties"]}
 
     def others(net, pin):
         return [connection for connection in nets.get(net, []) if connection != pin]
@@ -387,7 +387,7 @@ def main():
             faults.append(f"settings: {tie} ties {len(loads)} pins, over {MAX_TIE_LOADS}")
     for cluster, members in sorted(clusters.items()):
         for tie, loads in settings["ties"].items():
-            net = f"{cluster}_{tie}"
+            net = f"{cluster}_{tie}_net"
             if tie not in members:
                 continue
             output = (f"{cluster}_{tie}", settings["tie_pins"].get(members[tie]["master"], "?"))
@@ -412,7 +412,7 @@ def main():
             net = net_of_pin.get((name, pin))
             if net is None:
                 continue
-            if net != name:
+            if net != f"{name}_net":
                 faults.append(f"tie {name} drives net {net}")
             loads = len(others(net, (name, pin)))
             if loads > MAX_TIE_LOADS:

@@ -268,12 +268,12 @@ expect_failure corner_cluster_removed "^spares: FAIL coverage: [0-9]+ points hav
   "$scratch/damaged.def" "$scratch/damaged.tsv"
 
 # Ninth load on a tie: the neighbour's inverter input joins this cluster's tie
-edit_def move "${east}_inv0" A "${middle}_tielo0"
+edit_def move "${east}_inv0" A "${middle}_tielo0_net"
 expect_failure ninth_tie_load "^spares: FAIL tie ${middle}_tielo0 drives 9 loads, over 8"
 
 # Flop data input off its tie, onto the logic net ahead of its scan input
 edit_def move "${middle}_flop0" D "@${middle}_flop0:SCD"
-expect_failure flop_data_untied "^spares: FAIL tie net ${middle}_tielo0 lacks ${middle}_flop0/D"
+expect_failure flop_data_untied "^spares: FAIL tie net ${middle}_tielo0_net lacks ${middle}_flop0/D"
 
 # Kind missing from a cluster, in DEF and record
 edit_def drop "${middle}_xor0"
