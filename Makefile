@@ -229,6 +229,12 @@ routed-picture-eco: $(ECO)/routed.png
 $(ECO)/routed.png: $(ECO_LAST).def flow/picture.tcl
 	PICTURE_DEF=$(ECO_LAST).def PICTURE=$@ $(DRAW) flow/picture.tcl > $(ECO)/routed_picture.log 2>&1 || (tail -20 $(ECO)/routed_picture.log; false)
 
+# The routed base with its spare clusters marked, drawn from its GDS
+.PHONY: spare-picture
+spare-picture: $(FLOW)/spares.png
+$(FLOW)/spares.png: $(FINAL).gds scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(FINAL).gds --def $(FINAL).def --top $(DESIGN) --out $@
+
 clean-flow:
 	rm -rf $(FLOW)
 

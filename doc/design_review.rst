@@ -4,8 +4,10 @@ Design review
 The plan was read against the requirements before design work, by working
 concrete cases through it, and findings P1 to P10 are that review's. S1 to S6
 are six further failing cases found against the specification before RTL
-freeze. P12 to P15 are the review of the power recovery plan of release 1.1. The table keeps each case, the fix that went into the specification,
-and the test or run that covers it.
+freeze. P12 to P15 are the review of the power recovery plan of release 1.1,
+and P16 to P20 the review of the spare-cell plan of release 1.2. The table
+keeps each case, the fix that went into the specification, and the test or run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +181,53 @@ and the test or run that covers it.
        The tree is accepted on the outputs' setup at 7.326 ns right after it
        is built, inside the sign-off's 500 ps window.
      - ``make eco-clock-check STAGE=tree``, and the ECO revision's sign-off
+   * - P16
+     - With the kit's sizes a cluster takes 256 to 278 um2, and the plan's
+       figures (1,511,455 + 19,000 - 17,000 um2) read 52.507%, over the
+       52.5% limit, before the ECO adds its own cells.
+     - high
+     - Clusters priced from the LEF (281.2 um2 with four ties and two diodes),
+       an aim of 52.4% on both databases, and each area measure priced from
+       run 12's instance table before the flow changed.
+     - the utilization line of the floorplan check on the routed base and the
+       ECO database in ``make signoff``, and the area tables with each
+       measure's estimate against its result in ``runs/``
+   * - P17
+     - A cluster has 24 tied inputs, so a tie-high and a tie-low drive 12
+       each against Liberty's fanout limit of 8, on about 80 nets in each
+       revision.
+     - medium
+     - Four ties a cluster, none with more than 8 loads, ``SCE`` on
+       ``scan_en``. The second tie-high leaves room for a ``RESET_B`` moved
+       to it.
+     - the electrical check of both sign-off runs, and the tie lines of
+       ``scripts/check_spares.py``
+   * - P18
+     - The tree builder stops at a dont_touch flop, and a spare beside the
+       bridge could join an ``hclk`` chain, which the floorplan check fails.
+     - medium
+     - Spares created after the first global placement and before stitching,
+       placed FIXED, dont_touch on gates, ties and diodes only, flops and
+       chain nets free, clocked from ``clk_core``, and checked at every stage.
+     - the flow through the tree, the chain lines of the floorplan and spare
+       checks, the scan shift through all 17 chains, and shift-mode hold in
+       sign-off
+   * - P19
+     - A spare input carries about 220 um of minimum wire under the antenna
+       ratio of 200, clusters stand up to 200 um apart, and the flow's only
+       antenna repair adds a diode, which a metal-only change cannot.
+     - medium
+     - Two unconnected ``sg13g2_antennanp`` in each cluster, and an antenna
+       step in the round that joins a cluster diode to a changed net over the
+       rule.
+     - the trial round's antenna and frozen checks, with a net of about
+       200 um (``make trial-signoff``)
+   * - P20
+     - Asks of 0.38 and 0.40 ns left the converter outputs at -0.096 and
+       +0.028 ns at 7.326 ns, so no recorded ask gives both more margin on
+       the window and the outputs.
+     - medium
+     - The ask stays at 0.42 ns, and the tree is accepted on the 500 ps
+       window and the 1.68 ns limit with the outputs met at 7.326 ns.
+     - ``make eco-clock-check`` at ``STAGE=tree``, ``STAGE=cts`` and on the
+       routed base, and the ECO revision's sign-off
