@@ -162,6 +162,14 @@ $(TRIAL)/$(DESIGN).def: $(ECO_LAST).def eco/trial.tcl eco/eco.tcl flow/parasitic
 	@grep '^trial:' build/trial.log
 $(TRIAL)/$(DESIGN).gds: $(TRIAL)/$(DESIGN).def scripts/stream_gds.py
 	python3 scripts/stream_gds.py --def $< --top $(DESIGN) --out $@ --macros $(MACROS) > build/trial_gds.log 2>&1 || (tail -20 build/trial_gds.log; false)
+# The trial's changes by metal and via layer against the ECO database, its own nets apart from
+# the neighbours that the router moved; the comparison is seen to fail on damaged copies.
+.PHONY: trial-metal trial-metal-test
+trial-metal: $(TRIAL)/$(DESIGN).def scripts/metal_diff.py
+	python3 scripts/metal_diff.py --before $(ECO_LAST).def --after $< --changed-file $(TRIAL)/changed_nets.txt \
+	  --rst $(TRIAL)/metal_diff.rst > $(TRIAL)/metal_diff.txt; status=$$?; cat $(TRIAL)/metal_diff.txt; exit $$status
+trial-metal-test: $(TRIAL)/$(DESIGN).def
+	tests/metal_diff_bad_input.sh $(ECO_LAST).def $< $$(cat $(TRIAL)/changed_nets.txt)
 trial-signoff: trial
 	signoff run signoff/$(DESIGN)_trial.toml -D flow=$(FLOW) -D eco=$(dir $(ECO_LAST)) -D trial=$(TRIAL) \
 	  --only frozen,equiv,rtl,routing,antenna,drc,lvs,slack --out build/signoff/$(DESIGN)_trial

@@ -290,6 +290,9 @@ if {[dict size $fill_before]} {
 }
 puts "trial: no cell or fill cell moved, [dict size $touched] nets changed"
 close_round
+set channel [open $round_out/changed_nets.txt w]
+puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
 foreach pin [list "$original_name/D" "$original_name/Q" "${west}_flop0/D" "${west}_flop0/Q" "${north}_buf0/A" $far_name] {
   puts [format "trial: %s setup %.3f ns, hold %.3f ns" $pin [slack_of $pin max] [slack_of $pin min]]
 }
