@@ -389,16 +389,27 @@ power-budget:
 	  --netlist $(REFERENCE)/$(DESIGN).v --label "the sign-off of release 1.0 at 130 MHz" > doc/power_budget.rst
 	python3 scripts/power_table.py --table 1.0=$(REFERENCE)/instances.tsv --netlist $(REFERENCE)/$(DESIGN).v \
 	  --report 1.0=$(REFERENCE)/report.json --out doc/power_1.0.rst
-# Each revision's power beside release 1.0's, from the last whole sign-off of each
+# Each revision's power beside the release before: release 1.1 beside 1.0 from the copies of
+# both sign-offs, and the last whole sign-off beside release 1.1
 power-tables:
 	python3 scripts/power_table.py --table 1.0=$(REFERENCE)/instances.tsv --netlist $(REFERENCE)/$(DESIGN).v \
-	  --report 1.0=$(REFERENCE)/report.json --table 1.1=build/signoff/$(DESIGN)/power/instances.tsv \
-	  --netlist $(FINAL).v --report 1.1=build/signoff/$(DESIGN)/report.json --out runs/power_base.rst
+	  --report 1.0=$(REFERENCE)/report.json --table 1.1=$(RUN12)/instances.tsv \
+	  --netlist $(RUN12)/$(DESIGN).v --report 1.1=$(RUN12)/report.json --out runs/power_base.rst
 	python3 scripts/power_table.py --table 1.0=$(REFERENCE)_eco/instances.tsv --netlist $(REFERENCE)_eco/$(DESIGN).v \
-	  --report 1.0=$(REFERENCE)_eco/report.json --table 1.1=build/signoff/$(DESIGN)_eco/power/instances.tsv \
-	  --netlist $(ECO_LAST).v --report 1.1=build/signoff/$(DESIGN)_eco/report.json --out runs/power_eco.rst
-	python3 scripts/power_measured.py --before $(REFERENCE)/instances.tsv --after build/signoff/$(DESIGN)/power/instances.tsv \
+	  --report 1.0=$(REFERENCE)_eco/report.json --table 1.1=$(RUN12)_eco/instances.tsv \
+	  --netlist $(RUN12)_eco/$(DESIGN).v --report 1.1=$(RUN12)_eco/report.json --out runs/power_eco.rst
+	python3 scripts/power_measured.py --before $(REFERENCE)/instances.tsv --after $(RUN12)/instances.tsv \
 	  --budget doc/power_budget.rst --label "the base against release 1.0 at 130 MHz" > runs/power_measured.rst
+	python3 scripts/power_table.py --table 1.1=$(RUN12)/instances.tsv --netlist $(RUN12)/$(DESIGN).v \
+	  --report 1.1=$(RUN12)/report.json --table 1.2=build/signoff/$(DESIGN)/power/instances.tsv \
+	  --netlist $(FINAL).v --report 1.2=build/signoff/$(DESIGN)/report.json --out runs/power_base_1_2.rst
+	python3 scripts/power_table.py --table 1.1=$(RUN12)_eco/instances.tsv --netlist $(RUN12)_eco/$(DESIGN).v \
+	  --report 1.1=$(RUN12)_eco/report.json --table 1.2=build/signoff/$(DESIGN)_eco/power/instances.tsv \
+	  --netlist $(ECO_LAST).v --report 1.2=build/signoff/$(DESIGN)_eco/report.json --out runs/power_eco_1_2.rst
+	python3 scripts/spare_power.py --table build/signoff/$(DESIGN)/power/instances.tsv --netlist $(FINAL).v \
+	  --label "the base at 130 MHz" > runs/spare_power_base.txt
+	python3 scripts/spare_power.py --table build/signoff/$(DESIGN)_eco/power/instances.tsv --netlist $(ECO_LAST).v \
+	  --label "the ECO revision at 136.5 MHz" > runs/spare_power_eco.txt
 power-table-test:
 	tests/power_table_bad_input.sh
 power-budget-test:
