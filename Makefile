@@ -363,12 +363,13 @@ worst-endpoints:
 
 # Clock tree and slack of the base design at 136.5 MHz, ahead of the timing ECO. With STAGE=tree
 # (the tree as built) or STAGE=cts (its repaired placement, before routing), flow/tree_check.tcl
-# times the placement at 7.326 ns. Without STAGE, the sign-off times the routed design with the
-# 7.326 ns functional SDC in place of the 130 MHz one.
+# times the placement at 7.326 ns, and with STAGE=final the routed base on the parasitics of its
+# last whole sign-off. Without STAGE, the sign-off times the routed design with the 7.326 ns
+# functional SDC in place of the 130 MHz one.
 .PHONY: eco-clock-check
 ifdef STAGE
 eco-clock-check: $(FLOW)/cts.def flow/tree_check.tcl flow/tree_report.tcl
-	$(STAGE_ENV) CHECK_STAGE=$(STAGE) $(LAYOUT) flow/tree_check.tcl > $(FLOW)/tree_check_$(STAGE).log 2>&1 \
+	$(STAGE_ENV) CHECK_STAGE=$(STAGE) CHECK_PARASITICS=$(PARASITICS) $(LAYOUT) flow/tree_check.tcl > $(FLOW)/tree_check_$(STAGE).log 2>&1 \
 	  || (grep -E '^tree' $(FLOW)/tree_check_$(STAGE).log; tail -5 $(FLOW)/tree_check_$(STAGE).log; false)
 	grep -E '^tree' $(FLOW)/tree_check_$(STAGE).log
 else

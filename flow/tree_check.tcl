@@ -2,11 +2,22 @@
 # and the converter port registers against the mean arrival. CHECK_STAGE names the checkpoint.
 source flow/settings.tcl
 source flow/load.tcl
-read_db $out/$::env(CHECK_STAGE).odb
+# The routed base is timed on the sign-off's parasitics of its last whole run.
+if {$::env(CHECK_STAGE) eq "final"} {
+  read_db $out/final/$design.odb
+} else {
+  read_db $out/$::env(CHECK_STAGE).odb
+}
+set lef_cut_resistance [expr {$::env(CHECK_STAGE) eq "final"}]
 source flow/rc.tcl
 set clock_tree_built 1
 read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $eco_sdc}]
-estimate_parasitics -placement
+if {$::env(CHECK_STAGE) eq "final"} {
+  read_spef -corner slow $::env(CHECK_PARASITICS)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(CHECK_PARASITICS)/fast_1p32V_m40C.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Registers at the converter ports and SRAM clock pins, as the tree step finds them
 set converter_inputs [get_ports {cv_drive_valid cv_drive_index[*] cv_drive_iq[*]}]
@@ -38,17 +49,17 @@ dict for {name result} $results {
 # Verdict
 # Right after the tree, the output paths still have their first port buffers, so the tree is
 # judged by the port registers' latest arrival against the limit that the measured clock to
-# output and port buffer leave. Once the placement is repaired, the outputs' setup decides.
+# output and port buffer leave. Once the placement is repaired, the outputs' setup decides, and
+# the routed base is held to both.
 set failed 0
 set port_arrivals [lmap pin $port_clock_pins {slow_arrival $pin}]
 set latest [tcl::mathfunc::max {*}$port_arrivals]
 puts [format "tree check: converter port registers latest at %.3f ns, limit %.2f ns" $latest $port_register_limit]
-if {$::env(CHECK_STAGE) eq "tree"} {
-  if {$latest > $port_register_limit} {
-    puts "tree check: FAIL converter port registers are too late"
-    set failed 1
-  }
-} elseif {[lindex [dict get $results converter_outputs] 0] < 0} {
+if {$::env(CHECK_STAGE) in {tree final} && $latest > $port_register_limit} {
+  puts "tree check: FAIL converter port registers are too late"
+  set failed 1
+}
+if {$::env(CHECK_STAGE) ne "tree" && [lindex [dict get $results converter_outputs] 0] < 0} {
   puts "tree check: FAIL converter outputs miss setup"
   set failed 1
 }
