@@ -44,8 +44,9 @@ is twice the stripe pitch with straps wider than the kit's reference grid
 (2.2 um at 75.6 um), since this block draws about 90 mW through 4.7 mm2.
 The sign-off's ir check is fed at those 408 crossings a net and nowhere
 else (``signoff/supply_feed.toml``, written by ``scripts/supply_feed.py``).
-With that feed the block's own static drop is 0.111% on VDD and 0.108% on
-VSS at 130 MHz (run 12) and 0.116% on VDD at 136.5 MHz (run 13). The
+With that feed the block's own static drop is 0.112% on VDD and 0.136% on
+VSS at 130 MHz (run 15) and 0.118% on VDD and 0.142% on VSS at 136.5 MHz
+(run 16). The
 specification allows 3% per rail for block and chip together, so the chip's
 straps and everything above them may take the rest. A chip with sparser
 straps should run the ir check again with its own crossings.
@@ -55,15 +56,15 @@ Clocks and resets
 
 ``clk_core`` is the divided RF clock (130 MHz for the base revision and
 136.5 MHz for the ECO revision), and the block contains its own tree, which
-the ECO leaves as it is. Its mean insertion at the slow corner is 1.795 ns
-(0.744 ns at the fast corner), with a clock slew of at most 64 ps at the
-typical corner (run 12). The converter port registers are clocked about
-0.4 ns ahead of that mean (the earliest 0.444 ns), so the
+the ECO leaves as it is. Its mean insertion at the slow corner is 1.816 ns
+(0.783 ns at the fast corner), with a clock slew of at most 68 ps at the
+typical corner (run 15). The converter port registers are clocked about
+0.4 ns ahead of that mean (the earliest 0.447 ns), so the
 converter's front end sees the port timing against the clock at the pin,
 with 65% of the period on its side in function and 50% of the shift period
 in scan shift. ``hclk`` is the 50 MHz fabric clock, asynchronous to
 ``clk_core``, with 40% of its period outside the block on every AHB signal;
-its mean insertion is 0.771 ns at the slow corner.
+its mean insertion is 1.014 ns at the slow corner (run 15).
 
 ``rst_core_n`` may assert at any time. ``hresetn`` must be released
 synchronously to ``hclk``, as the AMBA AHB-Lite protocol requires, since it
@@ -82,6 +83,25 @@ flip-flops long. ``test_mode`` passes both resets straight from their ports,
 and ``scan_en`` opens every one of the block's 177 clock gates, so the chains
 shift through every flip-flop.
 
+Spare cells
+-----------
+
+The base layers of the 136.5 MHz revision are the ones released, so a later
+change of function is made in metal on that revision's database. The block
+carries 87 spare clusters for it, one at each node of a 200 um grid that falls
+on the standard-cell field or in a macro channel. Each cluster
+``spare_rRR_cCC`` holds two ``sg13g2_sdfrbpq_1`` flip-flops (``flop0``,
+``flop1``), two each of NAND2, NOR2 and inverters, a ``sg13g2_buf_8``, an XOR2,
+a MUX2, an AOI21 and an OAI21, two tie-lows, two tie-highs and two unconnected
+``sg13g2_antennanp`` diodes. Every spare input is on one of the cluster's
+ties, at most 8 to a tie; the spare flip-flops are clocked from the
+``clk_core`` tree, reset by the core reset, enabled by ``scan_en`` and part of
+the core scan chains. The cells are placed FIXED and are in every view and in
+the GDS. ``eco/trial.tcl`` is the template for such a change: it rewires spares
+of two clusters on a copy of the database, routes only the changed nets, moves
+no cell or fill cell, and joins a cluster diode to a net over the antenna rule
+(run 17).
+
 Revisions and views
 -------------------
 
@@ -92,8 +112,8 @@ buffered or moved, and is proved equal to the base netlist.
 ============  ===========  ==========  ========================  ======================
 Revision      Clock        Sign-off    Database                  Views
 ============  ===========  ==========  ========================  ======================
-Base          130 MHz      run 12      ``build/flow/final/``     ``build/views/base/``
-ECO           136.5 MHz    run 13      ``build/eco/round1/``     ``build/views/eco/``
+Base          130 MHz      run 15      ``build/flow/final/``     ``build/views/base/``
+ECO           136.5 MHz    run 16      ``build/eco/round1/``     ``build/views/eco/``
 ============  ===========  ==========  ========================  ======================
 
 ``make views`` writes for each revision the GDS, the abstract LEF, Liberty

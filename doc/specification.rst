@@ -414,8 +414,9 @@ so that it reads 52% with room for the closure's hold cells and the ECO's
 buffers: a core of 1,811.52 by 2,543.94 um (4,608,398 um2) inside a die of
 1,831.68 by 2,566.62 um (4,701,227 um2), margins of 10.08 um at the sides and
 11.34 um at the top and bottom. Run 12 reads 52.46% on it (release 1.0 read
-52.08%), with the 135 clock gates and the repair at 7.326 ns. Both the routed base
-database and the ECO database must read within 0.5 points of 52%.
+52.08%), with the 135 clock gates and the repair at 7.326 ns, and run 15 reads
+52.22% with the spare cells of release 1.2. Both the routed base database and
+the ECO database must read within 0.5 points of 52%.
 
 The eleven macros stand in one column 14.4 um inside the east edge, paired into
 sandwiches with one macro mirrored (MX, pins up) below a channel and one
@@ -576,7 +577,11 @@ and ``STAGE=cts``). The tree is asked for a lead of 0.42 ns. In run 12 its
 mean insertion is 1.82 ns, and the port registers lead it by 0.38 to 0.44 ns
 at sign-off, 0.056 ns inside the window. Asked for 0.38 ns, the tree came out
 with a mean of 2.12 ns and the port registers at 1.77 ns, and the first check
-stopped it before routing.
+stopped it before routing. With the 174 spare flip-flops as sinks, run 15's
+tree has a mean of 1.816 ns at sign-off and the port registers at 1.367 to
+1.402 ns, 0.447 ns ahead at most, 0.053 ns inside the window. The tree is
+accepted on the same checks, and ``STAGE=final`` repeats them on the routed
+base.
 
 Power grid
 ~~~~~~~~~~

@@ -13,3 +13,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 12,2026-12-23,de1be37,GDS (signed off),0.219,0,0.072,0,0,1511455,52.46,"release 1.1 base: SIGNOFF PASS at 130 MHz; 86.04 mW, 661.8 pJ per cycle; IR 0.111% at the chip straps; converter outputs +0.253 ns at 7.326 ns; global route 4 tracks over before the repairs, none after"
 13,2026-12-23,de1be37,GDS ECO round 1 (signed off),0.091,0,0.072,,0,1511477,52.46,"release 1.1 ECO: SIGNOFF PASS at 136.5 MHz; 90.14 mW, 660.3 pJ per cycle; 3 instances touched (0.003%); IR 0.116% at the chip straps"
 14,2026-12-23,f7faf16,release 1.1 (signoff --release),,,,,,,,"SIGNOFF PASS with --release on both configurations, on the databases of runs 12 and 13; energy 661.8 and 660.3 pJ per cycle"
+15,2026-12-23,c5b36a7,GDS (signed off),0.250,0,0.086,0,0,1500106,52.22,"release 1.2 base: SIGNOFF PASS at 130 MHz; 87 spare clusters (24,467 um2); 86.79 mW, 667.6 pJ per cycle; IR 0.136% at the chip straps; global route without overflow before and after the repairs; port registers 1.367 to 1.402 ns"
+16,2026-12-23,c5b36a7,GDS ECO round 1 (signed off),0.122,0,0.086,,0,1500137,52.22,"release 1.2 ECO: SIGNOFF PASS at 136.5 MHz; 90.93 mW, 666.1 pJ per cycle; 5 instances touched (0.005%); IR 0.142% at the chip straps"
