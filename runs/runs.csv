@@ -15,3 +15,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 14,2026-12-23,f7faf16,release 1.1 (signoff --release),,,,,,,,"SIGNOFF PASS with --release on both configurations, on the databases of runs 12 and 13; energy 661.8 and 660.3 pJ per cycle"
 15,2026-12-23,c5b36a7,GDS (signed off),0.250,0,0.086,0,0,1500106,52.22,"release 1.2 base: SIGNOFF PASS at 130 MHz; 87 spare clusters (24,467 um2); 86.79 mW, 667.6 pJ per cycle; IR 0.136% at the chip straps; global route without overflow before and after the repairs; port registers 1.367 to 1.402 ns"
 16,2026-12-23,c5b36a7,GDS ECO round 1 (signed off),0.122,0,0.086,,0,1500137,52.22,"release 1.2 ECO: SIGNOFF PASS at 136.5 MHz; 90.93 mW, 666.1 pJ per cycle; 5 instances touched (0.005%); IR 0.142% at the chip straps"
+17,2026-12-23,7249065,metal-only trial on run 16 (signoff --only),,,,,,1500137,,"frozen, equiv, rtl, routing, antenna, DRC, LVS and slack at 136.5 MHz passed; a register cloned onto a spare flop and a 202 um net through a spare buffer; Metal1 to Metal5 and Via1 to Via4 on its seven nets only"
+18,2026-12-23,9f3a8df,release 1.2 (signoff --release),,,,,,,,"SIGNOFF PASS with --release on both configurations, on the databases of runs 15 and 16; energy 667.6 and 666.1 pJ per cycle; mutants 96.7% and 90% by the design's own bench"
