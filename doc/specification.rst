@@ -443,27 +443,27 @@ field's last column within 200 um of the macro column. This gives 87
 clusters: 65 on the field west of the column, 20 in the five channels and two
 beside the microphonics sandwich.
 
-=====================  ==================  =====  ===========
-Kind                   Cell                Count  um2 each
-=====================  ==================  =====  ===========
-Scan flip-flop         ``sg13g2_sdfrbpq_1``    2  63.50
-NAND2                  ``sg13g2_nand2_1``      2  7.26
-NOR2                   ``sg13g2_nor2_1``       2  7.26
-Inverter               ``sg13g2_inv_1``        2  5.44
-Strong buffer          ``sg13g2_buf_8``        1  23.59
-XOR2                   ``sg13g2_xor2_1``       1  14.52
-MUX2                   ``sg13g2_mux2_1``       1  18.14
-AOI21                  ``sg13g2_a21oi_1``      1  9.07
-OAI21                  ``sg13g2_o21ai_1``      1  9.07
-Tie-low                ``sg13g2_tielo``        2  7.26
-Tie-high               ``sg13g2_tiehi``        2  7.26
-Antenna diode          ``sg13g2_antennanp``    2  5.44
-=====================  ==================  =====  ===========
+==============  ====================  =====  ========
+Kind            Cell                  Count  um2 each
+==============  ====================  =====  ========
+Scan flip-flop  ``sg13g2_sdfrbpq_1``      2  63.50
+NAND2           ``sg13g2_nand2_1``        2  7.26
+NOR2            ``sg13g2_nor2_1``         2  7.26
+Inverter        ``sg13g2_inv_1``          2  5.44
+Strong buffer   ``sg13g2_buf_8``          1  23.59
+XOR2            ``sg13g2_xor2_1``         1  14.52
+MUX2            ``sg13g2_mux2_1``         1  18.14
+AOI21           ``sg13g2_a21oi_1``        1  9.07
+OAI21           ``sg13g2_o21ai_1``        1  9.07
+Tie-low         ``sg13g2_tielo``          2  7.26
+Tie-high        ``sg13g2_tiehi``          2  7.26
+Antenna diode   ``sg13g2_antennanp``      2  5.44
+==============  ====================  =====  ========
 
 A cluster takes 281.2 um2 in three rows (flip-flops, gates, then inverters,
 ties and diodes), 24,464 um2 for all 87. Every tied input (24 a cluster) goes
 to one of the cluster's ties, none with more than 8 loads, Liberty's fanout
-limit. The plan's three ties would leave the tie-high full, and a later change
+limit. Three ties would leave every tie full, and a later change
 that needs a register without reset moves that register's ``RESET_B`` to a
 tie-high, so the cluster has a second one with four loads on each. The two
 diodes stay unconnected: a metal-only round cannot add a diode, and a spare
@@ -475,8 +475,10 @@ nets are kept from every repair (dont_touch). The flip-flops are left free,
 because the tree builder stops at a dont_touch flip-flop, and so are their
 chain nets, which shift-mode hold repair may buffer. A spare flip-flop takes
 ``D`` from a tie, ``CLK`` from ``clk_core``, ``SCE`` from ``scan_en`` and
-``RESET_B`` from the core reset, so it joins a ``clk_core`` chain. Spares have
-no function, so the equivalence checks compare nothing of theirs.
+``RESET_B`` from the core reset, so it joins a ``clk_core`` chain. A spare
+flip-flop clocked in every cycle was estimated at about 6.9 uW with its part of
+the tree, 1.1 mW for 160 (8.5 pJ a cycle). Spares have no function, so the
+equivalence checks compare nothing of theirs.
 ``scripts/check_spares.py`` checks the grid, its coverage (every point of the
 field within one pitch of a cluster in x and in y), each cluster's kinds and
 counts, and each spare's master, place and tie connections against the

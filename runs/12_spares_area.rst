@@ -80,7 +80,8 @@ Their power, from each run's instance table (``runs/spare_power_base.txt``,
 ``runs/spare_power_eco.txt``): the spare flops draw 1.011 mW at 130 MHz and the
 gates nothing, and the leaves that clock them give 0.686 mW in proportion to
 the spare clock pins they drive, 1.70 mW in all (13.1 pJ a cycle, 9.8 uW a
-flop). The plan priced them at 1.1 mW. The ECO revision reads 1.78 mW. The
+flop), against the specification's estimate of 1.1 mW. The ECO revision reads
+1.78 mW. The
 upper levels of the tree are not apportioned. In the shift chains, 230 hold
 cells stand on links into or out of spare flops.
 
