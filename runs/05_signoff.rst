@@ -34,20 +34,20 @@ What changed since run 5
 Figures
 -------
 
-===============================  ===================  ==========================
-Figure                           Limit or goal        Run 7
-===============================  ===================  ==========================
-Setup, slow corner, function     0                    +0.056 ns (converter output)
-Hold, worst of both modes        0                    +0.072 ns (fast corner)
-Mean clock arrival, slow         1.9 ns (plan)        1.741 ns
-Port registers ahead of mean     0.3 to 0.5 ns (plan) 0.32 ns (tree stage)
-Utilization                      52% +- 0.5           51.90%
-Static IR drop                   3% (2.5% plan)       2.99% on VDD, 2.21% on VSS
-Power                                                 98.7 mW
-Coverage, lines and branches     90%                  100%, 100%
-Mutants, all and control                              96.7%, 80%
-DRC, LVS, antennas, routing      clean                clean
-===============================  ===================  ==========================
+===============================  =====================  ==========================
+Figure                           Limit or goal          Run 7
+===============================  =====================  ==========================
+Setup, slow corner, function     0                      +0.056 ns (converter output)
+Hold, worst of both modes        0                      +0.072 ns (fast corner)
+Mean clock arrival, slow         1.9 ns (plan)          1.741 ns
+Port registers ahead of mean     0.3 to 0.5 ns (plan)   0.32 ns (tree stage)
+Utilization                      52% +- 0.5             51.90%
+Static IR drop                   3% (2.5% plan)         2.99% on VDD, 2.21% on VSS
+Power                                                   98.7 mW
+Coverage, lines and branches     90%                    100%, 100%
+Mutants, all and control                                96.7%, 80%
+DRC, LVS, antennas, routing      clean                  clean
+===============================  =====================  ==========================
 
 The project's own checks in the same run passed: the routed floorplan check
 (utilization 51.90%, aspect 1.4012, channels of 248 to 251 um, 17 chains of

@@ -45,20 +45,20 @@ What changed since run 7
 Figures
 -------
 
-===============================  ===================  ==========================
-Figure                           Limit or goal        Run 8
-===============================  ===================  ==========================
-Setup, slow corner, function     0                    +0.019 ns
-Hold, worst of both modes        0                    +0.107 ns (fast corner)
-Mean clock arrival, slow         1.9 ns (plan)        1.716 ns
-Port registers ahead of mean     0.3 to 0.5 ns (plan) 0.32 ns (tree stage)
-Utilization                      52% +- 0.5           51.95%
-Static IR drop                   3% (2.5% plan)       0.08% on VDD, 0.03% on VSS
-Power                                                 98.1 mW
-Coverage, lines and branches     90%                  100%, 100%
-Mutants, all and control                              96.7%, 80%
-DRC, LVS, antennas, routing      clean                clean
-===============================  ===================  ==========================
+===============================  =====================  ==========================
+Figure                           Limit or goal          Run 8
+===============================  =====================  ==========================
+Setup, slow corner, function     0                      +0.019 ns
+Hold, worst of both modes        0                      +0.107 ns (fast corner)
+Mean clock arrival, slow         1.9 ns (plan)          1.716 ns
+Port registers ahead of mean     0.3 to 0.5 ns (plan)   0.32 ns (tree stage)
+Utilization                      52% +- 0.5             51.95%
+Static IR drop                   3% (2.5% plan)         0.08% on VDD, 0.03% on VSS
+Power                                                   98.1 mW
+Coverage, lines and branches     90%                    100%, 100%
+Mutants, all and control                                96.7%, 80%
+DRC, LVS, antennas, routing      clean                  clean
+===============================  =====================  ==========================
 
 Global routing ended with an overflow of 134 tracks on 114 gcell edges
 (26,177 on its first routes), and after the repairs on the global routes the
