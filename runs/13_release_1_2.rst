@@ -38,3 +38,9 @@ signoff`` on a checkout of either rebuilds both of its revisions, and
 ``build/reference/`` holds copies of their sign-offs' tables and stage
 databases for ``make power-budget``, ``make area-budget``, ``make
 power-tables`` and ``make area-tables``.
+
+A ``make signoff THREADS=8`` on a fresh clone of 9f3a8df, with an empty build
+folder, rebuilt both revisions from the RTL in 47 minutes: the base and ECO
+DEFs came out bit for bit as runs 15 and 16 (MD5 b7272bac and 5a8a1869), and
+both sign-offs ended in SIGNOFF PASS (29 and 30 checks, the record check
+passing on both; lock had no lock copy to compare beside that clone).
