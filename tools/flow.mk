@@ -30,3 +30,7 @@ SIMULATE = poppy sim -DFUNCTIONAL --timescale 1ns/1ps --seed 1
 
 # Gate-level simulation of a layout netlist: cell models without their timing
 SIMULATE_NETLIST = poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --seed 1
+
+# Differences of two netlists, from the equivalence report: every point compared and only the
+# listed ones differ
+EXPECTED_DIFFERENCES = python3 tools/eqcheck_expected.py
