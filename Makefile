@@ -475,3 +475,93 @@ output-window:
 	FLOW_OUT=$(FLOW) WINDOW_CORNER=slow WINDOW_SDC=constraints/func.sdc WINDOW_PERIOD=$(WINDOW_PERIOD) WINDOW_SPEF=$(PARASITICS)/slow_1p08V_125C.spef $(LAYOUT) flow/output_window.tcl > build/window/setup.log 2>&1 || (tail -20 build/window/setup.log; false)
 	FLOW_OUT=$(FLOW) WINDOW_CORNER=fast WINDOW_SDC=constraints/shift.sdc WINDOW_SPEF=$(PARASITICS)/fast_1p32V_m40C.spef $(LAYOUT) flow/output_window.tcl > build/window/hold.log 2>&1 || (tail -20 build/window/hold.log; false)
 	python3 scripts/output_window.py build/window/setup.log build/window/hold.log | tee build/window/window.txt
+
+# Metal revision (release 1.3): the missed-word flags and the IDENTITY revision on spare cells of
+# the released 136.5 MHz database. The RTL, model, bench and case changes are eco/missed_flags.patch,
+# applied to a copy of the tree under build/metal/src, whose design.json names the copy's files.
+METAL := build/metal
+METAL_SRC := $(METAL)/src
+METAL_PATCH := eco/missed_flags.patch
+METAL_RTL = $(addprefix $(METAL_SRC)/,$(RTL))
+CASE_FILES := $(shell find tests/cases -type f | sort)
+# The start database is the released one, rebuilt at the thread count of release 1.2's bit-for-bit
+# rebuilds; make signoff passes it down.
+RELEASE_THREADS := 8
+
+.PHONY: metal-src metal-synth metal-reference metal-start metal metal-cases-check metal-bench metal-signoff metal-used
+metal-src: $(METAL_SRC)/design.json
+$(METAL_SRC)/design.json: $(METAL_PATCH) design.json $(RTL) tb/passband_emulator_tb.sv $(wildcard model/*.py) $(CASE_FILES) scripts/relocate_design.py
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)/tests
+	cp -r rtl tb model design.json $(METAL_SRC)/
+	cp -r tests/cases $(METAL_SRC)/tests/
+	rm -f $(METAL_SRC)/tb/pending
+	patch -d $(METAL_SRC) -p1 -s --no-backup-if-mismatch < $(METAL_PATCH)
+	python3 scripts/relocate_design.py $(METAL_SRC)
+
+# The patched cases must be what the patched model writes
+metal-cases-check: $(METAL_SRC)/design.json
+	rm -rf $(METAL)/cases_check && mkdir -p $(METAL)/cases_check/tests
+	cp -r $(METAL_SRC)/model $(METAL)/cases_check/
+	cd $(METAL)/cases_check && python3 model/generate_cases.py > /dev/null
+	diff -r $(METAL_SRC)/tests/cases $(METAL)/cases_check/tests/cases
+
+# Synthesis of the patched RTL, by the flow's own synthesis step
+metal-synth: $(METAL)/synth/$(DESIGN).v
+$(METAL)/synth/$(DESIGN).v: $(METAL_SRC)/design.json tools/synth.tcl constraints/func.sdc
+	rm -rf $(METAL)/synth
+	mkdir -p $(METAL)/synth/rtl
+	cp $(METAL_RTL) $(METAL)/synth/rtl/
+	$(SYNTHESIZE) $(DESIGN) $(METAL)/synth constraints/func.sdc $(addprefix $(METAL)/synth/rtl/,$(notdir $(RTL))) > $(METAL)/synth.log 2>&1 || (tail -20 $(METAL)/synth.log; false)
+
+# The patched netlist with its flags held at 0 equals release 1.2's at every compare point but the
+# IDENTITY revision bit, so synthesis rebuilt nothing outside the changed logic.
+metal-reference: $(METAL)/reference/pass
+$(METAL)/reference/pass: $(METAL)/synth/$(DESIGN).v $(FLOW)/synth/$(DESIGN).v scripts/neutral_flags.py tools/eqcheck_expected.py
+	rm -f $@
+	python3 scripts/neutral_flags.py $(METAL)/synth/$(DESIGN).v $(METAL)/neutral.v
+	$(PROVE_NETLISTS) $(METAL)/reference $(FLOW)/synth/$(DESIGN).v $(METAL)/neutral.v || true
+	$(EXPECTED_DIFFERENCES) $(METAL)/reference/report.json --differs 'u_loader.acknowledge_rdata[0]$$_DFF_P_:data'
+	touch $@
+
+# The start database: the 136.5 MHz revision as released, by its DEF's checksum
+metal-start: $(METAL)/start.pass
+$(METAL)/start.pass: $(ECO_LAST).def eco/release_1_2.sha256
+	sha256sum -c eco/release_1_2.sha256
+	@mkdir -p $(@D)
+	touch $@
+
+# The round: tap candidates by function, their arrivals and the holding register's input slack at
+# both corners, the plan, then the change in metal
+METAL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+METAL_ROUND := $(METAL)/round
+METAL_LAST := $(METAL_ROUND)/$(DESIGN)
+metal: $(METAL_LAST).gds
+$(METAL)/roles.tsv: $(METAL)/start.pass eco/missed_flags_plan.py
+	python3 eco/missed_flags_plan.py --netlist $(ECO_LAST).v --def $(ECO_LAST).def --liberty $(METAL_LIBERTY) --roles $@
+$(METAL)/arrivals.tsv: $(METAL)/roles.tsv eco/missed_flags_paths.tcl eco/eco.tcl
+	@mkdir -p $(METAL)/paths
+	FLOW_OUT=$(FLOW) ECO_START=$(ECO_LAST).odb ECO_OUT=$(METAL)/paths ECO_SDC=constraints/func_eco.sdc ECO_SPEF=$(ECO_LAST) \
+	  MISSED_ROLES=$< MISSED_ARRIVALS=$@.new MISSED_INPUTS=$(METAL)/inputs.tsv \
+	  $(LAYOUT) eco/missed_flags_paths.tcl > $(METAL)/paths.log 2>&1 || (tail -20 $(METAL)/paths.log; false)
+	mv $@.new $@
+$(METAL)/plan.tsv: $(METAL)/arrivals.tsv eco/missed_flags_plan.py
+	python3 eco/missed_flags_plan.py --netlist $(ECO_LAST).v --def $(ECO_LAST).def --liberty $(METAL_LIBERTY) \
+	  --roles $(METAL)/roles.tsv --arrivals $< --inputs $(METAL)/inputs.tsv --out $@.new --used $(METAL)/used.tsv > $(METAL)/plan.log
+	mv $@.new $@
+	grep -v '^plan: spare' $(METAL)/plan.log
+$(METAL_LAST).def: $(METAL)/plan.tsv eco/missed_flags.tcl eco/eco.tcl flow/parasitics.tcl
+	rm -rf $(METAL_ROUND) && mkdir -p $(METAL_ROUND)
+	FLOW_OUT=$(FLOW) ECO_START=$(ECO_LAST).odb ECO_OUT=$(METAL_ROUND) ECO_SDC=constraints/func_eco.sdc ECO_SPEF=$(ECO_LAST) \
+	  MISSED_PLAN=$< MISSED_USED=$(METAL)/used.tsv $(LAYOUT) eco/missed_flags.tcl > $(METAL)/round.log 2>&1 || (tail -20 $(METAL)/round.log; false)
+	@if grep -E '$(LAYOUT_ERRORS)' $(METAL)/round.log; then echo "metal: the constraints name or cover nothing above"; false; fi
+	@grep '^metal:' $(METAL)/round.log
+$(METAL_LAST).gds: $(METAL_LAST).def scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $< --top $(DESIGN) --out $@ --macros $(MACROS) > $(METAL)/gds.log 2>&1 || (tail -20 $(METAL)/gds.log; false)
+
+# The spares that the round used, and the rest still as placed
+metal-used: $(METAL_LAST).def
+	$(CHECK_SPARES) --def $(METAL_LAST).def --stage metal --used $(METAL_ROUND)/used_spares.txt
+
+# The metal revision's own bench, coverage and mutants on the patched copy
+metal-bench: $(METAL_SRC)/design.json
+	signoff run signoff/$(DESIGN)_metal.toml --only design,bench,coverage,mutants --out build/signoff/metal_bench

@@ -15,7 +15,7 @@ from check_floorplan import box_of, read_def, read_lef  # noqa: E402
 MAX_PITCH = 200.0
 MAX_TIE_LOADS = 8
 LATTICE = 10.0
-STAGES = ("global", "detail", "cts", "route", "final", "eco")
+STAGES = ("global", "detail", "cts", "route", "final", "eco", "metal")
 SPARE_NAME = re.compile(r"spare_r(\d+)_c(\d+)_([a-z]+)(\d+)$")
 CHAIN_LINE = re.compile(r"scan: chain (\d+) of (\d+) flops on (\S+)")
 CLUSTERS_LINE = re.compile(r"spares: (\d+) clusters on ")
@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--scan-log", required=True)
     parser.add_argument("--stage", choices=STAGES, required=True)
+    parser.add_argument("--used", help="spares that a metal change has used, one instance a line first")
     arguments = parser.parse_args()
 
     for path in (arguments.def_file, arguments.record, arguments.settings, arguments.scan_log):
@@ -168,6 +169,18 @@ def main():
     for name in ("FLOW_HOME", "PDK_ROOT"):
         if not os.environ.get(name):
             sys.exit(f"spares: {name} is not set")
+    used = set()
+    if arguments.used:
+        if not os.path.isfile(arguments.used):
+            sys.exit(f"spares: no file {arguments.used}")
+        for line in open(arguments.used):
+            fields = line.split()
+            if fields and fields[0] != "instance":
+                used.add(fields[0])
+        if not used:
+            sys.exit(f"spares: {arguments.used} lists no spare")
+    elif arguments.stage == "metal":
+        sys.exit("spares: the metal stage needs --used")
     settings = read_spare_settings(arguments.settings)
     stdcell_lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_stdcell.lef")
     site_width, site_height = read_site(stdcell_lef)
@@ -230,6 +243,16 @@ def main():
     if not clusters:
         faults.append("the DEF holds no spare cluster")
     spare_names = {f"{cluster}_{member}" for cluster, members in clusters.items() for member in members}
+    for name in sorted(used - spare_names):
+        faults.append(f"used spare {name} is not in the DEF")
+    if used:
+        used_kinds = Counter(kind_of(name.rsplit("_", 1)[1]) for name in used & spare_names)
+        used_clusters = sorted({name.rsplit("_", 1)[0] for name in used})
+        figures.append(f"{len(used)} spares used in {len(used_clusters)} clusters: "
+                       + ", ".join(f"{kind} {used_kinds[kind]}" for kind in kinds if used_kinds[kind]))
+        left = Counter(kind_of(member) for cluster, members in clusters.items() for member in members
+                       if f"{cluster}_{member}" not in used)
+        figures.append("spares left by kind: " + ", ".join(f"{kind} {left[kind]}" for kind in kinds))
     figures.append(f"{len(clusters)} clusters, {logged_clusters} in the creation log")
     if len(clusters) != logged_clusters:
         faults.append(f"{len(clusters)} clusters in the DEF, {logged_clusters} in the creation log")
@@ -398,10 +421,11 @@ def main():
             wanted = {(f"{cluster}_{load.split('/')[0]}", load.split("/")[1]) for load in loads}
             if output not in connections:
                 faults.append(f"tie net {net} lacks its tie's output {output[1]}")
-            lacking = sorted(wanted - set(connections))
+            lacking = sorted(connection for connection in wanted - set(connections) if connection[0] not in used)
             if lacking:
                 faults.append(f"tie net {net} lacks {', '.join(f'{i}/{p}' for i, p in lacking)}")
-            stray = [connection for connection in connections if connection != output and connection not in wanted]
+            stray = [connection for connection in connections if connection != output and connection not in wanted
+                     and not (connection[0] in used and connection[0].startswith(cluster + "_"))]
             if stray:
                 faults.append(f"tie net {net} holds other pins: {', '.join(f'{i}/{p}' for i, p in stray[:5])}")
         for member, component in sorted(members.items()):
@@ -422,6 +446,8 @@ def main():
     for cluster, members in sorted(clusters.items()):
         for member, component in sorted(members.items()):
             name = f"{cluster}_{member}"
+            if name in used:
+                continue
             if kind_of(member) in gate_kinds:
                 pins = signal_pins(component["master"], "OUTPUT")
             elif kind_of(member) in diode_kinds:
