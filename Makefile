@@ -83,15 +83,17 @@ gds: $(FINAL).gds
 $(FINAL).gds: $(FINAL).def scripts/stream_gds.py
 	python3 scripts/stream_gds.py --def $(FINAL).def --top $(DESIGN) --out $@ --macros $(MACROS) > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; false)
 
-# Both revisions from the RTL, each through the sign-off command and the project's own checks.
-# The checks all run, and a target fails if any of them failed. RECORD=--record renews the
-# sign-off record in runs/signoff.csv, which is then committed.
+# The three revisions from the RTL, each through the sign-off command and the project's own checks,
+# at the thread count of release 1.2's bit-for-bit rebuilds. The checks all run, and a target fails
+# if any of them failed. RECORD=--record renews the sign-off record in runs/signoff.csv, which is
+# then committed.
 RECORD ?=
-.PHONY: signoff signoff-base signoff-eco
+.PHONY: signoff signoff-base signoff-eco signoff-metal
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-base || failed=1; \
-	$(MAKE) --no-print-directory signoff-eco || failed=1; \
+	$(MAKE) --no-print-directory signoff-base THREADS=$(RELEASE_THREADS) || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco THREADS=$(RELEASE_THREADS) || failed=1; \
+	$(MAKE) --no-print-directory signoff-metal THREADS=$(RELEASE_THREADS) || failed=1; \
 	exit $$failed
 
 signoff-base: $(FINAL).gds
@@ -114,6 +116,18 @@ signoff-eco: eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_LAST).v || failed=1; \
 	$(MAKE) --no-print-directory check-sram-pins || failed=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -D flow=$(FLOW) -D eco=$(dir $(ECO_LAST)) $(RECORD) --out build/signoff/$(DESIGN)_eco || failed=1; \
+	exit $$failed
+
+signoff-metal: metal metal-reference
+	@failed=0; \
+	python3 scripts/check_floorplan.py --def $(METAL_LAST).def --settings flow/settings.tcl --stage routed || failed=1; \
+	python3 scripts/check_frozen_supply.py --base $(ECO_LAST).def --eco $(METAL_LAST).def || failed=1; \
+	$(CHECK_SPARES) --def $(METAL_LAST).def --stage metal --used $(METAL_ROUND)/used_spares.txt || failed=1; \
+	$(MAKE) --no-print-directory metal-cases-check || failed=1; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL="$(METAL_RTL)" || failed=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL_LAST).v || failed=1; \
+	$(MAKE) --no-print-directory check-sram-pins SRAM_PIN_NETLIST=$(METAL)/synth/$(DESIGN).v || failed=1; \
+	signoff run signoff/$(DESIGN)_metal.toml -D eco=$(dir $(ECO_LAST)) -D metal=$(METAL) $(RECORD) --out build/signoff/$(DESIGN)_metal || failed=1; \
 	exit $$failed
 
 # Timing ECO to 136.5 MHz on the routed base. Each round is a script on the database of the one
@@ -279,9 +293,11 @@ gate-edges:
 gate-edges-test:
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" SIM_OUT=$(SIM_OUT) tests/gate_edges_stuck_open.sh $(RTL)
 
+# FOUR_STATE_RTL=$(METAL_RTL) runs it on the metal revision's patched RTL
+FOUR_STATE_RTL ?= $(RTL)
 four-state:
 	@mkdir -p $(SIM_OUT)
-	cd $(SIM_OUT) && $(SIMULATE) $(KIT_MODELS) $(abspath $(RTL)) $(abspath tests/four_state_tb.sv) --top four_state_tb > four_state.log 2>&1 || (tail -20 four_state.log; false)
+	cd $(SIM_OUT) && $(SIMULATE) $(KIT_MODELS) $(abspath $(FOUR_STATE_RTL)) $(abspath tests/four_state_tb.sv) --top four_state_tb > four_state.log 2>&1 || (tail -20 four_state.log; false)
 	grep -q "FOUR-STATE PASS" $(SIM_OUT)/four_state.log && grep "FOUR-STATE PASS" $(SIM_OUT)/four_state.log
 
 model-accuracy:
@@ -297,7 +313,8 @@ bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Continuous integration, the README's test command
-CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test spares-test
+CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test spares-test \
+  expected-differences-test missed-plan-test metal-cases-check metal-bench
 
 .PHONY: ci bench-check
 ci:
@@ -324,8 +341,9 @@ frozen-supply-test: $(FLOW)/global.def
 	tests/check_frozen_supply_damaged.sh $(FLOW)/global.def
 
 # Every SRAM input pin comes from a flip-flop without reset or a constant
-check-sram-pins: $(FLOW)/synth/$(DESIGN).v
-	python3 scripts/check_sram_pins.py $(FLOW)/synth/$(DESIGN).v
+SRAM_PIN_NETLIST ?= $(FLOW)/synth/$(DESIGN).v
+check-sram-pins: $(SRAM_PIN_NETLIST)
+	python3 scripts/check_sram_pins.py $(SRAM_PIN_NETLIST)
 
 # Hand-off views of each revision: GDS, abstract LEF, Liberty at three corners (one session a
 # corner), netlist, SPEF by corner and SDC by mode, each read back by scripts/check_views.py
@@ -562,6 +580,28 @@ $(METAL_LAST).gds: $(METAL_LAST).def scripts/stream_gds.py
 metal-used: $(METAL_LAST).def
 	$(CHECK_SPARES) --def $(METAL_LAST).def --stage metal --used $(METAL_ROUND)/used_spares.txt
 
+# The planner's search by function, and the check of expected netlist differences, each seen to
+# fail on damaged inputs
+.PHONY: missed-plan-test expected-differences-test
+missed-plan-test: $(FLOW)/global.def
+	tests/missed_plan_bad_input.sh $(FLOW)/global.v $(FLOW)/global.def $(METAL_LIBERTY)
+expected-differences-test:
+	tests/expected_differences_bad_input.sh
+
 # The metal revision's own bench, coverage and mutants on the patched copy
 metal-bench: $(METAL_SRC)/design.json
 	signoff run signoff/$(DESIGN)_metal.toml --only design,bench,coverage,mutants --out build/signoff/metal_bench
+
+# Setup and hold of every path through the round's nets, each corner and mode in a session of its
+# own, on the parasitics of the metal revision's last whole sign-off
+METAL_PARASITICS := build/signoff/$(DESIGN)_metal/parasitics
+.PHONY: metal-slack
+metal-slack:
+	@mkdir -p $(METAL)/slack
+	@for sdc in func_eco shift; do for corner in slow fast; do \
+	  spef=$(METAL_PARASITICS)/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	  SLACK_DB=$(METAL_LAST).odb SLACK_CORNER=$$corner SLACK_SDC=constraints/$$sdc.sdc SLACK_SPEF=$$spef \
+	    $(LAYOUT) eco/missed_flags_slack.tcl > $(METAL)/slack/$${sdc}_$$corner.log 2>&1 \
+	    || { tail -20 $(METAL)/slack/$${sdc}_$$corner.log; exit 1; }; \
+	  grep 'worst' $(METAL)/slack/$${sdc}_$$corner.log; \
+	done; done

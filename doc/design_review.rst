@@ -5,7 +5,8 @@ The plan was read against the requirements before design work, by working
 concrete cases through it, and findings P1 to P10 are that review's. S1 to S6
 are six further failing cases found against the specification before RTL
 freeze. P12 to P15 are the review of the power recovery plan of release 1.1,
-and P16 to P20 the review of the spare-cell plan of release 1.2. The table
+P16 to P20 the review of the spare-cell plan of release 1.2, and P21 to P26
+the review of the metal-only change of release 1.3. The table
 keeps each case, the fix that went into the specification, and the test or run
 that covers it.
 
@@ -231,3 +232,65 @@ that covers it.
        window and the 1.68 ns limit with the outputs met at 7.326 ns.
      - ``make eco-clock-check`` at ``STAGE=tree``, ``STAGE=cts`` and on the
        routed base, and the ECO revision's sign-off
+   * - P21
+     - With the new ``STATUS`` and ``IDENTITY`` bits merged after the
+       loader's ``HOLD`` select, a coefficient word written as 0 at 0x2000
+       reads back as 0x0000_0001, and state slot 2 at 0x1008 returns the
+       flags in bits 16 to 21.
+     - high
+     - The register file merges the flags at address 2 of its read mux,
+       ahead of the select. In the metal round the holding register's data
+       takes ``select & flag``, where the select is the loader's
+       register-read select at address 2 with ``HOLD`` excluded, found by
+       function.
+     - read-backs at low addresses 0 and 2 of the state, coefficient and
+       microphonics windows with flags set in the patched bench, on the RTL
+       and on the metal netlist (sign-off ``gatesim``); the metal revision's
+       ``equiv``
+   * - P22
+     - The first rule in words set a flag when the entry was written with
+       zero, listed a fall of ``run`` as a cause and flagged the words that a
+       late relock drops, none of which the equation does.
+     - medium
+     - The equation ``run & (flag | enable & ~(word_load & word_taken))``
+       stands once in the specification, and the cases follow from it.
+     - patched bench: a zero word in its own cycle, relocks at frame cycles
+       3 and 12, ``run`` falling and rising mid-frame
+   * - P23
+     - The locked bench already has twelve runs, the most allowed, so new
+       cases as runs of their own fail the design check.
+     - medium
+     - The new cases run inside the existing runs.
+     - the metal configuration's ``design`` and ``bench`` checks in CI
+       (``make metal-bench``)
+   * - P24
+     - The set terms start at the converter port registers, clocked about
+       0.43 ns ahead of the mean, and a spare flip-flop's leaf can arrive up
+       to 1.9 ns, so a short path through spare gates may miss hold, and no
+       delay cell can be added.
+     - medium
+     - The candidate taps and the spare clocks are timed at both corners on
+       the released database before any spare is chosen, and a tap must
+       arrive 50 ps after the flag's clock at the fast corner.
+     - the metal round's new-path slack at both corners, and the metal
+       revision's sign-off ``slack``
+   * - P25
+     - If a fresh synthesis of the patched RTL rebuilds the engines, the
+       metal revision's equivalence check must prove restructured products
+       and may not decide them.
+     - medium
+     - The patched netlist, with its flags held at 0, is compared with
+       release 1.2's before any spare is mapped, and the first mapped
+       database goes through ``equiv`` at once.
+     - ``make metal-reference`` (all 30,841 compare points compared, only
+       the ``IDENTITY`` bit differs); ``equiv`` passed on the first mapped
+       database
+   * - P26
+     - Every bit-for-bit rebuild of release 1.2 ran at 8 threads, and make's
+       default is 4.
+     - low
+     - ``make signoff`` builds every revision at 8 threads, and the metal
+       round starts only once the rebuilt 136.5 MHz DEF matches the checksum
+       recorded for release 1.2.
+     - ``make metal-start`` (``eco/release_1_2.sha256``) inside ``make
+       signoff``

@@ -77,9 +77,10 @@ and are ignored on write.
 ========  ================  ======  =======  ===================================================
 Offset    Name              Access  Reset    Fields
 ========  ================  ======  =======  ===================================================
-0x0000    ``IDENTITY``      RO      see      0x5045_0100
+0x0000    ``IDENTITY``      RO      see      0x5045_0100; 0x5045_0101 in the metal revision
 0x0004    ``CONTROL``       RW      0        [0] ``run``, [7:4] ``set`` (active operating point)
-0x0008    ``STATUS``        RO      0        [0] ``locked``, [15:8] ``relocks`` (saturating count)
+0x0008    ``STATUS``        RO      0        [0] ``locked``, [15:8] ``relocks`` (saturating count),
+                                             [21:16] ``missed`` in the metal revision
 0x000C    ``LINE_STEP``     RW      0        [31:0] microphonics phase step per sample
 0x0010    ``MICRO_GAIN0``   RW      0        [15:0] ``G(0)``, signed; 0x0014 to 0x0024 are
                                              ``MICRO_GAIN1`` to ``MICRO_GAIN5``
@@ -95,6 +96,27 @@ word at ``+12`` is not mapped.
 ``STATUS.locked`` is 1 while the frame counter is locked to the stream, and
 ``STATUS.relocks`` counts the phase changes after the first lock. Both clear
 when ``run`` is cleared.
+
+The block has three revisions with one register map. They differ only in
+``IDENTITY[7:0]``, the metal revision number, and in ``STATUS.missed``:
+
+==============  ============  ======================  ==================================
+Revision        Clock         ``IDENTITY``            ``STATUS[21:16]``
+==============  ============  ======================  ==================================
+Base            130 MHz       0x5045_0100             reads 0
+Timing ECO      136.5 MHz     0x5045_0100             reads 0
+Metal           136.5 MHz     0x5045_0101             ``missed``
+==============  ============  ======================  ==================================
+
+In the metal revision, ``STATUS.missed`` bit ``16 + c`` is a sticky flag that
+is set when a run drives cavity ``c`` with zero in place of a drive word:
+the word was missing, late or carried another index, or a relock ended the
+run before cavity ``c``'s frame cycle. The exact rule, as an equation on the
+drive staging's signals, is in the specification, section "Missed-word
+flags". The flags clear while ``run`` is 0 and at core reset, and keep their
+value through an ``hresetn`` alone. A ``STATUS`` read that meets the cycle in
+which a flag sets returns the value before or after it; which one is free.
+Memory read-back never returns the flags, whatever the low address bits.
 
 Memory windows
 --------------

@@ -15,7 +15,9 @@ microphonics detuning of each cavity.
 The block is built in IHP SG13G2 as one flat level, ``passband_emulator``. The
 base revision runs its core clock at 130 MHz (7.692 ns). A timing ECO on the
 routed database then raises it to 136.5 MHz (7.326 ns) without changing the
-netlist's function.
+netlist's function. From release 1.3 a third revision, the metal revision,
+adds per-cavity missed-word flags to the 136.5 MHz database with spare cells
+and a change in metal and via layers only (section "Metal revision").
 
 The port, register and memory-map details that a verification engineer needs
 are in the interface description (``doc/interface.rst``). This document covers
@@ -267,6 +269,38 @@ when the stream stops, and those frames run with zero drive.
 
 The first lock after ``run`` is set works the same way: the frame with the
 first cavity 0 word is dropped, and the next frame is the first sample.
+
+Missed-word flags
+~~~~~~~~~~~~~~~~~
+
+The metal revision tells software when a run drove a cavity with zero because
+that cavity's word was not taken. Cavity ``c``'s buffer entry takes a clock
+edge when its gate enable is high, which is ``word_load`` for ``c``, or
+``abort`` while the frame counter is below ``c``. The entry is loaded with the
+port word when ``word_load & word_taken`` holds and with zero otherwise. The
+flag of cavity ``c`` is a register in the core domain with
+
+.. code-block:: text
+
+   set   = enable & ~(word_load & word_taken)
+   flag <= run & (flag | set)
+
+and it clears at core reset. It reads as ``STATUS[16 + c]``. From the
+equation:
+
+* A zero word taken in its own frame cycle sets nothing.
+* A word that is missing, late or carries another index sets the flag of the
+  cavity whose cycle it missed, as does a frame with no words at all.
+* A relock at frame cycle ``k`` from 1 to 5 ends the run early, so flags
+  ``k`` to 5 are set. A relock at frame cycles 6 to 15 cancels a run whose
+  issue has not begun, so no cavity is driven and no flag is set (the relock
+  count shows it).
+* The frame that locks or relocks has no run, so its words set nothing.
+* ``run`` low holds every flag clear, so a fall of ``run`` sets nothing.
+* ``hresetn`` alone leaves the flags as they are.
+
+A ``STATUS`` read whose capture meets the cycle in which a flag sets may
+return the value before or after it.
 
 The run bit
 -----------
@@ -739,6 +773,55 @@ Release 1.0's tables
 ~~~~~~~~~~~~~~~~~~~~
 
 .. include:: power_1.0.rst
+
+Metal revision
+--------------
+
+Release 1.3 adds the metal revision on the released 136.5 MHz database. The
+base and ECO revisions stay exactly as release 1.2 built them, and ``make
+signoff`` still rebuilds both bit for bit. The change of function is written
+as RTL, model, testbench and case changes in ``eco/missed_flags.patch``,
+which make applies to a copy of the tree under ``build/metal/src``. The
+patched RTL has the flags of section "Missed-word flags" in the drive staging
+and ``IDENTITY`` = 0x5045_0101. The register file merges the flags into its
+read mux at address 2, ahead of the loader's ``HOLD`` select, so no memory
+read-back can return them.
+
+The patched RTL is synthesized by the flow's own synthesis step. With its six
+flag registers held at zero, that netlist equals release 1.2's at every
+compare point but the ``IDENTITY`` revision bit (``make metal-reference``), so
+synthesis rebuilt nothing else and the metal revision's equivalence check
+compares unchanged engines.
+
+The round itself is ``eco/missed_flags.tcl`` on the rebuilt 136.5 MHz
+database, whose DEF must match the checksum recorded for release 1.2
+(``eco/release_1_2.sha256``). ``eco/missed_flags_plan.py`` finds the nets to
+tap by function: it evaluates every net whose inputs are only the drive
+staging's or the loader's registers over all their values, and keeps those
+equal to a gate enable, to ``~(word_load & word_taken)``, to ``run`` or its
+complement, and to the loader's register-read selects at addresses 0 and 2
+with ``HOLD`` excluded. ``eco/missed_flags_paths.tcl`` times those nets and
+the spare clocks at both corners before any spare is chosen, and the planner
+takes a tap only if it arrives at least 50 ps after the flag's clock at the
+fast corner, to keep hold. Each tapped net stays within the fanout limit of
+8.
+
+Each flag takes a spare flip-flop in one of the three clusters nearest the
+drive buffer's gates, which already sits on ``clk_core`` without a gate, on
+the core reset and in its scan chain. Its next state is
+``NOR2(AOI21(enable, taken_n, flag), run_n)`` for one flag of a cluster and
+``MUX2(NOR2(NAND2(enable, taken_n), run_n), run, flag)`` for the other. A
+spare strong buffer beside each flag drives it to the holding register, up to
+1,200 um east. There each flag joins its bit as ``data | select & flag``.
+The holding register's data paths have little setup slack at 7.326 ns, so
+where a bit's last gate is a NAND, the flag joins that gate's input with the
+most slack as ``input & ~(select & flag)``, which leaves the critical input's
+path as it was. Otherwise the merge sits at the data pin. The ``IDENTITY``
+bit is an XOR2 of the old data and the address 0 select, since the old data
+is 0 at that address. The select at address 2 has its own strong buffer.
+The round reroutes only its own nets, moves no cell, removes no fill, and
+joins a cluster diode to any new net over the antenna rule. The record in
+``runs/`` gives the spares used and the slack of the new paths.
 
 RTL freeze
 ----------

@@ -158,8 +158,14 @@ edit_def() {
   python3 "$scratch/edit_def.py" "$layout" "$scratch/damaged.def" "$@"
 }
 
+# USED names a list of spares that a metal change took; the check then runs at the metal stage.
+USED=""
 run_check() {
-  python3 "$check" --def "$1" --record "$2" --settings "$settings" --scan-log "$3" --stage "$stage"
+  if [ -n "$USED" ]; then
+    python3 "$check" --def "$1" --record "$2" --settings "$settings" --scan-log "$3" --stage metal --used "$USED"
+  else
+    python3 "$check" --def "$1" --record "$2" --settings "$settings" --scan-log "$3" --stage "$stage"
+  fi
 }
 
 # Intact input
@@ -298,6 +304,25 @@ if cmp -s "$scan_log" "$scratch/damaged.log"; then
 fi
 expect_failure chain_on_hclk "^spares: FAIL chain from spare_r[0-9]+_c[0-9]+_flop[0-9]+ ends at scan_out\[$spare_chain\], whose chain is on hclk" \
   "$layout" "$record" "$scratch/damaged.log"
+
+# Metal stage: a flop taken off its tie passes only while the used list names it
+printf 'instance\tcluster\n%s_flop0\t%s\n' "$middle" "$middle" > "$scratch/used.tsv"
+edit_def move "${middle}_flop0" D "@${middle}_flop0:SCD"
+cp "$scratch/damaged.def" "$scratch/taken.def"
+USED=$scratch/used.tsv
+if run_check "$scratch/taken.def" "$record" "$scan_log" > "$scratch/used_listed.log" 2>&1; then
+  echo "passed used_listed: $(grep '^spares: [0-9]* spares used' "$scratch/used_listed.log")"
+else
+  echo "MISSED used_listed: the check rejects a flop that the used list names"
+  sed 's/^/  /' "$scratch/used_listed.log"
+  missed=$((missed + 1))
+fi
+printf 'instance\tcluster\n%s_flop1\t%s\n' "$middle" "$middle" > "$scratch/used.tsv"
+expect_failure used_other_flop "^spares: FAIL tie net ${middle}_tielo0_net lacks ${middle}_flop0/D" \
+  "$scratch/taken.def"
+printf 'instance\tcluster\nspare_r99_c99_flop0\tspare_r99_c99\n' > "$scratch/used.tsv"
+expect_failure used_not_in_def "^spares: FAIL used spare spare_r99_c99_flop0 is not in the DEF" "$layout"
+USED=""
 
 if [ "$missed" -ne 0 ]; then
   echo "check_spares_damaged: FAIL $missed damaged copies passed or failed otherwise, $caught caught"
