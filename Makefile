@@ -567,12 +567,24 @@ $(METAL)/plan.tsv: $(METAL)/arrivals.tsv eco/missed_flags_plan.py
 	  --roles $(METAL)/roles.tsv --arrivals $< --inputs $(METAL)/inputs.tsv --out $@.new --used $(METAL)/used.tsv > $(METAL)/plan.log
 	mv $@.new $@
 	grep -v '^plan: spare' $(METAL)/plan.log
-$(METAL_LAST).def: $(METAL)/plan.tsv eco/missed_flags.tcl eco/eco.tcl flow/parasitics.tcl
+# The round in three sessions: the connections, the routes of the changed nets alone on a copy that
+# holds every other net as special wiring, and the spliced layout read back and written out
+METAL_ROUND_ENV = FLOW_OUT=$(FLOW) ECO_START=$(ECO_LAST).odb ECO_OUT=$(METAL_ROUND) ECO_SDC=constraints/func_eco.sdc ECO_SPEF=$(ECO_LAST)
+$(METAL_LAST).def: $(METAL)/plan.tsv eco/missed_flags.tcl eco/missed_flags_route.tcl eco/missed_flags_close.tcl \
+    eco/hold_wires.py eco/splice_routes.py eco/eco.tcl flow/parasitics.tcl
 	rm -rf $(METAL_ROUND) && mkdir -p $(METAL_ROUND)
-	FLOW_OUT=$(FLOW) ECO_START=$(ECO_LAST).odb ECO_OUT=$(METAL_ROUND) ECO_SDC=constraints/func_eco.sdc ECO_SPEF=$(ECO_LAST) \
-	  MISSED_PLAN=$< MISSED_USED=$(METAL)/used.tsv $(LAYOUT) eco/missed_flags.tcl > $(METAL)/round.log 2>&1 || (tail -20 $(METAL)/round.log; false)
-	@if grep -E '$(LAYOUT_ERRORS)' $(METAL)/round.log; then echo "metal: the constraints name or cover nothing above"; false; fi
-	@grep '^metal:' $(METAL)/round.log
+	$(METAL_ROUND_ENV) MISSED_PLAN=$< MISSED_USED=$(METAL)/used.tsv $(LAYOUT) eco/missed_flags.tcl > $(METAL)/round_edit.log 2>&1 \
+	  || (tail -20 $(METAL)/round_edit.log; false)
+	python3 eco/hold_wires.py --def $(METAL_ROUND)/edited.def --changed $(METAL_ROUND)/changed_nets.txt \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --out $(METAL_ROUND)/held.def
+	$(METAL_ROUND_ENV) MISSED_HELD=$(METAL_ROUND)/held.def $(LAYOUT) eco/missed_flags_route.tcl > $(METAL)/round_route.log 2>&1 \
+	  || (tail -20 $(METAL)/round_route.log; false)
+	python3 eco/splice_routes.py --edited $(METAL_ROUND)/edited.def --routed $(METAL_ROUND)/routed.def \
+	  --changed $(METAL_ROUND)/changed_nets.txt --out $(METAL_ROUND)/spliced.def
+	$(METAL_ROUND_ENV) MISSED_SPLICED=$(METAL_ROUND)/spliced.def $(LAYOUT) eco/missed_flags_close.tcl > $(METAL)/round_close.log 2>&1 \
+	  || (tail -20 $(METAL)/round_close.log; false)
+	@if grep -E '$(LAYOUT_ERRORS)' $(METAL)/round_edit.log $(METAL)/round_close.log; then echo "metal: the constraints name or cover nothing above"; false; fi
+	@grep -h '^metal:' $(METAL)/round_edit.log $(METAL)/round_route.log $(METAL)/round_close.log
 $(METAL_LAST).gds: $(METAL_LAST).def scripts/stream_gds.py
 	python3 scripts/stream_gds.py --def $< --top $(DESIGN) --out $@ --macros $(MACROS) > $(METAL)/gds.log 2>&1 || (tail -20 $(METAL)/gds.log; false)
 
@@ -605,3 +617,10 @@ metal-slack:
 	    || { tail -20 $(METAL)/slack/$${sdc}_$$corner.log; exit 1; }; \
 	  grep 'worst' $(METAL)/slack/$${sdc}_$$corner.log; \
 	done; done
+
+# The round's changes by metal and via layer against the released 136.5 MHz database, its own nets
+# apart from any neighbour that the router moved
+.PHONY: metal-layers
+metal-layers: $(METAL_LAST).def scripts/metal_diff.py
+	python3 scripts/metal_diff.py --before $(ECO_LAST).def --after $(METAL_LAST).def --changed-file $(METAL_ROUND)/changed_nets.txt \
+	  --rst $(METAL_ROUND)/metal_diff.rst > $(METAL_ROUND)/metal_diff.txt; status=$$?; cat $(METAL_ROUND)/metal_diff.txt; exit $$status

@@ -806,22 +806,31 @@ takes a tap only if it arrives at least 50 ps after the flag's clock at the
 fast corner, to keep hold. Each tapped net stays within the fanout limit of
 8.
 
-Each flag takes a spare flip-flop in one of the three clusters nearest the
+Each flag takes a spare flip-flop in one of the six clusters nearest the
 drive buffer's gates, which already sits on ``clk_core`` without a gate, on
 the core reset and in its scan chain. Its next state is
-``NOR2(AOI21(enable, taken_n, flag), run_n)`` for one flag of a cluster and
-``MUX2(NOR2(NAND2(enable, taken_n), run_n), run, flag)`` for the other. A
-spare strong buffer beside each flag drives it to the holding register, up to
-1,200 um east. There each flag joins its bit as ``data | select & flag``.
-The holding register's data paths have little setup slack at 7.326 ns, so
-where a bit's last gate is a NAND, the flag joins that gate's input with the
-most slack as ``input & ~(select & flag)``, which leaves the critical input's
-path as it was. Otherwise the merge sits at the data pin. The ``IDENTITY``
-bit is an XOR2 of the old data and the address 0 select, since the old data
-is 0 at that address. The select at address 2 has its own strong buffer.
-The round reroutes only its own nets, moves no cell, removes no fill, and
-joins a cluster diode to any new net over the antenna rule. The record in
-``runs/`` gives the spares used and the slack of the new paths.
+``NOR2(AOI21(enable, taken_n, flag), run_n)``, and the cluster's strong buffer
+drives the flag to the holding register, up to 1,200 um east. There each flag
+joins its bit as ``data | select & flag``. The holding register's data paths
+have little setup slack at 7.326 ns, so where a bit's last gate is a NAND,
+the flag joins that gate's input with the most slack as
+``input & NAND2(select, flag)`` through a MUX2 with one input tied low, which
+leaves the critical input's path as it was. Otherwise the merge sits at the
+data pin as an AOI21 and an inverter. The ``IDENTITY`` bit is an XOR2 of the
+old data and the address 0 select, since the old data is 0 at that address.
+The select at address 2 has its own strong buffer. A new load slows the
+tapped net's own paths, so the planner taps a net with at least 0.8 ns of
+setup slack where one exists.
+
+Each used cluster takes one flag or one merge. With every cell of a cluster
+wired, the router found no way into its pins while every other net stayed
+where it was (run 19's record). The round routes the changed nets on a copy
+of the database in which every other net is special wiring
+(``eco/hold_wires.py``), so the router cannot move a neighbour, and then
+splices the new wires into the released layout (``eco/splice_routes.py``).
+It moves no cell, removes no fill, and joins a cluster diode to any new net
+over the antenna rule. The record in ``runs/`` gives the spares used and the
+slack of the new paths.
 
 RTL freeze
 ----------

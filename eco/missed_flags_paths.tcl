@@ -22,7 +22,7 @@ proc arrival_range {pin scene} {
 set roles [open $::env(MISSED_ROLES)]
 gets $roles
 set out [open $::env(MISSED_ARRIVALS) w]
-puts $out "pin\tslow_early\tslow_late\tfast_early\tfast_late\tkind"
+puts $out "pin\tslow_early\tslow_late\tfast_early\tfast_late\tkind\tsetup"
 set count 0
 while {[gets $roles line] >= 0} {
   lassign [split $line "\t"] role net driver
@@ -32,7 +32,9 @@ while {[gets $roles line] >= 0} {
   }
   lassign [arrival_range $pin slow] slow_early slow_late
   lassign [arrival_range $pin fast] fast_early fast_late
-  puts $out [format "%s\t%.4f\t%.4f\t%.4f\t%.4f\t%s" $driver $slow_early $slow_late $fast_early $fast_late $role]
+  set setup [get_property $pin slack_max]
+  puts $out [format "%s\t%.4f\t%.4f\t%.4f\t%.4f\t%s\t%.4f" $driver $slow_early $slow_late $fast_early $fast_late $role \
+    [expr {$setup eq "INF" ? 1e9 : $setup}]]
   incr count
 }
 close $roles

@@ -18,6 +18,11 @@ STATE_EXECUTE = 3
 STATE_HOLD = 6
 SEQUENTIAL = ("sg13g2_sdf", "sg13g2_df", "sg13g2_slgcp", "sg13g2_dll", "RM_")
 OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
+# A cluster whose cells are all wired leaves the router no room to reach its pins while every
+# other net stays as it is, so each used cluster takes one flag or one read merge.
+FLAGS_PER_CLUSTER = 1
+MERGES_PER_CLUSTER = 1
+TAP_SETUP_SLACK = 0.8
 KINDS = {"nand": ["nand0", "nand1"], "nor": ["nor0", "nor1"], "inv": ["inv0", "inv1"], "mux": ["mux0"],
          "aoi": ["aoi0"], "xor": ["xor0"]}
 TEMPLATES = {"join_mux": {"nand": 1, "mux": 1}, "join_aoi": {"inv": 1, "aoi": 1},
@@ -217,11 +222,11 @@ def read_arrivals(path):
         fields = line.split("\t")
         if fields[0] == "pin" or not line:
             continue
-        if len(fields) != 6:
+        if len(fields) != 7:
             fail(f"unparsed arrival line: {line}")
         arrivals[fields[0]] = {"slow_early": float(fields[1]), "slow_late": float(fields[2]),
                                "fast_early": float(fields[3]), "fast_late": float(fields[4]),
-                               "kind": fields[5]}
+                               "kind": fields[5], "setup": float(fields[6])}
     return arrivals
 
 
@@ -256,16 +261,26 @@ class Plan:
             fail(f"net {net} has no driver")
         return self.places[driver[0]]
 
-    def tap(self, candidates, point, role, arrivals=None, earliest=None):
+    def tap(self, candidates, point, role, arrivals, earliest=None):
         usable = [net for net in candidates if self.load_count(net) < FANOUT_LIMIT]
-        if arrivals is not None:
+        if earliest is not None:
             usable = [net for net in usable if self.early(net, arrivals) >= earliest]
         if not usable:
             fail(f"no net for {role} with room under the fanout limit of {FANOUT_LIMIT}"
                  + ("" if earliest is None else f" and an arrival after {earliest:.3f} ns at the fast corner"))
-        net = min(usable, key=lambda net: distance(self.place_of_net(net), point))
+        # A new load slows the tapped net's own paths, so a net with setup slack to spare comes first.
+        spare_slack = [net for net in usable if self.setup(net, arrivals) >= TAP_SETUP_SLACK]
+        if spare_slack:
+            net = min(spare_slack, key=lambda net: distance(self.place_of_net(net), point))
+        else:
+            net = max(usable, key=lambda net: self.setup(net, arrivals))
+            print(f"plan: {role} taps {net}, whose best setup slack is {self.setup(net, arrivals):.3f} ns")
         self.added_loads[net] = self.added_loads.get(net, 0) + 1
         return net
+
+    def setup(self, net, arrivals):
+        name, pin = self.netlist[2][net]
+        return arrivals[f"{name}/{pin}"]["setup"]
 
     def early(self, net, arrivals):
         name, pin = self.netlist[2][net]
@@ -306,16 +321,18 @@ def plan_round(netlist, places, roles, arrivals, inputs, hold_margin, join_slack
     spare = clusters(netlist, places)
     plan = Plan(netlist, places)
 
-    # Flag clusters: the three nearest the drive buffer's gates, two flags each
+    # Flag clusters: those nearest the drive buffer's gates, FLAGS_PER_CLUSTER flags each
     gates = [places[f"u_drive.g_buffer[{cavity}].u_gate.u_cell"] for cavity in range(CAVITIES)]
     centre = (sum(x for x, _ in gates) / CAVITIES, sum(y for _, y in gates) / CAVITIES)
-    flag_clusters = sorted(spare, key=lambda name: distance(spare[name]["place"], centre))[:3]
+    count = -(-CAVITIES // FLAGS_PER_CLUSTER)
+    flag_clusters = sorted(spare, key=lambda name: distance(spare[name]["place"], centre))[:count]
     cost = lambda cavity, cluster: (distance(plan.place_of_net(roles[f"enable{cavity}"][0]), spare[cluster]["place"]))
     best = None
     for order in itertools.permutations(range(CAVITIES)):
-        if any(order[2 * index] > order[2 * index + 1] for index in range(3)):
+        if any(order[slot] > order[slot + 1] for slot in range(CAVITIES - 1)
+               if slot // FLAGS_PER_CLUSTER == (slot + 1) // FLAGS_PER_CLUSTER):
             continue
-        total = sum(cost(order[slot], flag_clusters[slot // 2]) for slot in range(CAVITIES))
+        total = sum(cost(order[slot], flag_clusters[slot // FLAGS_PER_CLUSTER]) for slot in range(CAVITIES))
         if best is None or total < best[0]:
             best = (total, order)
     order = best[1]
@@ -323,10 +340,11 @@ def plan_round(netlist, places, roles, arrivals, inputs, hold_margin, join_slack
     # Hold: a tap into a flag must arrive after the flag's clock at the fast corner
     flag_nets = {}
     for slot, cavity in enumerate(order):
-        cluster = flag_clusters[slot // 2]
+        cluster = flag_clusters[slot // FLAGS_PER_CLUSTER]
+        index = slot % FLAGS_PER_CLUSTER
         cells = spare[cluster]
         point = cells["place"]
-        flop = plan.use(cluster, cells, f"flop{slot % 2}", f"flag {cavity}")
+        flop = plan.use(cluster, cells, f"flop{index}", f"flag {cavity}")
         clock = arrivals[f"{flop}/CLK"]["fast_late"]
         earliest = clock + hold_margin
         enable = plan.tap(roles[f"enable{cavity}"], point, f"enable{cavity}", arrivals, earliest)
@@ -341,12 +359,12 @@ def plan_round(netlist, places, roles, arrivals, inputs, hold_margin, join_slack
         else:
             # Only the true polarity has room: a spare inverter makes the complement.
             taken = plan.tap(roles[f"taken{cavity}"], point, f"taken{cavity}", arrivals, earliest)
-            inverter = plan.use(cluster, cells, f"inv{slot % 2}", f"taken_n {cavity}")
+            inverter = plan.use(cluster, cells, f"inv{index}", f"taken_n {cavity}")
             taken_n = f"missed_taken_n{cavity}"
             plan.connect(inverter, "A", taken)
             plan.connect(inverter, "Y", taken_n)
         next_state = f"missed_next{cavity}"
-        if slot % 2 == 0:
+        if index == 0:
             # next = run & (flag | enable & taken_n), as NOR2(AOI21(enable, taken_n, flag), run_n)
             aoi = plan.use(cluster, cells, "aoi0", f"flag {cavity} hold or set")
             nor = plan.use(cluster, cells, "nor0", f"flag {cavity} next state")
@@ -384,7 +402,7 @@ def plan_round(netlist, places, roles, arrivals, inputs, hold_margin, join_slack
     revision = [row for row in inputs if row["bit"] == REVISION_BIT and row["pin"] == "D"][0]
     revision_point = places[revision["register"]]
     revision_cluster = min(free, key=lambda name: distance(spare[name]["place"], revision_point))
-    identity = plan.tap(roles["select_identity"], spare[revision_cluster]["place"], "select_identity")
+    identity = plan.tap(roles["select_identity"], spare[revision_cluster]["place"], "select_identity", arrivals)
     xor = plan.take(revision_cluster, free, "xor", "IDENTITY revision bit")
     plan.connect(xor, "A", revision["net"])
     plan.connect(xor, "B", identity)
@@ -407,11 +425,14 @@ def plan_round(netlist, places, roles, arrivals, inputs, hold_margin, join_slack
             fail(f"bit {bit} has neither a NAND input with {join_slack} ns of setup slack "
                  f"nor {data_slack} ns at its data pin")
     select = "missed_select"
+    merged = {}
     for _, bit, mode, row, point in sorted(merges, key=lambda merge: merge[:2]):
         flag = f"missed_long{bit - 16}"
         templates = ["join_mux", "join_aoi", "join_nor"] if mode == "join" else ["data_aoi"]
         choice = None
         for cluster in sorted(free, key=lambda name: distance(spare[name]["place"], point)):
+            if merged.get(cluster, 0) >= MERGES_PER_CLUSTER:
+                continue
             fits = [template for template in templates
                     if all(len(free[cluster][kind]) >= count for kind, count in TEMPLATES[template].items())]
             if fits:
@@ -420,6 +441,7 @@ def plan_round(netlist, places, roles, arrivals, inputs, hold_margin, join_slack
         if choice is None:
             fail(f"no cluster can merge bit {bit}")
         cluster, template = choice
+        merged[cluster] = merged.get(cluster, 0) + 1
         take = lambda kind: plan.take(cluster, free, kind, f"STATUS bit {bit}")
         joined = f"missed_join{bit}"
         if template == "join_mux":
@@ -472,7 +494,7 @@ def plan_round(netlist, places, roles, arrivals, inputs, hold_margin, join_slack
     buffer_cluster = min((name for name in spare if name not in flag_clusters
                           and spare[name]["buf0"][0] not in plan.used),
                          key=lambda name: distance(spare[name]["place"], middle))
-    status = plan.tap(roles["select_status"], spare[buffer_cluster]["place"], "select_status")
+    status = plan.tap(roles["select_status"], spare[buffer_cluster]["place"], "select_status", arrivals)
     buffer = plan.use(buffer_cluster, spare[buffer_cluster], "buf0", "STATUS select")
     plan.connect(buffer, "A", status)
     plan.connect(buffer, "X", select)
