@@ -8,6 +8,18 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 UNITS := drive_staging mode_engine output_combiner mechanical_detuning register_file coefficient_loader ahb_bridge
 STAGE_ENV = FLOW_OUT=$(FLOW) NETLIST=$(FLOW)/synth/$(DESIGN).v SDC=constraints/func.sdc
 
+# The metal revision's copy of the tree, its round and its start database, which is the released
+# 136.5 MHz one, rebuilt at the thread count of release 1.2's bit-for-bit rebuilds
+METAL := build/metal
+METAL_SRC := $(METAL)/src
+METAL_PATCH := eco/missed_flags.patch
+METAL_RTL = $(addprefix $(METAL_SRC)/,$(RTL))
+METAL_ROUND := $(METAL)/round
+METAL_LAST := $(METAL_ROUND)/$(DESIGN)
+METAL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CASE_FILES := $(shell find tests/cases -type f | sort)
+RELEASE_THREADS := 8
+
 .PHONY: synth units floorplan grid global detail cts route closure final gds signoff congestion flow-ci equivalence early check-floorplan picture routed-picture routed-picture-eco clean-flow
 .DELETE_ON_ERROR:
 
@@ -350,12 +362,14 @@ check-sram-pins: $(SRAM_PIN_NETLIST)
 # against the routed DEF. The logs stay beside each folder, which holds the views alone.
 VIEW_CORNERS := slow typ fast
 VIEWS := build/views
-.PHONY: views views-base views-eco
-views: views-base views-eco
+.PHONY: views views-base views-eco views-metal
+views: views-base views-eco views-metal
 views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/base/$(DESIGN)_$(corner).lib)
 	python3 scripts/check_views.py --views $(VIEWS)/base --rtl rtl/$(DESIGN).sv --top $(DESIGN) --def $(FINAL).def
 views-eco: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/eco/$(DESIGN)_$(corner).lib)
 	python3 scripts/check_views.py --views $(VIEWS)/eco --rtl rtl/$(DESIGN).sv --top $(DESIGN) --def $(ECO_LAST).def
+views-metal: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/metal/$(DESIGN)_$(corner).lib)
+	python3 scripts/check_views.py --views $(VIEWS)/metal --rtl $(METAL_SRC)/rtl/$(DESIGN).sv --top $(DESIGN) --def $(METAL_LAST).def
 # The read-back check, seen to fail on damaged copies of the base's views
 .PHONY: views-test
 views-test: views-base
@@ -367,6 +381,10 @@ $(VIEWS)/base/$(DESIGN)_%.lib: $(FINAL).gds flow/views.tcl constraints/func.sdc 
 $(VIEWS)/eco/$(DESIGN)_%.lib: $(ECO_LAST).gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	VIEW_SOURCE=$(dir $(ECO_LAST)) VIEW_OUT=$(@D) VIEW_PERIOD=7.326 VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/eco_$*.log 2>&1 || (tail -20 $(VIEWS)/eco_$*.log; false)
+
+$(VIEWS)/metal/$(DESIGN)_%.lib: $(METAL_LAST).gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	VIEW_SOURCE=$(METAL_ROUND) VIEW_OUT=$(@D) VIEW_PERIOD=7.326 VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/metal_$*.log 2>&1 || (tail -20 $(VIEWS)/metal_$*.log; false)
 
 # Ten worst setup endpoints by group at the slow corner, on the parasitics of the last whole
 # sign-off run of each revision
@@ -497,14 +515,6 @@ output-window:
 # Metal revision (release 1.3): the missed-word flags and the IDENTITY revision on spare cells of
 # the released 136.5 MHz database. The RTL, model, bench and case changes are eco/missed_flags.patch,
 # applied to a copy of the tree under build/metal/src, whose design.json names the copy's files.
-METAL := build/metal
-METAL_SRC := $(METAL)/src
-METAL_PATCH := eco/missed_flags.patch
-METAL_RTL = $(addprefix $(METAL_SRC)/,$(RTL))
-CASE_FILES := $(shell find tests/cases -type f | sort)
-# The start database is the released one, rebuilt at the thread count of release 1.2's bit-for-bit
-# rebuilds; make signoff passes it down.
-RELEASE_THREADS := 8
 
 .PHONY: metal-src metal-synth metal-reference metal-start metal metal-cases-check metal-bench metal-signoff metal-used
 metal-src: $(METAL_SRC)/design.json
@@ -550,9 +560,6 @@ $(METAL)/start.pass: $(ECO_LAST).def eco/release_1_2.sha256
 
 # The round: tap candidates by function, their arrivals and the holding register's input slack at
 # both corners, the plan, then the change in metal
-METAL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-METAL_ROUND := $(METAL)/round
-METAL_LAST := $(METAL_ROUND)/$(DESIGN)
 metal: $(METAL_LAST).gds
 $(METAL)/roles.tsv: $(METAL)/start.pass eco/missed_flags_plan.py
 	python3 eco/missed_flags_plan.py --netlist $(ECO_LAST).v --def $(ECO_LAST).def --liberty $(METAL_LIBERTY) --roles $@

@@ -824,7 +824,7 @@ setup slack where one exists.
 
 Each used cluster takes one flag or one merge. With every cell of a cluster
 wired, the router found no way into its pins while every other net stayed
-where it was (run 19's record). The round routes the changed nets on a copy
+where it was (run 20). The round routes the changed nets on a copy
 of the database in which every other net is special wiring
 (``eco/hold_wires.py``), so the router cannot move a neighbour, and then
 splices the new wires into the released layout (``eco/splice_routes.py``).
