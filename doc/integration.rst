@@ -97,23 +97,31 @@ a MUX2, an AOI21 and an OAI21, two tie-lows, two tie-highs and two unconnected
 ties, at most 8 to a tie; the spare flip-flops are clocked from the
 ``clk_core`` tree, reset by the core reset, enabled by ``scan_en`` and part of
 the core scan chains. The cells are placed FIXED and are in every view and in
-the GDS. ``eco/trial.tcl`` is the template for such a change: it rewires spares
-of two clusters on a copy of the database, routes only the changed nets, moves
-no cell or fill cell, and joins a cluster diode to a net over the antenna rule
-(run 17).
+the GDS. The metal revision of release 1.3 uses 39 of them in 13 clusters
+(``runs/14_metal_revision.rst`` lists them); the rest stay tied and are
+available to a later change, which follows ``eco/missed_flags.tcl`` and its
+steps.
 
 Revisions and views
 -------------------
 
-Both revisions come from one synthesized netlist and one routed base
-database. The ECO revision differs only in the cells that its round sized,
-buffered or moved, and is proved equal to the base netlist.
+The base and ECO revisions come from one synthesized netlist and one routed
+base database. The ECO revision differs only in the cells that its round
+sized, buffered or moved, and is proved equal to the base netlist. The metal
+revision is the ECO revision's database with spare cells wired in metal and
+via layers only. Only the metal revision has the missed-word flags
+(``STATUS[21:16]``) and reads ``IDENTITY`` as 0x5045_0101; software can tell
+the revisions apart by ``IDENTITY[7:0]``. Its ports, pins, outline, cells,
+fill, clock tree and TopMetal1 are those of the ECO revision, so its LEF
+abstract is the same and its GDS differs on Metal1 to Metal5 and Via1 to
+Via4 alone.
 
 ============  ===========  ==========  ========================  ======================
 Revision      Clock        Sign-off    Database                  Views
 ============  ===========  ==========  ========================  ======================
 Base          130 MHz      run 15      ``build/flow/final/``     ``build/views/base/``
 ECO           136.5 MHz    run 16      ``build/eco/round1/``     ``build/views/eco/``
+Metal         136.5 MHz    run 22      ``build/metal/round/``    ``build/views/metal/``
 ============  ===========  ==========  ========================  ======================
 
 ``make views`` writes for each revision the GDS, the abstract LEF, Liberty
