@@ -159,6 +159,7 @@ $(FLOW)/hash/eco_round1.sha: $(ECO_START_PARASITICS)/slow_1p08V_125C.spef
 eco: $(foreach round,$(ECO_ROUNDS),$(ECO)/$(round)/$(DESIGN).gds $(ECO)/$(round)/equivalence/pass)
 
 $(ECO_START_PARASITICS)/slow_1p08V_125C.spef: $(FLOW)/hash/eco_start.sha
+	@mkdir -p build/signoff
 	signoff run signoff/$(DESIGN).toml -D flow=$(FLOW) --only slack --out build/signoff/eco_start > build/signoff/eco_start.log 2>&1 || (tail -20 build/signoff/eco_start.log; false)
 	test -s $(ECO_START_PARASITICS)/slow_1p08V_125C.spef && test -s $(ECO_START_PARASITICS)/fast_1p32V_m40C.spef
 
@@ -631,3 +632,15 @@ metal-slack:
 metal-layers: $(METAL_LAST).def scripts/metal_diff.py
 	python3 scripts/metal_diff.py --before $(ECO_LAST).def --after $(METAL_LAST).def --changed-file $(METAL_ROUND)/changed_nets.txt \
 	  --rst $(METAL_ROUND)/metal_diff.rst > $(METAL_ROUND)/metal_diff.txt; status=$$?; cat $(METAL_ROUND)/metal_diff.txt; exit $$status
+
+# The metal revision with its used spares and new wires marked, drawn from its GDS
+.PHONY: metal-picture
+metal-picture: $(METAL)/spares.png
+$(METAL)/spares.png: $(METAL_LAST).gds scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(METAL_LAST).gds --def $(METAL_LAST).def --top $(DESIGN) --out $@ \
+	  --used $(METAL_ROUND)/used_spares.txt --nets $(METAL_ROUND)/changed_nets.txt --width 600
+
+# Routed length of each of the round's new nets, by layer
+.PHONY: metal-nets
+metal-nets: $(METAL_LAST).def scripts/net_lengths.py
+	python3 scripts/net_lengths.py --def $(METAL_LAST).def --pattern 'missed_.*' | tee $(METAL_ROUND)/net_lengths.rst
