@@ -91,9 +91,9 @@ module = "sram_2p_256x32"
 text = ["assign rdata = read_collision ? 'x : macro_rdata;"]
 reason = "a read and a write of one address never reach the macro together; the wrapper asserts it, and the X arm exists only to poison such a read in simulation"
 
-# Power and the IR drop at the revision's own clock
+# Power and the IR drop at the revision's own clock, on the patched copy's cases
 [power]
-workload = "test=workload +period_ns=7.326"
+workload = "test=workload,cases=cases +period_ns=7.326"
 
 [[goal]]
 figure = "period_clk_core_ns"
