@@ -644,3 +644,8 @@ $(METAL)/spares.png: $(METAL_LAST).gds scripts/spare_picture.py
 .PHONY: metal-nets
 metal-nets: $(METAL_LAST).def scripts/net_lengths.py
 	python3 scripts/net_lengths.py --def $(METAL_LAST).def --pattern 'missed_.*' | tee $(METAL_ROUND)/net_lengths.rst
+
+# Instances whose pins the round moved to another net, spares and base cells
+.PHONY: metal-touched
+metal-touched: $(METAL_LAST).def scripts/touched_instances.py
+	python3 scripts/touched_instances.py --before $(ECO_LAST).def --after $(METAL_LAST).def | tee $(METAL_ROUND)/touched.txt
