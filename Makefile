@@ -572,7 +572,7 @@ $(METAL)/arrivals.tsv: $(METAL)/roles.tsv eco/missed_flags_paths.tcl eco/eco.tcl
 	mv $@.new $@
 $(METAL)/plan.tsv: $(METAL)/arrivals.tsv eco/missed_flags_plan.py
 	python3 eco/missed_flags_plan.py --netlist $(ECO_LAST).v --def $(ECO_LAST).def --liberty $(METAL_LIBERTY) \
-	  --roles $(METAL)/roles.tsv --arrivals $< --inputs $(METAL)/inputs.tsv --out $@.new --used $(METAL)/used.tsv > $(METAL)/plan.log
+	  --roles $(METAL)/plan_roles.tsv --arrivals $< --inputs $(METAL)/inputs.tsv --out $@.new --used $(METAL)/used.tsv > $(METAL)/plan.log
 	mv $@.new $@
 	grep -v '^plan: spare' $(METAL)/plan.log
 # The round in three sessions: the connections, the routes of the changed nets alone on a copy that

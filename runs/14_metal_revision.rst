@@ -83,10 +83,168 @@ for the address 0 select; its driver, a ``nor2_1``, then drove a long new wire,
 and bit 18 missed setup by 0.226 ns through it. The planner now taps a net with
 at least 0.8 ns of setup slack where one exists, and takes the buffered
 ``net18480``. ``signoff run --only
-equiv,frozen,routing,antenna,slack,electrical,clocks`` passed on run 21; its DRC
-and LVS did not run, since the GDS was not yet written.
+equiv,frozen,routing,antenna,slack,electrical,clocks`` passed on run 21 (setup
++0.119 ns, hold +0.088 ns); its DRC and LVS did not run, since the GDS was not
+yet written.
 
 Run 22
 ------
 
-RUN22_SECTION
+Run 22 is the metal revision, and it ended in **SIGNOFF PASS** at 136.5 MHz
+with the energy goal (30 checks passed; rebuilt, levels, faults and record had
+nothing to judge). A first run of the same command on the fresh clone, at
+commit 93feff4, failed only power, ir and goals: its power workload named the
+bench run without the patched copy's cases, so the locked cases, which have no
+flag lists, stopped the workload. Commit aa6109c names the run itself
+(``test=workload,cases=cases``), and run 22 is the same command at that commit
+in the same clone, from the same build. The fresh build rebuilt both release
+1.2 databases bit for bit: the start checksum passed (``eco/release_1_2.sha256``,
+MD5 b7272bac and 5a8a1869 as runs 15 and 16). The metal DEF of run 22 is the
+same file, bit for bit, as that of run 21's layout rebuilt on the work
+checkout. The excerpt is ``runs/signoff/run22_full.txt``.
+
+.. image:: spares_metal.png
+   :width: 300
+
+The picture is the metal revision drawn from its GDS, with the used clusters
+in yellow, the others in red and the routes of every changed net in cyan
+(``make metal-picture``); the long wires of the tapped base nets are drawn in
+full, since they were routed again.
+
+=================================  ====================  ====================
+Figure                             Run 16, ECO           Run 22, metal
+=================================  ====================  ====================
+Core clock                         7.326 ns              7.326 ns
+Utilization, spares counted        52.22%                52.22%
+Standard cells                     1,500,137 um2         1,500,137 um2
+Energy per core cycle              666.1 pJ              666.3 pJ
+Power, typical corner, workload    90.93 mW              90.95 mW
+Setup, slow corner                 +0.122 ns             +0.119 ns
+Hold, fast corner                  +0.086 ns             +0.088 ns
+Static IR drop, VDD and VSS        0.118%, 0.142%        0.118%, 0.142%
+Cells added, removed, resized,     5 (ECO round)         0, 0, 0, 0
+moved
+Nets routed again                                        104
+Equivalence                        base netlist          patched netlist, 9,129
+                                                         of 9,129 registers
+Coverage, lines and branches       100%, 100%            100%, 99.7%
+Mutants, all and control           96.7%, 90%            96.7%, 90%
+=================================  ====================  ====================
+
+No new path is the worst of any check: the worst setup stays on the converter
+outputs, as in the ECO revision. ``[frozen]`` against run 16's DEF
+found no change in base layers, ports, pins, pin order, outline, clock tree
+or TopMetal1. Equiv proved every register and output of the metal netlist
+equal to the patched RTL's synthesized netlist with no undecided point, and
+the rtl check left 1,741 of 30,314 compare points to random cycles, as in
+release 1.2 (1,740 of 30,296). The bench's 12 runs passed on the patched RTL,
+on the synthesized netlist and on the metal netlist from four starts each
+(gatesim). The survivors of the mutant draw are 14 and 96, two of release
+1.2's three. The patched bench caught every hand-made mutant of the new logic
+but a lost reset of the flag registers, which no port shows because the core
+reset also clears ``run``.
+
+Spares used
+~~~~~~~~~~~
+
+==============  ==========================================================
+Cluster         Use
+==============  ==========================================================
+spare_r09_c01   flag 0: flop0, AOI21, NOR2, buf_8 to STATUS bit 16
+spare_r08_c01   flag 1: flop0, AOI21, NOR2, buf_8 to bit 17
+spare_r09_c02   flag 2: flop0, AOI21, NOR2, buf_8 to bit 18, an inverter
+                for the cavity's ``~(word_load & word_taken)``
+spare_r07_c01   flag 3: flop0, AOI21, NOR2, buf_8 to bit 19
+spare_r10_c01   flag 4: flop0, AOI21, NOR2, buf_8 to bit 20
+spare_r08_c02   flag 5: flop0, AOI21, NOR2, buf_8 to bit 21
+spare_r08_c05   bit 16: NAND2 and MUX2 on input B of ``_138514_``
+spare_r09_c06   bit 17: NAND2 and MUX2 on input A of ``_138518_``
+spare_r09_c08   bit 18: NAND2 and MUX2 on input C of ``_130697_``
+spare_r09_c07   bit 19: AOI21 and inverter at the data pin; the address 2
+                select's buf_8
+spare_r08_c07   bit 20: NAND2 and MUX2 on input B of ``_138523_``
+spare_r09_c09   bit 21: NAND2 and MUX2 on input B of ``_130710_``
+spare_r09_c04   ``IDENTITY`` bit 0: XOR2 at the data pin
+==============  ==========================================================
+
+By kind, 39 spares: 6 flip-flops, 7 buf_8, 7 AOI21, 6 NOR2, 5 NAND2, 5 MUX2,
+2 inverters and 1 XOR2; no diode was needed. Left for later changes: 168
+flip-flops, 169 NAND2, 168 NOR2, 172 inverters, 80 buf_8, 86 XOR2, 82 MUX2,
+80 AOI21, 87 OAI21, 174 tie-lows, 174 tie-highs and 174 diodes, all still tied
+(the spare check at the metal stage). 46 instances have a pin on another net:
+the 39 spares, the five NAND gates whose input the flags join, and the
+holding register bits 0 and 19 (``make metal-touched``). The taps are the six
+gate enables, six nets of ``~(word_load & word_taken)`` or its complement, one
+net of ``run_n`` (``net24914``, which now has 7 loads), one select at each
+address, and the five joined inputs; the
+address 0 select has at most 0.378 ns of setup slack on any of its two nets,
+so the planner took the buffered one, ``net18480``. Every tapped net keeps 8
+loads or fewer.
+
+New paths
+~~~~~~~~~
+
+Slack of every path through a net of the round, by endpoint, on run 22's
+sign-off parasitics, each corner and mode in a session of its own (``make
+metal-slack``). That script reads the worst setup of the whole design as
++0.019 ns where the sign-off reads +0.119 ns, so its figures are about 0.1 ns
+low against the sign-off's; no other path of the script is nearer zero than
+bit 19.
+
+==========================================  ==========  ==========  ==========  ==========
+Endpoint                                    Setup slow  Setup fast  Hold slow   Hold fast
+==========================================  ==========  ==========  ==========  ==========
+flag 3, ``spare_r07_c01_flop0/D``           +2.662      +5.435      +0.725      +0.261
+flag 1, ``spare_r08_c01_flop0/D``           +3.135      +5.589      +0.717      +0.259
+flag 5, ``spare_r08_c02_flop0/D``           +2.785      +5.478      +0.730      +0.263
+flag 0, ``spare_r09_c01_flop0/D``           +3.543      +5.780      +0.709      +0.257
+flag 2, ``spare_r09_c02_flop0/D``           +2.572      +5.351      +0.712      +0.258
+flag 4, ``spare_r10_c01_flop0/D``           +2.726      +5.452      +0.704      +0.256
+holding register bit 0                      +0.889      +4.883      +1.810      +0.647
+holding register bit 16                     +1.275      +4.911      +1.296      +0.448
+holding register bit 17                     +1.267      +4.865      +1.300      +0.487
+holding register bit 18                     +0.902      +4.804      +1.753      +0.615
+holding register bit 19                     +0.133      +4.458      +0.897      +0.302
+holding register bit 20                     +0.655      +4.718      +1.949      +0.711
+holding register bit 21                     +1.161      +4.900      +1.615      +0.615
+==========================================  ==========  ==========  ==========  ==========
+
+In shift mode the hold slack at the fast corner is the same to the
+picosecond, and setup has over 31 ns. The flags' hold, the risk of finding
+P24, is +0.256 ns at worst: the taps arrive 0.877 ns or later at the fast
+corner, against flag clocks of 0.821 to 0.824 ns. Bit 19, merged at its data
+pin, keeps the least setup.
+
+Layers and wires
+~~~~~~~~~~~~~~~~
+
+.. include:: metal_layers.rst
+
+The round changed Metal1 to Metal5 and Via1 to Via4 on its own 104 nets:
+the 33 new ones, the tapped and rejoined base nets, the flags' outputs and the
+tie nets of the used clusters, which lose their used inputs. TopMetal1,
+TopMetal2 and their vias are unchanged, and the router moved no neighbour,
+since every other net was held as special wiring.
+
+The new nets' routed lengths (``make metal-nets``); the six long flag wires
+run 1,016 to 1,628 um from their buf_8, mostly on Metal4 and Metal5:
+
+.. include:: metal_nets.rst
+
+Steps
+~~~~~
+
+Times of each step at 8 threads, from the files' times of a rebuild of the
+round on the work checkout (the same DEF): the search of the released netlist
+by function, 2 s; the timing of 256 candidate pins and the holding register's
+inputs at both corners, 79 s with the database and parasitics loaded; the
+plan, 4 s; the connections, 2.5 s; the copy with every other net held, 10 s;
+the route of the changed nets, 8.8 s (global route 0.7 s, detailed route
+8.2 s, no violation, no antenna fault); the splice, 2.9 s; the read-back,
+checks, netlist and extraction, 8 s; the GDS, 9.6 s. The sign-off took 16
+minutes.
+
+Not checked here: the metal netlist was not simulated by the project's own
+benches beyond scan shift (the sign-off's gatesim ran the patched bench on
+it), and the new-path script's offset of about 0.1 ns against the sign-off
+was not traced.

@@ -17,3 +17,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 16,2026-12-23,c5b36a7,GDS ECO round 1 (signed off),0.122,0,0.086,,0,1500137,52.22,"release 1.2 ECO: SIGNOFF PASS at 136.5 MHz; 90.93 mW, 666.1 pJ per cycle; 5 instances touched (0.005%); IR 0.142% at the chip straps"
 17,2026-12-23,7249065,metal-only trial on run 16 (signoff --only),,,,,,1500137,,"frozen, equiv, rtl, routing, antenna, DRC, LVS and slack at 136.5 MHz passed; a register cloned onto a spare flop and a 202 um net through a spare buffer; Metal1 to Metal5 and Via1 to Via4 on its seven nets only"
 18,2026-12-23,9f3a8df,release 1.2 (signoff --release),,,,,,,,"SIGNOFF PASS with --release on both configurations, on the databases of runs 15 and 16; energy 667.6 and 666.1 pJ per cycle; mutants 96.7% and 90% by the design's own bench"
+19,2026-12-23,uncommitted,metal round on run 16 (own extraction),-0.257,,0.070,,0,1500137,,"a MUX2 at each holding register bit added 0.25 to 0.6 ns to the old data path; bits 17, 18 and 21 missed setup"
+20,2026-12-23,15fa346,metal round on run 16 (signoff --only),0.121,0,0.087,,0,1500137,,"flags join the last NAND's slackest input; equiv, rtl, frozen, routing, antenna and slack passed; the router moved 13 neighbour nets; with them held, 6 violations were left at fully wired clusters"
+21,2026-12-23,0b8e415,metal round on run 16 (signoff --only),0.119,0,0.088,,0,1500137,,"one flag or merge a cluster, every other net held as special wiring: routed clean in 8.3 s, no neighbour moved, 39 spares in 13 clusters; equiv, frozen, routing, antenna, slack, electrical and clocks passed; +0.012 ns setup on the round's own extraction"
+22,2026-12-23,aa6109c,metal revision on run 16 (signed off),0.119,0,0.088,,0,1500137,52.22,"release 1.3 metal revision: SIGNOFF PASS at 136.5 MHz; 39 spares in 13 clusters, 0 cells added or moved, 104 nets routed again, no neighbour moved; 90.95 mW, 666.3 pJ per cycle; equiv 9129 of 9129 registers; start checksum of release 1.2 passed"
