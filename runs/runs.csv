@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 20,2026-12-23,15fa346,metal round on run 16 (signoff --only),0.121,0,0.087,,0,1500137,,"flags join the last NAND's slackest input; equiv, rtl, frozen, routing, antenna and slack passed; the router moved 13 neighbour nets; with them held, 6 violations were left at fully wired clusters"
 21,2026-12-23,0b8e415,metal round on run 16 (signoff --only),0.119,0,0.088,,0,1500137,,"one flag or merge a cluster, every other net held as special wiring: routed clean in 8.3 s, no neighbour moved, 39 spares in 13 clusters; equiv, frozen, routing, antenna, slack, electrical and clocks passed; +0.012 ns setup on the round's own extraction"
 22,2026-12-23,aa6109c,metal revision on run 16 (signed off),0.119,0,0.088,,0,1500137,52.22,"release 1.3 metal revision: SIGNOFF PASS at 136.5 MHz; 39 spares in 13 clusters, 0 cells added or moved, 104 nets routed again, no neighbour moved; 90.95 mW, 666.3 pJ per cycle; equiv 9129 of 9129 registers; start checksum of release 1.2 passed"
+23,2026-12-23,ae68b93,release 1.3 (make signoff RECORD=--release),,,,,,,,"SIGNOFF PASS with --release on all three configurations from a fresh clone in 51 minutes; base and ECO DEFs bit for bit as runs 15 and 16, metal DEF as run 22; energy 667.6, 666.1 and 666.3 pJ per cycle"
