@@ -4,9 +4,19 @@ include tools/flow.mk
 
 DESIGN := passband_emulator
 FLOW := build/flow
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A revision at another grade runs these rules on its own copy of the tree (DESIGN_JSON), with its
+# own constraints and a settings file read after flow/settings.tcl (FLOW_SETTINGS)
+DESIGN_JSON ?= design.json
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+TREE_SDC ?= constraints/func_eco.sdc
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+SETTINGS := flow/settings.tcl $(FLOW_SETTINGS)
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 UNITS := drive_staging mode_engine output_combiner mechanical_detuning register_file coefficient_loader ahb_bridge
-STAGE_ENV = FLOW_OUT=$(FLOW) NETLIST=$(FLOW)/synth/$(DESIGN).v SDC=constraints/func.sdc
+STAGE_ENV = FLOW_OUT=$(FLOW) NETLIST=$(FLOW)/synth/$(DESIGN).v SDC=$(FUNC_SDC)
 
 # The metal revision's copy of the tree, its round and its start database, which is the released
 # 136.5 MHz one, rebuilt at the thread count of release 1.2's bit-for-bit rebuilds
@@ -31,14 +41,14 @@ $(FLOW)/hash/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
-HASH_synth = $(RTL) tools/synth.tcl constraints/func.sdc
-HASH_floorplan = $(FLOW)/synth/$(DESIGN).v flow/settings.tcl flow/load.tcl flow/rc.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/func.sdc $(REPAIR_HOOK)
-HASH_grid = $(FLOW)/floorplan.def flow/settings.tcl flow/load.tcl flow/grid.tcl
-HASH_global = $(FLOW)/grid.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/global.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_share.tcl constraints/func.sdc $(REPAIR_HOOK)
-HASH_detail = $(FLOW)/global.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/detail.tcl constraints/func.sdc $(REPAIR_HOOK)
-HASH_cts = $(FLOW)/detail.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/cts.tcl flow/tree_report.tcl $(TREE_HOOK) constraints/func.sdc $(REPAIR_HOOK)
-HASH_route = $(FLOW)/cts.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/route.tcl $(ROUTE_HOOK) constraints/func.sdc $(REPAIR_HOOK)
-HASH_closure = $(FLOW)/route.def flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/closure.tcl constraints/func.sdc $(REPAIR_HOOK)
+HASH_synth = $(RTL) tools/synth.tcl $(FUNC_SDC)
+HASH_floorplan = $(FLOW)/synth/$(DESIGN).v $(SETTINGS) flow/load.tcl flow/rc.tcl flow/floorplan.tcl flow/scan_swap.tcl $(FUNC_SDC) $(REPAIR_HOOK)
+HASH_grid = $(FLOW)/floorplan.def $(SETTINGS) flow/load.tcl flow/grid.tcl
+HASH_global = $(FLOW)/grid.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/global.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_share.tcl $(FUNC_SDC) $(REPAIR_HOOK)
+HASH_detail = $(FLOW)/global.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/detail.tcl $(FUNC_SDC) $(REPAIR_HOOK)
+HASH_cts = $(FLOW)/detail.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/cts.tcl flow/tree_report.tcl $(TREE_HOOK) $(FUNC_SDC) $(REPAIR_HOOK)
+HASH_route = $(FLOW)/cts.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/route.tcl $(ROUTE_HOOK) $(FUNC_SDC) $(REPAIR_HOOK)
+HASH_closure = $(FLOW)/route.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/closure.tcl $(FUNC_SDC) $(REPAIR_HOOK)
 
 $(FLOW)/hash/floorplan.sha: $(FLOW)/synth/$(DESIGN).v
 $(FLOW)/hash/grid.sha: $(FLOW)/floorplan.def
@@ -55,7 +65,7 @@ $(FLOW)/synth/$(DESIGN).v: $(FLOW)/hash/synth.sha
 	rm -rf $(FLOW)/synth
 	mkdir -p $(FLOW)/synth/rtl
 	cp $(RTL) $(FLOW)/synth/rtl/
-	$(SYNTHESIZE) $(DESIGN) $(FLOW)/synth constraints/func.sdc $(addprefix $(FLOW)/synth/rtl/,$(notdir $(RTL))) > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; false)
+	$(SYNTHESIZE) $(DESIGN) $(FLOW)/synth $(FUNC_SDC) $(addprefix $(FLOW)/synth/rtl/,$(notdir $(RTL))) > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; false)
 
 # Cells and flops by unit, with the units kept whole
 units: $(FLOW)/units/cells_by_module.txt
@@ -79,7 +89,7 @@ $(FLOW)/%.def: $(FLOW)/hash/%.sha
 
 # The tree is frozen in the ECO, so routing starts only once the tree as built and its repaired
 # placement meet the converter outputs at 7.326 ns
-$(FLOW)/tree_check.pass: $(FLOW)/cts.def flow/tree_check.tcl flow/tree_report.tcl constraints/func_eco.sdc
+$(FLOW)/tree_check.pass: $(FLOW)/cts.def flow/tree_check.tcl flow/tree_report.tcl $(TREE_SDC)
 	$(MAKE) --no-print-directory eco-clock-check STAGE=tree
 	$(MAKE) --no-print-directory eco-clock-check STAGE=cts
 	touch $@
@@ -231,11 +241,11 @@ $(FLOW)/congestion.log: $(FLOW)/global.def flow/congestion.tcl flow/rc.tcl
 # Continuous integration runs the flow through global placement, proves its netlist against
 # the RTL, holds the constraints to the limits and the layout to the floorplan and scan plan.
 flow-ci: global equivalence early
-	python3 scripts/check_floorplan.py --def $(FLOW)/global.def --settings flow/settings.tcl --stage global
+	python3 scripts/check_floorplan.py --def $(FLOW)/global.def --settings $(firstword $(SETTINGS)) --stage global
 	$(CHECK_SPARES) --def $(FLOW)/global.def --stage global
 
 # Spare clusters against their creation record: grid, coverage, kinds, places and ties
-CHECK_SPARES = python3 scripts/check_spares.py --record $(FLOW)/spares.tsv --settings flow/settings.tcl --scan-log $(FLOW)/global.log
+CHECK_SPARES = python3 scripts/check_spares.py --record $(FLOW)/spares.tsv --settings $(firstword $(SETTINGS)) --scan-log $(FLOW)/global.log
 .PHONY: spares-test
 spares-test: $(FLOW)/global.def
 	tests/check_spares_damaged.sh $(FLOW)/global.def $(FLOW)/spares.tsv flow/settings.tcl $(FLOW)/global.log
@@ -247,10 +257,10 @@ $(FLOW)/equivalence/pass: $(FLOW)/global.def
 	touch $@
 
 early: $(FLOW)/global.def
-	signoff run signoff/$(DESIGN).toml --early $(FLOW)/global.def --out $(FLOW)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/global.def --out $(FLOW)/early
 
 check-floorplan: $(FLOW)/detail.def
-	python3 scripts/check_floorplan.py --def $(FLOW)/detail.def --settings flow/settings.tcl --stage placed
+	python3 scripts/check_floorplan.py --def $(FLOW)/detail.def --settings $(firstword $(SETTINGS)) --stage placed
 
 picture: $(FLOW)/layout.png
 $(FLOW)/layout.png: $(FLOW)/detail.def flow/picture.tcl
@@ -649,3 +659,37 @@ metal-nets: $(METAL_LAST).def scripts/net_lengths.py
 .PHONY: metal-touched
 metal-touched: $(METAL_LAST).def scripts/touched_instances.py
 	python3 scripts/touched_instances.py --before $(ECO_LAST).def --after $(METAL_LAST).def | tee $(METAL_ROUND)/touched.txt
+
+# Revision B (release 1.4): release 1.3's function laid out afresh at 162.5 MHz. Its sources are a
+# copy of the tree with eco/missed_flags.patch applied and the whole modules of rev_b/ laid over
+# it; its flow runs the rules above on that copy, with its own constraints and settings.
+B := build/b
+B_SRC := $(B)/src
+B_PERIOD := 6.1538
+B_CHANGES := $(shell find rev_b -type f 2>/dev/null | sort)
+B_VARIABLES := FLOW=$(B)/flow DESIGN_JSON=$(B_SRC)/design.json FUNC_SDC=constraints/func_b.sdc \
+  SHIFT_SDC=constraints/shift_b.sdc TREE_SDC=constraints/func_b.sdc FLOW_SETTINGS=flow/settings_b.tcl \
+  SIGNOFF_CONFIG=signoff/$(DESIGN)_b.toml
+B_MAKE = $(MAKE) --no-print-directory $(B_VARIABLES)
+
+.PHONY: b-src b-changes-test
+b-src: $(B_SRC)/design.json
+$(B_SRC)/design.json: $(METAL_PATCH) design.json $(RTL) tb/passband_emulator_tb.sv $(wildcard model/*.py) $(CASE_FILES) \
+    $(B_CHANGES) scripts/relocate_design.py scripts/check_revision_changes.py flow/settings_b.tcl constraints/func_b.sdc constraints/shift_b.sdc
+	rm -rf $(B)/patched $(B_SRC) && mkdir -p $(B)/patched/tests
+	cp -r rtl tb model design.json $(B)/patched/
+	cp -r tests/cases $(B)/patched/tests/
+	rm -f $(B)/patched/tb/pending
+	patch -d $(B)/patched -p1 -s --no-backup-if-mismatch < $(METAL_PATCH)
+	cp -r $(B)/patched $(B_SRC)
+	python3 scripts/check_revision_changes.py --changes rev_b --patched $(B)/patched --revision $(B_SRC) --apply
+	python3 scripts/relocate_design.py $(B_SRC) --period $(B_PERIOD) --flow-config flow/settings_b.tcl \
+	  --sdc constraints/func_b.sdc constraints/shift_b.sdc
+
+# The check that revision B's own changes touch RTL alone, seen to fail on bad inputs
+b-changes-test:
+	tests/revision_changes_bad_input.sh
+
+# Any rule above on revision B, as make b-TARGET: b-synth, b-global, b-equivalence, b-scan-shift ...
+b-%: $(B_SRC)/design.json
+	$(B_MAKE) $*

@@ -4,7 +4,16 @@ if {![info exists core_period]} {
   set core_period 7.692
 }
 set ahb_period 20.0
-set crossing_bound 7.3
+# Crossings and asynchronous inputs are bounded by one core period of the fastest grade that the
+# layout serves: 7.3 ns at 136.5 MHz, unless a grade's own SDC sets it first.
+if {![info exists crossing_bound]} {
+  set crossing_bound 7.3
+}
+# The setup margin is 3% of 7.692 ns, also when the ECO shortens the period, unless a grade's own
+# SDC sets it first.
+if {![info exists core_setup_uncertainty]} {
+  set core_setup_uncertainty 0.231
+}
 
 # Clocks
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -13,8 +22,7 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# The setup margin stays at 3% of 7.692 ns when the ECO shortens the period.
-set_clock_uncertainty -setup 0.231 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set hold_uncertainty 0.05
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
@@ -79,7 +87,7 @@ set_output_delay {*}$hclk_reference -min 0.0 [get_ports "scan_out\[$last_chain\]
 # constrained. The bounds below replace the cycle check.
 set_input_delay 0.0 -clock clk_core [get_ports {rst_core_n line_sync}]
 # rst_core_n asserts asynchronously and is released through reset synchronizers in both domains,
-# so only its delay into the first stages is bounded, to one core period at 136.5 MHz.
+# so only its delay into the first stages is bounded, to one core period (crossing_bound).
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n]
 # Hold is meaningless on an asynchronous reset input, which the synchronizers retime.
 set_false_path -hold -from [get_ports rst_core_n]

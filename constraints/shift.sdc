@@ -1,7 +1,11 @@
 # Scan shift mode of passband_emulator
 
 set shift_period 40.0
-set crossing_bound 7.3
+# Crossings and asynchronous inputs keep the bound of the functional grade: 7.3 ns at 136.5 MHz,
+# unless a grade's own SDC sets it first.
+if {![info exists crossing_bound]} {
+  set crossing_bound 7.3
+}
 
 # Clocks
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
@@ -71,7 +75,7 @@ set_output_delay {*}$hclk_reference -min 0.0 [get_ports "scan_out\[$last_chain\]
 # constrained. The bounds below replace the cycle check.
 set_input_delay 0.0 -clock clk_core [get_ports {rst_core_n line_sync}]
 # rst_core_n reaches the flops directly while test_mode bypasses the synchronizers, so its
-# delay is bounded to one core period at 136.5 MHz.
+# delay is bounded to one core period of the functional grade (crossing_bound).
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n]
 # Hold is meaningless on an asynchronous reset input.
 set_false_path -hold -from [get_ports rst_core_n]

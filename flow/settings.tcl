@@ -152,3 +152,8 @@ set spare_ties {
   tiehi1 {aoi0/B1 oai0/A1 oai0/A2 oai0/B1}
 }
 set spare_tie_pins {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+
+# A revision laid out at another grade keeps its own settings in a file of its own, read last
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
