@@ -105,7 +105,7 @@ gds: $(FINAL).gds
 $(FINAL).gds: $(FINAL).def scripts/stream_gds.py
 	python3 scripts/stream_gds.py --def $(FINAL).def --top $(DESIGN) --out $@ --macros $(MACROS) > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; false)
 
-# The three revisions from the RTL, each through the sign-off command and the project's own checks,
+# The four revisions from the RTL, each through the sign-off command and the project's own checks,
 # at the thread count of release 1.2's bit-for-bit rebuilds. The checks all run, and a target fails
 # if any of them failed. RECORD=--record renews the sign-off record in runs/signoff.csv, which is
 # then committed.
@@ -116,7 +116,14 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base THREADS=$(RELEASE_THREADS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco THREADS=$(RELEASE_THREADS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-metal THREADS=$(RELEASE_THREADS) || failed=1; \
+	$(MAKE) --no-print-directory released-checksums || failed=1; \
+	$(MAKE) --no-print-directory signoff-b THREADS=$(RELEASE_THREADS) || failed=1; \
 	exit $$failed
+
+# The three released revisions' DEFs, bit for bit as runs 15, 16 and 22
+.PHONY: released-checksums
+released-checksums:
+	sha256sum -c eco/release_1_2.sha256 eco/release_1_3.sha256
 
 signoff-base: $(FINAL).gds
 	@failed=0; \
@@ -291,7 +298,7 @@ KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 UNIT_TESTS := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
-SIM_OUT := build/sim
+SIM_OUT ?= build/sim
 
 .PHONY: unit four-state scan-shift model-accuracy cases-check
 
@@ -337,7 +344,7 @@ bench-check:
 
 # Continuous integration, the README's test command
 CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test spares-test \
-  expected-differences-test missed-plan-test metal-cases-check metal-bench
+  expected-differences-test missed-plan-test metal-cases-check metal-bench b-changes-test path-classes-test b-bench-check b-flow-ci
 
 .PHONY: ci bench-check
 ci:
@@ -669,7 +676,7 @@ B_PERIOD := 6.1538
 B_CHANGES := $(shell find rev_b -type f 2>/dev/null | sort)
 B_VARIABLES := FLOW=$(B)/flow DESIGN_JSON=$(B_SRC)/design.json FUNC_SDC=constraints/func_b.sdc \
   SHIFT_SDC=constraints/shift_b.sdc TREE_SDC=constraints/func_b.sdc FLOW_SETTINGS=flow/settings_b.tcl \
-  SIGNOFF_CONFIG=signoff/$(DESIGN)_b.toml
+  SIGNOFF_CONFIG=signoff/$(DESIGN)_b.toml SIM_OUT=$(B)/sim
 B_MAKE = $(MAKE) --no-print-directory $(B_VARIABLES)
 
 .PHONY: b-src b-changes-test
@@ -689,6 +696,47 @@ $(B_SRC)/design.json: $(METAL_PATCH) design.json $(RTL) tb/passband_emulator_tb.
 # The check that revision B's own changes touch RTL alone, seen to fail on bad inputs
 b-changes-test:
 	tests/revision_changes_bad_input.sh
+
+# Failing setup endpoints of a placed or routed stage by path class, at the slow corner in function:
+# make b-path-classes CLASS_STAGE=detail (placement, ideal clocks) or cts (tree built)
+CLASS_STAGE ?= detail
+.PHONY: path-classes path-classes-test
+path-classes: $(FLOW)/$(CLASS_STAGE).def flow/path_classes.tcl scripts/path_classes.py
+	@mkdir -p $(FLOW)/classes
+	FLOW_OUT=$(FLOW) CLASS_DB=$(FLOW)/$(CLASS_STAGE).odb CLASS_SDC=$(FUNC_SDC) CLASS_REPORT=$(FLOW)/classes/$(CLASS_STAGE).rpt \
+	  CLASS_TREE=$(if $(filter detail global,$(CLASS_STAGE)),0,1) FLOW_THREADS=$(THREADS) $(LAYOUT) flow/path_classes.tcl \
+	  > $(FLOW)/classes/$(CLASS_STAGE).log 2>&1 || (tail -20 $(FLOW)/classes/$(CLASS_STAGE).log; false)
+	grep -E '^(wns|tns)' $(FLOW)/classes/$(CLASS_STAGE).log
+	python3 scripts/path_classes.py $(FLOW)/classes/$(CLASS_STAGE).rpt --label "$(FLOW), $(CLASS_STAGE) stage" | tee $(FLOW)/classes/$(CLASS_STAGE).txt
+path-classes-test:
+	tests/path_classes_bad_input.sh
+
+# Revision B's lock, design, bench, coverage and mutants on its copy of the tree
+.PHONY: b-bench-check
+b-bench-check: $(B_SRC)/design.json
+	signoff run signoff/$(DESIGN)_b.toml --only lock,design,bench,coverage,mutants --out build/signoff/b_bench
+
+# Revision B through the sign-off command and the project's own checks, as the base's
+.PHONY: signoff-b
+signoff-b: $(B_SRC)/design.json
+	@failed=0; \
+	$(B_MAKE) gds || failed=1; \
+	python3 scripts/check_revision_changes.py --changes rev_b --patched $(B)/patched --revision $(B_SRC) || failed=1; \
+	$(B_MAKE) signoff-b-checks || failed=1; \
+	signoff run signoff/$(DESIGN)_b.toml -D flow=$(B)/flow $(RECORD) --out build/signoff/$(DESIGN)_b || failed=1; \
+	exit $$failed
+
+# The project's own checks of a revision laid out by the rules above (run through B_MAKE)
+.PHONY: signoff-b-checks
+signoff-b-checks: $(FINAL).gds
+	@failed=0; \
+	FLOW_SETTINGS=$(FLOW_SETTINGS) python3 scripts/check_floorplan.py --def $(FINAL).def --settings flow/settings.tcl --stage routed || failed=1; \
+	for stage in global detail cts route; do $(CHECK_SPARES) --def $(FLOW)/$$stage.def --stage $$stage || failed=1; done; \
+	$(CHECK_SPARES) --def $(FINAL).def --stage final || failed=1; \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL="$(RTL)" || failed=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL).v || failed=1; \
+	$(MAKE) --no-print-directory check-sram-pins SRAM_PIN_NETLIST=$(FLOW)/synth/$(DESIGN).v || failed=1; \
+	exit $$failed
 
 # Any rule above on revision B, as make b-TARGET: b-synth, b-global, b-equivalence, b-scan-shift ...
 b-%: $(B_SRC)/design.json

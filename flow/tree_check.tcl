@@ -63,9 +63,16 @@ if {$::env(CHECK_STAGE) ne "tree" && [lindex [dict get $results converter_output
   puts "tree check: FAIL converter outputs miss setup"
   set failed 1
 }
+# The port registers lie within the sign-off's window of 0.5 ns round the mean, or, on a listed
+# offset branch, within the lead that the settings give it (port_register_window, from the mean).
+if {![info exists port_register_window]} {
+  set port_register_window {-0.5 0.5}
+}
+lassign $port_register_window window_low window_high
 foreach offset $offsets {
-  if {abs($offset) > 0.5} {
-    puts [format "tree check: FAIL a converter port register lies %.3f ns from the mean" $offset]
+  if {$offset < $window_low || $offset > $window_high} {
+    puts [format "tree check: FAIL a converter port register lies %.3f ns from the mean, outside %.2f to %.2f ns" \
+      $offset $window_low $window_high]
     set failed 1
   }
 }

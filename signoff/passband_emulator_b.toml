@@ -32,6 +32,18 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells a transfer from IDLE or BUSY"
 
+# The converter port registers run on an offset branch of the tree, about 0.8 ns ahead of the
+# mean arrival at the slow corner. The converter budget is counted from the clock pin, and the
+# outputs leave 35% of 6.1538 ns less the setup margin, 1.969 ns, for clock to output and the
+# port buffer (about 0.81 ns), so the latest port register must be clocked by 1.16 ns. The tree's
+# mean arrival came out at 1.85 to 2.71 ns over every tree tried, which puts registers clocked by
+# 1.16 ns outside the 500 ps window. The inputs' hold and the setup lost into the output
+# registers are budgeted for that lead in the specification's section on revision B.
+[[timing.offset]]
+name = ["u_drive.port_valid*", "u_drive.port_index*", "u_drive.port_iq*", "u_combiner.cv_out_valid*",
+  "u_combiner.cv_out_index*", "u_combiner.cv_out_iq*"]
+reason = "converter port registers clocked about 0.8 ns ahead of the mean so that the outputs meet 35% of the period from the clock pin, which no tree mean near 1.6 ns allowed"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_b.sdc"]
@@ -98,3 +110,9 @@ max = 6.1539
 figure = "energy_per_cycle_pj"
 value = "power_mw * period_ns"
 max = 692.3
+
+# Outline at revision B's RTL freeze: 1857.60 um wide and 2604.42 um high, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4837700
+max = 4838200

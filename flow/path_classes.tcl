@@ -1,0 +1,24 @@
+# Every setup endpoint of a placed or routed stage that misses at the slow corner in function,
+# each with its worst path in full, for scripts/path_classes.py to sort by class.
+# CLASS_DB is the stage's database, CLASS_SDC the functional constraints, CLASS_REPORT the report,
+# CLASS_SPEF (optional) the slow corner's parasitics of a routed stage; without it the placement's
+# wires are estimated. CLASS_TREE=1 times a built tree.
+source flow/settings.tcl
+source flow/load.tcl
+read_db $::env(CLASS_DB)
+if {[info exists ::env(CLASS_TREE)] && $::env(CLASS_TREE)} {
+  set clock_tree_built 1
+}
+read_sdc $::env(CLASS_SDC)
+if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+  source flow/rc.tcl
+  read_spef -corner slow $::env(CLASS_SPEF)
+} else {
+  source flow/rc.tcl
+  estimate_parasitics -placement
+}
+report_wns
+report_tns
+report_checks -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 \
+  -format full -digits 3 > $::env(CLASS_REPORT)
+puts "classes: report written"
