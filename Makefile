@@ -30,6 +30,11 @@ METAL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdce
 CASE_FILES := $(shell find tests/cases -type f | sort)
 RELEASE_THREADS := 8
 
+# Revision B's copy of the tree and its flow, and its clock (see the end of this file)
+B := build/b
+B_SRC := $(B)/src
+B_PERIOD := 6.1538
+
 .PHONY: synth units floorplan grid global detail cts route closure final gds signoff congestion flow-ci equivalence early check-floorplan picture routed-picture routed-picture-eco clean-flow
 .DELETE_ON_ERROR:
 
@@ -71,7 +76,7 @@ $(FLOW)/synth/$(DESIGN).v: $(FLOW)/hash/synth.sha
 units: $(FLOW)/units/cells_by_module.txt
 $(FLOW)/units/cells_by_module.txt: $(FLOW)/hash/synth.sha
 	rm -rf $(FLOW)/units
-	UNITS="$(UNITS)" $(SYNTHESIZE) $(DESIGN) $(FLOW)/units constraints/func.sdc $(RTL) > $(FLOW)/units.log 2>&1 || (tail -20 $(FLOW)/units.log; false)
+	UNITS="$(UNITS)" $(SYNTHESIZE) $(DESIGN) $(FLOW)/units $(FUNC_SDC) $(RTL) > $(FLOW)/units.log 2>&1 || (tail -20 $(FLOW)/units.log; false)
 	python3 scripts/unit_table.py $(FLOW)/units/cells_by_module.txt $(FLOW)/units/$(DESIGN).v > $(FLOW)/units/table.rst
 
 # Layout stages, each from the checkpoint of the one before
@@ -380,14 +385,16 @@ check-sram-pins: $(SRAM_PIN_NETLIST)
 # against the routed DEF. The logs stay beside each folder, which holds the views alone.
 VIEW_CORNERS := slow typ fast
 VIEWS := build/views
-.PHONY: views views-base views-eco views-metal
-views: views-base views-eco views-metal
+.PHONY: views views-base views-eco views-metal views-b
+views: views-base views-eco views-metal views-b
 views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/base/$(DESIGN)_$(corner).lib)
 	python3 scripts/check_views.py --views $(VIEWS)/base --rtl rtl/$(DESIGN).sv --top $(DESIGN) --def $(FINAL).def
 views-eco: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/eco/$(DESIGN)_$(corner).lib)
 	python3 scripts/check_views.py --views $(VIEWS)/eco --rtl rtl/$(DESIGN).sv --top $(DESIGN) --def $(ECO_LAST).def
 views-metal: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/metal/$(DESIGN)_$(corner).lib)
 	python3 scripts/check_views.py --views $(VIEWS)/metal --rtl $(METAL_SRC)/rtl/$(DESIGN).sv --top $(DESIGN) --def $(METAL_LAST).def
+views-b: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/b/$(DESIGN)_$(corner).lib)
+	python3 scripts/check_views.py --views $(VIEWS)/b --rtl $(B_SRC)/rtl/$(DESIGN).sv --top $(DESIGN) --def $(B)/flow/final/$(DESIGN).def
 # The read-back check, seen to fail on damaged copies of the base's views
 .PHONY: views-test
 views-test: views-base
@@ -403,6 +410,11 @@ $(VIEWS)/eco/$(DESIGN)_%.lib: $(ECO_LAST).gds flow/views.tcl constraints/func.sd
 $(VIEWS)/metal/$(DESIGN)_%.lib: $(METAL_LAST).gds flow/views.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	VIEW_SOURCE=$(METAL_ROUND) VIEW_OUT=$(@D) VIEW_PERIOD=7.326 VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/metal_$*.log 2>&1 || (tail -20 $(VIEWS)/metal_$*.log; false)
+
+$(VIEWS)/b/$(DESIGN)_%.lib: $(B)/flow/final/$(DESIGN).gds flow/views.tcl constraints/func.sdc constraints/func_b.sdc constraints/shift.sdc constraints/shift_b.sdc
+	@mkdir -p $(@D)
+	VIEW_SOURCE=$(B)/flow/final VIEW_OUT=$(@D) VIEW_PERIOD=$(B_PERIOD) VIEW_PRELUDE="set core_setup_uncertainty 0.18462; set crossing_bound 6.1" \
+	  VIEW_SHIFT_SDC=constraints/shift_b.sdc FLOW_SETTINGS=flow/settings_b.tcl VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/b_$*.log 2>&1 || (tail -20 $(VIEWS)/b_$*.log; false)
 
 # Ten worst setup endpoints by group at the slow corner, on the parasitics of the last whole
 # sign-off run of each revision
@@ -670,9 +682,6 @@ metal-touched: $(METAL_LAST).def scripts/touched_instances.py
 # Revision B (release 1.4): release 1.3's function laid out afresh at 162.5 MHz. Its sources are a
 # copy of the tree with eco/missed_flags.patch applied and the whole modules of rev_b/ laid over
 # it; its flow runs the rules above on that copy, with its own constraints and settings.
-B := build/b
-B_SRC := $(B)/src
-B_PERIOD := 6.1538
 B_CHANGES := $(shell find rev_b -type f 2>/dev/null | sort)
 B_VARIABLES := FLOW=$(B)/flow DESIGN_JSON=$(B_SRC)/design.json FUNC_SDC=constraints/func_b.sdc \
   SHIFT_SDC=constraints/shift_b.sdc TREE_SDC=constraints/func_b.sdc FLOW_SETTINGS=flow/settings_b.tcl \
@@ -710,6 +719,36 @@ path-classes: $(FLOW)/$(CLASS_STAGE).def flow/path_classes.tcl scripts/path_clas
 	python3 scripts/path_classes.py $(FLOW)/classes/$(CLASS_STAGE).rpt --label "$(FLOW), $(CLASS_STAGE) stage" | tee $(FLOW)/classes/$(CLASS_STAGE).txt
 path-classes-test:
 	tests/path_classes_bad_input.sh
+
+# Revision B on the parasitics of its last whole sign-off: the ten worst setup endpoints by group,
+# setup and hold at the SRAM input pins by class at each corner (one session a corner), and the
+# tree check on the routed design
+B_PARASITICS := build/signoff/$(DESIGN)_b/parasitics
+.PHONY: b-routed-figures
+b-routed-figures:
+	@mkdir -p $(B)/figures
+	WORST_DB=$(B)/flow/final/$(DESIGN).odb WORST_SPEF=$(B_PARASITICS)/slow_1p08V_125C.spef WORST_PERIOD=$(B_PERIOD) \
+	  WORST_SDC=constraints/func_b.sdc FLOW_SETTINGS=flow/settings_b.tcl $(LAYOUT) flow/worst_endpoints.tcl > $(B)/figures/worst.log 2>&1 \
+	  || (tail -20 $(B)/figures/worst.log; false)
+	@for corner in slow fast; do \
+	  spef=$(B_PARASITICS)/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	  SRAM_DB=$(B)/flow/final/$(DESIGN).odb SRAM_SDC=constraints/func_b.sdc SRAM_CORNER=$$corner SRAM_SPEF=$$spef \
+	    FLOW_SETTINGS=flow/settings_b.tcl $(LAYOUT) flow/sram_pin_slack.tcl > $(B)/figures/sram_$$corner.log 2>&1 \
+	    || { tail -20 $(B)/figures/sram_$$corner.log; exit 1; }; \
+	done
+	$(B_MAKE) eco-clock-check STAGE=final PARASITICS=$(B_PARASITICS)
+	grep -h '^worst:' $(B)/figures/worst.log | tee $(B)/figures/worst.txt
+	grep -h '^sram:' $(B)/figures/sram_slow.log $(B)/figures/sram_fast.log > $(B)/figures/sram.txt
+
+# Revision B's power and energy per cycle by class and unit against the metal revision's, from
+# run 22's sign-off outputs (power table, report and routed netlist), which stand in
+# build/reference/1.3_metal, copied from a make signoff on a checkout of commit ae68b93
+RUN22 := build/reference/1.3_metal
+.PHONY: power-table-b
+power-table-b:
+	python3 scripts/power_table.py --energy --table 1.3=$(RUN22)/instances.tsv --netlist $(RUN22)/$(DESIGN).v \
+	  --report 1.3=$(RUN22)/report.json --table B=build/signoff/$(DESIGN)_b/power/instances.tsv \
+	  --netlist $(B)/flow/final/$(DESIGN).v --report B=build/signoff/$(DESIGN)_b/report.json --out runs/power_b.rst
 
 # Revision B's lock, design, bench, coverage and mutants on its copy of the tree
 .PHONY: b-bench-check

@@ -34,6 +34,10 @@ file mkdir $views
 set source [open constraints/func.sdc]
 set copy [file tempfile model_sdc model.sdc]
 puts $copy "set core_period $period"
+# A grade's own setup margin and crossing bound, as its SDC sets them ahead of func.sdc
+if {[info exists ::env(VIEW_PRELUDE)]} {
+  puts $copy $::env(VIEW_PRELUDE)
+}
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" [string trim $line]]} {
     puts $copy $line
@@ -63,7 +67,8 @@ if {$corner eq "slow"} {
   # SDC by mode, as the timer resolves it on the routed database: numbers, reference pins and
   # port lists only. set_mode drops the previous mode's constraints and moves the corner's scene
   # to the new one, so the shift helper measures clock arrival on this layout's parasitics.
-  foreach {mode constraints} [list func $source_dir/$design.sdc shift constraints/shift.sdc] {
+  set shift_sdc [expr {[info exists ::env(VIEW_SHIFT_SDC)] ? $::env(VIEW_SHIFT_SDC) : "constraints/shift.sdc"}]
+  foreach {mode constraints} [list func $source_dir/$design.sdc shift $shift_sdc] {
     set_mode $mode
     read_sdc $constraints
     write_sdc -no_timestamp -digits 4 $views/${design}_$mode.sdc

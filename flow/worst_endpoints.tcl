@@ -15,7 +15,7 @@ foreach macro $macro_masters {
 read_db $::env(WORST_DB)
 set clock_tree_built 1
 set core_period $::env(WORST_PERIOD)
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(WORST_SDC)] ? $::env(WORST_SDC) : "constraints/func.sdc"}]
 read_spef $::env(WORST_SPEF)
 
 set ends {}

@@ -22,3 +22,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 21,2026-12-23,0b8e415,metal round on run 16 (signoff --only),0.119,0,0.088,,0,1500137,,"one flag or merge a cluster, every other net held as special wiring: routed clean in 8.3 s, no neighbour moved, 39 spares in 13 clusters; equiv, frozen, routing, antenna, slack, electrical and clocks passed; +0.012 ns setup on the round's own extraction"
 22,2026-12-23,aa6109c,metal revision on run 16 (signed off),0.119,0,0.088,,0,1500137,52.22,"release 1.3 metal revision: SIGNOFF PASS at 136.5 MHz; 39 spares in 13 clusters, 0 cells added or moved, 104 nets routed again, no neighbour moved; 90.95 mW, 666.3 pJ per cycle; equiv 9129 of 9129 registers; start checksum of release 1.2 passed"
 23,2026-12-23,ae68b93,release 1.3 (make signoff RECORD=--release),,,,,,,,"SIGNOFF PASS with --release on all three configurations from a fresh clone in 51 minutes; base and ECO DEFs bit for bit as runs 15 and 16, metal DEF as run 22; energy 667.6, 666.1 and 666.3 pJ per cycle"
+24,2026-12-23,6214dd2,revision B first full pass (signoff),0.081,0,0.095,0,0,1560598,53.53,"folded RTL at 6.1538 ns on the released outline, converter port registers on an offset branch (lead 0.88 ns): 29 checks passed, only the record missing; 106.95 mW, 658.1 pJ per cycle; die set to 52% from it"
+25,2026-12-23,4810bf9,revision B at its RTL freeze (signed off),0.071,0,0.089,0,0,1558435,51.96,"SIGNOFF PASS at 162.5 MHz with --record; outline 1857.60 x 2604.42 um, port register lead 0.92 ns, tree mean 1.848 ns, port registers 0.940 to 0.989 ns; 106.12 mW, 653.1 pJ per cycle; 94,758 cells synthesized"

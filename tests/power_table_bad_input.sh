@@ -216,4 +216,18 @@ echo '{"figures": {"clock_power_mw": 1.9}}' > "$work/partial.json"
 expect_failure "a report without the total" "no figure power_mw" \
   "$work/instances.tsv" "$work/sample.v" "$work/partial.json"
 
+# Energy per cycle takes each run's period from its report
+echo '{"figures": {"power_mw": 12.0, "period_ns": 5.0}}' > "$work/timed.json"
+python3 "$script" --energy --table "1.0=$work/instances.tsv" --netlist "$work/sample.v" --report "1.0=$work/timed.json" \
+  > "$work/energy.rst"
+grep -qE "^   Total +60\.0\$" "$work/energy.rst" || { echo "FAIL: energy of the good sample"; cat "$work/energy.rst"; exit 1; }
+echo "ok: energy of the good sample"
+status=0
+python3 "$script" --energy --table "1.0=$work/instances.tsv" --netlist "$work/sample.v" --report "1.0=$work/report.json" \
+  > "$work/out.txt" 2>&1 || status=$?
+if [ "$status" -eq 0 ] || ! grep -qF "needs a report with the figure period_ns" "$work/out.txt"; then
+  echo "FAIL: accepted energy from a report without a period"; cat "$work/out.txt"; exit 1
+fi
+echo "ok: refused energy from a report without a period"
+
 echo "power table input checks passed"
