@@ -735,7 +735,11 @@ b-routed-figures:
 	  SRAM_DB=$(B)/flow/final/$(DESIGN).odb SRAM_SDC=constraints/func_b.sdc SRAM_CORNER=$$corner SRAM_SPEF=$$spef \
 	    FLOW_SETTINGS=flow/settings_b.tcl $(LAYOUT) flow/sram_pin_slack.tcl > $(B)/figures/sram_$$corner.log 2>&1 \
 	    || { tail -20 $(B)/figures/sram_$$corner.log; exit 1; }; \
+	  PORT_DB=$(B)/flow/final/$(DESIGN).odb PORT_SDC=constraints/func_b.sdc PORT_CORNER=$$corner PORT_SPEF=$$spef \
+	    FLOW_SETTINGS=flow/settings_b.tcl $(LAYOUT) flow/port_slack.tcl > $(B)/figures/ports_$$corner.log 2>&1 \
+	    || { tail -20 $(B)/figures/ports_$$corner.log; exit 1; }; \
 	done
+	grep -h '^ports:' $(B)/figures/ports_slow.log $(B)/figures/ports_fast.log | tee $(B)/figures/ports.txt
 	$(B_MAKE) eco-clock-check STAGE=final PARASITICS=$(B_PARASITICS)
 	grep -h '^worst:' $(B)/figures/worst.log | tee $(B)/figures/worst.txt
 	grep -h '^sram:' $(B)/figures/sram_slow.log $(B)/figures/sram_fast.log > $(B)/figures/sram.txt

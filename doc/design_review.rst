@@ -5,8 +5,9 @@ The plan was read against the requirements before design work, by working
 concrete cases through it, and findings P1 to P10 are that review's. S1 to S6
 are six further failing cases found against the specification before RTL
 freeze. P12 to P15 are the review of the power recovery plan of release 1.1,
-P16 to P20 the review of the spare-cell plan of release 1.2, and P21 to P26
-the review of the metal-only change of release 1.3. The table
+P16 to P20 the review of the spare-cell plan of release 1.2, P21 to P26
+the review of the metal-only change of release 1.3, and P27 to P30 the review
+of the 162.5 MHz grade of release 1.4. The table
 keeps each case, the fix that went into the specification, and the test or run
 that covers it.
 
@@ -294,3 +295,54 @@ that covers it.
        recorded for release 1.2.
      - ``make metal-start`` (``eco/release_1_2.sha256``) inside ``make
        signoff``
+   * - P27
+     - Folding the flag patch into the tree, rewriting the frozen RTL for
+       6.1538 ns and moving the locked limits and bench to revision B's stops
+       a checkout of release 1.3 from passing the lock, makes the base and
+       ECO netlists fail the patched bench, and leaves the released
+       revisions unbuilt by ``make signoff``.
+     - high
+     - The frozen RTL, flow, ECO round and metal round stay in the tree;
+       revision B is built from a copy with the flag patch and its own
+       modules (``rev_b/``, none needed), with its own constraints, settings
+       and configuration; the lock keeps the released files and adds the
+       flag patch and revision B's limits.
+     - ``make signoff RECORD=--release`` from a fresh clone of the release
+       commit: all four configurations, and the base, ECO and metal DEFs
+       checked against the checksums of runs 15, 16 and 22
+       (``make released-checksums``); ``make b-changes-test``
+   * - P28
+     - A tree mean of 1.66 ns puts the earliest port register 0.535 ns ahead,
+       outside the 500 ps window, or the latest output misses; the port
+       registers' lead grew 37 ps from the tree stage to routing, and the
+       released SDC carries 46 ps more setup uncertainty than 3% of
+       6.1538 ns.
+     - medium
+     - No tree reached a mean near 1.60 ns (1.85 to 2.71 ns over nine
+       tries), so at the first tree the converter port registers went on a
+       listed offset branch, led about 0.9 ns ahead of the mean with their
+       latest by 1.16 ns; the lead is held at every stage, and
+       ``constraints/func_b.sdc`` carries 0.18462 ns.
+     - ``flow/tree_check.tcl`` at 6.1538 ns at the tree, repaired and routed
+       stages (run 25: latest 0.995, 0.995 and 0.989 ns); the sign-off's
+       ``clocks`` and ``slack`` checks at every corner (run 25)
+   * - P29
+     - The energy goal has 26 pJ of room over run 22, and carry-save splits
+       of the products would take about 31 pJ in flops and leaf clock pins.
+     - medium
+     - Each measure is priced before it lands; the folded RTL met the
+       placement bar, so no RTL measure was needed and none was priced. The
+       table by class against run 22 stands in the record, with the cell
+       count (94,758, 1,242 under the bar).
+     - revision B's energy goal on the workload at 6.1538 ns (run 25:
+       653.1 pJ); ``make power-table-b`` (``runs/power_b.rst``); the
+       sign-off's ``size`` check
+   * - P30
+     - The SRAMs' memory, write and read enables need 0.3 to 1.0 ns of
+       setup, so clocking the macros early is planned from the enables'
+       figure, not the address's.
+     - low
+     - The macros are clocked about 0.45 ns ahead of the mean; every SRAM
+       input pin is timed by class at both corners.
+     - ``make b-routed-figures`` (run 25: enables +2.732 ns of setup at the
+       slow corner, ``runs/signoff/b_run25_sram_pins.txt``)

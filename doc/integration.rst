@@ -73,6 +73,38 @@ synchronous input. Either reset can be used alone: the interface description
 says what each does. ``line_sync`` is asynchronous and must be at least two
 core cycles long.
 
+Revision B at 162.5 MHz
+-----------------------
+
+Revision B is its own set of base layers, with the same ports, pin order,
+edges, layers and supply stripes as the released revisions on a larger
+outline: a die of 1857.60 by 2604.42 um (the released die is 1831.68 by
+2566.62 um). Its TopMetal1 stripes keep the pitch of 75.6 um and the
+assumed TopMetal2 straps of the chip the same pitch of 151.2 um, so the
+sign-off's ir check is fed at the 408 crossings a net
+(``signoff/supply_feed.toml``). With that feed its own static drop is
+0.157% on VDD and 0.158% on VSS at 162.5 MHz, drawing 106.1 mW (run 25).
+
+``clk_core`` runs at 6.1538 ns. The tree's mean insertion at the slow
+corner is 1.849 ns (1.167 ns typical, 0.780 ns fast), with a clock slew of
+at most 58 ps at the typical corner; ``hclk``'s is 0.693 ns (run 25). The
+converter port registers are not near that mean: they sit on an offset
+branch of the tree and are clocked at 0.940 to 0.989 ns at the slow corner,
+0.86 to 0.91 ns ahead of the mean, so that the outputs meet 35% of the
+period from the clock pin. The converter's timing is still counted from the
+clock pin, 65% of the period outside in function:
+
+==========================  ==============  ==============  ==============  ==============
+Run 25, from the clock pin  Setup, slow     Hold, slow      Setup, fast     Hold, fast
+==========================  ==============  ==============  ==============  ==============
+``cv_drive_*`` inputs       +0.556 ns       +0.696 ns       +1.435 ns       +0.236 ns
+``cv_out_*`` outputs        +0.262 ns       +1.323 ns       +1.276 ns       +0.513 ns
+==========================  ==============  ==============  ==============  ==============
+
+A chip that times the converter against the block's mean arrival rather
+than the pin must take the branch into account: revision B's views give the
+clock-to-output and setup arcs of these ports with it.
+
 Test
 ----
 
@@ -122,7 +154,13 @@ Revision      Clock        Sign-off    Database                  Views
 Base          130 MHz      run 15      ``build/flow/final/``     ``build/views/base/``
 ECO           136.5 MHz    run 16      ``build/eco/round1/``     ``build/views/eco/``
 Metal         136.5 MHz    run 22      ``build/metal/round/``    ``build/views/metal/``
+B             162.5 MHz    run 25      ``build/b/flow/final/``   ``build/views/b/``
 ============  ===========  ==========  ========================  ======================
+
+Revision B has the metal revision's function and register map, so software
+cannot tell it from the metal revision by ``IDENTITY``; the grade is the
+board's clock. Its spare clusters are its own, 87 on the same 200 um grid,
+all tied, for a later metal-only change on its database.
 
 ``make views`` writes for each revision the GDS, the abstract LEF, Liberty
 at the slow, typical and fast corners (each from a session with only that

@@ -17,7 +17,10 @@ base revision runs its core clock at 130 MHz (7.692 ns). A timing ECO on the
 routed database then raises it to 136.5 MHz (7.326 ns) without changing the
 netlist's function. From release 1.3 a third revision, the metal revision,
 adds per-cavity missed-word flags to the 136.5 MHz database with spare cells
-and a change in metal and via layers only (section "Metal revision").
+and a change in metal and via layers only (section "Metal revision"). From
+release 1.4 a fourth revision, revision B, lays release 1.3's function out
+afresh as new base layers at 162.5 MHz (6.1538 ns), bit and cycle exact with
+the metal revision (section "Revision B: the 162.5 MHz grade").
 
 The port, register and memory-map details that a verification engineer needs
 are in the interface description (``doc/interface.rst``). This document covers
@@ -832,6 +835,119 @@ It moves no cell, removes no fill, and joins a cluster diode to any new net
 over the antenna rule. The record in ``runs/`` gives the spares used and the
 slack of the new paths.
 
+Revision B: the 162.5 MHz grade
+-------------------------------
+
+Release 1.4 adds revision B, a new set of base layers for a test stand whose
+650 MHz reference is divided by 4: ``clk_core`` at 162.5 MHz (6.1538 ns), one
+sample per cavity at 10.156 MS/s, and the 17-cycle latency from drive port
+register to output port register falls to 104.6 ns. Revision B carries
+release 1.3's function and is bit and cycle exact with the metal revision:
+the same ports and pin order, the same register map of the interface
+description (``IDENTITY`` = 0x5045_0101, ``STATUS[21:16]`` the missed-word
+flags), and the same outputs, state write-backs and register reads in the
+same cycles. ``IDENTITY[7:0]`` numbers the register map and function, not the
+grade, which is the board's clock.
+
+Sources and settings
+~~~~~~~~~~~~~~~~~~~~
+
+The base, ECO and metal revisions stay exactly as released, and ``make
+signoff`` rebuilds them bit for bit, checks their DEFs against the checksums
+of runs 15, 16 and 22 (``eco/release_1_2.sha256``, ``eco/release_1_3.sha256``)
+and then signs off revision B. Revision B's sources are a copy of the tree
+with ``eco/missed_flags.patch`` applied and the whole modules of ``rev_b/``
+laid over it (``make b-src``, into ``build/b/src``). Its own changes may touch
+no bench, case or model file: ``scripts/check_revision_changes.py`` refuses
+any file in ``rev_b/`` but its README and whole modules under ``rtl/``, and
+holds the copy's ``tb/``, ``model/`` and ``tests/cases/`` byte for byte to the
+patched tree's. Revision B needed no RTL change of its own (below), so
+``rev_b/`` holds none, and its RTL is the metal revision's patched RTL.
+
+Its constraints are ``constraints/func_b.sdc`` and ``constraints/shift_b.sdc``:
+the functional and shift constraints with ``clk_core`` at 6.1538 ns, a setup
+uncertainty of 0.18462 ns (3%), hold 0.05 ns, and crossings and asynchronous
+inputs bounded by 6.1 ns; the ports keep 65% of the period outside in
+function and 50% of the shift period in shift, counted from the clock pin.
+Its layout settings are ``flow/settings_b.tcl``, read after
+``flow/settings.tcl``: the period that repairs aim at, the tree's leads, the
+port registers' window and the outline. ``make b-TARGET`` runs any flow rule
+on the copy with them. Synthesis targets 6.1538 ns.
+
+Budgets
+~~~~~~~
+
+From the records of releases 1.2 and 1.3 (runs 15, 16 and 22), the grade
+moves these budgets:
+
+==============================  =================================  ==================================
+Path                            Released at 7.326 ns               Revision B at 6.1538 ns
+==============================  =================================  ==================================
+Register to register            about 7.0 ns of path               5.97 ns less setup, about 17%
+                                                                   shorter
+SRAM read to its register       5.1 to 5.4 ns clock to data        macros clocked about 0.45 ns
+                                                                   ahead of the mean
+Converter output                clock pin to port 0.81 ns          1.969 ns from the clock pin, so
+                                                                   the latest port register clocked
+                                                                   by 1.16 ns at the slow corner
+Energy per cycle, workload      666.3 pJ (run 22)                  692.3 pJ at most
+Cells, synthesized              91,084                             under the release bar of 96,000
+==============================  =================================  ==================================
+
+The stage schedule is that of the released revisions: the coefficient lead of
+8 cycles, the state read at ``I`` and write-back at ``I + 5``, and every stage
+count. Register paths may only get shorter inside their stages.
+
+Path classes and RTL
+~~~~~~~~~~~~~~~~~~~~
+
+The folded RTL, synthesized at 6.1538 ns and placed on a revision B
+floorplan with scan flops, clock gates, derates and uncertainty, missed with
+ideal clocks by -0.269 ns at worst (4.4% of the period): 972 endpoints in the
+SRAM read class, which the macros' early clock answers, and 5 on the output
+products at -0.055 ns, which repair after the tree closed (``make
+b-path-classes``). The plan's bar before the tree is 5% of the period, so no
+class called for an RTL change, none was made and none was priced; the
+sign-off's rtl, equiv and bench checks compare revision B with the patched
+RTL. The 6.1538 ns synthesis has 3,674 more cells than the metal revision's
+(94,758), 1,242 under the bar.
+
+Tree plan
+~~~~~~~~~
+
+The converter budget is spent from the clock pin, so the latest converter
+port register must be clocked by 1.16 ns at the slow corner. No tree tried
+on revision B's placement reached a mean arrival near 1.60 ns, which would
+keep them inside the sign-off's 500 ps window of the mean: the means came
+out at 1.85 to 2.71 ns. The converter port registers (``u_drive.port_*`` and
+``u_combiner.cv_out_*``, 104 registers) therefore run on an offset branch of
+the tree, listed with its reason under ``[[timing.offset]]`` in
+``signoff/passband_emulator_b.toml``. The tree builder builds their lead as
+skew: asked for 0.92 ns, it clocks them 0.86 to 0.91 ns ahead of a mean of
+about 1.85 ns. ``flow/tree_check.tcl`` holds the latest to 1.16 ns and the
+lead to 0.65 to 0.95 ns at the tree stage, after the tree's repair and on the
+routed design, and routing starts only once both stages pass.
+
+The branch costs the paths that the port registers launch and capture
+inside the block, not the converter: the input registers launch about
+0.9 ns early into the drive staging, and the output registers capture the
+combiner's results about 0.9 ns early. Both keep over 1 ns of setup (the
+record in ``runs/`` gives the figures), and the inputs' hold from the pins
+needs less delay than in the released revisions, whose port registers were
+clocked 0.4 ns later. The SRAMs are clocked about 0.45 ns ahead of the mean,
+which the read paths gain; their enables keep over 2.7 ns of setup and their
+inputs' hold is covered at both corners.
+
+Outline
+~~~~~~~
+
+Revision B's outline was set at its RTL freeze from the first full pass: a
+core of 1837.44 by 2581.74 um in a die of 1857.60 by 2604.42 um
+(4,837,970.6 um2, 1.402 high to 1 wide), for 52% utilization with the spares
+counted. The pins, macro column, spare grid, grid and layers follow the
+physical plan of the released revisions. The die area is a goal of revision
+B's configuration, and joins its locked limits after the release.
+
 RTL freeze
 ----------
 
@@ -841,3 +957,7 @@ the coupling rings and the once-per-transfer gates listed under Power, with
 the function unchanged on every locked test. An RTL change after freeze needs
 a reason from a report, a review finding or a failing test, and is named with
 it in the commit.
+
+Revision B's RTL is frozen at commit 4810bf9, where its first full pass
+through the whole sign-off had passed: the metal revision's patched RTL, with
+no module of its own.

@@ -20,7 +20,7 @@ CELL = re.compile(r"^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)")
 def group(name):
     """A pin or port's register group."""
     name = re.sub(r"/[A-Z_0-9]+$", "", name)              # the pin
-    name = re.sub(r"\$_[A-Za-z0-9_]+$", "", name)         # gatesyn's cell suffix
+    name = re.sub(r"\$_[A-Za-z0-9_]+$", "", name)         # the synthesized register cell suffix
     name = re.sub(r"\[[0-9]+\]", "", name)                # bit indices
     name = re.sub(r"u_engine[0-9]", "u_engine*", name)
     return name
