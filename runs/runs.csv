@@ -24,3 +24,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 23,2026-12-23,ae68b93,release 1.3 (make signoff RECORD=--release),,,,,,,,"SIGNOFF PASS with --release on all three configurations from a fresh clone in 51 minutes; base and ECO DEFs bit for bit as runs 15 and 16, metal DEF as run 22; energy 667.6, 666.1 and 666.3 pJ per cycle"
 24,2026-12-23,6214dd2,revision B first full pass (signoff),0.081,0,0.095,0,0,1560598,53.53,"folded RTL at 6.1538 ns on the released outline, converter port registers on an offset branch (lead 0.88 ns): 29 checks passed, only the record missing; 106.95 mW, 658.1 pJ per cycle; die set to 52% from it"
 25,2026-12-23,4810bf9,revision B at its RTL freeze (signed off),0.071,0,0.089,0,0,1558435,51.96,"SIGNOFF PASS at 162.5 MHz with --record; outline 1857.60 x 2604.42 um, port register lead 0.92 ns, tree mean 1.848 ns, port registers 0.940 to 0.989 ns; 106.12 mW, 653.1 pJ per cycle; 94,758 cells synthesized"
+26,2026-12-23,bac91a2,release 1.4 (make signoff RECORD=--release),,,,,,,,"SIGNOFF PASS with --release on all four configurations from a fresh clone in 84 minutes; base, ECO and metal DEFs bit for bit as runs 15, 16 and 22 (checksums checked), revision B's as run 25; energy 667.6, 666.1, 666.3 and 653.1 pJ per cycle"
