@@ -19,7 +19,7 @@ cp -r "$stages" "$work/stages"
 
 # The SRAMs stay boxes, compared at their pins.
 macros=""
-for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist; do
+for macro in ${MACROS:-RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}; do
   macros="$macros --blackbox $macro $kit/sg13g2_sram/verilog/$macro.v"
 done
 gatesyn ref --top passband_emulator --ignore-assertions --remove-port scan_out \

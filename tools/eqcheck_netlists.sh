@@ -16,7 +16,7 @@ cp "$golden" "$work/inputs/golden.v"
 cp "$candidate" "$work/inputs/candidate.v"
 
 libraries="--lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist; do
+for macro in ${MACROS:-RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}; do
   libraries="$libraries --lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
 done
 

@@ -4,7 +4,11 @@
 lassign $argv top out_dir sdc
 set sources [lrange $argv 3 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The design's memory set, from the make file; the released one by default
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(MACROS)] && $::env(MACROS) ne ""} {
+  set macros $::env(MACROS)
+}
 file mkdir $out_dir
 
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
