@@ -100,7 +100,9 @@ $(FLOW)/tree_check.pass: $(FLOW)/cts.def flow/tree_check.tcl flow/tree_report.tc
 	touch $@
 
 # Views of the routed design, and its GDS with the kit's cell and SRAM layouts
-MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+# A revision with another memory set gives its own list
+MACROS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export MACROS
 FINAL := $(FLOW)/final/$(DESIGN)
 final: $(FINAL).def
 $(FINAL).def: $(FLOW)/closure.def flow/final.tcl flow/rc.tcl flow/parasitics.tcl
@@ -299,8 +301,7 @@ clean-flow:
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-  RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/,$(addsuffix .v,$(MACROS)) \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 UNIT_TESTS := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
 SIM_OUT ?= build/sim
@@ -784,3 +785,46 @@ signoff-b-checks: $(FINAL).gds
 # Any rule above on revision B, as make b-TARGET: b-synth, b-global, b-equivalence, b-scan-shift ...
 b-%: $(B_SRC)/design.json
 	$(B_MAKE) $*
+
+# The single-engine derivative (release 1.5) at 136.5 MHz. Its sources are a copy of the tree with
+# eco/missed_flags.patch applied and the changes of se/ laid over it: whole RTL modules, patches on
+# the bench, model and case generator, its own cases and design description. Its flow runs the
+# rules above on that copy, with its own constraints and settings.
+SE ?= build/se
+SE_SRC := $(SE)/src
+SE_PERIOD := 7.326
+SE_CHANGES := $(shell find se -type f 2>/dev/null | sort)
+SE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SE_VARIABLES = FLOW=$(SE)/flow DESIGN_JSON=$(SE_SRC)/design.json MACROS="$(SE_MACROS)" FUNC_SDC=constraints/func_se.sdc \
+  SHIFT_SDC=constraints/shift_se.sdc TREE_SDC=constraints/func_se.sdc FLOW_SETTINGS=flow/settings_se.tcl \
+  SIGNOFF_CONFIG=signoff/$(DESIGN)_se.toml SIM_OUT=$(SE)/sim
+SE_MAKE = $(MAKE) --no-print-directory $(SE_VARIABLES)
+
+.PHONY: se-src se-changes-test
+se-src: $(SE_SRC)/design.json
+$(SE_SRC)/design.json: $(METAL_PATCH) design.json $(RTL) tb/passband_emulator_tb.sv $(wildcard model/*.py) $(CASE_FILES) \
+    $(SE_CHANGES) scripts/relocate_design.py scripts/check_derivative_changes.py flow/settings_se.tcl constraints/func_se.sdc constraints/shift_se.sdc
+	rm -rf $(SE)/patched $(SE_SRC) && mkdir -p $(SE)/patched/tests
+	cp -r rtl tb model design.json $(SE)/patched/
+	cp -r tests/cases $(SE)/patched/tests/
+	rm -f $(SE)/patched/tb/pending
+	patch -d $(SE)/patched -p1 -s --no-backup-if-mismatch < $(METAL_PATCH)
+	python3 scripts/check_derivative_changes.py --changes se --patched $(SE)/patched --derivative $(SE_SRC) --apply
+	python3 scripts/relocate_design.py $(SE_SRC) --period $(SE_PERIOD) --flow-config flow/settings_se.tcl \
+	  --sdc constraints/func_se.sdc constraints/shift_se.sdc
+
+# The check that the derivative's changes are only its own modules, patches and cases, seen to fail
+# on bad inputs
+se-changes-test:
+	tests/derivative_changes_bad_input.sh
+
+# The derivative's lock, design and bench, and with coverage and mutants, on its copy of the tree
+.PHONY: se-bench se-bench-check
+se-bench: $(SE_SRC)/design.json
+	signoff run signoff/$(DESIGN)_se.toml -D se=$(SE) --only lock,design,bench --out $(SE)/signoff_bench
+se-bench-check: $(SE_SRC)/design.json
+	signoff run signoff/$(DESIGN)_se.toml -D se=$(SE) --only lock,design,bench,coverage,mutants --out build/signoff/se_bench
+
+# Any rule above on the derivative, as make se-TARGET: se-synth, se-units, se-global, se-path-classes ...
+se-%: $(SE_SRC)/design.json
+	$(SE_MAKE) $*

@@ -948,6 +948,193 @@ counted. The pins, macro column, spare grid, grid and layers follow the
 physical plan of the released revisions. The die area is a goal of revision
 B's configuration, and joins its locked limits after the release.
 
+Single-engine derivative
+------------------------
+
+Release 1.5 adds a derivative block, ``passband_emulator_se``: the core with
+one mode engine, which the requirements allow, laid out at 136.5 MHz
+(7.326 ns, 650 MHz x 21/100) from its first synthesis. With one engine the
+frame is 32 cycles, one sample per cavity at 4.27 MS/s, and the latency is
+at most 32 cycles. The derivative carries release 1.3's function, the
+missed-word flags included, with the same ports, pin order and register
+map. For the same drive words, register writes and line pulses placed in
+the same frames it gives the same probe and reflected words, state
+write-backs and register read data as the metal revision, sample for
+sample; only the cycles differ. ``IDENTITY`` tells it apart (interface
+description, section "Register map"). Its top module keeps the name
+``passband_emulator``, its clocks ``clk_core`` and ``hclk``, its modes
+``func`` and ``shift``, and its 17 scan chains' ports.
+
+Sources
+~~~~~~~
+
+The released revisions stay exactly as they are. The derivative's sources
+are a copy of the tree with ``eco/missed_flags.patch`` applied, with the
+changes of ``se/`` laid over it (``make se-src``, into ``build/se/src``):
+
+* whole RTL modules in ``se/rtl/``: the mode engine with 24 slots and its
+  sequencer (``mode_engine``), the drive staging with its 32-cycle frame
+  counter, run start and cancel (``drive_staging``), the mechanical unit's
+  run timing (``mechanical_detuning``), the output combiner, which adds two
+  pair sums of one engine (``output_combiner``), the coefficient loader's
+  address map (``coefficient_loader``), a wrapper for
+  RM_IHPSG13_1P_512x64_c2_bm_bist (``sram_1p_512x64``, new), the register
+  file's ``IDENTITY`` (``register_file``) and the top with seven macros
+  (``passband_emulator``). Every other unit (AHB bridge, synchronizers,
+  clock gates, partial products, squarer, the other wrappers) is the
+  released file;
+* patches on the patched tree's bench, model and case generator
+  (``se/patches/``) that change only the frame, the schedule and
+  ``IDENTITY``, each hunk with its reason in a comment that it adds. Every
+  check of the released bench stays;
+* its cases (``se/cases/``), written by the derivative's model and
+  generator, and its design description (``se/design.json``).
+
+``scripts/check_derivative_changes.py`` applies them and refuses anything
+else (``make se-changes-test`` shows it failing on bad inputs).
+
+Frame and schedule
+~~~~~~~~~~~~~~~~~~
+
+A frame is 32 core cycles. The converter sends the six drive words of a
+frame as before, cavity ``c`` in frame cycle ``c``, and frame cycle 0 is the
+cycle in which the cavity 0 word is in the drive port register. The frame
+counter runs from 0 to 31.
+
+The one engine holds all 24 modes. Slot ``s = 4c + mode`` belongs to cavity
+``c`` and mode ``mode`` (0 is the pi mode). In every frame the engine issues
+slot ``s`` in frame cycle ``s + 1``, so cavity ``c`` issues in frame cycles
+``4c + 1`` to ``4c + 4``. The 24 issues form a run, and ``I0`` (frame cycle
+1) is its first issue. Each slot keeps the released stages of section
+"Pipeline and latency": coefficient read at ``I - 8``, capture at ``I - 7``,
+rotation from ``I - 6``, state read at ``I``, write-back at ``I + 5``, output
+products at ``I + 5`` and ``I + 6`` and the output register at ``I + 10``.
+
+The engine sums the products of a cavity's modes 0 and 1 into one pair sum
+after slot ``4c + 1``, and of modes 2 and 3 into a second after slot
+``4c + 3``. The combiner holds the first, adds the second and the rounding
+half two cycles later, and rounds and saturates the 36-bit sum once, as
+section "Outputs" writes. The output register of cavity ``c`` therefore
+loads in frame cycle ``4c + 14``: if the cavity's drive word is loaded into
+the drive port register at clock edge ``t``, its output is loaded at edge
+``t + 14 + 3c``, 14 cycles for cavity 0 and 29 for cavity 5, against the
+limit of 32. The outputs of a frame leave on every fourth cycle. A slot's
+state is read at ``I`` and written at ``I + 5``, 27 cycles before the next
+read of that slot.
+
+Run start and cancel
+~~~~~~~~~~~~~~~~~~~~
+
+The rules of section "Drive words and frame lock" hold with the 32-cycle
+frame. The run of a locked frame is scheduled in frame cycle 23, so that its
+prefetch starts at ``I0 - 8`` of the next frame, and a word is taken for
+cavity ``c`` in frame cycle ``c`` of a frame with a run scheduled. A relock
+in frame cycles 1 to 5 ends the run early, so that the entries and flags of
+cavities ``k`` to 5 are cleared and set; a relock in frame cycles 6 to 23
+meets no scheduled run; a relock in frame cycles 24 to 31 cancels the run
+whose prefetch has started and whose first issue has not. A run in progress
+issues all of its remaining slots. The frame that begins with the locking or
+relocking word is not a sample, and a relock costs one or two frames.
+
+Run timing
+~~~~~~~~~~
+
+With the released times on the four-slot spacing, cavity 5 would take its
+``T(5)`` in the cycle in which the mechanical unit stores the new one, one
+run early. The derivative's table for the 32-cycle frame keeps every value
+that a run sees as released:
+
+=================== =====================================================
+Cycle               Event
+=================== =====================================================
+``I0 - 8``          Prefetch start. The active set is latched for the run.
+``I0 + s - 8``      Coefficient read for slot ``s`` (0 to 23).
+``I0``              ``phi`` takes its new value (zero if a line-sync edge is
+                    pending, else ``phi + LINE_STEP``) and the pending edge
+                    is cleared. The microphonics reads follow, at ``I0`` and
+                    ``I0 + 1``.
+``I0 + 1`` to       The three resonance steps of the run, with the powers
+``I0 + 18``         stored by the previous run, as released.
+``I0 + 4c - 7``     The engine takes ``T(c)`` for the cavity's four slots.
+                    It holds the value stored by the previous run.
+``I0 + 4c + 5``     The engine writes back the pi mode (slot ``4c``) of
+                    cavity ``c``. Only mode 0 feeds the power tap. The new
+                    power ``P(c)``, stored three cycles later, is used by
+                    the next run's steps.
+``I0 + 7 + c``      ``T(c)`` of this run is stored for the next run, for
+(``c`` = 0 to 4)    cavities 0 to 4, as released.
+``I0 + 15``         ``T(5)`` of this run, formed at ``I0 + 12`` as released,
+                    is stored for the next run from a holding register.
+=================== =====================================================
+
+A store of ``T(c)`` is safe from ``I0 + 4c - 6`` to ``I0 + 4c + 24``: after
+this run's take and before the next run's. ``I0 + 7 + c`` lies inside for
+cavities 0 to 4; for cavity 5 the window opens at ``I0 + 14``, after the
+released ``I0 + 12``, so ``T(5)`` waits in its holding register. The steps
+read the powers at ``I0 + 1``, ``I0 + 3`` (the copy for the third step) and
+``I0 + 6``, before the earliest new power at ``I0 + 8``, and the previous
+run's last power, ``P(5)``, is stored at ``I0 - 4``.
+
+A rising edge at ``line_sync`` that occurs at least four core cycles before a
+run's ``I0`` is taken at that run, as released, so an edge by frame cycle 29
+reaches the next frame's run.
+
+Memories
+~~~~~~~~
+
+============  =================================  ===============================================
+Instances     Macro                              Use
+============  =================================  ===============================================
+2             RM_IHPSG13_2P_256x32_c2_bm_bist    state I and state Q of the 24 slots,
+                                                 address = slot
+2             RM_IHPSG13_1P_512x64_c2_bm_bist    coefficient words A and B, address =
+                                                 ``{set, slot}``: 16 sets of 32 slots, 24 used
+3             RM_IHPSG13_1P_256x32_c2_bm_bist    microphonics, two cavities per macro, as
+                                                 released
+============  =================================  ===============================================
+
+The requirements' list of eleven macros is the core's, and the released
+revisions keep it; this is the derivative's own memory set. The seven
+macros take 641,200 um2, against 906,254 um2 for the eleven. The new wrapper
+``sram_1p_512x64`` is ``sram_1p_256x64`` with a nine-bit address: it ties
+``A_DLY`` to 1, holds the BIST inputs inactive, gives the engine priority,
+writes one 32-bit half with the bit mask, and asserts in simulation that the
+engine and the loader never meet on the macro.
+
+Access in a 32-cycle frame:
+
+==================  =====================================  =====================================
+Macro               Engine                                 Loader or read-back
+==================  =====================================  =====================================
+State, port A       reads at ``I``, frame cycles 1 to 24   read-back in frame cycles 25 to 31
+                                                           and 0, and not while port B writes
+                                                           the same slot
+State, port B       writes at ``I + 5``, frame cycles 6
+                    to 29
+Coefficient A, B    reads at ``I - 8``, frame cycles 25    frame cycles 17 to 24, so an access
+                    to 31 and 0 to 16                      waits at most 32 core cycles
+Microphonics        reads at ``I0`` and ``I0 + 1``         every other cycle
+==================  =====================================  =====================================
+
+Address map
+~~~~~~~~~~~
+
+The AHB windows keep the interface description's layout, so software
+written for the core runs unchanged. An address of engine ``e``, slot ``m``
+reaches the one engine's slot ``s = 4 (m / 2) + 2e + (m mod 2)``, which is
+mode ``2e + (m mod 2)`` of cavity ``m / 2`` in both blocks:
+
+* coefficient entry ``{set, m}`` of engine ``e`` (``m`` from 0 to 15) is
+  the word at address ``{set, s}`` of macro A or B, where ``s`` runs from 0
+  to 31 (slots 24 to 31 are stored and read back but not used);
+* state read-back of engine ``e``, slot ``m`` reads state address ``s``
+  modulo 256. Slots 12 to 255 read back undefined, as released.
+
+``IDENTITY`` reads 0x5045_0201: ``IDENTITY[15:8]``, the configuration, is
+0x02 for the single-engine derivative and 0x01 for the two-engine core, and
+``IDENTITY[7:0]`` = 0x01 numbers the register map and function, as in the
+metal revision.
+
 RTL freeze
 ----------
 
