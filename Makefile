@@ -710,10 +710,11 @@ b-changes-test:
 # Failing setup endpoints of a placed or routed stage by path class, at the slow corner in function:
 # make b-path-classes CLASS_STAGE=detail (placement, ideal clocks) or cts (tree built)
 CLASS_STAGE ?= detail
+CLASS_SLACK_MAX ?= 0.0
 .PHONY: path-classes path-classes-test
 path-classes: $(FLOW)/$(CLASS_STAGE).def flow/path_classes.tcl scripts/path_classes.py
 	@mkdir -p $(FLOW)/classes
-	FLOW_OUT=$(FLOW) CLASS_DB=$(FLOW)/$(CLASS_STAGE).odb CLASS_SDC=$(FUNC_SDC) CLASS_REPORT=$(FLOW)/classes/$(CLASS_STAGE).rpt \
+	FLOW_OUT=$(FLOW) CLASS_DB=$(FLOW)/$(CLASS_STAGE).odb CLASS_SDC=$(FUNC_SDC) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) CLASS_REPORT=$(FLOW)/classes/$(CLASS_STAGE).rpt \
 	  CLASS_TREE=$(if $(filter detail global,$(CLASS_STAGE)),0,1) FLOW_THREADS=$(THREADS) $(LAYOUT) flow/path_classes.tcl \
 	  > $(FLOW)/classes/$(CLASS_STAGE).log 2>&1 || (tail -20 $(FLOW)/classes/$(CLASS_STAGE).log; false)
 	grep -E '^(wns|tns)' $(FLOW)/classes/$(CLASS_STAGE).log
@@ -817,6 +818,16 @@ $(SE_SRC)/design.json: $(METAL_PATCH) design.json $(RTL) tb/passband_emulator_tb
 # on bad inputs
 se-changes-test:
 	tests/derivative_changes_bad_input.sh
+
+# The derivative's model against the released one on every case's stimuli, seen to fail on bad
+# inputs, and its committed cases against what its generator writes today
+.PHONY: se-model-check se-model-test se-cases-check
+se-model-check: $(SE_SRC)/design.json
+	python3 scripts/check_derivative_model.py --released $(SE)/patched --derivative $(SE_SRC)
+se-model-test: $(SE_SRC)/design.json
+	tests/derivative_model_bad_input.sh $(SE)/patched $(SE_SRC)
+se-cases-check: $(SE_SRC)/design.json
+	python3 scripts/check_derivative_cases.py --derivative $(SE_SRC) --cases se/cases
 
 # The derivative's lock, design and bench, and with coverage and mutants, on its copy of the tree
 .PHONY: se-bench se-bench-check

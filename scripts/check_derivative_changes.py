@@ -63,7 +63,7 @@ def patch_faults(name, text):
 
 
 def apply_patch(path, root):
-    result = subprocess.run(["patch", "-d", str(root), "-p1", "-s", "--no-backup-if-mismatch", "-f", "-i",
+    result = subprocess.run(["patch", "-d", str(root), "-p1", "-s", "--no-backup-if-mismatch", "--fuzz=0", "-f", "-i",
                              str(path.resolve())], capture_output=True, text=True)
     if result.returncode != 0:
         return [f"patches/{path.name} does not apply: {(result.stdout + result.stderr).strip()[:200]}"]
