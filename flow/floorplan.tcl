@@ -74,12 +74,24 @@ set channel [snap [expr {$free / $sandwich_count}] $row_height down]
 if {$channel < $channel_height} {
   error "the column leaves channels of [format %.1f $channel] um"
 }
+set bottom $margin_y
+
+# A column of fixed channels (column_channel) stands at the north end of the east edge, and the
+# field below it takes the full width of the core.
+if {[info exists column_channel]} {
+  set channel [snap $column_channel $row_height down]
+  set column_height [expr {$stack + $sandwich_count * $channel + ($sandwich_count - 1) * ($back_gap + $row_height)}]
+  set bottom [expr {$margin_y + [snap [expr {$core_top - $column_height - $margin_y}] $row_height down]}]
+  if {$bottom < $margin_y} {
+    error "the column of [format %.1f $column_height] um overruns the core"
+  }
+  puts [format "floorplan: column from y %.2f, %.2f um high" $bottom [expr {$core_top - $bottom}]]
+}
 
 set placed {}
 set channels {}
 set mouths {}
 set gaps {}
-set bottom $margin_y
 set position 0
 foreach sandwich $macro_column {
   lassign $sandwich below above
@@ -153,6 +165,10 @@ proc port_names {patterns} {
   lmap port [get_ports $patterns] {get_full_name $port}
 }
 set middle [expr {($core_top + $margin_y) / 2.0}]
+# A layout with its engine off the middle of the west edge centres the converter pins on it.
+if {[info exists west_center]} {
+  set middle [expr {$margin_y + $west_center}]
+}
 set_io_pin_constraint -pin_names [port_names $west_pins] \
   -region left:[expr {$middle - $west_span / 2}]-[expr {$middle + $west_span / 2}]
 set_io_pin_constraint -pin_names [port_names $north_pins] -region top:$margin_x-[expr {$margin_x + $north_span}]

@@ -19,6 +19,8 @@ if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
 }
 report_wns
 report_tns
-report_checks -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 \
+# CLASS_SLACK_MAX above zero lists the classes that pass by less, as well.
+set slack_max [expr {[info exists ::env(CLASS_SLACK_MAX)] ? $::env(CLASS_SLACK_MAX) : 0.0}]
+report_checks -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max \
   -format full -digits 3 > $::env(CLASS_REPORT)
 puts "classes: report written"
