@@ -711,14 +711,24 @@ b-changes-test:
 # make b-path-classes CLASS_STAGE=detail (placement, ideal clocks) or cts (tree built)
 CLASS_STAGE ?= detail
 CLASS_SLACK_MAX ?= 0.0
+CLASS_SRAM_LEAD ?= 0
+# A tag keeps a what-if's report apart from the stage's own
+CLASS_TAG ?=
 .PHONY: path-classes path-classes-test
 path-classes: $(FLOW)/$(CLASS_STAGE).def flow/path_classes.tcl scripts/path_classes.py
 	@mkdir -p $(FLOW)/classes
-	FLOW_OUT=$(FLOW) CLASS_DB=$(FLOW)/$(CLASS_STAGE).odb CLASS_SDC=$(FUNC_SDC) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) CLASS_REPORT=$(FLOW)/classes/$(CLASS_STAGE).rpt \
+	FLOW_OUT=$(FLOW) CLASS_DB=$(FLOW)/$(CLASS_STAGE).odb CLASS_SDC=$(FUNC_SDC) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) CLASS_SRAM_LEAD=$(CLASS_SRAM_LEAD) CLASS_REPORT=$(FLOW)/classes/$(CLASS_STAGE)$(CLASS_TAG).rpt \
 	  CLASS_TREE=$(if $(filter detail global,$(CLASS_STAGE)),0,1) FLOW_THREADS=$(THREADS) $(LAYOUT) flow/path_classes.tcl \
-	  > $(FLOW)/classes/$(CLASS_STAGE).log 2>&1 || (tail -20 $(FLOW)/classes/$(CLASS_STAGE).log; false)
-	grep -E '^(wns|tns)' $(FLOW)/classes/$(CLASS_STAGE).log
-	python3 scripts/path_classes.py $(FLOW)/classes/$(CLASS_STAGE).rpt --label "$(FLOW), $(CLASS_STAGE) stage" | tee $(FLOW)/classes/$(CLASS_STAGE).txt
+	  > $(FLOW)/classes/$(CLASS_STAGE)$(CLASS_TAG).log 2>&1 || (tail -20 $(FLOW)/classes/$(CLASS_STAGE)$(CLASS_TAG).log; false)
+	grep -E '^(wns|tns)' $(FLOW)/classes/$(CLASS_STAGE)$(CLASS_TAG).log
+	python3 scripts/path_classes.py $(FLOW)/classes/$(CLASS_STAGE)$(CLASS_TAG).rpt --label "$(FLOW), $(CLASS_STAGE) stage$(CLASS_TAG)" --slack-max $(CLASS_SLACK_MAX) | tee $(FLOW)/classes/$(CLASS_STAGE)$(CLASS_TAG).txt
+# Placement density by floorplan region and as a map, of the global (default) or detailed placement
+DENSITY_STAGE ?= global
+.PHONY: density-map
+density-map: $(FLOW)/$(DENSITY_STAGE).def scripts/density_map.py
+	python3 scripts/density_map.py --def $(FLOW)/$(DENSITY_STAGE).def --macro-masters $(MACROS) \
+	  --png $(FLOW)/density_$(DENSITY_STAGE).png --label "$(FLOW), $(DENSITY_STAGE) stage" | tee $(FLOW)/density_$(DENSITY_STAGE).txt
+
 path-classes-test:
 	tests/path_classes_bad_input.sh
 

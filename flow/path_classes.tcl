@@ -10,6 +10,12 @@ if {[info exists ::env(CLASS_TREE)] && $::env(CLASS_TREE)} {
   set clock_tree_built 1
 }
 read_sdc $::env(CLASS_SDC)
+# CLASS_SRAM_LEAD times a placement with ideal clocks as if the SRAMs were clocked that much early.
+if {[info exists ::env(CLASS_SRAM_LEAD)] && $::env(CLASS_SRAM_LEAD) > 0} {
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK || name == B_CLK"]
+  set_clock_latency [expr {-$::env(CLASS_SRAM_LEAD)}] $sram_clock_pins
+  puts "classes: SRAM clock pins [llength $sram_clock_pins] clocked $::env(CLASS_SRAM_LEAD) ns early"
+}
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
   source flow/rc.tcl
   read_spef -corner slow $::env(CLASS_SPEF)

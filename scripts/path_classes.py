@@ -53,6 +53,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--label", required=True, help="the run and stage that the report comes from")
     parser.add_argument("--top", type=int, default=25, help="classes listed")
+    parser.add_argument("--slack-max", type=float, default=0.0, help="the report's slack bound, when above zero")
     args = parser.parse_args()
     paths = read_paths(args.report)
     if not paths:
@@ -71,9 +72,12 @@ def main():
         delay = path["cells"][-1][0] - path["cells"][0][0]
         classes[(group(path["start"]), group(path["end"]))].append((path["slack"], depth, delay))
     rows = sorted(classes.items(), key=lambda item: min(s for s, _, _ in item[1]))
-    print(f"Failing setup endpoints by class: {args.label}")
-    print(f"{len(paths)} endpoints in {len(classes)} classes; total negative slack "
-          f"{sum(p['slack'] for p in paths):.2f} ns\n")
+    if args.slack_max > 0:
+        print(f"Setup endpoints below {args.slack_max:g} ns of slack by class: {args.label}")
+    else:
+        print(f"Failing setup endpoints by class: {args.label}")
+    negative = sum(min(p["slack"], 0.0) for p in paths)
+    print(f"{len(paths)} endpoints in {len(classes)} classes; total negative slack {negative:.2f} ns\n")
     print(f"{'start group':44} {'end group':44} {'ends':>5} {'worst':>7} {'depth':>5} {'delay':>6}")
     for (start, end), items in rows[:args.top]:
         worst = min(items)
