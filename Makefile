@@ -724,7 +724,9 @@ path-classes: $(FLOW)/$(CLASS_STAGE).def flow/path_classes.tcl scripts/path_clas
 	python3 scripts/path_classes.py $(FLOW)/classes/$(CLASS_STAGE)$(CLASS_TAG).rpt --label "$(FLOW), $(CLASS_STAGE) stage$(CLASS_TAG)" --slack-max $(CLASS_SLACK_MAX) | tee $(FLOW)/classes/$(CLASS_STAGE)$(CLASS_TAG).txt
 # Placement density by floorplan region and as a map, of the global (default) or detailed placement
 DENSITY_STAGE ?= global
-.PHONY: density-map
+.PHONY: density-map density-map-test
+density-map-test:
+	tests/density_map_bad_input.sh
 density-map: $(FLOW)/$(DENSITY_STAGE).def scripts/density_map.py
 	python3 scripts/density_map.py --def $(FLOW)/$(DENSITY_STAGE).def --macro-masters $(MACROS) \
 	  --png $(FLOW)/density_$(DENSITY_STAGE).png --label "$(FLOW), $(DENSITY_STAGE) stage" | tee $(FLOW)/density_$(DENSITY_STAGE).txt

@@ -97,8 +97,9 @@ word at ``+12`` is not mapped.
 ``STATUS.relocks`` counts the phase changes after the first lock. Both clear
 when ``run`` is cleared.
 
-The block has three revisions with one register map. They differ only in
-``IDENTITY[7:0]``, the metal revision number, and in ``STATUS.missed``:
+The block has four revisions and a derivative with one register map. They
+differ only in ``IDENTITY``, whose low byte numbers the register map and
+function, and in ``STATUS.missed``:
 
 ==============  ============  ======================  ==================================
 Revision        Clock         ``IDENTITY``            ``STATUS[21:16]``
@@ -106,7 +107,12 @@ Revision        Clock         ``IDENTITY``            ``STATUS[21:16]``
 Base            130 MHz       0x5045_0100             reads 0
 Timing ECO      136.5 MHz     0x5045_0100             reads 0
 Metal           136.5 MHz     0x5045_0101             ``missed``
+Revision B      162.5 MHz     0x5045_0101             ``missed``
+Derivative      136.5 MHz     0x5045_0201             ``missed``
 ==============  ============  ======================  ==================================
+
+``IDENTITY[15:8]`` is the configuration: 0x01 for the two-engine core and
+0x02 for the single-engine derivative (section "Single-engine derivative").
 
 In the metal revision, ``STATUS.missed`` bit ``16 + c`` is a sticky flag that
 is set when a run drives cavity ``c`` with zero in place of a drive word:
@@ -226,3 +232,41 @@ First access after a reset
     A rising edge at least four core cycles before a run's first issue
     resets the microphonics phase for that run. A pulse must be at least two
     core cycles long.
+
+Single-engine derivative
+------------------------
+
+The single-engine derivative has the core's ports, pin order, register map,
+memory windows and AHB behaviour, and the metal revision's function. Its one
+engine needs a frame of 32 cycles, so everything that counts cycles of the
+frame changes. For the same drive words, register writes and line pulses in
+the same frames it gives the same outputs and register read data as the
+metal revision. The figures that differ:
+
+===================================  ===========================  ===========================
+Item                                 Core (metal revision)        Derivative
+===================================  ===========================  ===========================
+``clk_core``                         7.326 ns                     7.326 ns
+Frame                                16 cycles                    32 cycles
+Sample rate                          8.53 MS/s                    4.27 MS/s
+Drive words                          cavity ``c`` in frame        cavity ``c`` in frame
+                                     cycle ``c``                  cycle ``c``
+Output of cavity ``c``, drive word   ``t + 12 + c``               ``t + 14 + 3c``
+loaded at edge ``t``
+Outputs of a frame                   every second cycle           every fourth cycle
+Latency, cavity 5                    17 cycles                    29 cycles
+Relock that cancels a run            frame cycles 8 to 15         frame cycles 24 to 31
+Line-sync edge taken at a run        by frame cycle 13 before it  by frame cycle 29 before it
+Coefficient access by the loader     frame cycles 5 to 8,         frame cycles 17 to 24,
+                                     at most 16 core cycles       at most 32 core cycles
+State read-back                      frame cycles 13 to 15 and 0  frame cycles 25 to 31 and 0
+``IDENTITY``                         0x5045_0101                  0x5045_0201
+===================================  ===========================  ===========================
+
+A write to ``CONTROL.set`` is still taken at a prefetch start, within two
+frames of the write's OKAY, and a relock still costs one or two frames. In
+the memory windows, engine ``e``, slot ``m`` is the mode ``2e + (m mod 2)``
+of cavity ``m / 2`` in both blocks. The derivative stores it in its one
+engine's slot ``4 (m / 2) + 2e + (m mod 2)``, which software never sees.
+Coefficient slots 12 to 15 of each set are stored and read back as in the
+core.

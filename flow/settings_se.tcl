@@ -28,3 +28,6 @@ set port_register_window {-0.5 0.5}
 # for 52% utilization by scripts/outline.py
 set core_width 1472.16
 set core_height 2067.66
+
+# The tree check times the one engine's registers.
+set tree_check_engines {engine u_engine}

@@ -38,8 +38,13 @@ proc worst_setup {args} {
 }
 set results [dict create]
 dict set results converter_outputs [worst_setup -to $converter_outputs]
-dict set results engine0 [worst_setup -to [get_pins u_engine0.*/D]]
-dict set results engine1 [worst_setup -to [get_pins u_engine1.*/D]]
+# Engines by instance, {label instance ...}; the derivative has one
+if {![info exists tree_check_engines]} {
+  set tree_check_engines {engine0 u_engine0 engine1 u_engine1}
+}
+foreach {label instance} $tree_check_engines {
+  dict set results $label [worst_setup -to [get_pins $instance.*/D]]
+}
 dict set results state_write [worst_setup -to [get_pins u_state_*.write_data_pin*/D]]
 dict set results all [worst_setup]
 dict for {name result} $results {
