@@ -822,7 +822,7 @@ $(SE_SRC)/design.json: $(METAL_PATCH) design.json $(RTL) tb/passband_emulator_tb
 	cp -r tests/cases $(SE)/patched/tests/
 	rm -f $(SE)/patched/tb/pending
 	patch -d $(SE)/patched -p1 -s --no-backup-if-mismatch < $(METAL_PATCH)
-	python3 scripts/check_derivative_changes.py --changes se --patched $(SE)/patched --derivative $(SE_SRC) --apply
+	python3 scripts/check_derivative_changes.py --changes se --patched $(SE)/patched --derivative $(SE_SRC) --period $(SE_PERIOD) --apply
 	python3 scripts/relocate_design.py $(SE_SRC) --period $(SE_PERIOD) --flow-config flow/settings_se.tcl \
 	  --sdc constraints/func_se.sdc constraints/shift_se.sdc
 

@@ -70,7 +70,7 @@ def apply_patch(path, root):
     return []
 
 
-def design_faults(own, patched):
+def design_faults(own, patched, period):
     faults = []
     for key in sorted(set(own) | set(patched)):
         if key in OWN_KEYS or key == "bench":
@@ -91,9 +91,17 @@ def design_faults(own, patched):
     for key in sorted(set(bench) | set(patched_bench)):
         if key not in OWN_BENCH_KEYS and bench.get(key) != patched_bench.get(key):
             faults.append(f"design.json's bench differs from the patched tree's in '{key}'")
+    # Every run takes the derivative's clock unless it names one, so a released run at that clock
+    # is the run without a period
+    def plain(run):
+        return " ".join(word for word in run.split() if word != f"+period_ns={period:g}")
+
     runs = bench.get("plusargs", [])
+    plain_runs = [plain(run) for run in runs]
+    if len(set(plain_runs)) != len(plain_runs):
+        faults.append("design.json lists a bench run twice")
     for run in patched_bench["plusargs"]:
-        if run not in runs:
+        if plain(run) not in plain_runs:
             faults.append(f"design.json drops the released bench run '{run}'")
     for case in sorted(NEW_CASES):
         if not any(f"+case={case}" in run for run in runs):
@@ -106,6 +114,7 @@ def main():
     parser.add_argument("--changes", required=True, help="the derivative's own changes")
     parser.add_argument("--patched", required=True, help="the tree with the flag patch applied")
     parser.add_argument("--derivative", required=True, help="the derivative's copy of the patched tree")
+    parser.add_argument("--period", type=float, required=True, help="the derivative's core clock period in ns")
     parser.add_argument("--apply", action="store_true", help="build the derivative's copy first")
     args = parser.parse_args()
     changes, patched, derivative = Path(args.changes), Path(args.patched), Path(args.derivative)
@@ -154,7 +163,7 @@ def main():
     else:
         try:
             own_design = json.loads(design_path.read_text())
-            faults.extend(design_faults(own_design, json.loads((patched / "design.json").read_text())))
+            faults.extend(design_faults(own_design, json.loads((patched / "design.json").read_text()), args.period))
         except (json.JSONDecodeError, KeyError, TypeError) as error:
             faults.append(f"design.json cannot be read: {error}")
 

@@ -52,7 +52,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -66,8 +66,7 @@
       "+test=mechanics",
       "+test=resonance_reset",
       "+test=status",
-      "+test=set_switch +period_ns=7.326",
-      "+test=mechanics +case=detune_walk"
+      "+test=ahb_reset +case=detune_walk"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,7 +17,7 @@ run_case() {
   mkdir -p "$dir"
   cp -r "$root/se" "$dir/changes"
   (cd "$dir/changes" && eval "$setup")
-  python3 "$check" --changes "$dir/changes" --patched "$patched" --derivative "$dir/derivative" --apply > "$dir.log" 2>&1
+  python3 "$check" --changes "$dir/changes" --patched "$patched" --derivative "$dir/derivative" --period 7.326 --apply > "$dir.log" 2>&1
 }
 
 # check_only NAME SETUP: the good changes applied, then the derivative's copy edited and checked
@@ -25,9 +25,9 @@ check_only() {
   local name=$1 setup=$2
   local dir="$scratch/$name"
   mkdir -p "$dir"
-  python3 "$check" --changes "$root/se" --patched "$patched" --derivative "$dir/derivative" --apply > "$dir.log" 2>&1
+  python3 "$check" --changes "$root/se" --patched "$patched" --derivative "$dir/derivative" --period 7.326 --apply > "$dir.log" 2>&1
   (cd "$dir/derivative" && eval "$setup")
-  python3 "$check" --changes "$root/se" --patched "$patched" --derivative "$dir/derivative" > "$dir.log" 2>&1
+  python3 "$check" --changes "$root/se" --patched "$patched" --derivative "$dir/derivative" --period 7.326 > "$dir.log" 2>&1
 }
 
 if ! run_case good ":"; then
@@ -69,6 +69,8 @@ expect_failure run_case stray_case "cp -r cases/relock cases/relock_copy" "cases
 expect_failure run_case case_file_missing "rm cases/workload/states.hex" "cases/workload holds"
 # Design description
 expect_failure run_case dropped_run "python3 -c \"import json; d=json.load(open('design.json')); d['bench']['plusargs'].pop(0); open('design.json','w').write(json.dumps(d))\"" "drops the released bench run"
+expect_failure run_case twice "python3 -c \"import json; d=json.load(open('design.json')); d['bench']['plusargs'].append('+test=workload +period_ns=7.326'); open('design.json','w').write(json.dumps(d))\"" "lists a bench run twice"
+expect_failure run_case other_period_run "python3 -c \"import json; d=json.load(open('design.json')); d['bench']['plusargs']=[r for r in d['bench']['plusargs'] if r!='+test=set_switch']; open('design.json','w').write(json.dumps(d))\"" "drops the released bench run '\\+test=set_switch'"
 expect_failure run_case old_wrapper "sed -i 's#rtl/sram_1p_512x64.sv#rtl/sram_1p_256x64.sv#' design.json" "RTL list is not"
 expect_failure run_case other_macro "sed -i 's#RM_IHPSG13_1P_512x64_c2_bm_bist#RM_IHPSG13_1P_256x64_c2_bm_bist#' design.json" "macros are not"
 expect_failure run_case other_model "sed -i 's#model/passband_model.py#model/other.py#' design.json" "differs from the patched tree's in 'model'"
