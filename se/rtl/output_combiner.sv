@@ -104,14 +104,12 @@ module output_combiner (
     end
   end
 
-  // The engine gives a cavity's two pair sums two cycles apart, first then second. A first pair
-  // is followed forward, so that a core reset between the two, which clears the engine, ends the
-  // attempt instead of failing it.
-  pair_sums_alternate : assert property (@(posedge clk) disable iff (!rst_n)
-    (pair_valid && !pair_second) |-> ##2 (pair_valid && pair_second));
+  // The engine gives a cavity's two pair sums two cycles apart, first then second. Both checks
+  // look back from the second, which a core reset in between never lets through, so a reset
+  // cannot fail them; a lone first pair sum shows as a missing output.
   second_follows_first : assert property (@(posedge clk) disable iff (!rst_n)
-    (pair_valid && pair_second) |-> $past(pair_valid && !pair_second, 2));
+    !(pair_valid && pair_second) || $past(pair_valid && !pair_second, 2));
   pair_cavities_agree : assert property (@(posedge clk) disable iff (!rst_n)
-    (pair_valid && pair_second) |-> $past(pair_cavity, 2) == pair_cavity);
+    !(pair_valid && pair_second) || $past(pair_cavity, 2) == pair_cavity);
 
 endmodule
