@@ -37,10 +37,11 @@ at 130 MHz and 8.53 MS/s at 136.5 MHz.
 There are two mode engines. Engine 0 holds modes 0 (pi) and 1 of every cavity,
 engine 1 holds modes 2 and 3. Each engine owns 12 slots, numbered so that slot
 ``m`` belongs to cavity ``m / 2`` and to mode ``2e + (m mod 2)`` of engine
-``e``. The number of engines is fixed at two. A single engine would need a
-32-cycle frame and about 29 cycles of latency, which the specification's frame
-and latency limits (16 and 20 cycles) do not allow, so the design has no
-``ENGINES`` parameter.
+``e``. The core's number of engines is fixed at two. A single engine needs a
+32-cycle frame and 29 cycles of latency, which the core's frame and latency
+limits (16 and 20 cycles) do not allow, so the core has no ``ENGINES``
+parameter. The single-engine derivative is a block of its own with its own
+limits (section "Single-engine derivative").
 
 The frame counter ``f`` (0 to 15) locks to the drive stream. Frame cycle 0 is
 the cycle in which the cavity 0 word is in the drive port register. In every
@@ -1134,6 +1135,105 @@ mode ``2e + (m mod 2)`` of cavity ``m / 2`` in both blocks:
 0x02 for the single-engine derivative and 0x01 for the two-engine core, and
 ``IDENTITY[7:0]`` = 0x01 numbers the register map and function, as in the
 metal revision.
+
+Synthesis and budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis at 7.326 ns (``make se-synth``, run 28) has
+54,318 cells and 6,330 flip-flops, under the limit of 64,000 cells. With the
+units kept whole (``make se-units``):
+
+=============================================  =======  =======
+Unit                                             Cells    Flops
+=============================================  =======  =======
+mode_engine                                      36294     2629
+mechanical_detuning                              10554     1551
+register_file                                     3494      765
+output_combiner                                   1237      300
+passband_emulator (wrappers, synchronizers)       1155      623
+drive_staging                                      814      280
+coefficient_loader                                 509       86
+ahb_bridge                                         365       96
+Total                                            54422     6330
+=============================================  =======  =======
+
+The combiner gains 140 flip-flops, which hold a cavity's first pair sum. The
+engine is 1,600 to 1,800 cells smaller than each of revision B's, which were
+synthesized at 6.1538 ns.
+
+Energy
+^^^^^^
+
+The budget is scaled unit by unit from the metal revision's power at
+7.326 ns on the workload (run 22, in the release 1.4 record's table by unit),
+since the derivative runs at the same clock. Per core cycle the one engine
+issues as many slots as one released engine (24 in 32 cycles against 12 in
+16), each state macro is read and written at the released rate, and the
+units that work once per run work half as often.
+
+=================================  ===========  ====================================  ===========
+Unit                               Run 22, mW   Scaling                               Budget, mW
+=================================  ===========  ====================================  ===========
+Mode engines                            47.72   one engine of two                          23.86
+State macros with their registers       20.00   two units of four                          10.00
+Coefficient macros and registers         7.68   two of four; a 512x64 read takes           4.48
+                                                1.21 times a 256x64 read in the
+                                                typical Liberty (0.0098 to 0.0081)
+Mechanical unit                          6.98   one run in 32 cycles, 0.55 with the        3.84
+                                                clock enable's idle cycles
+Microphonics                             0.48   reads once a run, 0.5                      0.24
+Output combiner                          1.22   outputs once a run, 0.5, and the           0.76
+                                                first-pair holding registers
+Drive staging                            1.09   port registers every cycle                 0.80
+Bridge, loader, registers                0.82   as released                               0.82
+Shared clock tree                        4.15   6,330 of 9,297 sinks                       2.82
+Other                                    0.81   54,318 of 91,084 cells                     0.49
+Total                                   90.95                                             48.11
+=================================  ===========  ====================================  ===========
+
+48.11 mW at 7.326 ns is 352 pJ per cycle. The budget is 400 pJ per cycle,
+which keeps 48 pJ for what the scaling cannot see: the tree with the
+coefficient macros clocked early, the repairs at the derivative's placement
+and the estimate's own error. It is a goal of the derivative's configuration.
+
+SRAM reads and the macro lead
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At the slow corner with derates the 512x64 macro gives its read data 6.84 ns
+after its clock on the first placement (run 28). Into the capture registers
+beside its pins (scan flip-flops, 0.44 ns of setup) that leaves -0.54 ns with
+ideal clocks at 7.326 ns less 0.2198 ns of uncertainty, on the first
+placement. Clocking the macros 0.8 ns ahead of the mean gives +0.26 ns, and
+the macros' enables and address, launched from the request registers beside
+the pins, keep more than 3 ns. The tree stage builds that lead as planned
+skew, with the port registers' window below.
+
+Floorplan and outline
+^^^^^^^^^^^^^^^^^^^^^
+
+The outline comes from the first synthesis by ``scripts/outline.py``: the
+cells with scan flip-flops and 11% for the tree, repairs and hold (0.94 mm2),
+and the seven macros (0.64 mm2), at 52%, 1.4 high to 1 wide, give a core of
+1472.16 by 2067.66 um and a die of 1492.32 by 2090.34 um. It is set as an
+area goal at the derivative's RTL freeze.
+
+The column stands at the north end of the east edge, with channels of about
+200 um (``column_channel``) and the microphonics sandwich northmost, and
+fills 1,508 um of the edge from y = 571 um. The engine's sandwiches open
+west into a field 650 um wide and south into the full-width field under the
+column. On the first global placement every region of the field holds 46 to
+47% of its free area (``make se-density-map``, run 28). Held beside its
+two sandwiches alone, the engine would have filled about 86% of that field.
+
+Converter port registers
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The outputs leave 35% of 7.326 ns less 0.2198 ns, 2.344 ns from the clock
+pin, and the output stage takes about 0.81 ns with derates (release 1.2's
+routed figure), so the latest port register must be clocked by 1.53 ns at
+the slow corner. The derivative's settings hold the latest to 1.53 ns
+(``port_register_limit``) and every port register within 0.5 ns of the mean
+(``port_register_window``), for the tree stage.
 
 RTL freeze
 ----------
