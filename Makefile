@@ -350,7 +350,8 @@ bench-check:
 
 # Continuous integration, the README's test command
 CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test spares-test \
-  expected-differences-test missed-plan-test metal-cases-check metal-bench b-changes-test path-classes-test b-bench-check b-flow-ci
+  expected-differences-test missed-plan-test metal-cases-check metal-bench b-changes-test path-classes-test b-bench-check b-flow-ci \
+  se-changes-test se-model-check se-model-test se-cases-check density-map-test se-bench-check
 
 .PHONY: ci bench-check
 ci:
@@ -828,7 +829,7 @@ $(SE_SRC)/design.json: $(METAL_PATCH) design.json $(RTL) tb/passband_emulator_tb
 
 # The check that the derivative's changes are only its own modules, patches and cases, seen to fail
 # on bad inputs
-se-changes-test:
+se-changes-test: $(SE_SRC)/design.json
 	tests/derivative_changes_bad_input.sh
 
 # The derivative's model against the released one on every case's stimuli, seen to fail on bad

@@ -91,3 +91,11 @@ workload = "test=workload,cases=cases,period_ns=7.326"
 [[goal]]
 figure = "period_clk_core_ns"
 max = 7.3261
+
+# Energy per core cycle on the derivative's workload at 7.326 ns: its budget from the first
+# synthesis, scaled by unit from the metal revision's power (specification, section
+# "Single-engine derivative", "Energy")
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 400.0
