@@ -6,8 +6,9 @@ concrete cases through it, and findings P1 to P10 are that review's. S1 to S6
 are six further failing cases found against the specification before RTL
 freeze. P12 to P15 are the review of the power recovery plan of release 1.1,
 P16 to P20 the review of the spare-cell plan of release 1.2, P21 to P26
-the review of the metal-only change of release 1.3, and P27 to P30 the review
-of the 162.5 MHz grade of release 1.4. The table
+the review of the metal-only change of release 1.3, P27 to P30 the review
+of the 162.5 MHz grade of release 1.4, and P31 to P35 the review of the
+single-engine derivative of release 1.5. The table
 keeps each case, the fix that went into the specification, and the test or run
 that covers it.
 
@@ -346,3 +347,56 @@ that covers it.
        input pin is timed by class at both corners.
      - ``make b-routed-figures`` (run 25: enables +2.732 ns of setup at the
        slow corner, ``runs/signoff/b_run25_sram_pins.txt``)
+   * - P31
+     - With the released run times on the four-slot spacing, cavity 5 takes
+       its ``T(5)`` in the cycle in which the mechanical unit stores the new
+       one, a run early; the drive staging and mechanical unit were off the
+       list of changed modules, and the pi-power tap fired on every even
+       slot, mode 2 included.
+     - high
+     - The derivative's own run-timing table: ``T(0)`` to ``T(4)`` stored at
+       ``I0 + 7 + c`` as released, ``T(5)`` from a holding register at
+       ``I0 + 15``; the drive staging and mechanical unit are changed
+       modules; the tap takes mode 0 alone.
+     - ``make se-model-check`` on the nine cases' stimuli and
+       ``detune_walk``, which moves every ``T(c)`` on every run, with a model
+       that takes ``T(5)`` a run early among its refused inputs
+       (``make se-model-test``); the derivative's bench on its cases (run 29)
+   * - P32
+     - The converter outputs need the latest port register by 1.53 ns at
+       7.326 ns, and the draft's 1.60 ns or the released 1.68 ns would pass
+       registers that miss output setup by up to 66 ps.
+     - medium
+     - ``flow/settings_se.tcl`` holds the latest port register to 1.53 ns
+       and every one within 0.5 ns of the mean.
+     - ``flow/tree_check.tcl`` at 7.326 ns at the tree, repaired and routed
+       stages, and the sign-off's clocks and slack checks: open, for the
+       derivative's tree stage
+   * - P33
+     - On a core of about 1,500 by 2,100 um, the field beside the engine's
+       two sandwiches would hold the engine at about 86%.
+     - medium
+     - The column stands at the north end of the east edge with fixed
+       channels (``column_channel``), microphonics northmost, so the engine
+       opens west and south into the full-width field under it.
+     - ``make se-density-map`` on the first global placement (run 28: 46 to
+       47% in every field region) and ``make se-path-classes`` (run 28); the
+       routed floorplan check at 52%: open
+   * - P34
+     - Revision B's DEF has no checksum that a rebuild is held to, and the
+       derivative is likely to touch the shared tree and timing scripts.
+     - medium
+     - Revision B's SHA-256 joins the checked list, confirmed against run
+       25's MD5; the derivative's changes to shared scripts are options that
+       the released settings leave off.
+     - ``make signoff`` from a fresh clone checks all four DEFs bit for bit
+       (``make released-checksums``)
+   * - P35
+     - With only the derivative's limits locked, its release could pass on a
+       bench, model and cases that the project can still edit.
+     - medium
+     - The derivative's bench patch, model and generator patches and cases
+       are to join the lock once they pass on its RTL, before the layout
+       work.
+     - the lock check on the derivative's configuration once they are
+       locked: open until the lock holds them
