@@ -339,6 +339,23 @@ four-state:
 model-accuracy:
 	python3 model/accuracy.py
 
+# Every bench run of the design description in the four-state simulator, with the RTL's assertions
+# on, which the sign-off's two-state build leaves out
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(SIM_OUT)/bench
+	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(SIM_OUT)/bench/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(SIM_OUT)/bench/runs.txt
+	@failed=0; number=0; \
+	while read -r run; do \
+	  number=$$((number + 1)); log=$(SIM_OUT)/bench/run_$$number.log; \
+	  if $(SIMULATE) $(KIT_MODELS) -f $(SIM_OUT)/bench/files.f --top passband_emulator_tb $$run > $$log 2>&1 \
+	    && grep -q "^BENCH PASS" $$log && ! grep -q "ERROR" $$log; then echo "bench-sim: PASS $$run"; \
+	  else echo "bench-sim: FAIL $$run ($$log)"; grep -m3 -E "ERROR|BENCH" $$log; failed=1; fi; \
+	done < $(SIM_OUT)/bench/runs.txt; \
+	test $$number -gt 0 || { echo "bench-sim: FAIL no bench run listed"; failed=1; }; \
+	exit $$failed
+
 # The committed cases must be what the model writes today
 cases-check:
 	python3 model/generate_cases.py > /dev/null
@@ -351,7 +368,7 @@ bench-check:
 # Continuous integration, the README's test command
 CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test spares-test \
   expected-differences-test missed-plan-test metal-cases-check metal-bench b-changes-test path-classes-test b-bench-check b-flow-ci \
-  se-changes-test se-model-check se-model-test se-cases-check density-map-test se-bench-check
+  se-changes-test se-model-check se-model-test se-cases-check density-map-test se-bench-check se-bench-sim
 
 .PHONY: ci bench-check
 ci:

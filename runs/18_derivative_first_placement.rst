@@ -44,12 +44,14 @@ The bench is the released one with ``se/patches/passband_emulator_tb.patch``
 each test and ``IDENTITY``), written from the specification without the RTL.
 Its twelve runs are the released ones, with the released run at 7.326 ns
 folded into the plain ``set_switch`` run, since every run takes the
-derivative's clock, and a run of ``detune_walk``. All twelve also passed in
-the four-state simulator with assertions on. That run found the combiner's
+derivative's clock, and a run of ``detune_walk``. All twelve also pass in
+the four-state simulator with the RTL's assertions on (``make se-bench-sim``,
+10 seconds), which the sign-off's two-state build leaves out. That run found the combiner's
 first pair assertion failing after a 2.5 ns core reset between a cavity's two
 pair sums: it looked back across the reset. The assertions now look back from
 the second pair sum only (commit cfbab93), and a copy of the engine whose
-``pair_second`` is stuck at 1 still fails them.
+``pair_second`` is stuck at 1 still fails them. ``make se-bench-sim`` fails
+on the core reset run with the earlier combiner.
 
 Two mutants survive, both without an effect at the ports:
 
