@@ -123,14 +123,15 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base THREADS=$(RELEASE_THREADS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco THREADS=$(RELEASE_THREADS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-metal THREADS=$(RELEASE_THREADS) || failed=1; \
-	$(MAKE) --no-print-directory released-checksums || failed=1; \
 	$(MAKE) --no-print-directory signoff-b THREADS=$(RELEASE_THREADS) || failed=1; \
+	$(MAKE) --no-print-directory released-checksums || failed=1; \
 	exit $$failed
 
-# The three released revisions' DEFs, bit for bit as runs 15, 16 and 22
+# The four released revisions' DEFs, bit for bit as runs 15, 16, 22 and 25. Revision B's SHA-256
+# was taken from a rebuild whose DEF has run 25's MD5, 796bcfc7.
 .PHONY: released-checksums
 released-checksums:
-	sha256sum -c eco/release_1_2.sha256 eco/release_1_3.sha256
+	sha256sum -c eco/release_1_2.sha256 eco/release_1_3.sha256 eco/release_1_4.sha256
 
 signoff-base: $(FINAL).gds
 	@failed=0; \
