@@ -856,8 +856,8 @@ Sources and settings
 The base, ECO and metal revisions stay exactly as released, and ``make
 signoff`` rebuilds them bit for bit and then signs off revision B. It checks
 the four DEFs against the checksums of runs 15, 16, 22 and 25
-(``eco/release_1_2.sha256``, ``eco/release_1_3.sha256``,
-``eco/release_1_4.sha256``; from release 1.5 on). Revision B's sources are a copy of the tree
+(``eco/release_1_2.sha256``, ``eco/release_1_3.sha256`` and
+``eco/release_1_4.sha256``). Revision B's sources are a copy of the tree
 with ``eco/missed_flags.patch`` applied and the whole modules of ``rev_b/``
 laid over it (``make b-src``, into ``build/b/src``). Its own changes may touch
 no bench, case or model file: ``scripts/check_revision_changes.py`` refuses
