@@ -25,5 +25,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 24,2026-12-23,6214dd2,revision B first full pass (signoff),0.081,0,0.095,0,0,1560598,53.53,"folded RTL at 6.1538 ns on the released outline, converter port registers on an offset branch (lead 0.88 ns): 29 checks passed, only the record missing; 106.95 mW, 658.1 pJ per cycle; die set to 52% from it"
 25,2026-12-23,4810bf9,revision B at its RTL freeze (signed off),0.071,0,0.089,0,0,1558435,51.96,"SIGNOFF PASS at 162.5 MHz with --record; outline 1857.60 x 2604.42 um, port register lead 0.92 ns, tree mean 1.848 ns, port registers 0.940 to 0.989 ns; 106.12 mW, 653.1 pJ per cycle; 94,758 cells synthesized"
 26,2026-12-23,bac91a2,release 1.4 (make signoff RECORD=--release),,,,,,,,"SIGNOFF PASS with --release on all four configurations from a fresh clone in 84 minutes; base, ECO and metal DEFs bit for bit as runs 15, 16 and 22 (checksums checked), revision B's as run 25; energy 667.6, 666.1, 666.3 and 653.1 pJ per cycle"
+27,2026-12-23,4058d91,release rebuild (make signoff),,,,,,,,"fresh clone, 81 minutes: SIGNOFF PASS on base, ECO, metal and revision B; base, ECO and metal DEFs match the checksums of runs 15, 16 and 22; revision B's DEF has run 25's MD5 796bcfc7, and its SHA-256 joins eco/release_1_4.sha256"
 28,2026-12-23,cfbab93,derivative first synthesis and placement,-0.539,-52.80,,,,1551092,51,"single-engine derivative at 7.326 ns: 54,318 cells and 6,330 flops synthesized; outline 1472.16 x 2067.66 um core for 52%; placed with ideal clocks, only the four 512x64 read classes fail (246 endpoints); none with the macros 0.8 ns early; field regions 46 to 47% dense"
 29,2026-12-23,cfbab93,derivative bench (signoff --only lock design bench coverage mutants),,,,,,,,"lock 3/3, design 14/14, bench 16/16 with frame 32 and latency 29 cycles, coverage 100% lines and branches, mutants 96.7% all and 95.0% control; 5 min 9 s"
