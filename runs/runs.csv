@@ -28,3 +28,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 27,2026-12-23,4058d91,release rebuild (make signoff),,,,,,,,"fresh clone, 81 minutes: SIGNOFF PASS on base, ECO, metal and revision B; base, ECO and metal DEFs match the checksums of runs 15, 16 and 22; revision B's DEF has run 25's MD5 796bcfc7, and its SHA-256 joins eco/release_1_4.sha256"
 28,2026-12-23,cfbab93,derivative first synthesis and placement,-0.539,-52.80,,,,1551092,51,"single-engine derivative at 7.326 ns: 54,318 cells and 6,330 flops synthesized; outline 1472.16 x 2067.66 um core for 52%; placed with ideal clocks, only the four 512x64 read classes fail (246 endpoints); none with the macros 0.8 ns early; field regions 46 to 47% dense"
 29,2026-12-23,cfbab93,derivative bench (signoff --only lock design bench coverage mutants),,,,,,,,"lock 3/3, design 14/14, bench 16/16 with frame 32 and latency 29 cycles, coverage 100% lines and branches, mutants 96.7% all and 95.0% control; 5 min 9 s"
+30,2026-12-24,5c07674,release rebuild with four checksums (make signoff),,,,,,,,"fresh clone, 74 minutes, after the derivative's changes to shared scripts: SIGNOFF PASS on base, ECO, metal and revision B; all four DEFs match eco/release_1_2.sha256, release_1_3.sha256 and release_1_4.sha256"
