@@ -51,7 +51,7 @@ HASH_floorplan = $(FLOW)/synth/$(DESIGN).v $(SETTINGS) flow/load.tcl flow/rc.tcl
 HASH_grid = $(FLOW)/floorplan.def $(SETTINGS) flow/load.tcl flow/grid.tcl
 HASH_global = $(FLOW)/grid.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/global.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_share.tcl $(FUNC_SDC) $(REPAIR_HOOK)
 HASH_detail = $(FLOW)/global.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/detail.tcl $(FUNC_SDC) $(REPAIR_HOOK)
-HASH_cts = $(FLOW)/detail.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/cts.tcl flow/tree_report.tcl $(TREE_HOOK) $(FUNC_SDC) $(REPAIR_HOOK)
+HASH_cts = $(FLOW)/detail.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/cts.tcl flow/tree_targets.tcl flow/tree_report.tcl $(TREE_HOOK) $(FUNC_SDC) $(REPAIR_HOOK)
 HASH_route = $(FLOW)/cts.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/route.tcl $(ROUTE_HOOK) $(FUNC_SDC) $(REPAIR_HOOK)
 HASH_closure = $(FLOW)/route.def $(SETTINGS) flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/closure.tcl $(FUNC_SDC) $(REPAIR_HOOK)
 
@@ -870,3 +870,38 @@ se-bench-check: $(SE_SRC)/design.json
 # Any rule above on the derivative, as make se-TARGET: se-synth, se-units, se-global, se-path-classes ...
 se-%: $(SE_SRC)/design.json
 	$(SE_MAKE) $*
+
+# The tree check, seen to fail on a tree that the tree stage built without the macro lead
+.PHONY: tree-lead-test
+tree-lead-test: $(FLOW)/detail.def
+	rm -rf $(FLOW)/no_lead && mkdir -p $(FLOW)/no_lead
+	cp $(FLOW)/detail.odb $(FLOW)/no_lead/
+	$(STAGE_ENV) FLOW_OUT=$(FLOW)/no_lead TREE_MACRO_LEAD=off $(LAYOUT) flow/cts.tcl > $(FLOW)/no_lead/cts.log 2>&1 \
+	  || (tail -20 $(FLOW)/no_lead/cts.log; false)
+	grep 'tree targets: macro lead left off' $(FLOW)/no_lead/cts.log
+	if $(STAGE_ENV) FLOW_OUT=$(FLOW)/no_lead CHECK_STAGE=tree $(LAYOUT) flow/tree_check.tcl > $(FLOW)/no_lead/check.log 2>&1; then \
+	  echo "tree check passed a tree without the macro lead"; false; fi
+	grep -E 'tree check: FAIL u_coef_[ab].u_macro leads the mean' $(FLOW)/no_lead/check.log
+
+# The derivative through the sign-off command and the project's own checks, with the tree check
+# on the sign-off's parasitics
+SE_PARASITICS := build/signoff/$(DESIGN)_se/parasitics
+.PHONY: signoff-se
+signoff-se: $(SE_SRC)/design.json
+	@failed=0; \
+	$(SE_MAKE) gds || failed=1; \
+	python3 scripts/check_derivative_changes.py --changes se --patched $(SE)/patched --derivative $(SE_SRC) --period $(SE_PERIOD) || failed=1; \
+	$(SE_MAKE) signoff-b-checks || failed=1; \
+	signoff run signoff/$(DESIGN)_se.toml -D se=$(SE) $(RECORD) --out build/signoff/$(DESIGN)_se || failed=1; \
+	$(SE_MAKE) eco-clock-check STAGE=final PARASITICS=$(SE_PARASITICS) || failed=1; \
+	$(SE_MAKE) tree-lead-test || failed=1; \
+	exit $$failed
+
+# The derivative's hand-off views
+.PHONY: views-se
+views-se: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/se/$(DESIGN)_$(corner).lib)
+	python3 scripts/check_views.py --views $(VIEWS)/se --rtl $(SE_SRC)/rtl/$(DESIGN).sv --top $(DESIGN) --def $(SE)/flow/final/$(DESIGN).def
+$(VIEWS)/se/$(DESIGN)_%.lib: $(SE)/flow/final/$(DESIGN).gds flow/views.tcl constraints/func.sdc constraints/func_se.sdc constraints/shift.sdc constraints/shift_se.sdc
+	@mkdir -p $(@D)
+	VIEW_SOURCE=$(SE)/flow/final VIEW_OUT=$(@D) VIEW_PERIOD=$(SE_PERIOD) VIEW_PRELUDE="set core_setup_uncertainty 0.21978; set crossing_bound 7.3" \
+	  VIEW_SHIFT_SDC=constraints/shift_se.sdc MACROS="$(SE_MACROS)" FLOW_SETTINGS=flow/settings_se.tcl VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/se_$*.log 2>&1 || (tail -20 $(VIEWS)/se_$*.log; false)

@@ -20,16 +20,20 @@ puts "tree: [llength $port_clock_pins] converter port registers"
 # others. The SRAMs run ahead of their capture registers too, which the read path gains and the
 # 0.85 to 0.97 ns of hold on their inputs needs. The tree builds these latencies as skew.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK || name == B_CLK"]
-set_clock_latency [expr {-$port_register_lead}] $port_clock_pins
-set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
 
 # Tree
 set tree_options [list -sink_clustering_size $tree_cluster_size -apply_ndr none]
 if {[info exists ::env(TREE_HOOK)]} {
   source $::env(TREE_HOOK)
 }
-clock_tree_synthesis {*}$tree_options
-unset_clock_latency [concat $port_clock_pins $sram_clock_pins]
+if {[info exists macro_lead_target]} {
+  source flow/tree_targets.tcl
+} else {
+  set_clock_latency [expr {-$port_register_lead}] $port_clock_pins
+  set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
+  clock_tree_synthesis {*}$tree_options
+  unset_clock_latency [concat $port_clock_pins $sram_clock_pins]
+}
 write_db $out/tree.odb
 
 # scan_en, a buffer tree like any other net of high fanout

@@ -81,6 +81,49 @@ foreach offset $offsets {
     set failed 1
   }
 }
+# Macros clocked ahead of the mean, at the slow corner, with their arrivals at the fast corner and
+# the hold of the registers that capture their read data
+if {[info exists macro_lead_cells]} {
+  proc fast_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene fast -digits 4 $pin]
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      return ""
+    }
+    expr {($early + $late) / 2.0}
+  }
+  set fast_values {}
+  foreach name [dict keys $arrivals] {
+    lappend fast_values [fast_arrival [get_pins $name]]
+  }
+  set fast_mean [expr {[tcl::mathop::+ {*}$fast_values] / [llength $fast_values]}]
+  puts [format "tree check: mean arrival %.3f ns at the slow corner, %.3f ns at the fast" $mean $fast_mean]
+  set fast_ports [lmap pin $port_clock_pins {fast_arrival $pin}]
+  puts [format "tree check: converter port registers %.3f to %.3f ns at the fast corner" \
+    [tcl::mathfunc::min {*}$fast_ports] [tcl::mathfunc::max {*}$fast_ports]]
+  lassign $macro_lead_window lead_low lead_high
+  foreach cell $macro_lead_cells {
+    set pins [get_pins $cell/A_CLK]
+    if {[llength $pins] != 1} {
+      error "tree check: no clock pin on $cell"
+    }
+    set lead [expr {$mean - [slow_arrival $pins]}]
+    set fast_lead [expr {$fast_mean - [fast_arrival $pins]}]
+    set holds {}
+    foreach scene {fast slow} {
+      set path [lindex [find_timing_paths -from $pins -path_delay min -scene $scene -sort_by_slack] 0]
+      if {$path eq ""} {
+        error "tree check: no hold path from $cell"
+      }
+      lappend holds [get_property $path slack]
+    }
+    puts [format "tree check: %s clocked %.3f ns ahead of the mean at the slow corner, %.3f at the fast, capture hold %.3f ns fast and %.3f slow" \
+      $cell $lead $fast_lead {*}$holds]
+    if {$lead < $lead_low || $lead > $lead_high} {
+      puts [format "tree check: FAIL %s leads the mean by %.3f ns, outside %.2f to %.2f ns" $cell $lead $lead_low $lead_high]
+      set failed 1
+    }
+  }
+}
 puts [expr {$failed ? "tree check: FAIL" : "tree check: PASS"}]
 if {[info exists ::env(CHECK_DETAIL)]} { report_checks -path_delay max -to [get_ports $::env(CHECK_DETAIL)] -format full_clock_expanded -digits 3 }
 exit $failed
