@@ -1,0 +1,351 @@
+Releases
+========
+
+Every release of the block is one commit. ``make signoff`` on a checkout of
+that commit rebuilds each revision of the release from the RTL and signs it
+off, and the release run is either that command with the release bars
+(``RECORD=--release``) or ``signoff run --release`` on the release's own
+databases. Every release run ended in SIGNOFF PASS on each of its revisions.
+The run records named below by title hold the reports' lines, the causes and
+the figures before and after.
+
+==============  =========  =======================================  ===================  ================================
+Release         Commit     Change                                   Revisions            Release run
+==============  =========  =======================================  ===================  ================================
+1.0             010d3ce    base at 130 MHz, ECO round to 136.5 MHz  base, ECO            run 11, on runs 9 and 10
+1.1             f7faf16    power recovery, one RTL change           base, ECO            run 14, on runs 12 and 13
+1.2             9f3a8df    87 spare clusters, area measures         base, ECO            run 18, on runs 15 and 16
+1.3             ae68b93    metal revision with missed-word flags    base, ECO, metal     run 23, rebuilt in 51 minutes
+1.4             bac91a2    revision B at 162.5 MHz                  base, ECO, metal, B  run 26, rebuilt in 84 minutes,
+                                                                                         and the rebuild of run 27
+1.5, in work    none yet   single-engine derivative                 the four of 1.4 and  runs 28 and 29 for the
+                                                                    the derivative       derivative, run 30 rebuilt
+                                                                                         the four
+==============  =========  =======================================  ===================  ================================
+
+Energy per core cycle on the sustained workload at the typical corner, in pJ.
+The specification's target of 692.3 pJ at most holds from release 1.1 on.
+
+=========  ===============  ===============  ===============  ===============
+Release    Base             ECO              Metal            B
+=========  ===============  ===============  ===============  ===============
+1.0        772.1 (run 9)    770.5 (run 10)
+1.1        661.8 (run 12)   660.3 (run 13)
+1.2        667.6 (run 15)   666.1 (run 16)
+1.3        667.6 (run 15)   666.1 (run 16)   666.3 (run 22)
+1.4        667.6 (run 15)   666.1 (run 16)   666.3 (run 22)   653.1 (run 25)
+=========  ===============  ===============  ===============  ===============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 010d3ce, with the RTL frozen at commit 4a65f19. It
+carries the base, signed off at 130 MHz under the amended limits (run 9), and
+the 136.5 MHz revision, one timing ECO round on the base's routed database
+that touched 68 instances, 0.064% (run 10). ``signoff run --release`` passed
+on both databases (run 11). The base drew 100.4 mW and the ECO revision
+105.2 mW. The records are "Release 1.0", "Run 9: the base under the amended
+limits, with the chip's supply feed" and "Run 10: the 136.5 MHz revision by
+timing ECO".
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f7faf16. Its one RTL change, for power, is commit
+644eb5a (stage gates, coupling rings and once-per-transfer gates), which has
+been the base and ECO revisions' RTL freeze since. Runs 12 and 13 drew 86.04
+and 90.14 mW, under the new energy target, and the ECO round touched 3
+instances (0.003%). A ``make signoff`` on a fresh clone rebuilt both revisions in 41
+minutes, with both DEFs bit for bit as runs 12 and 13. The records are
+"Release 1.1" and "Runs 12 and 13: power recovery of release 1.1".
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 9f3a8df, with runs 15 and 16 built on commit c5b36a7.
+It adds 87 spare clusters on a 200 um grid, placed, tied, clocked and
+scanned, so that a later change of function can be made in metal alone, and
+area measures to make room for them. The RTL did not change. The spares take
+24,467 um2 (0.53 points of utilization) and draw 1.70 mW at 130 MHz with the
+share of the tree leaves that clock them, 13.1 pJ a cycle. Against run 12 the
+measures gave back 35,816 um2: shared ties 10,742, timing repair 27,301 and
+the rest as in the base's area table by class (``make area-tables``). Both
+revisions read 52.22%. A fresh clone rebuilt both in 47 minutes, the DEFs bit
+for bit as runs 15 and 16 (MD5 b7272bac and 5a8a1869). From here on the base
+and ECO databases are the ones released, and later releases rebuild them bit
+for bit.
+
+Run 17 is a trial of a metal-only change on a copy of run 16's database,
+built by ``make trial`` and signed off by ``make trial-signoff`` with the base
+layers and TopMetal1 frozen. It is not a release revision, and
+``eco/trial.tcl`` is the template for a change of function after release 1.2.
+The records are "Release 1.2" and "Runs 15 to 17: spare cells and the area
+they need".
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ae68b93. It adds the metal revision (run 22, commit
+aa6109c): the 136.5 MHz database with 39 of its spare cells in 13 clusters
+wired in metal and via layers alone, which adds a sticky missed-word flag for
+each cavity (``STATUS[21:16]``) and a revision number in ``IDENTITY[7:0]``.
+No cell was added or moved, and 104 nets were routed again. The change of
+function is written as ``eco/missed_flags.patch``, which make applies to a
+copy of the tree, so the base and ECO revisions keep their RTL. With its six
+flags held at 0, the patched netlist equals release 1.2's at every compare
+point but the ``IDENTITY`` bit. The metal round starts only once the rebuilt
+136.5 MHz DEF matches release 1.2's checksum.
+
+Run 23 is ``make signoff RECORD=--release`` on a fresh clone of ae68b93. It
+rebuilt the three revisions in 51 minutes, the base and ECO DEFs bit for bit
+as runs 15 and 16 and the metal DEF as run 22, and ``signoff run --release``
+passed on all three. The records are "Release 1.3" and "Runs 19 to 22: the
+metal revision".
+
+Release 1.4
+-----------
+
+Release 1.4 is commit bac91a2. It adds revision B, signed off at 162.5 MHz
+(run 25, commit 4810bf9): release 1.3's function laid out afresh as new base
+layers at 6.1538 ns (650 MHz divided by 4), bit and cycle exact with the
+metal revision. Its sources are a copy of the tree with the flag patch
+applied. It needed no RTL module of its own, so its RTL is the metal
+revision's patched RTL, frozen at commit 4810bf9. Its converter port
+registers run on a listed offset branch of the tree, about 0.9 ns ahead of
+its mean.
+
+Run 26 is ``make signoff RECORD=--release`` on a fresh clone of bac91a2. It
+rebuilt the four revisions in 84 minutes, the base, ECO and metal DEFs bit
+for bit as runs 15, 16 and 22 (their checksums checked) and revision B's as
+run 25 (MD5 796bcfc7), and ``signoff run --release`` passed on all four. The
+hand-off views were not written in that run. ``make views`` had passed on
+revision B's at run 25 with 47 checks. Run 27 (commit 4058d91, 81 minutes)
+rebuilt the four again with SIGNOFF PASS on each and revision B's DEF at run
+25's MD5, and that DEF's SHA-256 joined the released checksums, so ``make
+signoff`` now checks all four DEFs. The records are "Release 1.4" and "Runs
+24 and 25: revision B, the 162.5 MHz grade".
+
+Release 1.5, in work
+--------------------
+
+Release 1.5 brings a single-engine derivative, ``passband_emulator_se``:
+release 1.3's function on one mode engine and a 32-cycle frame (29 cycles of
+latency), with seven SRAM macros, laid out at 136.5 MHz from its first
+synthesis. Its sources are the tree with the flag patch and the changes of
+``se/``, which its own README describes. It has reached a passing bench on its
+full RTL and its first placement (runs 28 and 29, commit cfbab93, picture
+``runs/se_placed.png``). Its tree, routing and sign-off come next, and it is
+not signed off. The record is "Runs 28 and 29: the single-engine derivative,
+its bench and first placement".
+
+After the derivative's changes to shared scripts, run 30 (``make signoff`` on
+a fresh clone of commit 5c07674) rebuilt the four released revisions in 74
+minutes with SIGNOFF PASS on each and all four DEFs bit for bit, revision B's
+now among the checked checksums (its excerpt is ``run30_rebuild.txt`` under
+``runs/signoff/``).
+
+=================================  ======================  ==================================
+Target                             Derivative's limit      Derivative
+=================================  ======================  ==================================
+Core clock                         7.326 ns                synthesized and placed at 7.326 ns
+Frame, bench                       32 cycles at most       32 cycles (run 29)
+Latency, drive to output           32 cycles at most       29 cycles (run 29)
+Coverage, lines and branches       90%                     100%, 100% (run 29)
+Mutants, all and control           85%, 70%                96.7%, 95.0% (run 29)
+Cells                              64,000                  54,318 synthesized, 6,330 flops
+                                                           (run 28)
+Energy per core cycle              400 pJ (own budget)     not yet measured
+Setup at placement, ideal clocks   within 5% before the    -0.539 ns, the 512x64 reads only;
+                                   tree (plan)             +0.075 ns with the macros 0.8 ns
+                                                           early (run 28)
+Density by region, first global    near 70% at most        46 to 47% in every field region
+placement                                                  (run 28)
+=================================  ======================  ==================================
+
+Closed for the derivative: its change check (``make se-changes-test``, 24 bad
+inputs refused), the model check against the released model on the nine
+cases' stimuli and ``detune_walk`` (``make se-model-check``, 13 bad inputs
+refused by ``make se-model-test``), the comparison of its committed cases
+with its generator, its lock, design, bench, coverage and mutant checks, and
+every bench run in the four-state simulator with the RTL's assertions on
+(``make se-bench-sim``).
+
+Open for the derivative:
+
+* The tree, routing, the whole sign-off, its RTL freeze and outline, and its
+  release. The converter port registers' window (latest by 1.53 ns, within
+  0.5 ns of the mean) is set for the tree stage. At runs 28 and 29 it was not
+  yet tried.
+* The 512x64 reads miss by up to 0.539 ns with ideal clocks, 7.4% of the
+  period, over the plan's 5% bar. The planned lead of about 0.8 ns on the
+  coefficient macros answers them on the placement, and was not built at
+  runs 28 and 29. Since commit 36f428d the tree stage builds this lead and
+  the port register window, and no run record holds the result yet.
+* The energy budget (400 pJ per cycle, 352 pJ estimated) is an estimate
+  scaled from run 22's table by unit, not a measurement.
+* Two mutants survive without an effect at the ports: a squarer adder bit
+  that no later addition carries from, and a term of the engine's ``busy``
+  that only the wrapper's collision assertion sees.
+* The derivative's bench, model and generator patches and cases are not in
+  the lock yet.
+* A state read-back of AHB slot 128 or above reads a slot that the engine
+  writes, since the derivative's map wraps modulo 256. The interface
+  description leaves those slots undefined, as for the core.
+* Weaknesses of the tests, found while writing them. The model check never
+  places a word, relock or line-sync edge in frame cycles 8 to 23, which the
+  mapping from the 16-cycle frame leaves empty, so the derivative's relock
+  case rests on its own model there, and that case follows each relock with
+  two frames, not the released four. The bench's set-switch test, as
+  released, passes when it finds no run of six outputs, and its status test
+  checks final values only. The change check finds the ``detune_walk`` run by
+  its text, not by what the test reads. Taking the detuning on every even
+  slot instead of mode 0 alone would give the same results, since ``T(c)``
+  does not move between the two takes. No test tells them apart, and only
+  power differs. A pi-power tap on every even slot passes ``detune_walk`` and
+  is caught by ``mechanics``.
+
+Figures of the released revisions
+---------------------------------
+
+Each figure comes from the sign-off run named in its column. Runs 15 and 16
+are commit c5b36a7, run 22 commit aa6109c and run 25 commit 4810bf9. The base
+and ECO databases of run 22 are those of runs 15 and 16 bit for bit. The
+specification's column gives the targets of the base, ECO and metal revisions.
+Revision B's differ in its clock (162.5 MHz), its outline (set at its RTL
+freeze) and its converter port registers, which run on a listed offset
+branch, clocked by 1.16 ns at the slow corner.
+
+=================================  ======================  =====================  =====================  =====================  =====================
+Target                             Specification           Base, run 15           ECO, run 16            Metal, run 22          B, run 25
+=================================  ======================  =====================  =====================  =====================  =====================
+Core clock                         130 / 136.5 MHz         7.692 ns               7.326 ns               7.326 ns               6.1538 ns
+Energy per core cycle              692.3 pJ at most        667.6 pJ               666.1 pJ               666.3 pJ               653.1 pJ
+Power, workload, typical corner    90.0 / 94.5 mW          86.79 mW               90.92 mW               90.95 mW               106.12 mW
+Setup, slow corner                 no violation            +0.250 ns              +0.122 ns              +0.119 ns              +0.071 ns
+Hold, both modes, fast corner      no violation            +0.086 ns              +0.086 ns              +0.088 ns              +0.089 ns
+Utilization, spares counted        52% +- 0.5, 52.4% aim   52.22%                 52.22%                 52.22%                 51.96%
+Spare clusters                     about 80, 200 um apart  87 on a 200 um grid    same cells             39 spares used in 13   87 on a 200 um grid
+                                                                                                         clusters
+Frame                              16 cycles               16 cycles              16 cycles              16 cycles              16 cycles
+Latency, drive to output           20 cycles at most       17 cycles              17 cycles              17 cycles              17 cycles
+Cells, synthesized                 about 32,000            90,853                 same netlist           91,073 (patched RTL)   94,758 (at 6.1538 ns)
+Bandwidth and detuning accuracy    1% of floating point    0.16% worst (model)    same RTL               same arithmetic        same arithmetic
+Die area                           4,701,000 to 4,701,500  4,701,227 um2          same outline           same outline           4,837,971 um2, own
+                                   um2                                                                                          goal of 4,837,700 to
+                                                                                                                                4,838,200 um2
+Die aspect, height over width      1.39 to 1.41            1.4012                 same outline           same outline           1.4020
+Static IR drop, chip strap feed    3% per rail (2.5%       0.112% VDD, 0.136%     0.118% VDD, 0.142%     0.118% VDD, 0.142%     0.157% VDD, 0.158%
+                                   plan)                   VSS                    VSS                    VSS                    VSS
+Instances touched                  4% at most (ECO)                               5, 0.005%              39 spares, no cell
+                                                                                                         moved or added
+Frozen against the ECO database    base layers, ports,                                                   all kept, TopMetal1
+                                   pins, tree, TopMetal1                                                 held
+Global-route overflow              none                    none, before and       not rerouted globally  changed nets only      none
+                                                           after the repairs
+Converter port registers, slow     by 1.68 ns, within      1.367 to 1.402 ns,     same tree              same tree              0.940 to 0.989 ns,
+corner                             0.5 ns of the mean      0.447 ns ahead                                                       offset branch, 0.86
+                                                                                                                                to 0.91 ns ahead
+DRC, LVS, antennas, routing        clean                   clean                  clean                  clean                  clean
+Coverage, lines and branches       90%                     100%, 100%             100%, 100%             100%, 99.7%            100%, 99.7%
+Mutants, all and control, by the   85%, 70%                96.7%, 90%             96.7%, 90%             96.7%, 90%             96.7%, 90%
+design's own bench (release runs)
+Scan chains through every flop     17                      17, spares included    17                     17                     17, spares included
+=================================  ======================  =====================  =====================  =====================  =====================
+
+The requirements estimate about 32,000 cells. The design with two engines at
+the specification's widths synthesizes to 90,853 cells by the sign-off's
+count. Run 2 gave 93,085 after the engines' and mechanical unit's area work
+(run 1, the first synthesis, gave 111,211). The sign-off's bar is 96,000,
+1.5 times the limit of 64,000 cells, and revision B's synthesis leaves 1,242
+cells under it. The base and ECO revisions share the netlist, the bench and
+its figures. The metal revision's netlist is the synthesis of the patched
+RTL, 91,073 cells by the sign-off's count of run 22, and 91,084 by the count
+in the record of runs 19 to 22, which gives release 1.2's netlist as 90,864
+against the sign-off's 90,853. The mutant figures of the sign-off runs
+themselves differ from the release runs' in the control draw (run 15 read
+80% by the design's own bench).
+
+What release 1.4 closed and left open
+-------------------------------------
+
+Closed
+~~~~~~
+
+The base, ECO and metal revisions pass the whole sign-off with the energy goal
+in each configuration, and the project's own checks: the routed floorplan
+check, the spare check on every stage from global placement to the metal
+database (the metal stage with its used spares listed), the four-state start
+(on the patched RTL for the metal revision), scan shift through all 17 chains
+of each routed netlist, the SRAM pin check, the frozen-supply check for the
+ECO and metal revisions, the equivalence proof of the ECO round against the
+base netlist, and for the metal revision the start checksum, the comparison
+of the patched netlist with release 1.2's and the check that its cases are
+what its model writes. ``signoff run --release`` passed on all three at
+commit ae68b93 and on all four at commit bac91a2. ``signoff/pending`` is
+empty.
+
+Revision B reached SIGNOFF PASS at 162.5 MHz on run 25 and, with the release
+bars, on run 26 (30 checks with the record, the energy and die-area goals
+included), with the project's own checks: the revision-changes check, the
+routed floorplan check at 51.96%, the spare check on every stage, the
+four-state start on the patched RTL, scan shift through all 17 chains of its
+routed netlist, the SRAM pin check, the tree check at 6.1538 ns at the tree,
+repaired and routed stages, and the read-back of its views. No RTL change of
+its own was needed.
+
+Open for revision B
+~~~~~~~~~~~~~~~~~~~
+
+* The converter port registers run on an offset branch 0.86 to 0.91 ns ahead
+  of the mean, listed under ``[[timing.offset]]``, instead of within 500 ps
+  of a mean near 1.60 ns. No tree tried came near that mean. The lead that
+  the tree builder gives moves with the placement (0.88 ns asked gave the
+  latest port register at 1.08 ns on one placement and 1.21 ns on the next),
+  so a rebuild on a changed netlist may need the lead set again.
+* Setup of +0.071 ns at the slow corner is thinner than the other revisions'
+  (the SRAM reads and the engine's write data bind). The project's own
+  timing reads about 0.04 ns lower than the sign-off's, a difference not
+  traced.
+* The rtl check rests 1,720 of 30,314 compare points on random cycles, as
+  for the other revisions.
+* Revision B's synthesis has 1,242 cells left under the release bar of
+  96,000.
+
+Open, and weaker than release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The earliest converter port register leads the tree's mean by 0.447 ns,
+  53 ps inside the sign-off's window of 0.5 ns (1.1: 56 ps), and the tree is
+  frozen in the ECO and metal revisions.
+* The converter outputs keep +0.122 ns at 7.326 ns (1.1: +0.253 ns). They
+  are the worst setup of the ECO and metal revisions.
+* The spares cost 1.70 mW against the estimate of 1.1 mW, and 230 hold cells
+  on the shift chains' links into and out of spare flops.
+* Of the measures, the SRAM-only hold margin and the recovery round gave
+  1,324 um2 against an estimate of 4,500. The repairs on routed wires added
+  back the hold cells that the margin saved after the tree.
+* The sign-off's comparison of the RTL with the routed netlist rests 1,740 of
+  30,296 compare points (the engines' squaring path) on random cycles rather
+  than a proof, as in 1.0 and 1.1. The metal revision's run 22 rests 1,735
+  of 30,314 there by its sign-off lines, and 1,741 by the record of runs 19
+  to 22.
+* The tree's latency moves with small changes of placement and sinks
+  (0.25 ns between the two flows of the record of runs 15 to 17), so a later
+  rebuild of the base may need its tree checks again.
+* Metal revision: a lost reset on the flag registers is not seen at the
+  ports, since the core reset also clears ``run`` and the flags clear at the
+  next edge. The bench accepts either value of a flag over a whole STATUS
+  transfer (about 18 core cycles), not only in the capture cycle. Bit 19 of
+  the holding register keeps the least setup of the new paths: +0.148 ns on
+  the round's own extraction, and +0.133 ns by the project's slack script on
+  run 22's sign-off parasitics, which reads about 0.1 ns low.
+
+Pictures
+--------
+
+The README shows the routed base, ``runs/routed.png``. The ECO round moves no
+macro or wire of the grid, and its picture is ``runs/routed_eco.png``.
+``runs/spares.png`` marks the spare clusters and ``runs/spares_metal.png`` the
+ones that the metal revision uses, with its new wires. Revision B routed is
+``runs/routed_b.png`` and the derivative's first placement
+``runs/se_placed.png``.
