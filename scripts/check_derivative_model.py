@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Runs the cases' stimuli through the released model and the single-engine derivative's model and
-requires the same results, sample for sample."""
+"""Runs the cases' stimuli, and stimuli that put drive words, cavity 0 words and line-sync edges in
+every frame cycle, through the released model and the single-engine derivative's model, and requires
+the same results, sample for sample, and the schedule of the specification."""
 
 import argparse
 import importlib.util
@@ -22,7 +23,10 @@ INSERTED = DERIVATIVE_FRAME - RELEASED_FRAME
 DRAIN_FRAMES = 3
 PAD_FRAMES = 4
 CONTROL = 0x0004
+LINE_STEP = 0x000C
+LINE_SYNC_LEAD = 4
 FAULTS_SHOWN = 8
+IDLE = (0, 0, 0, 0)
 
 
 class CaseError(Exception):
@@ -256,37 +260,24 @@ def file_faults(result, case, end, drain, name):
     return faults
 
 
-def compare(name, case, released, derivative, stream, own_side):
-    """Faults and counts for one stimulus on the 16-cycle frame."""
-    faults = []
-    length = len(stream)
+def mapped_stimulus(stream, edit=None):
+    """The padded 16-cycle stream, its 32-cycle form, the new cycle of every old one (drain included)
+    and the mapping's faults. edit changes the 32-cycle form before it is cut."""
     level = stream[-1][0]
     pad = [(level, 0, 0, 0)] * (PAD_FRAMES * RELEASED_FRAME)
     drain = [(level, 0, 0, 0)] * (DRAIN_FRAMES * RELEASED_FRAME)
     padded = stream + pad
     mapped, cycle_of = map_stream(padded + drain)
-    faults.extend(mapping_faults(padded + drain, mapped, cycle_of))
-    mapped = mapped[:cycle_of[len(padded)]]
+    faults = mapping_faults(padded + drain, mapped, cycle_of)
+    if edit is not None:
+        mapped, cycle_of = edit(mapped, cycle_of)
+    return padded, mapped[:cycle_of[len(padded)]], cycle_of, faults
+
+
+def result_faults(old, new, cycle_of, length, faults):
+    """Runs, outputs, write-backs and flags of the two models, the released cycle c being the
+    derivative's cycle_of[c]. Returns the counts compared."""
     mapped_length = cycle_of[length]
-
-    if own_side == "derivative" and mapped[:mapped_length] != case["stream"]:
-        faults.append("the derivative's stream and its 16-cycle form disagree")
-
-    events = []
-    for cycle, address, data in case["events16"]:
-        if cycle >= len(padded):
-            faults.append(f"event at cycle {cycle} lies past the stream")
-            continue
-        events.append((cycle_of[cycle], address, data))
-
-    old = released.simulate(case["setup"], padded, case["events16"], case["alternate"])
-    new = derivative.simulate(case["setup"], mapped, events, case["alternate"])
-
-    # Case files against their own model
-    if own_side == "released":
-        faults.extend(file_faults(old, case, length, DRAIN_FRAMES * RELEASED_FRAME, "released case"))
-    else:
-        faults.extend(file_faults(new, case, mapped_length, DRAIN_FRAMES * DERIVATIVE_FRAME, "derivative case"))
 
     # Runs, each in the same frame
     old_runs = [run for run in old.runs if run.first_issue < length]
@@ -297,6 +288,8 @@ def compare(name, case, released, derivative, stream, own_side):
         if new_run.first_issue != cycle_of[old_run.first_issue]:
             faults.append(f"run {number}: first issue at cycle {new_run.first_issue}, "
                           f"expected {cycle_of[old_run.first_issue]}")
+        if old_run.phi != new_run.phi:
+            faults.append(f"run {number}: phi {new_run.phi:08x}, released {old_run.phi:08x}")
         if old_run.detune != new_run.detune:
             faults.append(f"run {number}: T(c) {new_run.detune}, released {old_run.detune}")
 
@@ -342,7 +335,38 @@ def compare(name, case, released, derivative, stream, own_side):
     for (old_cycle, flags), (new_cycle, _) in zip(old.missed, new.missed):
         if old_cycle >= len(cycle_of) or new_cycle != cycle_of[old_cycle]:
             faults.append(f"flags {flags:02X} change at cycle {new_cycle}, released {old_cycle}")
+    return old_runs, new_runs, outputs, writebacks
 
+
+def compare(name, case, released, derivative, stream, own_side):
+    """Faults and counts for one case's stimulus on the 16-cycle frame."""
+    length = len(stream)
+    padded, mapped, cycle_of, faults = mapped_stimulus(stream)
+    mapped_length = cycle_of[length]
+
+    if own_side == "derivative" and mapped[:mapped_length] != case["stream"]:
+        faults.append("the derivative's stream and its 16-cycle form disagree")
+
+    events = []
+    for cycle, address, data in case["events16"]:
+        if cycle >= len(padded):
+            faults.append(f"event at cycle {cycle} lies past the stream")
+            continue
+        events.append((cycle_of[cycle], address, data))
+
+    old = released.simulate(case["setup"], padded, case["events16"], case["alternate"])
+    new = derivative.simulate(case["setup"], mapped, events, case["alternate"])
+
+    # Case files against their own model
+    if own_side == "released":
+        faults.extend(file_faults(old, case, length, DRAIN_FRAMES * RELEASED_FRAME, "released case"))
+    else:
+        faults.extend(file_faults(new, case, mapped_length, DRAIN_FRAMES * DERIVATIVE_FRAME, "derivative case"))
+
+    old_runs, new_runs, outputs, writebacks = result_faults(old, new, cycle_of, length, faults)
+    step = line_step(case["setup"])
+    faults.extend(schedule_faults(old, padded, RELEASED_FRAME, step, "released model"))
+    faults.extend(schedule_faults(new, mapped, DERIVATIVE_FRAME, step, "derivative model"))
     if name in MOVING_DETUNE:
         faults.extend(walk_faults(old_runs, "released model"))
         faults.extend(walk_faults(new_runs, "derivative model"))
@@ -354,6 +378,340 @@ def compare(name, case, released, derivative, stream, own_side):
     counts = (f"{length:6} and {mapped_length:6} cycles {len(old_runs):4} runs {outputs:5} outputs "
               f"{writebacks:6} write-backs {len(old.missed):2} flag changes")
     return faults, counts
+
+
+# Schedule rules
+#
+# The specification gives the schedule in sections "Drive words and frame lock", "Missed-word flags"
+# and "Run timing", and for the 32-cycle frame in section "Single-engine derivative" (subsections
+# "Frame and schedule", "Run start and cancel" and "Run timing"). Both models are held to it, each
+# with its own frame length F, on the cases and on every stimulus below:
+#
+# * A cavity 0 word locks, or relocks when the frame counter is not at 0 in its cycle. A run issues
+#   in frame cycle 1 of every frame after the one that begins with the (re)locking word, so the
+#   first one at r + F + 1 for a relock at r, and in no other cycle.
+# * A run takes the word of cavity c that is in frame cycle c of its own frame, unless a relock came
+#   in between, and drives the cavity with zero otherwise.
+# * A cavity's flag sets in its frame cycle when its word was not taken. A relock in frame cycles
+#   1 to 5 sets the flags of the cavities still to come, in its own cycle. Flags stay set.
+# * At a run's first issue phi becomes zero if a rising line-sync edge came at least four cycles
+#   earlier and has not been taken, and phi + LINE_STEP otherwise.
+
+def frame_counter(stream, frame_cycles):
+    """The frame counter as each cycle finds it, None before the first lock."""
+    counter = []
+    locked = False
+    frame = 0
+    for _, valid, index, _ in stream:
+        counter.append(frame if locked else None)
+        if valid and index == 0 and (not locked or frame != 0):
+            locked = True
+            frame = 1
+        elif locked:
+            frame = (frame + 1) % frame_cycles
+    return counter
+
+
+def line_step(setup):
+    steps = [data for address, data in setup if address == LINE_STEP]
+    return steps[-1] & 0xFFFFFFFF if steps else 0
+
+
+def schedule_faults(result, stream, frame_cycles, step, name):
+    faults = []
+    counter = frame_counter(stream, frame_cycles)
+    locks = [cycle for cycle, (_, valid, index, _) in enumerate(stream)
+             if valid and index == 0 and counter[cycle] != 0]
+
+    # Run issues
+    expected = []
+    last = None
+    relocking = set(locks)
+    for cycle in range(len(stream)):
+        if last is not None and counter[cycle] == 1 and cycle >= last + frame_cycles + 1:
+            expected.append(cycle)
+        if cycle in relocking:
+            last = cycle
+    issues = [run.first_issue for run in result.runs]
+    if issues != expected:
+        extra = sorted(set(issues) - set(expected))[:4]
+        lacking = sorted(set(expected) - set(issues))[:4]
+        faults.append(f"{name} issues runs at {extra} and none at {lacking}, against the schedule")
+        return faults
+
+    # Words taken and flags set
+    flag_sets = {}
+    for run in result.runs:
+        start = run.first_issue - 1
+        words = []
+        for cavity in range(CAVITIES):
+            _, valid, index, iq = stream[start + cavity] if start + cavity < len(stream) else IDLE
+            relocked = any(start < lock <= start + cavity for lock in locks)
+            taken = valid and index == cavity and not relocked
+            words.append(iq if taken else 0)
+            if not taken:
+                ended = [lock for lock in locks if start < lock <= start + cavity]
+                cycle = ended[0] if ended else start + cavity
+                flag_sets[cycle] = flag_sets.get(cycle, 0) | 1 << cavity
+        if list(run.words) != words:
+            faults.append(f"{name} run at {run.first_issue} drives "
+                          f"{[f'{word:08x}' for word in run.words]}, the stream gives "
+                          f"{[f'{word:08x}' for word in words]}")
+    end = len(stream) - 1
+    flags = 0
+    changes = []
+    for cycle in sorted(flag_sets):
+        if cycle < end and flags | flag_sets[cycle] != flags:
+            flags |= flag_sets[cycle]
+            changes.append((cycle, flags))
+    missed = [(cycle, value) for cycle, value in result.missed if cycle < end]
+    if missed != changes:
+        number = next(number for number in range(len(missed) + 1)
+                      if missed[number:number + 1] != changes[number:number + 1])
+        shown = [", ".join(f"{value:02X} at {cycle}" for cycle, value in flags[number:number + 1]) or "none"
+                 for flags in (missed, changes)]
+        faults.append(f"{name} flag change {number}: {shown[0]}, the schedule gives {shown[1]}")
+
+    # Line-sync edges and phi
+    edges = [cycle for cycle, line in enumerate(stream) if line[0] and (cycle == 0 or not stream[cycle - 1][0])]
+    phi = 0
+    for run in result.runs:
+        taken = [edge for edge in edges if edge + LINE_SYNC_LEAD <= run.first_issue]
+        edges = [edge for edge in edges if edge + LINE_SYNC_LEAD > run.first_issue]
+        phi = 0 if taken else (phi + step) & 0xFFFFFFFF
+        if run.phi != phi:
+            faults.append(f"{name} run at {run.first_issue} has phi {run.phi:08x}, expected {phi:08x} "
+                          f"({'an edge taken' if taken else 'no edge taken'})")
+            break
+    return faults
+
+
+# Stimuli in every frame cycle
+#
+# Each stimulus puts one event into a chosen cycle of the 32-cycle frame, in the fourth of seven
+# frames of six words: a word of index 1 to 7 that no run may take, a cavity 0 word, or a rising
+# line-sync edge. A word stimulus also leaves out the regular words of its index in that frame and
+# the next, so that a run which takes it shows. Frame cycles 0 to 7 and 24 to 31 have their
+# counterpart in the 16-cycle frame (interface description, section "Single-engine derivative"),
+# so those stimuli are written on the 16-cycle frame and mapped as the cases are. Frame cycles 8
+# to 23 have none. For them we compare with the released model on a stimulus for which the
+# specification, section "Single-engine derivative", gives the same outcome:
+#
+# * A word there is ignored, because a word is taken only in its own frame cycle (subsection "Run
+#   start and cancel"). The released stream is the same without it.
+# * A relock there meets no scheduled run (subsection "Run start and cancel"). On the 16-cycle
+#   frame a relock in frame cycle 7 does the same, since it lies outside the early end in frame
+#   cycles 1 to 5 and the cancel window of frame cycles 8 to 15 (interface description, section
+#   "Single-engine derivative"). The released stream relocks in frame cycle 7, and the
+#   derivative's relock and all that follows it come k - 7 cycles later.
+# * A line-sync edge there is taken at the next frame's run (subsection "Run timing"), as one in
+#   frame cycle 24 is. The released pulse rises in frame cycle 8 and the derivative's earlier.
+#
+# A cavity 0 word in frame cycle 0 is no relock. Its stimulus resumes the stream in phase after two
+# frames without words.
+#
+# The models refuse a stream with an edge within four cycles of a run's cut-off, because the bench
+# cannot place an asynchronous edge that closely. Here that guard only records its verdict, so edges
+# in frame cycles 26 to 31 and 0 are compared as well, and a refusal by one model alone is a fault.
+
+STIMULUS_FRAMES = 7
+TEST_FRAME = 3
+LEAD = 3
+PULSE = 4
+SETUP_CASE = "mechanics"
+KINDS = ("word", "cavity 0 word", "line-sync edge")
+
+
+def drive_word(frame, cavity):
+    real = ((frame * 37 + cavity * 11) % 61 - 30) * 700
+    imag = ((frame * 17 + cavity * 29) % 53 - 26) * 800
+    return (real & 0xFFFF) | (imag & 0xFFFF) << 16
+
+
+def stray_index(cycle):
+    """Frame cycles c, 8 + c, 16 + c and 24 + c get index c, except where c is their own cavity."""
+    index = cycle % 8
+    if index == 0 or cycle < CAVITIES:
+        index = cycle % 7 + 1
+    return index
+
+
+def stimulus(kind, cycle, relock_at=None, lock_edge=False):
+    """The 16-cycle stream and the edit that gives the 32-cycle one its event in frame cycle cycle."""
+    frames = [[(0, 1, cavity, drive_word(number, cavity)) for cavity in range(CAVITIES)]
+              + [IDLE] * (RELEASED_FRAME - CAVITIES) for number in range(STIMULUS_FRAMES)]
+    inserted = INSERT_AFTER < cycle <= INSERT_AFTER + INSERTED
+    position = cycle - INSERTED if cycle > INSERT_AFTER else cycle
+    word = None
+    high = range(0)
+    stretch = 0
+    rise = None
+
+    if kind == "word":
+        index = stray_index(cycle)
+        if index < CAVITIES:
+            frames[TEST_FRAME][index] = IDLE
+            frames[TEST_FRAME + 1][index] = IDLE
+        word = (0, 1, index, drive_word(STIMULUS_FRAMES + cycle, index))
+        if not inserted:
+            frames[TEST_FRAME][position] = word
+            word = None
+    elif kind == "cavity 0 word":
+        if cycle == 0:
+            frames[TEST_FRAME - 2] = [IDLE] * RELEASED_FRAME
+            frames[TEST_FRAME - 1] = [IDLE] * RELEASED_FRAME
+        elif inserted:
+            del frames[TEST_FRAME][INSERT_AFTER:]
+            stretch = cycle - INSERT_AFTER
+        else:
+            del frames[TEST_FRAME][position:]
+    elif inserted:
+        rise = (TEST_FRAME, INSERT_AFTER + 1)
+        high = range(cycle, INSERT_AFTER + INSERTED + 1)
+    else:
+        if relock_at is not None:
+            del frames[TEST_FRAME][relock_at:]
+        rise = (0, 0) if lock_edge else (TEST_FRAME, position)
+
+    stream = [IDLE] * LEAD + [line for frame in frames for line in frame]
+    start = LEAD + sum(len(frame) for frame in frames[:TEST_FRAME])
+    if rise is not None:
+        first = LEAD + sum(len(frame) for frame in frames[:rise[0]]) + rise[1]
+        for offset in range(PULSE):
+            stream[first + offset] = (1,) + stream[first + offset][1:]
+
+    def edit(lines, cycle_of):
+        base = cycle_of[start]
+        kept = set(cycle_of)
+        changed = [base + frame_cycle for frame_cycle in high] + ([base + cycle] if word else [])
+        if any(line in kept for line in changed):
+            raise CaseError(f"{kind} in frame cycle {cycle} lands on a mapped cycle")
+        for line in changed:
+            lines[line] = (1,) + lines[line][1:] if not word else (lines[line][0],) + word[1:]
+        if stretch:
+            relock = base + INSERT_AFTER
+            level = lines[relock - 1][0]
+            lines = lines[:relock] + [(level, 0, 0, 0)] * stretch + lines[relock:]
+            cycle_of = [new + stretch if new >= relock else new for new in cycle_of]
+        return lines, cycle_of
+
+    if lock_edge:
+        name, cycle = f"{kind} in the locking cycle", None
+    elif relock_at is not None:
+        name = f"{kind} in frame cycle {cycle}, relock in {relock_at + INSERTED}"
+    else:
+        name = f"{kind} in frame cycle {cycle}"
+    return {"name": name, "kind": kind, "cycle": cycle, "stream": stream, "edit": edit}
+
+
+def cycle_stimuli():
+    stimuli = [stimulus(kind, cycle) for kind in KINDS for cycle in range(DERIVATIVE_FRAME)]
+
+    # Edges near the cut-off that a relock in the same frame keeps clear of a run, and one in the
+    # locking cycle
+    for position in range(10, RELEASED_FRAME):
+        stimuli.append(stimulus("line-sync edge", position + INSERTED, relock_at=RELEASED_FRAME - 1))
+    stimuli.append(stimulus("line-sync edge", 0, lock_edge=True))
+    return stimuli
+
+
+def events_in(stream, frame_cycles):
+    """(kind, frame cycle) of every word, cavity 0 word and rising edge while locked."""
+    found = set()
+    counter = frame_counter(stream, frame_cycles)
+    for cycle, (line_sync, valid, index, _) in enumerate(stream):
+        if counter[cycle] is None:
+            continue
+        if valid:
+            found.add(("cavity 0 word" if index == 0 else "word", counter[cycle]))
+        if line_sync and (cycle == 0 or not stream[cycle - 1][0]):
+            found.add(("line-sync edge", counter[cycle]))
+    return found
+
+
+def run_guarded(model, setup, stream):
+    """The model's result with its line-sync guard turned into a record, and that record."""
+    guard = model.check_line_sync_margin
+    verdicts = []
+
+    def record(result, *args, **kwargs):
+        try:
+            guard(result, *args, **kwargs)
+            verdicts.append(None)
+        except ValueError as error:
+            verdicts.append(str(error))
+
+    model.check_line_sync_margin = record
+    try:
+        result = model.simulate(setup, stream, [], None)
+    finally:
+        model.check_line_sync_margin = guard
+    if len(verdicts) != 1:
+        raise CaseError(f"the model checked its line-sync margin {len(verdicts)} times")
+    return result, verdicts[0]
+
+
+def stimulus_faults(item, setup, released, derivative):
+    length = len(item["stream"])
+    padded, mapped, cycle_of, faults = mapped_stimulus(item["stream"], item["edit"])
+    placed = events_in(mapped, DERIVATIVE_FRAME)
+    if item["cycle"] is not None and (item["kind"], item["cycle"]) not in placed:
+        faults.append(f"the derivative's stream has no {item['kind']} in frame cycle {item['cycle']}")
+
+    old, old_refusal = run_guarded(released, setup, padded)
+    new, new_refusal = run_guarded(derivative, setup, mapped)
+    if (old_refusal is None) != (new_refusal is None):
+        faults.append(f"line-sync guard: released {old_refusal or 'accepts'}, derivative {new_refusal or 'accepts'}")
+
+    # The schedule's faults first, since they name the rule
+    step = line_step(setup)
+    faults.extend(schedule_faults(old, padded, RELEASED_FRAME, step, "released model"))
+    faults.extend(schedule_faults(new, mapped, DERIVATIVE_FRAME, step, "derivative model"))
+    old_runs, _, outputs, writebacks = result_faults(old, new, cycle_of, length, faults)
+    refused = old_refusal is not None and new_refusal is not None
+    return faults, (len(old_runs), outputs, writebacks, len(old.missed), refused), placed
+
+
+def check_stimuli(stimuli, released, derivative, setup):
+    """Prints one line a kind and one for the frame cycles covered. Returns the failed lines."""
+    failed = 0
+    covered = set()
+    for kind in KINDS:
+        faults = []
+        shown = []
+        totals = [0, 0, 0, 0, 0]
+        items = [item for item in stimuli if item["kind"] == kind]
+        for item in items:
+            try:
+                found, counts, placed = stimulus_faults(item, setup, released, derivative)
+                covered |= placed
+                totals = [total + count for total, count in zip(totals, counts)]
+            except CaseError as error:
+                found = [str(error)]
+            except Exception:
+                found = ["exception: " + traceback.format_exc().strip().splitlines()[-1]]
+            faults.extend(f"{item['name']}: {fault}" for fault in found)
+            shown.extend(f"{item['name']}: {fault}" for fault in found[:2])
+        if totals[0] == 0 or totals[1] == 0:
+            faults.append("nothing compared")
+            shown.append("nothing compared")
+        for fault in shown[:FAULTS_SHOWN]:
+            print(f"    {fault}")
+        if len(faults) > min(len(shown), FAULTS_SHOWN):
+            print(f"    ... {len(faults) - min(len(shown), FAULTS_SHOWN)} more")
+        refused = f", {totals[4]} refused by both guards" if kind == "line-sync edge" else ""
+        print(f"derivative model: {kind + 's':16} {'FAIL' if faults else 'same'} {len(items):3} stimuli "
+              f"{totals[0]:4} runs {totals[1]:5} outputs {totals[2]:6} write-backs {totals[3]:3} flag changes"
+              f"{refused}")
+        failed += bool(faults)
+
+    lacking = [f"{kind} in {sorted(set(range(DERIVATIVE_FRAME)) - {cycle for what, cycle in covered if what == kind})}"
+               for kind in KINDS if any((kind, cycle) not in covered for cycle in range(DERIVATIVE_FRAME))]
+    for line in lacking:
+        print(f"    no {line}")
+    print(f"derivative model: {'frame cycles':16} {'FAIL' if lacking else 'same'} "
+          f"{'some cycles lack an event' if lacking else 'every kind in all 32 frame cycles'}")
+    return failed + bool(lacking)
 
 
 def main():
@@ -385,11 +743,14 @@ def main():
         print(f"derivative model: {name:16} FAIL released case not in this check's list")
         failed += 1
 
+    setup = None
     for name in RELEASED_CASES + DERIVATIVE_CASES:
         own_side = "released" if name in RELEASED_CASES else "derivative"
         root = released_root if own_side == "released" else derivative_root
         try:
             case = read_case(root / "tests" / "cases" / name)
+            if name == SETUP_CASE:
+                setup = case["setup"]
             if own_side == "released":
                 stream = case["stream"]
                 case["events16"] = case["events"]
@@ -412,11 +773,20 @@ def main():
         print(f"derivative model: {name:16} {'FAIL' if faults else 'same'} {counts}".rstrip())
         failed += bool(faults)
 
-    total = len(RELEASED_CASES) + len(DERIVATIVE_CASES) + 1 + len(unlisted)
+    # The stimuli use the setup of one released case, which must have been read
+    stimuli = cycle_stimuli()
+    if setup is None:
+        print(f"derivative model: {'frame cycles':16} FAIL no setup, since case {SETUP_CASE} could not be read")
+        failed += 1
+    else:
+        failed += check_stimuli(stimuli, released, derivative, setup)
+
+    total = len(RELEASED_CASES) + len(DERIVATIVE_CASES) + 1 + len(unlisted) + len(KINDS) + 1
     if failed:
         print(f"derivative model: FAIL {failed} of {total} checks")
         return 1
-    print(f"derivative model: PASS {total - 1} cases and the mapping test")
+    print(f"derivative model: PASS {len(RELEASED_CASES) + len(DERIVATIVE_CASES)} cases, {len(stimuli)} stimuli "
+          f"in every frame cycle and the mapping test")
     return 0
 
 

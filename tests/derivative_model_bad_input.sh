@@ -93,6 +93,35 @@ expect_failure run_start_late "edit $model 'if locked and frame == 23 and not re
 
 expect_failure model_raises "edit $model 'SLOTS = 24' 'SLOTS = 32'" "exception: ValueError"
 
+# Relock windows one cycle off: the cancel window at 25 to 31 or 23 to 30, a relock in frame
+# cycle 23 that still schedules the run, and a frame compare on four bits that takes no relock in
+# frame cycle 16
+expect_failure relock_window_late "edit $model 'if locked and 24 <= frame <= 31:' 'if locked and 25 <= frame <= 32:'" \
+  "cavity 0 word in frame cycle 24: derivative model issues runs at"
+
+expect_failure relock_window_early "edit $model 'if locked and 24 <= frame <= 31:' 'if locked and 23 <= frame <= 30:'" \
+  "cavity 0 word in frame cycle 31: derivative model issues runs at"
+
+expect_failure relock_schedules "edit $model 'if locked and frame == 23 and not relock:' 'if locked and frame == 23:'" \
+  "cavity 0 word in frame cycle 23: derivative model issues runs at"
+
+expect_failure relock_four_bits "edit $model 'index == 0 and (not locked or frame != 0)' \
+  'index == 0 and (not locked or frame % 16 != 0)'" \
+  "cavity 0 word in frame cycle 16: derivative model issues runs at"
+
+# Line-sync edges taken up to frame cycle 28 or 30 instead of 29
+expect_failure line_sync_late "edit $model 'LINE_SYNC_DELAY = 4' 'LINE_SYNC_DELAY = 5'" \
+  "line-sync edge in frame cycle 29: derivative model run at [0-9]+ has phi"
+
+expect_failure line_sync_early "edit $model 'LINE_SYNC_DELAY = 4' 'LINE_SYNC_DELAY = 3'" \
+  "line-sync edge in frame cycle 30: derivative model run at [0-9]+ has phi"
+
+# Words taken one cycle after their own frame cycle
+expect_failure word_window_late "edit $model 'and index < CAVITIES and frame == index:' \
+  'and index < CAVITIES and frame == index + 1:' && \
+  edit $model 'run.frame_start + index == cycle:' 'run.frame_start + index + 1 == cycle:'" \
+  "word in frame cycle [0-9]+: derivative model run at [0-9]+ drives"
+
 expect_failure model_missing "rm $model" "models cannot be loaded"
 
 expect_failure released_case_missing "rm -rf released/tests/cases/relock" "relock is missing"
@@ -112,6 +141,10 @@ expect_failure walk_still "sed -i 's/^0000000C0125A3C7$/0000000C00000000/' deriv
 
 expect_failure mapping_shifted "edit scripts/check_derivative_model.py 'INSERT_AFTER = 7' 'INSERT_AFTER = 8'" \
   "^derivative model: mapping +FAIL"
+
+expect_failure cycles_uncovered "edit scripts/check_derivative_model.py \
+  'for cycle in range(DERIVATIVE_FRAME)]' 'for cycle in range(DERIVATIVE_FRAME - 8)]'" \
+  "no word in \\[24, 25, 26, 27, 28, 29, 30, 31\\]"
 
 echo "derivative_model_bad_input: $caught of $((caught + missed)) bad inputs rejected"
 test "$missed" -eq 0
