@@ -892,7 +892,7 @@ signoff-se: $(SE_SRC)/design.json
 	$(SE_MAKE) gds || failed=1; \
 	python3 scripts/check_derivative_changes.py --changes se --patched $(SE)/patched --derivative $(SE_SRC) --period $(SE_PERIOD) || failed=1; \
 	$(SE_MAKE) signoff-b-checks || failed=1; \
-	signoff run signoff/$(DESIGN)_se.toml -D se=$(SE) $(RECORD) --out build/signoff/$(DESIGN)_se || failed=1; \
+	signoff run signoff/$(DESIGN)_se.toml -D se=$(SE) -D flow=$(SE)/flow $(RECORD) --out build/signoff/$(DESIGN)_se || failed=1; \
 	$(SE_MAKE) eco-clock-check STAGE=final PARASITICS=$(SE_PARASITICS) || failed=1; \
 	$(SE_MAKE) tree-lead-test || failed=1; \
 	exit $$failed
@@ -905,3 +905,24 @@ $(VIEWS)/se/$(DESIGN)_%.lib: $(SE)/flow/final/$(DESIGN).gds flow/views.tcl const
 	@mkdir -p $(@D)
 	VIEW_SOURCE=$(SE)/flow/final VIEW_OUT=$(@D) VIEW_PERIOD=$(SE_PERIOD) VIEW_PRELUDE="set core_setup_uncertainty 0.21978; set crossing_bound 7.3" \
 	  VIEW_SHIFT_SDC=constraints/shift_se.sdc MACROS="$(SE_MACROS)" FLOW_SETTINGS=flow/settings_se.tcl VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/se_$*.log 2>&1 || (tail -20 $(VIEWS)/se_$*.log; false)
+
+# The derivative on the parasitics of its last whole sign-off, as revision B's figures above
+.PHONY: se-routed-figures
+se-routed-figures:
+	@mkdir -p $(SE)/figures
+	WORST_DB=$(SE)/flow/final/$(DESIGN).odb WORST_SPEF=$(SE_PARASITICS)/slow_1p08V_125C.spef WORST_PERIOD=$(SE_PERIOD) \
+	  WORST_SDC=constraints/func_se.sdc MACROS="$(SE_MACROS)" FLOW_SETTINGS=flow/settings_se.tcl $(LAYOUT) flow/worst_endpoints.tcl > $(SE)/figures/worst.log 2>&1 \
+	  || (tail -20 $(SE)/figures/worst.log; false)
+	@for corner in slow fast; do \
+	  spef=$(SE_PARASITICS)/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	  SRAM_DB=$(SE)/flow/final/$(DESIGN).odb SRAM_SDC=constraints/func_se.sdc SRAM_CORNER=$$corner SRAM_SPEF=$$spef \
+	    FLOW_SETTINGS=flow/settings_se.tcl $(LAYOUT) flow/sram_pin_slack.tcl > $(SE)/figures/sram_$$corner.log 2>&1 \
+	    || { tail -20 $(SE)/figures/sram_$$corner.log; exit 1; }; \
+	  PORT_DB=$(SE)/flow/final/$(DESIGN).odb PORT_SDC=constraints/func_se.sdc PORT_CORNER=$$corner PORT_SPEF=$$spef \
+	    FLOW_SETTINGS=flow/settings_se.tcl $(LAYOUT) flow/port_slack.tcl > $(SE)/figures/ports_$$corner.log 2>&1 \
+	    || { tail -20 $(SE)/figures/ports_$$corner.log; exit 1; }; \
+	done
+	grep -h '^ports:' $(SE)/figures/ports_slow.log $(SE)/figures/ports_fast.log | tee $(SE)/figures/ports.txt
+	$(SE_MAKE) eco-clock-check STAGE=final PARASITICS=$(SE_PARASITICS) | tee $(SE)/figures/tree.txt
+	grep -h '^worst:' $(SE)/figures/worst.log | tee $(SE)/figures/worst.txt
+	grep -h '^sram:' $(SE)/figures/sram_slow.log $(SE)/figures/sram_fast.log | tee $(SE)/figures/sram.txt

@@ -79,7 +79,7 @@ set bottom $margin_y
 # A column of fixed channels (column_channel) stands at the north end of the east edge, and the
 # field below it takes the full width of the core.
 if {[info exists column_channel]} {
-  set channel [snap $column_channel $row_height down]
+  set channel [snap $column_channel $row_height up]
   set column_height [expr {$stack + $sandwich_count * $channel + ($sandwich_count - 1) * ($back_gap + $row_height)}]
   set bottom [expr {$margin_y + [snap [expr {$core_top - $column_height - $margin_y}] $row_height down]}]
   if {$bottom < $margin_y} {
