@@ -240,12 +240,17 @@ $(FLOW)/congestion.png: $(FLOW)/route.def scripts/congestion_map.py
 # Supply feed of the IR check: the chip's TopMetal2 straps, 10 um wide, each net every 151.2 um
 SUPPLY_STRAPS := --strap-width 10 --strap-pitch 151.2
 .PHONY: supply-feed supply-feed-check
+# The derivative's die is smaller, so the same straps cross it at points of its own.
+SUPPLY_SE := --settings flow/settings.tcl flow/settings_se.tcl
 supply-feed:
 	python3 scripts/supply_feed.py $(SUPPLY_STRAPS) --out signoff/supply_feed.toml
+	python3 scripts/supply_feed.py $(SUPPLY_SE) $(SUPPLY_STRAPS) --out signoff/supply_feed_se.toml
 supply-feed-check:
 	@mkdir -p build
 	python3 scripts/supply_feed.py $(SUPPLY_STRAPS) --out build/supply_feed.toml
 	cmp build/supply_feed.toml signoff/supply_feed.toml
+	python3 scripts/supply_feed.py $(SUPPLY_SE) $(SUPPLY_STRAPS) --out build/supply_feed_se.toml
+	cmp build/supply_feed_se.toml signoff/supply_feed_se.toml
 
 # Global routing of the global placement, for its overflow
 congestion: $(FLOW)/congestion.log

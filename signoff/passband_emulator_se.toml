@@ -1,4 +1,4 @@
-include = ["signoff/passband_emulator_se.limits.toml", "signoff/supply_feed.toml"]
+include = ["signoff/passband_emulator_se.limits.toml", "signoff/supply_feed_se.toml"]
 design = "$se/src/design.json"
 
 # The single-engine derivative at 136.5 MHz, from the copy of the tree with eco/missed_flags.patch
