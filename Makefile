@@ -335,11 +335,13 @@ gate-edges:
 gate-edges-test:
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" SIM_OUT=$(SIM_OUT) tests/gate_edges_stuck_open.sh $(RTL)
 
-# FOUR_STATE_RTL=$(METAL_RTL) runs it on the metal revision's patched RTL
+# FOUR_STATE_RTL=$(METAL_RTL) runs it on the metal revision's patched RTL, and FRAME_CYCLES=32 on
+# the derivative's frame
 FOUR_STATE_RTL ?= $(RTL)
+FRAME_CYCLES ?= 16
 four-state:
 	@mkdir -p $(SIM_OUT)
-	cd $(SIM_OUT) && $(SIMULATE) $(KIT_MODELS) $(abspath $(FOUR_STATE_RTL)) $(abspath tests/four_state_tb.sv) --top four_state_tb > four_state.log 2>&1 || (tail -20 four_state.log; false)
+	cd $(SIM_OUT) && $(SIMULATE) $(KIT_MODELS) $(abspath $(FOUR_STATE_RTL)) $(abspath tests/four_state_tb.sv) --top four_state_tb +frame_cycles=$(FRAME_CYCLES) > four_state.log 2>&1 || (tail -20 four_state.log; false)
 	grep -q "FOUR-STATE PASS" $(SIM_OUT)/four_state.log && grep "FOUR-STATE PASS" $(SIM_OUT)/four_state.log
 
 model-accuracy:
@@ -834,7 +836,7 @@ SE_CHANGES := $(shell find se -type f 2>/dev/null | sort)
 SE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SE_VARIABLES = FLOW=$(SE)/flow DESIGN_JSON=$(SE_SRC)/design.json MACROS="$(SE_MACROS)" FUNC_SDC=constraints/func_se.sdc \
   SHIFT_SDC=constraints/shift_se.sdc TREE_SDC=constraints/func_se.sdc FLOW_SETTINGS=flow/settings_se.tcl \
-  SIGNOFF_CONFIG=signoff/$(DESIGN)_se.toml SIM_OUT=$(SE)/sim
+  SIGNOFF_CONFIG=signoff/$(DESIGN)_se.toml SIM_OUT=$(SE)/sim FRAME_CYCLES=32
 SE_MAKE = $(MAKE) --no-print-directory $(SE_VARIABLES)
 
 .PHONY: se-src se-changes-test

@@ -129,7 +129,12 @@ module four_state_tb;
     ahb_write(base + 16'hC, word_b[63:32]);
   endtask
 
+  // Core cycles a frame: 16, or 32 for the single-engine derivative (+frame_cycles=32)
+  int frame_cycles = 16;
+
   initial begin
+    void'($value$plusargs("frame_cycles=%d", frame_cycles));
+
     // Reset with memories never written
     repeat (4) @(posedge hclk);
     hresetn <= 1'b1;
@@ -155,7 +160,7 @@ module four_state_tb;
 
     // Twenty frames of drive
     for (int frame = 0; frame < 20; frame++) begin
-      for (int cycle = 0; cycle < 16; cycle++) begin
+      for (int cycle = 0; cycle < frame_cycles; cycle++) begin
         @(posedge clk_core);
         cv_drive_valid <= (cycle < 6);
         cv_drive_index <= 3'(cycle);
