@@ -16,6 +16,14 @@ write_sdc $out/final/$design.sdc
 # Timing on extracted wires, which the timer sees only once read back from SPEF
 source flow/parasitics.tcl
 corner_parasitics $out/final/$design
+
+# The reports read the standard cells as the sign-off does, from the platform's copies. The kit's
+# views give every input pin a capacitance range, whose top the timer takes on late paths and whose
+# bottom it takes on early ones, so routed setup read 0.04 to 0.2 ns below the sign-off's. The
+# copies read last give the delays and pin loads (STA-9719). The views and SPEF above were written
+# on the kit's views, as for the released layouts.
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 report_design_area
 report_tns
 report_wns

@@ -11,10 +11,18 @@ foreach macro $macro_masters {
   }
 }
 
+# Standard cells from the kit, or with platform_liberty set, from the platform's copies that the
+# sign-off reads (flow/final.tcl). The released layouts were built on the kit's.
+if {[info exists platform_liberty] && $platform_liberty} {
+  set stdcell_liberty $platform/lib
+} else {
+  set stdcell_liberty $kit/sg13g2_stdcell/lib
+}
+
 # Setup binds at the slow corner and hold at both, so repairs see the fast one too.
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $stdcell_liberty/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $stdcell_liberty/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macro_masters {
   read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
   read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib

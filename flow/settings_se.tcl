@@ -3,6 +3,9 @@
 
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
+# Every stage times the standard cells on the sign-off's views (flow/load.tcl).
+set platform_liberty 1
+
 # Setup is repaired at the derivative's own clock from the tree on.
 set eco_sdc constraints/func_se.sdc
 

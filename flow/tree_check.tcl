@@ -15,6 +15,9 @@ read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $eco_sdc}]
 if {$::env(CHECK_STAGE) eq "final"} {
   read_spef -corner slow $::env(CHECK_PARASITICS)/slow_1p08V_125C.spef
   read_spef -corner fast $::env(CHECK_PARASITICS)/fast_1p32V_m40C.spef
+  # Standard cells as the sign-off reads them (flow/final.tcl)
+  read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 } else {
   estimate_parasitics -placement
 }

@@ -8,7 +8,8 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macro_masters {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Standard cells from the platform's copy, as the sign-off reads them (flow/final.tcl)
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macro_masters {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
