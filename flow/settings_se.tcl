@@ -29,18 +29,20 @@ set port_register_window {-0.5 0.5}
 
 # Tree targets (flow/tree_targets.tcl). The coefficient macros' 512x64 reads miss with ideal
 # clocks, so those macros are clocked 0.8 ns ahead of the mean, inside 0.6 to 1.0 ns. The other
-# SRAMs keep the released 0.3 ns. The tree is read as routed, with 0.1 ns of each lead window and
-# 0.08 ns of the port register limits kept for routing. The builder's mean moves by up to 0.2 ns
-# as the requests change, so the stage builds until one tree fits.
+# SRAMs keep the released 0.3 ns. The tree is read as routed, with 0.1 ns of each lead window,
+# 0.08 ns of the port register limit and 0.03 ns of their window round the mean kept for routing,
+# which moves the mean and the registers together. The builder's mean moves by up to 0.4 ns as the
+# requests change, so the stage builds until one tree fits.
 set macro_lead_target 0.8
 set macro_lead_window {0.6 1.0}
 set macro_lead_cells {u_coef_a.u_macro u_coef_b.u_macro}
 set macro_lead_query_slack 0.0
 set port_register_guard 0.08
+set port_window_guard 0.03
 set port_register_lead 0.2
 set macro_lead_tolerance 0.1
 set tree_tolerance 0.04
-set tree_rounds 10
+set tree_rounds 16
 
 # Outline from the first synthesis at 7.326 ns (54,318 cells, 6,330 flops), 1.4 high to 1 wide
 # for 52% utilization by scripts/outline.py

@@ -75,7 +75,7 @@ for {set round 1} {$round <= $tree_rounds} {incr round} {
   set earliest [tcl::mathfunc::min {*}$port_arrivals]
   set port_aim [expr {min($port_register_limit, $mean + $window_high) - $port_register_guard}]
   set port_error [expr {$latest - $port_aim}]
-  set fits [expr {$latest <= $port_aim + $tree_tolerance && $earliest >= $mean + $window_low + $port_register_guard}]
+  set fits [expr {$latest <= $port_aim + $tree_tolerance && $earliest >= $mean + $window_low + $port_window_guard}]
   set macro_errors [dict create]
   foreach pin $sram_clock_pins {
     set name [get_full_name $pin]
