@@ -99,3 +99,9 @@ max = 7.3261
 figure = "energy_per_cycle_pj"
 value = "power_mw * period_ns"
 max = 400.0
+
+# Outline at the derivative's RTL freeze: 1492.32 um wide and 2090.34 um high, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3119200
+max = 3119700
