@@ -373,19 +373,56 @@ cases-check:
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# Continuous integration, the README's test command
-CI_STEPS := model-accuracy cases-check supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test four-state bench-check flow-ci tree-check-test scan-shift check-sram-pins frozen-supply-test spares-test \
-  expected-differences-test missed-plan-test metal-cases-check metal-bench b-changes-test path-classes-test b-bench-check b-flow-ci \
-  se-changes-test se-model-check se-model-test se-cases-check density-map-test se-bench-check se-bench-sim
+# Continuous integration, the README's test command. The committed cases are checked first, because
+# that step writes them again, and the revisions' copies of the tree are made next. The lanes then
+# run side by side, each one step after another. Every step that builds or reads a revision's
+# layout runs in the lane that builds it, so no two steps build the same file at once. A sign-off
+# lane keeps about five cores busy and a layout lane up to THREADS, so at THREADS=4 the lanes use
+# about the machine's 15 cores.
+CI_LANES := base revisions bench metal checks
+CI_LANE_base := flow-ci scan-shift check-sram-pins frozen-supply-test spares-test missed-plan-test tree-check-test
+CI_LANE_revisions := se-flow-ci se-scan-shift b-flow-ci
+CI_LANE_bench := bench-check b-bench-check
+CI_LANE_metal := metal-cases-check metal-bench se-bench-check
+CI_LANE_checks := model-accuracy supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test \
+  four-state expected-differences-test b-changes-test path-classes-test se-changes-test se-model-check se-model-test se-cases-check \
+  density-map-test se-bench-sim se-four-state
+CI_STEPS := cases-check $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_LOGS := build/ci
 
 .PHONY: ci bench-check
+ci: SHELL := /bin/bash
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
+	start=$$(date +%s); copies=0; \
+	TIMEFORMAT='%0R %0U %0S'; \
+	run_step() { \
+	  local log=$(CI_LOGS)/$$1.log status real user system; \
+	  { time $(MAKE) --no-print-directory $$1 > $$log 2>&1; } 2> $$log.time; status=$$?; \
+	  read -r real user system < $$log.time; rm -f $$log.time; \
+	  if [ $$status -eq 0 ]; then echo "passed $$1 $$real $$((user + system))" >> $(CI_LOGS)/results; \
+	    echo "ci: $$1 passed ($$real s, $$((user + system)) s of CPU)"; \
+	  else echo "failed $$1 $$real $$((user + system))" >> $(CI_LOGS)/results; \
+	    printf '%s\n' "ci: $$1 FAILED ($$real s), the end of $$log:" "$$(tail -n 20 $$log | sed 's/^/    /')"; fi; \
+	}; \
+	run_lane() { \
+	  local lane=$$1 begin=$$(date +%s); shift; \
+	  for step in "$$@"; do run_step $$step; done; \
+	  echo "ci: lane $$lane done in $$(($$(date +%s) - begin)) s"; \
+	}; \
+	run_step cases-check; \
+	if $(MAKE) --no-print-directory -j 3 metal-src b-src se-src > $(CI_LOGS)/copies.log 2>&1; then \
+	  $(foreach lane,$(CI_LANES),echo "ci: lane $(lane): $(CI_LANE_$(lane))";) \
+	  $(foreach lane,$(CI_LANES),run_lane $(lane) $(CI_LANE_$(lane)) &) wait; \
+	else \
+	  copies=1; \
+	  printf '%s\n' "ci: the revisions' copies of the tree FAILED, so the steps run one after another:" \
+	    "$$(tail -n 20 $(CI_LOGS)/copies.log | sed 's/^/    /')"; \
+	  run_lane all $(filter-out cases-check,$(CI_STEPS)); \
+	fi; \
+	passed=$$(grep -c '^passed' $(CI_LOGS)/results); failed=$$(grep -c '^failed' $(CI_LOGS)/results); \
+	echo "ci: $$passed passed, $$failed failed of $(words $(CI_STEPS)) steps in $$(($$(date +%s) - start)) s"; \
+	test $$copies -eq 0 && test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
 # Scan shift through every chain of the netlist stitched after global placement, or of the routed
 # netlist with SCAN_NETLIST=$(FINAL).v
