@@ -381,12 +381,12 @@ bench-check:
 # about the machine's 15 cores.
 CI_LANES := base revisions bench metal checks
 CI_LANE_base := flow-ci scan-shift check-sram-pins frozen-supply-test spares-test missed-plan-test tree-check-test
-CI_LANE_revisions := se-flow-ci se-scan-shift b-flow-ci
+CI_LANE_revisions := se-flow-ci se-scan-shift se-four-state b-flow-ci
 CI_LANE_bench := bench-check b-bench-check
 CI_LANE_metal := metal-cases-check metal-bench se-bench-check
 CI_LANE_checks := model-accuracy supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test \
   four-state expected-differences-test b-changes-test path-classes-test se-changes-test se-model-check se-model-test se-cases-check \
-  density-map-test se-bench-sim se-four-state
+  density-map-test se-bench-sim
 CI_STEPS := cases-check $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS := build/ci
 
