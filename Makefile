@@ -112,7 +112,7 @@ gds: $(FINAL).gds
 $(FINAL).gds: $(FINAL).def scripts/stream_gds.py
 	python3 scripts/stream_gds.py --def $(FINAL).def --top $(DESIGN) --out $@ --macros $(MACROS) > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; false)
 
-# The four revisions from the RTL, each through the sign-off command and the project's own checks,
+# The five configurations from the RTL, each through the sign-off command and the project's own checks,
 # at the thread count of release 1.2's bit-for-bit rebuilds. The checks all run, and a target fails
 # if any of them failed. RECORD=--record renews the sign-off record in runs/signoff.csv, which is
 # then committed.
@@ -124,14 +124,15 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco THREADS=$(RELEASE_THREADS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-metal THREADS=$(RELEASE_THREADS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-b THREADS=$(RELEASE_THREADS) || failed=1; \
+	$(MAKE) --no-print-directory signoff-se THREADS=$(RELEASE_THREADS) || failed=1; \
 	$(MAKE) --no-print-directory released-checksums || failed=1; \
 	exit $$failed
 
-# The four released revisions' DEFs, bit for bit as runs 15, 16, 22 and 25. Revision B's SHA-256
-# was taken from a rebuild whose DEF has run 25's MD5, 796bcfc7.
+# The released DEFs, bit for bit as runs 15, 16, 22, 25 and 33. Revision B's SHA-256 was taken
+# from a rebuild whose DEF has run 25's MD5, 796bcfc7.
 .PHONY: released-checksums
 released-checksums:
-	sha256sum -c eco/release_1_2.sha256 eco/release_1_3.sha256 eco/release_1_4.sha256
+	sha256sum -c eco/release_1_2.sha256 eco/release_1_3.sha256 eco/release_1_4.sha256 eco/release_1_5.sha256
 
 signoff-base: $(FINAL).gds
 	@failed=0; \
