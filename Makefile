@@ -451,7 +451,7 @@ check-sram-pins: $(SRAM_PIN_NETLIST)
 VIEW_CORNERS := slow typ fast
 VIEWS := build/views
 .PHONY: views views-base views-eco views-metal views-b
-views: views-base views-eco views-metal views-b
+views: views-base views-eco views-metal views-b views-se
 views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/base/$(DESIGN)_$(corner).lib)
 	python3 scripts/check_views.py --views $(VIEWS)/base --rtl rtl/$(DESIGN).sv --top $(DESIGN) --def $(FINAL).def
 views-eco: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/eco/$(DESIGN)_$(corner).lib)
@@ -968,6 +968,6 @@ se-routed-figures:
 	    || { tail -20 $(SE)/figures/ports_$$corner.log; exit 1; }; \
 	done
 	grep -h '^ports:' $(SE)/figures/ports_slow.log $(SE)/figures/ports_fast.log | tee $(SE)/figures/ports.txt
-	$(SE_MAKE) eco-clock-check STAGE=final PARASITICS=$(SE_PARASITICS) | tee $(SE)/figures/tree.txt
+	$(SE_MAKE) eco-clock-check STAGE=final PARASITICS=$(SE_PARASITICS) | grep '^tree' | tee $(SE)/figures/tree.txt
 	grep -h '^worst:' $(SE)/figures/worst.log | tee $(SE)/figures/worst.txt
 	grep -h '^sram:' $(SE)/figures/sram_slow.log $(SE)/figures/sram_fast.log | tee $(SE)/figures/sram.txt

@@ -359,9 +359,12 @@ that covers it.
        ``I0 + 15``; the drive staging and mechanical unit are changed
        modules; the tap takes mode 0 alone.
      - ``make se-model-check`` on the nine cases' stimuli and
-       ``detune_walk``, which moves every ``T(c)`` on every run, with a model
-       that takes ``T(5)`` a run early among its refused inputs
-       (``make se-model-test``); the derivative's bench on its cases (run 29)
+       ``detune_walk``, which moves every ``T(c)`` on every run, and on
+       stimuli that put a drive word, a relock and a line-sync edge in each of
+       the 32 frame cycles, with a model that takes ``T(5)`` a run early and
+       models with the relock or line-sync window moved by a cycle among its
+       refused inputs (``make se-model-test``); the derivative's bench on its
+       cases (run 29), and again in its first full pass (run 33)
    * - P32
      - The converter outputs need the latest port register by 1.53 ns at
        7.326 ns, and the draft's 1.60 ns or the released 1.68 ns would pass
@@ -370,8 +373,9 @@ that covers it.
      - ``flow/settings_se.tcl`` holds the latest port register to 1.53 ns
        and every one within 0.5 ns of the mean.
      - ``flow/tree_check.tcl`` at 7.326 ns at the tree, repaired and routed
-       stages, and the sign-off's clocks and slack checks: open, for the
-       derivative's tree stage
+       stages, and the sign-off's clocks and slack checks (run 33: port
+       registers to 1.320 ns routed, port skew 0.470 ns; coefficient macros
+       0.654 and 0.758 ns ahead of the mean, inside 0.6 to 1.0 ns)
    * - P33
      - On a core of about 1,500 by 2,100 um, the field beside the engine's
        two sandwiches would hold the engine at about 86%.
@@ -380,8 +384,9 @@ that covers it.
        channels (``column_channel``), microphonics northmost, so the engine
        opens west and south into the full-width field under it.
      - ``make se-density-map`` on the first global placement (run 28: 46 to
-       47% in every field region) and ``make se-path-classes`` (run 28); the
-       routed floorplan check at 52%: open
+       47% in every field region) and on the routed placement (run 33: 46.6
+       to 48.8% in the field, 20.9% in the channels), ``make se-path-classes``
+       (run 28), and the routed floorplan check at 51.99% (run 33)
    * - P34
      - Revision B's DEF has no checksum that a rebuild is held to, and the
        derivative is likely to touch the shared tree and timing scripts.
@@ -390,7 +395,8 @@ that covers it.
        25's MD5; the derivative's changes to shared scripts are options that
        the released settings leave off.
      - ``make signoff`` from a fresh clone checks all four DEFs bit for bit
-       (``make released-checksums``)
+       (``make released-checksums``, run 30), and the derivative's with them
+       from release 1.5
    * - P35
      - With only the derivative's limits locked, its release could pass on a
        bench, model and cases that the project can still edit.
@@ -398,5 +404,5 @@ that covers it.
      - The derivative's bench patch, model and generator patches and cases
        are to join the lock once they pass on its RTL, before the layout
        work.
-     - the lock check on the derivative's configuration once they are
-       locked: open until the lock holds them
+     - the lock check on the derivative's configuration, which holds them
+       with 70 locked files (run 33 and every run since)

@@ -105,6 +105,85 @@ A chip that times the converter against the block's mean arrival rather
 than the pin must take the branch into account: revision B's views give the
 clock-to-output and setup arcs of these ports with it.
 
+Single-engine derivative at 136.5 MHz
+-------------------------------------
+
+The derivative ``passband_emulator_se`` is a block of its own with one mode
+engine and a 32-cycle frame (specification, section "Single-engine
+derivative"). Its top module keeps the name ``passband_emulator``, with the
+same ports, edges, pin layers and supply stripe pitch as the released
+revisions, on a smaller outline: a die of 1492.32 by 2090.34 um and a core of
+1472.16 by 2067.66 um. The pins are placed as below, with positions of pin
+centres from the die's south-west corner in the routed DEF (run 34):
+
+======  ===================================================  ======================
+Edge    Pins                                                 Position, um
+======  ===================================================  ======================
+west    ``cv_drive_iq[31:0]``                                y = 745.92 to 798.00
+west    ``cv_out_*``, with ``clk_core`` at y = 1097.04       y = 816.48 to 1176.00
+west    ``cv_drive_index[2:0]``, ``cv_drive_valid``          y = 1186.08 to 1192.80
+west    ``rst_core_n``                                       y = 1344.00
+north   ``htrans[0]``                                        x = 11.52
+north   ``hclk``                                             x = 276.48
+north   ``line_sync``, ``hresetn`` and the other AHB pins    x = 435.84 to 608.64
+south   ``test_mode``, ``scan_en``, ``scan_in[16:0]``,       x = 11.52 to 624.00
+        ``scan_out[16:0]``
+======  ===================================================  ======================
+
+The converter pins therefore span y = 745.92 to 1192.80 um on the west edge,
+around its middle. West pins are on Metal3, north and south pins on Metal2,
+and the east edge has none. ``htrans[0]``, which drives nothing, sits apart
+from the AHB group at the north-west corner.
+
+The supply pins are full-height TopMetal1 stripes, 5 um wide at a pitch of
+75.6 um: 20 of VSS, the first 28.98 um from the west die edge, and 19 of VDD,
+37.8 um east of each VSS stripe but the last. Along the SRAM column the pins
+also hold one narrower TopMetal1 stripe (2.5 um) of each net, 12.2 to 19.2 um
+inside the east edge, which the assumed feed leaves unused. With the chip's
+TopMetal2 straps of the released revisions (10 um wide, each net every
+151.2 um, the first VDD strap 49.14 um from the south die edge), 14 VDD and
+13 VSS straps cross this die, and the sign-off's ir check is fed at their
+266 VDD and 260 VSS crossings (``signoff/supply_feed_se.toml``). With that
+feed the block's own static drop is 0.122% on VDD (1.46 mV) and 0.114% on
+VSS (1.37 mV), drawing 59.15 mW on the derivative's workload at 7.326 ns
+(run 34). That leaves the chip's straps and everything above them the rest
+of the 3% per rail. The 59.15 mW is 433.3 pJ a cycle, above the
+derivative's own goal of 400 pJ, so run 34 ends SIGNOFF OPEN with that goal
+as its only miss. The chip's power plan should use the measured figure.
+
+``clk_core`` runs at 7.326 ns. The tree's mean insertion is 1.765 ns at the
+slow corner, 1.117 ns typical and 0.758 ns fast, with a clock slew of at most
+64 ps at the typical corner. ``hclk``'s mean insertion is 0.489 ns slow,
+0.322 ns typical and 0.227 ns fast (run 34). The tree clocks the two
+coefficient macros ahead of the mean so that their 512x64 reads fit the
+period: ``u_coef_a`` by 0.654 ns and ``u_coef_b`` by 0.758 ns at the slow
+corner, 0.307 and 0.337 ns at the fast corner. The lead is internal and
+asks nothing of the chip.
+
+Unlike revision B, the derivative lists no offset branch in its sign-off.
+Its converter port registers are clocked at 1.296 to 1.320 ns at the slow
+corner (0.445 to 0.469 ns ahead of the mean) and 0.557 to 0.567 ns at the
+fast corner (0.191 to 0.201 ns ahead), within the 0.5 ns of port skew that
+the sign-off allows. The converter's timing is counted from the clock pin,
+65% of the period outside in function:
+
+==========================  ==============  ==============  ==============  ==============
+Run 34, from the clock pin  Setup, slow     Hold, slow      Setup, fast     Hold, fast
+==========================  ==============  ==============  ==============  ==============
+``cv_drive_*`` inputs       +0.544 ns       +0.980 ns       +1.624 ns       +0.374 ns
+``cv_out_*`` outputs        +0.212 ns       +1.676 ns       +1.460 ns       +0.681 ns
+==========================  ==============  ==============  ==============  ==============
+
+The table comes from the port report on the sign-off's parasitics and
+standard-cell views (``make se-routed-figures``), and its setup figures are
+those of the sign-off.
+
+The derivative has 17 scan chains on the same ports, with the shift rules
+that section "Test" gives. The 16 on ``clk_core`` hold 394 to 399
+flip-flops each, and the ``hclk`` chain (``scan_in[16]``, ``scan_out[16]``)
+holds 96, which is 6,440 scan flip-flops in all. ``scan_en`` opens every one
+of its 117 clock gates.
+
 Test
 ----
 
@@ -155,12 +234,20 @@ Base          130 MHz      run 15      ``build/flow/final/``     ``build/views/b
 ECO           136.5 MHz    run 16      ``build/eco/round1/``     ``build/views/eco/``
 Metal         136.5 MHz    run 22      ``build/metal/round/``    ``build/views/metal/``
 B             162.5 MHz    run 25      ``build/b/flow/final/``   ``build/views/b/``
+Derivative    136.5 MHz    run 34      ``build/se/flow/final/``  ``build/views/se/``
 ============  ===========  ==========  ========================  ======================
 
 Revision B has the metal revision's function and register map, so software
 cannot tell it from the metal revision by ``IDENTITY``; the grade is the
 board's clock. Its spare clusters are its own, 87 on the same 200 um grid,
 all tied, for a later metal-only change on its database.
+
+The single-engine derivative reads ``IDENTITY`` as 0x5045_0201.
+``IDENTITY[15:8]`` = 0x02 names the configuration (0x01 in every two-engine
+revision), and ``IDENTITY[7:0]`` = 0x01 numbers the register map and
+function, as in the metal revision. It is synthesized and laid out
+separately, with 55 spare clusters on a 200 um grid, and ``make views-se``
+writes its views into ``build/views/se/``.
 
 ``make views`` writes for each revision the GDS, the abstract LEF, Liberty
 at the slow, typical and fast corners (each from a session with only that

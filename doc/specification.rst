@@ -1197,6 +1197,16 @@ which keeps 48 pJ for what the scaling cannot see: the tree with the
 coefficient macros clocked early, the repairs at the derivative's placement
 and the estimate's own error. It is a goal of the derivative's configuration.
 
+The routed derivative draws 59.15 mW on its workload, 433.3 pJ a cycle
+(run 33), so the goal is missed by 8%. Unit by unit the layout is as
+efficient as the scaling assumed, but the scaling took run 22's activity,
+and the derivative's workload is busier: its memories are enabled in 0.575
+of its cycles against 0.465 in the metal revision's, since the same number
+of frames takes twice the cycles while the register setup keeps its length.
+That ratio alone, 1.24, takes the budget's 48.11 mW to about 59.6 mW. The
+miss is listed as open in the sign-off's pending list. No change of the
+layout was found that saves 4.5 mW, and the RTL is frozen.
+
 SRAM reads and the macro lead
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1206,8 +1216,25 @@ beside its pins (scan flip-flops, 0.44 ns of setup) that leaves -0.54 ns with
 ideal clocks at 7.326 ns less 0.2198 ns of uncertainty, on the first
 placement. Clocking the macros 0.8 ns ahead of the mean gives +0.26 ns, and
 the macros' enables and address, launched from the request registers beside
-the pins, keep more than 3 ns. The tree stage builds that lead as planned
-skew, with the port registers' window below.
+the pins, keep more than 3 ns.
+
+The tree stage builds that lead itself (``flow/tree_targets.tcl``). It first
+times every SRAM's reads with ideal clocks and gives the planned 0.8 ns lead
+to each macro whose reads miss, and the released 0.3 ns to the others. On the
+sign-off's cell views that query picks both coefficient macros and state Q.
+It then asks the tree builder for these leads and the port registers' lead as
+skew, reads the built tree with the technology LEF's cut resistances as after
+routing, and builds again with corrected requests until the coefficient
+macros lead the mean by 0.8 +- 0.1 ns and the port registers fit the window
+below. The builder's mean moved between 1.71 and 2.18 ns as the requests
+changed, so the stage may need several trees, and it fails after 16. In
+run 33 the fourth tree fitted. On the sign-off's parasitics the coefficient
+macros lead the mean by 0.654 and 0.758 ns at the slow corner and 0.307 and
+0.337 ns at the fast corner. The registers that capture their read data
+keep 1.870 ns of hold at the fast corner. The tree check fails a coefficient
+macro outside 0.6 to 1.0 ns at the tree, repaired and routed stages, and
+``make tree-lead-test`` shows it failing on a tree that the stage built
+without the lead (0.308 and 0.296 ns).
 
 Floorplan and outline
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1218,13 +1245,16 @@ and the seven macros (0.64 mm2), at 52%, 1.4 high to 1 wide, give a core of
 1472.16 by 2067.66 um and a die of 1492.32 by 2090.34 um. It is set as an
 area goal at the derivative's RTL freeze.
 
-The column stands at the north end of the east edge, with channels of about
-200 um (``column_channel``) and the microphonics sandwich northmost, and
-fills 1,508 um of the edge from y = 571 um. The engine's sandwiches open
-west into a field 650 um wide and south into the full-width field under the
-column. On the first global placement every region of the field holds 46 to
-47% of its free area (``make se-density-map``, run 28). Held beside its
-two sandwiches alone, the engine would have filled about 86% of that field.
+The column stands at the north end of the east edge, with channels of at
+least 200 um (``column_channel``, rounded up to whole rows) and the
+microphonics sandwich northmost, and fills 1,520 um of the edge from
+y = 559 um. The channels are 203.2, 203.2 and 200.9 um high. The engine's
+sandwiches open west into a field 650 um wide and south into the full-width
+field under the column. On the first global placement every region of the
+field holds 46 to 47% of its free area (``make se-density-map``, run 28),
+and on the routed placement 46.6 to 48.8%, with 20.9% in the channels
+(run 33). Held beside its two sandwiches alone, the engine would have filled
+about 86% of that field.
 
 Converter port registers
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1234,7 +1264,28 @@ pin, and the output stage takes about 0.81 ns with derates (release 1.2's
 routed figure), so the latest port register must be clocked by 1.53 ns at
 the slow corner. The derivative's settings hold the latest to 1.53 ns
 (``port_register_limit``) and every port register within 0.5 ns of the mean
-(``port_register_window``), for the tree stage.
+(``port_register_window``). The tree stage aims the latest port register
+0.08 ns inside its limit and keeps 0.03 ns inside the window's lower edge,
+since routing moves the mean and the registers together. In run 33 the
+routed mean is 1.765 ns at the slow corner, the port registers reach
+1.320 ns, and the sign-off's port skew is 0.470 ns against its 0.5 ns.
+
+Timing in the flow and at sign-off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow's routed setup read 0.04 ns below the sign-off's in revision B and
+about 0.1 ns in release 1.3. The cause is the standard-cell Liberty: the
+flow read the kit's views, whose input pins carry capacitance ranges, and
+the timer takes the top of a range on late paths and its bottom on early
+ones. The sign-off reads the platform's copies, which give the nominal
+value. On revision B's worst path that is 0.0405 ns of the 0.0411 ns, and up
+to 0.39 ns on single endpoints. The router's own extraction carries 2.5%
+more capacitance than the sign-off's, worth 0.001 ns there. The final
+report, the routed tree check and the worst-endpoint report now read the
+platform's copies, which leaves the released layouts bit for bit as they
+were, and the derivative times every stage on them (``platform_liberty``).
+On the sign-off's parasitics the routed tree check reads the derivative's
+worst setup as +0.068 ns against the sign-off's +0.072 ns (run 33).
 
 RTL freeze
 ----------
@@ -1245,6 +1296,11 @@ the coupling rings and the once-per-transfer gates listed under Power, with
 the function unchanged on every locked test. An RTL change after freeze needs
 a reason from a report, a review finding or a failing test, and is named with
 it in the commit.
+
+The single-engine derivative's RTL is frozen at commit e39266a, where its
+first full pass ran through the whole sign-off (run 33). Its modules are
+those of its first synthesis (commit cfbab93, run 28); the pass called for
+no RTL change, and its outline is the derivative's die-area goal.
 
 Revision B's RTL is frozen at commit 4810bf9, where its first full pass
 through the whole sign-off had passed: the metal revision's patched RTL, with

@@ -11,7 +11,8 @@ foreach macro $macro_masters {
 set corner $::env(PORT_CORNER)
 set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
 set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
+# Standard cells from the platform's copies, as the sign-off reads them
+read_liberty $platform/lib/$cell_lib.lib
 foreach macro $macro_masters {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }

@@ -29,3 +29,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 28,2026-12-23,cfbab93,derivative first synthesis and placement,-0.539,-52.80,,,,1551092,51,"single-engine derivative at 7.326 ns: 54,318 cells and 6,330 flops synthesized; outline 1472.16 x 2067.66 um core for 52%; placed with ideal clocks, only the four 512x64 read classes fail (246 endpoints); none with the macros 0.8 ns early; field regions 46 to 47% dense"
 29,2026-12-23,cfbab93,derivative bench (signoff --only lock design bench coverage mutants),,,,,,,,"lock 3/3, design 14/14, bench 16/16 with frame 32 and latency 29 cycles, coverage 100% lines and branches, mutants 96.7% all and 95.0% control; 5 min 9 s"
 30,2026-12-24,5c07674,release rebuild with four checksums (make signoff),,,,,,,,"fresh clone, 74 minutes, after the derivative's changes to shared scripts: SIGNOFF PASS on base, ECO, metal and revision B; all four DEFs match eco/release_1_2.sha256, release_1_3.sha256 and release_1_4.sha256"
+31,2026-12-24,36f428d,derivative first full pass (stopped in sign-off),,,,2,0,,,"tree stage builds the coefficient macros' lead (0.808 and 0.744 ns) and port registers to 1.314 ns in two trees; routed to GDS; routed floorplan check fails the northmost channel at 197.1 um against 200, four-state start sees 7 outputs on 16-cycle frames; sign-off stopped after placement"
+32,2026-12-24,dc6f6a4,derivative sign-off (make signoff-se),,,,2,0,,,"channels rounded up to whole rows (203.2, 203.2, 200.9 um); every sign-off check passes but ir, which stops at a feed point beyond the derivative's die; four-state start still on 16-cycle frames"
+33,2026-12-24,e39266a,derivative sign-off (make signoff-se),0.072,0.0,0.089,2,0,937696,51.87,"every stage on the platform's cell views; fourth tree fits: macros 0.654 and 0.758 ns ahead, port registers to 1.320 ns, port skew 0.470 ns; 28 checks pass, energy goal fails at 433.3 pJ against 400, record missing; 15 minutes"
+34,2026-12-24,e39266a,derivative sign-off with --record (make signoff-se),0.072,0.0,0.089,2,0,937696,51.87,"same layout as run 33 (DEF SHA-256 fe15a079...); SIGNOFF OPEN with the energy goal on the pending list; views-se read back PASS (47 checks)"
