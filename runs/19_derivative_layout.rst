@@ -1,5 +1,5 @@
 Runs 31 to 34: the single-engine derivative laid out and through the sign-off
-============================================================================
+=============================================================================
 
 These runs take the derivative ``passband_emulator_se`` from its placement of
 run 28 to GDS and through the whole sign-off at 7.326 ns, with
@@ -81,28 +81,24 @@ then wrote.
            fail energy_per_cycle_pj: 433.3 (at most 400)
    ERROR record       0 of 1 items passed, 0 s
 
-=========================================  ================  ====================
-Figure                                     Run 33            Limit or goal
-=========================================  ================  ====================
-Setup, slow corner, function               +0.072 ns         no violation
-Hold, fast corner, function                +0.089 ns         no violation
-Hold, slow and typical corners             +0.250, +0.150 ns no violation
-Shift mode, setup and hold                 +1.820, +0.089 ns no violation
-Port skew at the converter port registers  0.470 ns          0.5 ns
-Clock mean, slow, typical and fast         1.765, 1.117,     none
-                                           0.758 ns
-Coefficient macros ahead of the mean,      0.654, 0.758 ns   0.6 to 1.0 ns
-slow corner
-Converter port registers, slow corner      to 1.320 ns       1.53 ns
-Cells, synthesized                         54,311            64,000
-Utilization                                51.87%            52% +- 0.5
-Die                                        1492.32 by        3,119,200 to
-                                           2090.34 um        3,119,700 um2
-Static IR drop                             0.122%            3% per rail
-Power and energy, workload, typical        59.15 mW,         400 pJ a cycle
-                                           433.3 pJ
-DRC, LVS, antennas                         clean             clean
-=========================================  ================  ====================
+=========================================  ======================  ==========================
+Figure                                     Run 33                  Limit or goal
+=========================================  ======================  ==========================
+Setup, slow corner, function               +0.072 ns               no violation
+Hold, fast corner, function                +0.089 ns               no violation
+Hold, slow and typical corners             +0.250, +0.150 ns       no violation
+Shift mode, setup and hold                 +1.820, +0.089 ns       no violation
+Port skew at the converter port registers  0.470 ns                0.5 ns
+Clock mean, slow, typical and fast         1.765, 1.117, 0.758 ns  none
+Coefficient macros ahead of the mean       0.654, 0.758 ns         0.6 to 1.0 ns
+Converter port registers, slow corner      to 1.320 ns             1.53 ns
+Cells, synthesized                         54,311                  64,000
+Utilization                                51.87%                  52% +- 0.5
+Die, um                                    1492.32 by 2090.34      3,119,200 to 3,119,700 um2
+Static IR drop, VDD and VSS                0.122%, 0.114%          3% per rail
+Power and energy, workload, typical        59.15 mW, 433.3 pJ      400 pJ a cycle
+DRC, LVS, antennas                         clean                   clean
+=========================================  ======================  ==========================
 
 The project's own checks of run 33 pass: the routed floorplan check (51.99%,
 channels 203.2, 203.2 and 200.9 um), the spare check at every stage (55
@@ -110,6 +106,21 @@ clusters), the four-state start, the scan shift through all 17 chains of the
 routed netlist, the SRAM pin check, the change check, the tree check on the
 sign-off's parasitics and ``make tree-lead-test``. The routed tree check
 reads the worst setup as +0.068 ns against the sign-off's +0.072 ns.
+
+The coefficient macros under the lead, on run 34's parasitics
+(``make se-routed-figures``), worst of each class, in ns:
+
+=============================  =================  =================
+Figure                         ``u_coef_a``       ``u_coef_b``
+=============================  =================  =================
+Ahead of the mean, slow, fast  0.654, 0.307       0.758, 0.337
+Enables setup, slow            4.014              5.179
+Address setup, slow            4.941              6.071
+Data setup, slow               4.830              5.173
+Inputs' hold, fast             0.276 (data)       0.089 (data)
+Capture registers' hold,       1.898, 5.393       1.870, 5.301
+fast and slow
+=============================  =================  =================
 
 Energy
 ------
