@@ -122,6 +122,26 @@ Capture registers' hold,       1.898, 5.393       1.870, 5.301
 fast and slow
 =============================  =================  =================
 
+The derivative's worst routed path, ``u_coef_a.u_macro/A_DOUT[32]`` to
+``u_coef_a.loader_rdata[32]``, in the flow's final report (its own extraction,
+the platform's cell views) and in the sign-off's setup report, in ns:
+
+==========================  ===========  =========  ==========
+Step                        Flow         Sign-off   Difference
+==========================  ===========  =========  ==========
+Launch clock at ``A_CLK``   1.170        1.166      +0.004
+Data arrival                8.460        8.453      +0.007
+Capture clock               9.034        9.026      +0.008
+Uncertainty                 -0.220       -0.220     0
+Reconvergence pessimism     +0.055       +0.055     0
+Library setup time          -0.336       -0.337     +0.001
+Slack                       +0.073       +0.072     +0.001
+==========================  ===========  =========  ==========
+
+On the sign-off's parasitics the same path reads +0.068 ns in the tree check
+and the worst-endpoint report, where the SRAM's output slew is computed a
+little slower by the router's timer.
+
 Energy
 ------
 
