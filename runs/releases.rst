@@ -18,9 +18,8 @@ Release         Commit     Change                                   Revisions   
 1.3             ae68b93    metal revision with missed-word flags    base, ECO, metal     run 23, rebuilt in 51 minutes
 1.4             bac91a2    revision B at 162.5 MHz                  base, ECO, metal, B  run 26, rebuilt in 84 minutes,
                                                                                          and the rebuild of run 27
-1.5, in work    none yet   single-engine derivative                 the four of 1.4 and  runs 28 and 29 for the
-                                                                    the derivative       derivative, run 30 rebuilt
-                                                                                         the four
+1.5             69f0ce4    single-engine derivative                 the four of 1.4 and  run 35, rebuilt in 103 minutes,
+                                                                    the derivative       the derivative short of energy
 ==============  =========  =======================================  ===================  ================================
 
 Energy per core cycle on the sustained workload at the typical corner, in pJ.
@@ -125,18 +124,21 @@ rebuilt the four again with SIGNOFF PASS on each and revision B's DEF at run
 signoff`` now checks all four DEFs. The records are "Release 1.4" and "Runs
 24 and 25: revision B, the 162.5 MHz grade".
 
-Release 1.5, in work
---------------------
+Release 1.5
+-----------
 
 Release 1.5 brings a single-engine derivative, ``passband_emulator_se``:
 release 1.3's function on one mode engine and a 32-cycle frame (29 cycles of
 latency), with seven SRAM macros, laid out at 136.5 MHz from its first
 synthesis. Its sources are the tree with the flag patch and the changes of
-``se/``, which its own README describes. It has reached a passing bench on its
-full RTL and its first placement (runs 28 and 29, commit cfbab93, picture
-``runs/se_placed.png``). Its tree, routing and sign-off come next, and it is
-not signed off. The record is "Runs 28 and 29: the single-engine derivative,
-its bench and first placement".
+``se/``, which its own README describes. Its bench passed on its full RTL and
+its first placement came in runs 28 and 29 (commit cfbab93, picture
+``runs/se_placed.png``). Runs 31 to 34 laid it out to GDS and through the
+whole sign-off (record "Runs 31 to 34: the single-engine derivative laid out
+and through the sign-off", picture ``runs/routed_se.png``). Its RTL is frozen
+at commit e39266a, unchanged since run 28, and its outline is its die-area
+goal. Every check of the sign-off passes but its energy goal, so it ends
+SIGNOFF OPEN and is not signed off.
 
 After the derivative's changes to shared scripts, run 30 (``make signoff`` on
 a fresh clone of commit 5c07674) rebuilt the four released revisions in 74
@@ -144,65 +146,85 @@ minutes with SIGNOFF PASS on each and all four DEFs bit for bit, revision B's
 now among the checked checksums (its excerpt is ``run30_rebuild.txt`` under
 ``runs/signoff/``).
 
+Run 35 is the release run: ``make signoff RECORD=--release THREADS=8`` on a
+fresh clone of commit 69f0ce4, 103 minutes with continuous integration
+running beside it for 17 of them. The base, ECO, metal and B revisions pass
+the whole sign-off with the release bars and the project's own checks. The
+derivative passes 29 checks and every one of the project's own, and fails
+the release bars on its energy goal alone, since the release admits no open
+item. All five DEFs match their checksums, the derivative's
+(fe15a07937d8…0e10, in ``eco/release_1_5.sha256``) with them, and every
+figure equals that of the README and of runs 33 and 34. Its excerpt is
+``run35_release.txt`` under ``runs/signoff/``.
+
 =================================  ======================  ==================================
-Target                             Derivative's limit      Derivative
+Target                             Derivative's limit      Derivative, runs 33 and 34
 =================================  ======================  ==================================
-Core clock                         7.326 ns                synthesized and placed at 7.326 ns
-Frame, bench                       32 cycles at most       32 cycles (run 29)
-Latency, drive to output           32 cycles at most       29 cycles (run 29)
-Coverage, lines and branches       90%                     100%, 100% (run 29)
-Mutants, all and control           85%, 70%                96.7%, 95.0% (run 29)
-Cells                              64,000                  54,318 synthesized, 6,330 flops
-                                                           (run 28)
-Energy per core cycle              400 pJ (own budget)     not yet measured
-Setup at placement, ideal clocks   within 5% before the    -0.539 ns, the 512x64 reads only;
-                                   tree (plan)             +0.075 ns with the macros 0.8 ns
-                                                           early (run 28)
-Density by region, first global    near 70% at most        46 to 47% in every field region
-placement                                                  (run 28)
+Core clock                         7.326 ns                7.326 ns
+Frame, bench                       32 cycles at most       32 cycles
+Latency, drive to output           32 cycles at most       29 cycles
+Coverage, lines and branches       90%                     100%, 100%
+Mutants, all and control           85%, 70%                96.7%, 95.0%
+Cells                              64,000                  54,311 synthesized, 6,330 flops
+Setup, slow corner                 no violation            +0.072 ns
+Hold, fast corner                  no violation            +0.089 ns
+Port skew                          0.5 ns                  0.470 ns
+Coefficient macros' lead           0.6 to 1.0 ns (plan)    0.654 and 0.758 ns
+Die area                           3,119,200 to            3,119,456 um2 (1492.32 by
+                                   3,119,700 um2           2090.34 um)
+Utilization                        52% +- 0.5              51.87%
+Static IR drop, VDD and VSS        3% per rail             0.122%, 0.114%
+Energy per core cycle              400 pJ (own budget)     433.3 pJ (59.15 mW), open
+DRC, LVS, antennas                 clean                   clean
 =================================  ======================  ==================================
+
+The first synthesis of run 28 counted 54,318 cells, and the synthesis of
+runs 31 to 34 counts 54,311 from the same RTL.
 
 Closed for the derivative: its change check (``make se-changes-test``, 24 bad
 inputs refused), the model check against the released model on the nine
-cases' stimuli and ``detune_walk`` (``make se-model-check``, 13 bad inputs
-refused by ``make se-model-test``), the comparison of its committed cases
-with its generator, its lock, design, bench, coverage and mutant checks, and
-every bench run in the four-state simulator with the RTL's assertions on
-(``make se-bench-sim``).
+cases' stimuli, ``detune_walk`` and stimuli that put a drive word, a relock
+and a line-sync edge in each of the 32 frame cycles (``make se-model-check``,
+21 bad inputs refused by ``make se-model-test``), the comparison of its
+committed cases with its generator, its lock (the lock now holds its bench,
+model and generator patches and its cases), design, bench, coverage and
+mutant checks, every bench run in the four-state simulator with the RTL's
+assertions on (``make se-bench-sim``), the tree with the coefficient macros'
+lead and the port register window, built by the tree stage itself and held
+by the tree check, the routed floorplan, spare, four-state, scan-shift and
+SRAM pin checks, and its views (``make views-se``).
 
 Open for the derivative:
 
-* The tree, routing, the whole sign-off, its RTL freeze and outline, and its
-  release. The converter port registers' window (latest by 1.53 ns, within
-  0.5 ns of the mean) is set for the tree stage. At runs 28 and 29 it was not
-  yet tried.
-* The 512x64 reads miss by up to 0.539 ns with ideal clocks, 7.4% of the
-  period, over the plan's 5% bar. The planned lead of about 0.8 ns on the
-  coefficient macros answers them on the placement, and was not built at
-  runs 28 and 29. Since commit 36f428d the tree stage builds this lead and
-  the port register window, and no run record holds the result yet.
-* The energy budget (400 pJ per cycle, 352 pJ estimated) is an estimate
-  scaled from run 22's table by unit, not a measurement.
+* Energy: 433.3 pJ a cycle against its goal of 400 pJ, in
+  ``signoff/pending``. The budget scaled run 22's power by unit without the
+  workloads' busy fractions; the derivative's memories are enabled in 0.575
+  of its cycles against 0.465. The layout offers no 4.5 mW, so closing it
+  needs RTL power work after the freeze.
+* ``u_coef_a`` leads the mean by 0.654 ns, 54 ps inside its bound, and the
+  port skew is 0.470 ns against 0.5 ns. The tree builder's mean moves by up
+  to 0.45 ns as its requests change, so the stage may need several trees.
 * Two mutants survive without an effect at the ports: a squarer adder bit
   that no later addition carries from, and a term of the engine's ``busy``
   that only the wrapper's collision assertion sees.
-* The derivative's bench, model and generator patches and cases are not in
-  the lock yet.
 * A state read-back of AHB slot 128 or above reads a slot that the engine
   writes, since the derivative's map wraps modulo 256. The interface
   description leaves those slots undefined, as for the core.
-* Weaknesses of the tests, found while writing them. The model check never
-  places a word, relock or line-sync edge in frame cycles 8 to 23, which the
-  mapping from the 16-cycle frame leaves empty, so the derivative's relock
-  case rests on its own model there, and that case follows each relock with
-  two frames, not the released four. The bench's set-switch test, as
-  released, passes when it finds no run of six outputs, and its status test
-  checks final values only. The change check finds the ``detune_walk`` run by
-  its text, not by what the test reads. Taking the detuning on every even
-  slot instead of mode 0 alone would give the same results, since ``T(c)``
-  does not move between the two takes. No test tells them apart, and only
-  power differs. A pi-power tap on every even slot passes ``detune_walk`` and
-  is caught by ``mechanics``.
+* Weaknesses of the tests. The relock case follows each relock with two
+  frames, not the released four. The bench's set-switch test, as released,
+  passes when it finds no run of six outputs, and its status test checks
+  final values only. The change check finds the ``detune_walk`` run by its
+  text, not by what the test reads. Taking the detuning on every even slot
+  instead of mode 0 alone would give the same results, since ``T(c)`` does
+  not move between the two takes; no test tells them apart, and only power
+  differs. A pi-power tap on every even slot passes ``detune_walk`` and is
+  caught by ``mechanics``. The models refuse a line-sync edge within four
+  cycles of a run, so the bench never puts one in frame cycles 26 to 31 or
+  0, and the model check compares those by recording the refusal. A drive
+  word compared on four frame bits has no effect in the model.
+* The flow's own extraction carries about 2.5% more capacitance than the
+  sign-off's. The worst routed setup agrees within 0.01 ns, but single
+  endpoints can read up to 0.1 ns low.
 
 Figures of the released revisions
 ---------------------------------

@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 32,2026-12-24,dc6f6a4,derivative sign-off (make signoff-se),,,,2,0,,,"channels rounded up to whole rows (203.2, 203.2, 200.9 um); every sign-off check passes but ir, which stops at a feed point beyond the derivative's die; four-state start still on 16-cycle frames"
 33,2026-12-24,e39266a,derivative sign-off (make signoff-se),0.072,0.0,0.089,2,0,937696,51.87,"every stage on the platform's cell views; fourth tree fits: macros 0.654 and 0.758 ns ahead, port registers to 1.320 ns, port skew 0.470 ns; 28 checks pass, energy goal fails at 433.3 pJ against 400, record missing; 15 minutes"
 34,2026-12-24,e39266a,derivative sign-off with --record (make signoff-se),0.072,0.0,0.089,2,0,937696,51.87,"same layout as run 33 (DEF SHA-256 fe15a079...); SIGNOFF OPEN with the energy goal on the pending list; views-se read back PASS (47 checks)"
+35,2026-12-24,69f0ce4,release 1.5 (make signoff RECORD=--release),,,,,,,,"fresh clone, 103 minutes with CI beside it for 17: SIGNOFF PASS with the release bars on base, ECO, metal and revision B; the derivative passes 29 checks and all its own, and fails the release bars on its energy goal alone (433.3 pJ against 400); all five DEFs match eco/release_1_2 to release_1_5.sha256"
