@@ -1204,8 +1204,10 @@ and the derivative's workload is busier: its memories are enabled in 0.575
 of its cycles against 0.465 in the metal revision's, since the same number
 of frames takes twice the cycles while the register setup keeps its length.
 That ratio alone, 1.24, takes the budget's 48.11 mW to about 59.6 mW. The
-miss is listed as open in the sign-off's pending list. No change of the
-layout was found that saves 4.5 mW, and the RTL is frozen.
+miss is listed as open in the sign-off's pending list. The layout alone
+cannot give the 4.5 mW: all the repair logic draws 3.0 mW and the tree's
+upper levels 4.2 mW. Closing it needs RTL power work on the frozen RTL, and
+no layout or RTL change was tried for it in release 1.5.
 
 SRAM reads and the macro lead
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

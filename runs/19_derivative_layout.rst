@@ -166,8 +166,10 @@ budget to about 59.6 mW. The 512x64 macro's read also takes 68.9 against
 49.6 in the typical Liberty's units, 1.39 times the 256x64's where the budget
 took 1.21. 606 of the 6,440 flip-flops have free-running clocks (3.97 mW,
 110 of them spare flops), so clock gating has little left to give. The miss
-stands in ``signoff/pending``; the RTL is frozen and no layout change was
-found that saves 4.5 mW.
+stands in ``signoff/pending``. The layout alone cannot give 4.5 mW (all the
+repair logic draws 2.97 mW, the tree's upper levels 4.17 mW and its leaf
+buffers 4.16 mW), and no layout or RTL change was tried for it in these
+runs.
 
 Not run
 -------
