@@ -832,6 +832,33 @@ power-table-b:
 	  --report 1.3=$(RUN22)/report.json --table B=build/signoff/$(DESIGN)_b/power/instances.tsv \
 	  --netlist $(B)/flow/final/$(DESIGN).v --report B=build/signoff/$(DESIGN)_b/report.json --out runs/power_b.rst
 
+# The derivative's power and energy per cycle by class and unit beside the metal revision's, from
+# the sign-off outputs of run 22 above and of run 34 (power table, report and routed netlist),
+# which stand in build/reference/1.5_se, copied from a make signoff-se on a checkout of commit
+# b557665. The table of the rebuilt derivative against run 34 is written from its last sign-off.
+RUN34 := build/reference/1.5_se
+.PHONY: power-table-se power-table-se-rebuilt
+power-table-se:
+	python3 scripts/power_table.py --energy --table 1.3=$(RUN22)/instances.tsv --netlist $(RUN22)/$(DESIGN).v \
+	  --report 1.3=$(RUN22)/report.json --table SE=$(RUN34)/instances.tsv \
+	  --netlist $(RUN34)/$(DESIGN).v --report SE=$(RUN34)/report.json --out runs/power_se.rst
+power-table-se-rebuilt:
+	python3 scripts/power_table.py --energy --table 1.5=$(RUN34)/instances.tsv --netlist $(RUN34)/$(DESIGN).v \
+	  --report 1.5=$(RUN34)/report.json --table 1.6=build/signoff/$(DESIGN)_se/power/instances.tsv \
+	  --netlist $(SE)/flow/final/$(DESIGN).v --report 1.6=build/signoff/$(DESIGN)_se/report.json --out runs/power_se_1_6.rst
+
+# The derivative's flip-flops clocked straight from clk_core, by register group, and its clock gates
+# by open duty on the workload, for run 34 and the last sign-off
+.PHONY: free-running-se free-running-se-rebuilt free-running-test
+free-running-se:
+	python3 scripts/free_running.py --table $(RUN34)/instances.tsv --netlist $(RUN34)/$(DESIGN).v \
+	  --activity $(RUN34)/activity.tcl --other-clock hclk --label "run 34" > runs/free_running_se.rst
+free-running-se-rebuilt:
+	python3 scripts/free_running.py --table build/signoff/$(DESIGN)_se/power/instances.tsv --netlist $(SE)/flow/final/$(DESIGN).v \
+	  --activity build/signoff/$(DESIGN)_se/activity/activity.tcl --other-clock hclk --label "release 1.6" > runs/free_running_se_1_6.rst
+free-running-test:
+	tests/free_running_bad_input.sh
+
 # Revision B's lock, design, bench, coverage and mutants on its copy of the tree
 .PHONY: b-bench-check
 b-bench-check: $(B_SRC)/design.json
@@ -911,6 +938,18 @@ se-bench: $(SE_SRC)/design.json
 	signoff run signoff/$(DESIGN)_se.toml -D se=$(SE) --only lock,design,bench --out $(SE)/signoff_bench
 se-bench-check: $(SE_SRC)/design.json
 	signoff run signoff/$(DESIGN)_se.toml -D se=$(SE) --only lock,design,bench,coverage,mutants --out build/signoff/se_bench
+
+# The derivative's state clearing after reset, after run falls and after a cancel, through the
+# state window and the converter outputs, and the bench seen to fail on copies of the engine
+# that leave states unwritten
+SE_KIT_MODELS := $(subst RM_IHPSG13_1P_256x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist,$(KIT_MODELS))
+.PHONY: se-state-clear se-state-clear-test
+se-state-clear: $(SE_SRC)/design.json
+	@mkdir -p $(SE)/sim
+	cd $(SE)/sim && $(SIMULATE) $(SE_KIT_MODELS) $(abspath $(SE_SRC))/rtl/*.sv $(abspath tests/se_state_clear_tb.sv) --top se_state_clear_tb > se_state_clear.log 2>&1 || (tail -20 se_state_clear.log; false)
+	test "$$(tail -n 1 $(SE)/sim/se_state_clear.log)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(SE)/sim/se_state_clear.log
+se-state-clear-test: $(SE_SRC)/design.json
+	SIMULATE="$(SIMULATE)" KIT_MODELS="$(SE_KIT_MODELS)" SIM_OUT=$(SE)/sim tests/se_state_clear_bad_input.sh $(SE_SRC)/rtl
 
 # Any rule above on the derivative, as make se-TARGET: se-synth, se-units, se-global, se-path-classes ...
 se-%: $(SE_SRC)/design.json
