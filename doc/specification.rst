@@ -1209,6 +1209,120 @@ cannot give the 4.5 mW: all the repair logic draws 3.0 mW and the tree's
 upper levels 4.2 mW. Closing it needs RTL power work on the frozen RTL, and
 no layout or RTL change was tried for it in release 1.5.
 
+Energy measures of release 1.6
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.5's derivative (run 34) draws 59.15 mW on its workload, 433.3 pJ a
+cycle against the goal of 400 pJ (54.60 mW). The budget above scaled run
+22's power unit by unit, but the derivative's workload keeps its memories
+enabled in 0.575 of its cycles against 0.465, because the register setup
+keeps its length while the frames double. Scaled by that busy ratio, 1.24,
+the budget reads 59.66 mW, and run 34 lies within it unit by unit except the
+coefficient memories, the mechanical unit and the combiner
+(``runs/power_se.rst``, written by ``make power-table-se``):
+
+=================================  ===========  ===========  =======  ==========
+Unit                               Budget, mW   x 1.24, mW   Run 34   Difference
+=================================  ===========  ===========  =======  ==========
+Mode engine                              23.86        29.59    29.52       -0.07
+State macros with their registers        10.00        12.40    10.31       -2.09
+Coefficient macros and registers          4.48         5.56     7.18       +1.62
+Mechanical unit                           3.84         4.76     5.66       +0.90
+Microphonics                              0.24         0.30     0.37       +0.07
+Output combiner                           0.76         0.94     1.21       +0.27
+Drive staging                             0.80         0.99     0.85       -0.14
+Bridge, loader, registers                 0.82         1.02     0.74       -0.28
+Shared clock tree                         2.82         3.50     2.75       -0.75
+Other                                     0.49         0.61     0.56       -0.05
+Total                                    48.11        59.66    59.15       -0.51
+=================================  ===========  ===========  =======  ==========
+
+The engine is on its scaled budget: its stage registers are gated by slot
+token and open in 0.570 of the cycles. The coefficient memories cost what
+their 512x64 reads cost: 68.9 pJ a read in the typical Liberty against 49.6
+pJ for a 256x64 read, where the budget took a ratio of 1.21. The mechanical
+unit is 0.9 mW over, because its one gate opens in 0.665 of the cycles
+(below). By class, run 34's flip-flops draw 20.75 mW, the tree 8.33 mW (upper
+levels 4.17, leaf buffers 4.16), the SRAMs 14.88 mW, timing repair 3.75 mW
+(5,989 rebuffers 2.97 mW), clock gates 0.36 mW and other logic 11.04 mW.
+
+The sign-off's power takes each pin's activity on its own, so a macro's
+access term follows the product of its enable pins' duties. Port B of each
+state macro has ``B_MEN`` and ``B_WEN`` high in 0.805 of the workload's
+cycles, so its writes cost 0.805 x 0.805 x 33.45 pJ a cycle. One pass of
+the zero walk after ``run`` falls leaves the writes of the slots, about 0.575.
+
+Run 34 clocks 606 flip-flops straight from ``clk_core`` (3.97 mW,
+``runs/free_running_se.rst``, written by ``make free-running-se``). By
+group, with the reason each clock runs:
+
+=================================  =====  =====  ===============================================
+Group                              Flops     mW  Why the clock runs
+=================================  =====  =====  ===============================================
+Spare flip-flops                     110  0.675  on the tree for a later metal change
+Engine sequencer                     124  0.799  slot tokens move every cycle while a run is in
+                                                 the pipeline, and open the stage gates
+Engine indices and walk counter       21  0.158  step in every cycle of a run or of the walk
+Converter port registers             104  0.583  stay on the free clock (finding 37)
+Drive word toward the engine          32  0.178  takes a word in every issuing cycle
+State wrappers' pin registers        104  0.904  the released wrapper, which the derivative
+                                                 shares, registers its pins on every edge
+Other wrappers' pin registers         67  0.401  request registers beside the macro pins
+Synchronizers and handshakes          15  0.086  sample asynchronous inputs every cycle
+Drive and combiner control            21  0.140  frame counter, slot count, flags, valid bits
+Relock count                           8  0.047  counts on any cycle with a relock
+Total                                606  3.971
+=================================  =====  =====  ===============================================
+
+Each measure is priced from run 34's table and the workload's activity
+before the change. A flip-flop with a static input costs 6.1 uW on a free
+clock (the spare flip-flops' mean), so stopping its clock in a share s of the
+cycles saves 6.1 x s uW, and the leaf buffers under a gate scale with its
+open duty.
+
+=====================================  ==========  =========  ==============
+Measure                                 Power, mW  Area, um2  Taken
+=====================================  ==========  =========  ==============
+Zero walk, one pass                          2.90       +100  yes
+Mechanical, load-conditioned gates           0.60     -2,080  yes
+Mechanical, squarer and run window           0.65        +30  yes
+Spare cluster gates (finding 38)             0.60     +1,700  weighed last
+Tree builder's settings                      none          0  no
+Estimates at extracted wire figures    not priced         --  yes, for the
+                                                              tree's reading
+State wrappers' pin registers gated          0.25       -300  no
+Engine sequencer gated when drained          0.25       +200  no
+Converter port registers gated               0.40       +100  no
+Taken before the spare gates                 4.15     -1,950
+=====================================  ==========  =========  ==============
+
+The zero walk's pass brings port B of both state macros from 0.805 to
+0.575: (0.805 x 0.805 - 0.575 x 0.575) x 33.45 pJ x 136.5 MHz is 1.45 mW a
+macro. The mechanical unit's tap words, power copy, force term, held real
+part and held ``T(5)`` (123 registers) load on a condition of their own, on a
+tap (0.143 of the cycles) or once a run (0.024), while the unit's gate opens
+in 0.665: on gates of their own they save 0.45 mW of flip-flops and 0.16 mW
+of leaf buffers, and their 123 enable multiplexers go. The unit's gate also
+opened for every pi-mode tap, which on the 32-cycle frame falls all through
+the frame. With the squarer on a gate of its own and the unit's gate on the
+run and its pipeline, 325 registers open in 0.451 of the cycles and the 89 of
+the squarer in 0.570, for 0.47 mW of flip-flops and 0.18 mW of leaf buffers.
+
+The measures taken before the spare gates give 4.15 mW, under the 5.7 mW
+that would leave 8 pJ for the rebuild's tree and repair: they bring run 34 to
+about 55.0 mW, 402.9 pJ. The spare gates would add 0.60 mW. The tree
+builder's settings were tried on run 34's placement (slew aim raised 1.2
+times, a 0.2 ns slew aim, a 0.3 ns skew limit, a 60 um cluster span), and
+none drew less than the tree as built on the same estimate (15.0 mW at the
+slow corner against 15.0 to 17.0 mW), so no tree setting is taken. The
+estimates' wire figures are corrected for the tree's reading (finding 40);
+they also set what placement repairs, which was not priced. The
+wrappers' pin registers are in the released wrapper, which the derivative
+shares and does not replace. The engine's sequencer holds its value only
+once the pipeline has drained, which no checker can prove from the
+registers alone, for about 0.25 mW. The port registers stay on the free
+clock (finding 37).
+
 SRAM reads and the macro lead
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
