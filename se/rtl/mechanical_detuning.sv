@@ -175,13 +175,30 @@ module mechanical_detuning (
   logic        [16:0] square_total;
   logic        [15:0] power_value;
   logic               power_write;
+  logic               tap_clk;
+
+  clock_gate u_tap_gate (
+    .clk       (clk),
+    .enable    (pi_valid),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_cavity <= 3'd0;
+      tap_re <= 16'sd0;
+      tap_im <= 16'sd0;
+    end else begin
+      tap_cavity <= pi_cavity;
+      tap_re <= pi_re;
+      tap_im <= pi_im;
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_valid <= 1'b0;
-      tap_cavity <= 3'd0;
-      tap_re <= 16'sd0;
-      tap_im <= 16'sd0;
       square_first <= 1'b0;
       square_second <= 1'b0;
       square_first_cavity <= 3'd0;
@@ -189,11 +206,6 @@ module mechanical_detuning (
       square_re <= 31'd0;
     end else begin
       tap_valid <= run & pi_valid;
-      if (pi_valid) begin
-        tap_cavity <= pi_cavity;
-        tap_re <= pi_re;
-        tap_im <= pi_im;
-      end
       square_first <= run & tap_valid;
       square_second <= run & square_first;
       square_first_cavity <= tap_cavity;
@@ -417,10 +429,19 @@ module mechanical_detuning (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (active & (timer == 4'd3)),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       power_copy <= 16'd0;
-    end else if (active && timer == 4'd3) begin
+    end else begin
       power_copy <= power_read;
     end
   end
@@ -524,15 +545,28 @@ module mechanical_detuning (
 
   // The accumulator needs no enable, because nothing reads it after the cycle
   // that follows the second product of a pair.
+  logic force_clk;
+
+  clock_gate u_force_gate (
+    .clk       (clk),
+    .enable    (sum_valid & (sum_kind == KIND_FORCE)),
+    .scan_en   (scan_en),
+    .gated_clk (force_clk)
+  );
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= 50'sd0;
-      force_term <= 20'sd0;
     end else begin
       accumulator <= accumulator_sum;
-      if (sum_valid && sum_kind == KIND_FORCE) begin
-        force_term <= accumulator_sum[31:12];
-      end
+    end
+  end
+
+  always_ff @(posedge force_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      force_term <= 20'sd0;
+    end else begin
+      force_term <= accumulator_sum[31:12];
     end
   end
 
@@ -561,11 +595,20 @@ module mechanical_detuning (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (final_re & (final_step == 2'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_re <= 24'sd0;
       held_resonance <= 4'd0;
-    end else if (final_re && final_step == 2'd0) begin
+    end else begin
       held_re <= stepped;
       held_resonance <= final_resonance;
     end
@@ -688,10 +731,19 @@ module mechanical_detuning (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  logic held_detune_clk;
+
+  clock_gate u_held_detune_gate (
+    .clk       (clk),
+    .enable    (held_detune_load),
+    .scan_en   (scan_en),
+    .gated_clk (held_detune_clk)
+  );
+
+  always_ff @(posedge held_detune_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_detune <= 24'sd0;
-    end else if (held_detune_load) begin
+    end else begin
       held_detune <= detune_saturated;
     end
   end
