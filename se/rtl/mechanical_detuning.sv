@@ -175,7 +175,17 @@ module mechanical_detuning (
   logic        [16:0] square_total;
   logic        [15:0] power_value;
   logic               power_write;
+  logic               square_clk;
   logic               tap_clk;
+
+  // The taps come one in four slots, all through the frame, so the squarer
+  // has a gate of its own and the run's pipeline stays shut between runs.
+  clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (pi_valid | tap_valid | square_first | square_second),
+    .scan_en   (scan_en),
+    .gated_clk (square_clk)
+  );
 
   clock_gate u_tap_gate (
     .clk       (clk),
@@ -196,7 +206,7 @@ module mechanical_detuning (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_valid <= 1'b0;
       square_first <= 1'b0;
@@ -221,7 +231,7 @@ module mechanical_detuning (
     .B_WIDTH (16),
     .SPLIT   (8)
   ) u_square (
-    .clk  (gated_clk),
+    .clk  (square_clk),
     .a    (square_operand),
     .b    (square_operand),
     .low  (square_low),
@@ -776,8 +786,7 @@ module mechanical_detuning (
   // run_seen lives on the gated clock and opens the gate for one cycle when
   // run changes. The cycle in which run falls also clears every bank.
   assign clearing = run_seen & ~run;
-  assign clock_enable = issue_start | active | operand_valid | sum_valid | final_valid
-                      | pi_valid | tap_valid | square_first | square_second | (run ^ run_seen);
+  assign clock_enable = issue_start | active | operand_valid | sum_valid | final_valid | (run ^ run_seen);
 
   clock_gate u_clock_gate (
     .clk       (clk),
