@@ -65,6 +65,7 @@ module mode_engine (
   logic        busy;
   logic        walk;
   logic [4:0]  walk_slot;
+  logic        cleared;
   logic        keep;
   logic        write_back;
 
@@ -680,6 +681,8 @@ module mode_engine (
   // Write-back and zero walk
   // The walk runs only while no slot is between its coefficient request and
   // its write-back, so it never meets an engine read or write on the macro.
+  // One pass over the 24 slots after run falls, or after reset, clears the
+  // state; nothing else writes it while run is low, so the walk then stops.
   always_comb begin
     busy = fetch_valid;
     for (int n = 1; n <= AT_WRITE; n++) begin
@@ -689,13 +692,18 @@ module mode_engine (
 
   assign write_back = token_valid[AT_WRITE];
   assign keep       = write_back & token_live[AT_WRITE] & run;
-  assign walk       = ~run & ~busy;
+  assign walk       = ~run & ~busy & ~cleared;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_slot <= '0;
+      cleared   <= 1'b0;
+    end else if (run) begin
+      walk_slot <= '0;
+      cleared   <= 1'b0;
     end else if (walk) begin
       walk_slot <= (walk_slot == 5'(LAST_SLOT)) ? 5'd0 : walk_slot + 5'd1;
+      cleared   <= walk_slot == 5'(LAST_SLOT);
     end
   end
 
