@@ -41,4 +41,40 @@ foreach {side selector} [list inputs [list -from $inputs] outputs [list -to $out
       [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+
+# Clock pin to output port: the output stage that the latest port register's clock arrival must
+# leave room for, as the worst over the outputs of the port's arrival less its register's clock
+proc late_clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    return ""
+  }
+  return $late
+}
+set stage_worst ""
+set register_arrivals {}
+foreach port [get_ports {cv_out_valid cv_out_index[*] cv_out_iq[*]}] {
+  set path [lindex [find_timing_paths -path_delay max -to $port] 0]
+  if {$path eq ""} {
+    puts "ports: FAIL no path to [get_full_name $port]"
+    set failed 1
+    continue
+  }
+  set clock_pin [get_pins -of_objects [get_cells -of_objects [get_property $path startpoint]] -filter "name == CLK"]
+  set clock [late_clock_arrival $clock_pin]
+  if {$clock eq ""} {
+    puts "ports: FAIL no clock arrival at [get_full_name $clock_pin]"
+    set failed 1
+    continue
+  }
+  lappend register_arrivals $clock
+  set stage [expr {[get_property $path arrival] - $clock}]
+  if {$stage_worst eq "" || $stage > [lindex $stage_worst 0]} {
+    set stage_worst [list $stage [get_full_name $port]]
+  }
+}
+if {$stage_worst ne ""} {
+  puts [format "ports: %s clock pin to output %.3f ns (%s), port registers clocked %.3f to %.3f ns" $corner \
+    {*}$stage_worst [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
+}
 exit $failed

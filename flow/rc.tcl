@@ -6,6 +6,30 @@
 # whose mean insertion read 1.99 ns at the slow corner against 1.74 ns.
 # The figures are read from the LEF itself, since a database keeps whatever a stage set last.
 source $platform/setRC.tcl
+
+# A layout with estimate_rc_scale set scales the platform's wire figures to what the sign-off's
+# extraction gives on its own routed wires.
+if {[info exists estimate_rc_scale]} {
+  set setrc [open $platform/setRC.tcl]
+  set setrc_text [read $setrc]
+  close $setrc
+  set scaled 0
+  foreach line [split $setrc_text "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer ohms farads]} {
+      set_layer_rc -layer $layer -resistance [expr {$ohms * [dict get $estimate_rc_scale resistance]}] \
+        -capacitance [expr {$farads * [dict get $estimate_rc_scale capacitance]}]
+      incr scaled
+    } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind ohms farads]} {
+      set_wire_rc $kind -resistance [expr {$ohms * [dict get $estimate_rc_scale resistance]}] \
+        -capacitance [expr {$farads * [dict get $estimate_rc_scale capacitance]}]
+      incr scaled
+    }
+  }
+  if {$scaled < 7} {
+    error "rc: found $scaled wire figures to scale in the platform's setRC.tcl, expected 7"
+  }
+}
+
 if {![info exists lef_cut_resistance] || !$lef_cut_resistance} {
   return
 }

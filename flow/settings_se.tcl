@@ -21,15 +21,24 @@ set macro_column {
 set column_channel 200.0
 
 # Latest converter port register at the slow corner that meets the outputs at 7.326 ns: 35% of
-# the period from the clock pin, less 0.2198 ns of uncertainty and about 0.81 ns of clock to
-# output and port buffer with derates (release 1.2's routed figure). The earliest stays within
-# the sign-off's 0.5 ns of the mean.
-set port_register_limit 1.53
-set port_register_window {-0.5 0.5}
+# the period from the clock pin less 0.2198 ns of uncertainty leaves 2.344 ns. Run 34's routed
+# outputs take 0.751 ns from the register's clock pin to the port with derates, and a port
+# register's late clock arrival reads 0.066 ns above the mean of its early and late arrivals,
+# which the tree stage and check compare, so that arrival must be at most 1.527 ns. The earliest
+# stays within 0.45 ns of the mean, inside the sign-off's 0.5 ns.
+set port_register_limit 1.52
+set port_register_window {-0.45 0.5}
+
+# Estimates read the wires as the sign-off's extraction does. On run 34's routed database the
+# platform's layer figures gave the clock nets 33.2 pF of wire against the extraction's 28.9 pF,
+# and the engine's nets 60.2 against 52.5 pF. With capacitance at 0.87, the tree still read
+# 0.05 ns late on the mean, and resistance at 0.6 brings it within 0.01 ns.
+set estimate_rc_scale {resistance 0.6 capacitance 0.87}
+set tree_read_lef_cuts 1
 
 # Tree targets (flow/tree_targets.tcl). The coefficient macros' 512x64 reads miss with ideal
 # clocks, so those macros are clocked 0.8 ns ahead of the mean, inside 0.6 to 1.0 ns. The other
-# SRAMs keep the released 0.3 ns. The tree is read as routed, with 0.1 ns of each lead window,
+# SRAMs keep the released 0.3 ns. The tree is read as routed, with 0.07 ns of each lead window,
 # 0.08 ns of the port register limit and 0.03 ns of their window round the mean kept for routing,
 # which moves the mean and the registers together. The builder's mean moves by up to 0.4 ns as the
 # requests change, so the stage builds until one tree fits.
@@ -40,7 +49,7 @@ set macro_lead_query_slack 0.0
 set port_register_guard 0.08
 set port_window_guard 0.03
 set port_register_lead 0.2
-set macro_lead_tolerance 0.1
+set macro_lead_tolerance 0.07
 set tree_tolerance 0.04
 set tree_rounds 16
 

@@ -8,7 +8,8 @@ if {$::env(CHECK_STAGE) eq "final"} {
 } else {
   read_db $out/$::env(CHECK_STAGE).odb
 }
-set lef_cut_resistance [expr {$::env(CHECK_STAGE) eq "final"}]
+# A layout whose tree stage reads the tree with the LEF's cut resistances is checked the same way.
+set lef_cut_resistance [expr {$::env(CHECK_STAGE) eq "final" || ([info exists tree_read_lef_cuts] && $tree_read_lef_cuts)}]
 source flow/rc.tcl
 set clock_tree_built 1
 read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $eco_sdc}]

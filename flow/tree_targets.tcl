@@ -33,8 +33,10 @@ foreach pin $sram_clock_pins {
 }
 set port_request $port_register_lead
 
-# The tree is read with the technology LEF's cut resistances, as after routing, and built with
-# the platform's. The database keeps the cut resistance last set, so the platform's is restored.
+# The tree is read with the technology LEF's cut resistances, as after routing, and with the wire
+# figures scaled to the extraction where the settings give estimate_rc_scale. It is built with the
+# platform's own figures, with which the builder made a shorter tree. The database keeps the cut
+# resistance last set, so the platform's is restored.
 set tech [ord::get_db_tech]
 set cut_layers {}
 foreach layer [$tech getLayers] {
@@ -49,9 +51,16 @@ proc read_tree_as_routed {} {
   estimate_parasitics -placement
 }
 proc restore_platform_rc {} {
-  global lef_cut_resistance cut_layers
+  global lef_cut_resistance cut_layers estimate_rc_scale
   set lef_cut_resistance 0
-  uplevel #0 {source flow/rc.tcl}
+  if {[info exists estimate_rc_scale]} {
+    set scale $estimate_rc_scale
+    unset estimate_rc_scale
+    uplevel #0 {source flow/rc.tcl}
+    set estimate_rc_scale $scale
+  } else {
+    uplevel #0 {source flow/rc.tcl}
+  }
   set tech [ord::get_db_tech]
   dict for {name ohms} $cut_layers {
     [$tech findLayer $name] setResistance $ohms
@@ -103,6 +112,8 @@ for {set round 1} {$round <= $tree_rounds} {incr round} {
 if {!$converged} {
   error "tree targets: the tree missed its targets after $tree_rounds rounds"
 }
+set lef_cut_resistance 0
+source flow/rc.tcl
 foreach {name lead} $requests {
   puts [format "tree targets: %s asked %.3f ns ahead" $name $lead]
 }
