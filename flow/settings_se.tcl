@@ -19,6 +19,14 @@ set macro_column {
   {{u_micro0.* u_micro1.*} u_micro2.*}
 }
 set column_channel 200.0
+# The engine's cells south of the column reach the lowest channel up the corridor east of the
+# column, which at the released 14.4 um left the global route a track short on up to six gcell
+# edges at the column's south corner (release 1.6's first layout). One more gcell column of
+# corridor takes them.
+set east_corridor 21.6
+# The coefficient macros' 64 bits of read data leave by the west face beside the state macros'
+# read-back data, and the released 20 um beside it left the route a track short there.
+set macro_west_halo 28.8
 
 # Latest converter port register at the slow corner that meets the outputs at 7.326 ns: 35% of
 # the period from the clock pin less 0.2198 ns of uncertainty leaves 2.344 ns. Run 34's routed
