@@ -18,6 +18,10 @@ DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # Equivalence of a layout netlist with the RTL, as tools/eqcheck.sh WORK NETLIST STAGES FILE..
 PROVE = THREADS=$(THREADS) tools/eqcheck.sh
 
+# Equivalence of one module's netlist with another version of its RTL, as
+# tools/eqcheck_module.sh WORK TOP NETLIST STAGES FILE..
+PROVE_MODULE = THREADS=$(THREADS) tools/eqcheck_module.sh
+
 # Equivalence of two netlists, as tools/eqcheck_netlists.sh WORK GOLDEN CANDIDATE
 PROVE_NETLISTS = THREADS=$(THREADS) tools/eqcheck_netlists.sh
 
