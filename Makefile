@@ -951,6 +951,34 @@ se-state-clear: $(SE_SRC)/design.json
 se-state-clear-test: $(SE_SRC)/design.json
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(SE_KIT_MODELS)" SIM_OUT=$(SE)/sim tests/se_state_clear_bad_input.sh $(SE_SRC)/rtl
 
+# The derivative's mechanical unit with its load-conditioned registers behind gates of their own
+# (commit 37dcb3d) proved equal to the frozen unit (commit e39266a), and the proof seen to fail on
+# a copy with one gate opened a cycle late. It reads both from the history, so it runs outside CI.
+SE_FREEZE := e39266a
+SE_GATE_COMMIT := 37dcb3d
+GATE_PROOF := build/gate_proof
+GATE_PROOF_DEPS := rtl/sync_cell.sv rtl/clock_gate.sv rtl/partial_products.sv
+.PHONY: se-gate-proof se-gate-proof-test
+se-gate-proof:
+	rm -rf $(GATE_PROOF) && mkdir -p $(GATE_PROOF)/frozen $(GATE_PROOF)/gated
+	git show $(SE_FREEZE):se/rtl/mechanical_detuning.sv > $(GATE_PROOF)/frozen/mechanical_detuning.sv
+	git show $(SE_GATE_COMMIT):se/rtl/mechanical_detuning.sv > $(GATE_PROOF)/gated/mechanical_detuning.sv
+	$(SYNTHESIZE) mechanical_detuning $(GATE_PROOF)/synth constraints/func_se.sdc $(GATE_PROOF_DEPS) \
+	  $(GATE_PROOF)/gated/mechanical_detuning.sv > $(GATE_PROOF)/synth.log 2>&1 || (tail -20 $(GATE_PROOF)/synth.log; false)
+	$(PROVE_MODULE) $(GATE_PROOF)/proof mechanical_detuning $(GATE_PROOF)/synth/mechanical_detuning.v $(GATE_PROOF)/synth/stages \
+	  $(GATE_PROOF_DEPS) $(GATE_PROOF)/frozen/mechanical_detuning.sv > $(GATE_PROOF)/proof.log 2>&1 || (tail -5 $(GATE_PROOF)/proof.log; false)
+	grep -m1 'Verdict: EQUIVALENT' $(GATE_PROOF)/proof.log
+se-gate-proof-test: se-gate-proof
+	rm -rf $(GATE_PROOF)/late && mkdir -p $(GATE_PROOF)/late
+	sed 's/(held_detune_load),/(active \& (timer == 4'"'"'d13)),/' $(GATE_PROOF)/gated/mechanical_detuning.sv > $(GATE_PROOF)/late/mechanical_detuning.sv
+	! cmp -s $(GATE_PROOF)/gated/mechanical_detuning.sv $(GATE_PROOF)/late/mechanical_detuning.sv
+	$(SYNTHESIZE) mechanical_detuning $(GATE_PROOF)/late/synth constraints/func_se.sdc $(GATE_PROOF_DEPS) \
+	  $(GATE_PROOF)/late/mechanical_detuning.sv > $(GATE_PROOF)/late/synth.log 2>&1 || (tail -20 $(GATE_PROOF)/late/synth.log; false)
+	if $(PROVE_MODULE) $(GATE_PROOF)/late/proof mechanical_detuning $(GATE_PROOF)/late/synth/mechanical_detuning.v \
+	  $(GATE_PROOF)/late/synth/stages $(GATE_PROOF_DEPS) $(GATE_PROOF)/frozen/mechanical_detuning.sv > $(GATE_PROOF)/late/proof.log 2>&1; then \
+	  echo "gate proof: a gate opened a cycle late was proved equal"; false; fi
+	grep -m1 'Verdict: NOT-EQUIVALENT' $(GATE_PROOF)/late/proof.log
+
 # Any rule above on the derivative, as make se-TARGET: se-synth, se-units, se-global, se-path-classes ...
 se-%: $(SE_SRC)/design.json
 	$(SE_MAKE) $*
