@@ -21,6 +21,8 @@ PROVE = THREADS=$(THREADS) tools/eqcheck.sh
 # Equivalence of one module's netlist with another version of its RTL, as
 # tools/eqcheck_module.sh WORK TOP NETLIST STAGES FILE..
 PROVE_MODULE = THREADS=$(THREADS) tools/eqcheck_module.sh
+# Exit status of the equivalence checker when it finds a difference (2 is no answer)
+PROVE_DIFFERENCE_EXIT = 1
 
 # Equivalence of two netlists, as tools/eqcheck_netlists.sh WORK GOLDEN CANDIDATE
 PROVE_NETLISTS = THREADS=$(THREADS) tools/eqcheck_netlists.sh
