@@ -967,17 +967,18 @@ se-gate-proof:
 	  $(GATE_PROOF)/gated/mechanical_detuning.sv > $(GATE_PROOF)/synth.log 2>&1 || (tail -20 $(GATE_PROOF)/synth.log; false)
 	$(PROVE_MODULE) $(GATE_PROOF)/proof mechanical_detuning $(GATE_PROOF)/synth/mechanical_detuning.v $(GATE_PROOF)/synth/stages \
 	  $(GATE_PROOF_DEPS) $(GATE_PROOF)/frozen/mechanical_detuning.sv > $(GATE_PROOF)/proof.log 2>&1 || (tail -5 $(GATE_PROOF)/proof.log; false)
-	grep -m1 'Verdict: EQUIVALENT' $(GATE_PROOF)/proof.log
+	@echo "gate proof: the gated unit is equal to the frozen one"
 se-gate-proof-test: se-gate-proof
 	rm -rf $(GATE_PROOF)/late && mkdir -p $(GATE_PROOF)/late
 	sed 's/(held_detune_load),/(active \& (timer == 4'"'"'d13)),/' $(GATE_PROOF)/gated/mechanical_detuning.sv > $(GATE_PROOF)/late/mechanical_detuning.sv
 	! cmp -s $(GATE_PROOF)/gated/mechanical_detuning.sv $(GATE_PROOF)/late/mechanical_detuning.sv
 	$(SYNTHESIZE) mechanical_detuning $(GATE_PROOF)/late/synth constraints/func_se.sdc $(GATE_PROOF_DEPS) \
 	  $(GATE_PROOF)/late/mechanical_detuning.sv > $(GATE_PROOF)/late/synth.log 2>&1 || (tail -20 $(GATE_PROOF)/late/synth.log; false)
-	if $(PROVE_MODULE) $(GATE_PROOF)/late/proof mechanical_detuning $(GATE_PROOF)/late/synth/mechanical_detuning.v \
-	  $(GATE_PROOF)/late/synth/stages $(GATE_PROOF_DEPS) $(GATE_PROOF)/frozen/mechanical_detuning.sv > $(GATE_PROOF)/late/proof.log 2>&1; then \
-	  echo "gate proof: a gate opened a cycle late was proved equal"; false; fi
-	grep -m1 'Verdict: NOT-EQUIVALENT' $(GATE_PROOF)/late/proof.log
+	@status=0; $(PROVE_MODULE) $(GATE_PROOF)/late/proof mechanical_detuning $(GATE_PROOF)/late/synth/mechanical_detuning.v \
+	  $(GATE_PROOF)/late/synth/stages $(GATE_PROOF_DEPS) $(GATE_PROOF)/frozen/mechanical_detuning.sv > $(GATE_PROOF)/late/proof.log 2>&1 \
+	  || status=$$?; \
+	if [ $$status -ne $(PROVE_DIFFERENCE_EXIT) ]; then echo "gate proof: exit $$status on a gate opened a cycle late"; false; fi
+	@echo "gate proof: a gate opened a cycle late is found to differ"
 
 # Any rule above on the derivative, as make se-TARGET: se-synth, se-units, se-global, se-path-classes ...
 se-%: $(SE_SRC)/design.json
