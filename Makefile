@@ -952,10 +952,10 @@ se-state-clear-test: $(SE_SRC)/design.json
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(SE_KIT_MODELS)" SIM_OUT=$(SE)/sim tests/se_state_clear_bad_input.sh $(SE_SRC)/rtl
 
 # The derivative's mechanical unit with its load-conditioned registers behind gates of their own
-# (commit 37dcb3d) proved equal to the frozen unit (commit e39266a), and the proof seen to fail on
+# (commit 957349e) proved equal to the frozen unit (commit e39266a), and the proof seen to fail on
 # a copy with one gate opened a cycle late. It reads both from the history, so it runs outside CI.
 SE_FREEZE := e39266a
-SE_GATE_COMMIT := 37dcb3d
+SE_GATE_COMMIT := 957349e
 GATE_PROOF := build/gate_proof
 GATE_PROOF_DEPS := rtl/sync_cell.sv rtl/clock_gate.sv rtl/partial_products.sv
 .PHONY: se-gate-proof se-gate-proof-test
