@@ -128,11 +128,13 @@ signoff:
 	$(MAKE) --no-print-directory released-checksums || failed=1; \
 	exit $$failed
 
-# The released DEFs, bit for bit as runs 15, 16, 22, 25 and 33. Revision B's SHA-256 was taken
-# from a rebuild whose DEF has run 25's MD5, 796bcfc7.
+# The released DEFs, bit for bit as runs 15, 16, 22, 25 and, for the derivative, release 1.6's
+# run 38. Revision B's SHA-256 was taken from a rebuild whose DEF has run 25's MD5, 796bcfc7.
+# Release 1.5's file stays as the record of its derivative (runs 33 to 35), which release 1.6's
+# replaces here.
 .PHONY: released-checksums
 released-checksums:
-	sha256sum -c eco/release_1_2.sha256 eco/release_1_3.sha256 eco/release_1_4.sha256 eco/release_1_5.sha256
+	sha256sum -c eco/release_1_2.sha256 eco/release_1_3.sha256 eco/release_1_4.sha256 eco/release_1_6.sha256
 
 signoff-base: $(FINAL).gds
 	@failed=0; \
@@ -387,7 +389,7 @@ CI_LANE_bench := bench-check b-bench-check
 CI_LANE_metal := metal-cases-check metal-bench se-bench-check
 CI_LANE_checks := model-accuracy supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test \
   four-state expected-differences-test b-changes-test path-classes-test se-changes-test se-model-check se-model-test se-cases-check \
-  density-map-test se-bench-sim
+  density-map-test se-bench-sim se-state-clear se-state-clear-test free-running-test
 CI_STEPS := cases-check $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS := build/ci
 
@@ -833,9 +835,10 @@ power-table-b:
 	  --netlist $(B)/flow/final/$(DESIGN).v --report B=build/signoff/$(DESIGN)_b/report.json --out runs/power_b.rst
 
 # The derivative's power and energy per cycle by class and unit beside the metal revision's, from
-# the sign-off outputs of run 22 above and of run 34 (power table, report and routed netlist),
-# which stand in build/reference/1.5_se, copied from a make signoff-se on a checkout of commit
-# b557665. The table of the rebuilt derivative against run 34 is written from its last sign-off.
+# the sign-off outputs of run 22 above and of run 34 (power table, activity, report and routed
+# netlist), which stand in build/reference/1.5_se, copied from the make signoff-se of the layout
+# of runs 33 to 35 (DEF SHA-256 in eco/release_1_5.sha256). The derivative's tables against run
+# 34 are written from its last sign-off.
 RUN34 := build/reference/1.5_se
 .PHONY: power-table-se power-table-se-rebuilt
 power-table-se:
@@ -846,6 +849,10 @@ power-table-se-rebuilt:
 	python3 scripts/power_table.py --energy --table 1.5=$(RUN34)/instances.tsv --netlist $(RUN34)/$(DESIGN).v \
 	  --report 1.5=$(RUN34)/report.json --table 1.6=build/signoff/$(DESIGN)_se/power/instances.tsv \
 	  --netlist $(SE)/flow/final/$(DESIGN).v --report 1.6=build/signoff/$(DESIGN)_se/report.json --out runs/power_se_1_6.rst
+	python3 scripts/area_table.py --table 1.5=$(RUN34)/instances.tsv --netlist 1.5=$(RUN34)/$(DESIGN).v \
+	  --report 1.5=$(RUN34)/report.json --table 1.6=build/signoff/$(DESIGN)_se/power/instances.tsv \
+	  --netlist 1.6=$(SE)/flow/final/$(DESIGN).v --report 1.6=build/signoff/$(DESIGN)_se/report.json \
+	  $(AREA_LEFS) --out runs/area_se_1_6.rst
 
 # The derivative's flip-flops clocked straight from clk_core, by register group, and its clock gates
 # by open duty on the workload, for run 34 and the last sign-off
