@@ -34,3 +34,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 33,2026-12-24,e39266a,derivative sign-off (make signoff-se),0.072,0.0,0.089,2,0,937696,51.87,"every stage on the platform's cell views; fourth tree fits: macros 0.654 and 0.758 ns ahead, port registers to 1.320 ns, port skew 0.470 ns; 28 checks pass, energy goal fails at 433.3 pJ against 400, record missing; 15 minutes"
 34,2026-12-24,e39266a,derivative sign-off with --record (make signoff-se),0.072,0.0,0.089,2,0,937696,51.87,"same layout as run 33 (DEF SHA-256 fe15a079...); SIGNOFF OPEN with the energy goal on the pending list; views-se read back PASS (47 checks)"
 35,2026-12-24,69f0ce4,release 1.5 (make signoff RECORD=--release),,,,,,,,"fresh clone, 103 minutes with CI beside it for 17: SIGNOFF PASS with the release bars on base, ECO, metal and revision B; the derivative passes 29 checks and all its own, and fails the release bars on its energy goal alone (433.3 pJ against 400); all five DEFs match eco/release_1_2 to release_1_5.sha256"
+36,2026-12-24,1bba4bc with the flow of 2f960e8,derivative layout of release 1.6 (make se-gds; signoff --only power),0.0,0.0,0.09,6,0,,,"RTL measures (zero walk's single pass, mechanical unit's gates) and estimates at the extraction's wire figures; first tree fits (stage mean 1.631 ns, port registers 1.429 to 1.442 ns); 53.899 mW, 394.9 pJ; global route 6 tracks over on 6 edges (east corridor, coefficient macro's west face)"
+37,2026-12-24,2f960e8 with a 21.6 um corridor,derivative layout (make se-gds),0.0,0.0,0.08,2,0,,,"east corridor 21.6 um: the corridor's overflow gone, 2 tracks left at the 512x64 macro's west face"
+38,2026-12-24,85cf82a,derivative sign-off (make signoff-se),0.072,0.0,0.075,0,0,933017,51.72,"west halo 28.8 um as well: no overflow before detailed routing; tree stage mean 1.435 ns against 1.428 routed, coefficient leads 0.808 and 0.775 ns, port skew 0.244 ns; 54.027 mW, 395.8 pJ; every check passes but goals (the pending row no longer fails) and record; DEF SHA-256 32a8a585...ff60d, the same at 5 and 8 threads"
+39,2026-12-24,6dd6200,derivative sign-off with --record (make signoff-se),0.072,0.0,0.075,0,0,933017,51.72,"fresh clone, same DEF as run 38; SIGNOFF PASS with 28 checks, energy 395.8 pJ; lock not applicable in a clone outside the project's folder; 14 minutes"
