@@ -7,8 +7,9 @@ are six further failing cases found against the specification before RTL
 freeze. P12 to P15 are the review of the power recovery plan of release 1.1,
 P16 to P20 the review of the spare-cell plan of release 1.2, P21 to P26
 the review of the metal-only change of release 1.3, P27 to P30 the review
-of the 162.5 MHz grade of release 1.4, and P31 to P35 the review of the
-single-engine derivative of release 1.5. The table
+of the 162.5 MHz grade of release 1.4, P31 to P35 the review of the
+single-engine derivative of release 1.5, and P36 to P40 the review of the
+derivative's energy work of release 1.6. The table
 keeps each case, the fix that went into the specification, and the test or run
 that covers it.
 
@@ -406,3 +407,64 @@ that covers it.
        work.
      - the lock check on the derivative's configuration, which holds them
        with 70 locked files (run 33 and every run since)
+   * - P36
+     - The draft's measures came to about 2 mW against 5.5 mW asked; the zero
+       walk, which writes both state macros in every cycle while ``run`` is
+       low, was missing.
+     - high
+     - The zero walk makes one pass of the 24 slots after ``run`` falls and
+       after reset, listed first and priced at 2.90 mW; the coefficient
+       wrappers and the engine's empty cycles are dropped; the bar is 5.7 mW.
+     - the priced table in the specification before the RTL changes; the
+       locked bench, model check and four-state start on commit 1bba4bc;
+       ``make se-state-clear`` and its bad-input test; the state units'
+       lines of the sign-off's power table (run 38: 2.86 mW less; run 39
+       recorded)
+   * - P37
+     - Behind a clock gate the converter output registers would leave the
+       tree stage's port window, for at most 0.4 mW.
+     - high
+     - The converter port registers stay on the free clock, with that
+       reason in the specification.
+     - the tree stage's log and the tree check at the tree, repaired and
+       routed stages (run 38: port registers up to 1.202 ns, outputs +0.277
+       ns), the sign-off's port skew (0.244 ns) and output setup (runs 38
+       and 39)
+   * - P38
+     - A spare clock gate breaks the tie fanout, may stop the tree builder and
+       moves the released DEFs through the shared spare scripts.
+     - medium
+     - Weighed last, in the derivative's settings alone, with its enable on
+       a tie with room and no dont_touch. Tried with run 38's netlist, the
+       builder built through the gates and the spare check passed, but the
+       gated layout left 86 endpoints of the scan chains through the spare
+       flip-flops unconstrained, since the timer takes a gate with its
+       enable tied off as constant, and the tree moved the block by -0.24
+       to +0.33 mW. With the goal met without it, it is not taken, the
+       shared scripts stay as released and the metal-change steps are
+       unchanged.
+     - the sign-off's constraint check and power on the gated trial layouts,
+       and a trial round using one gated spare flip-flop (+0.697 ns of hold
+       at the slow corner, +0.258 ns at the fast); the four released DEF
+       checksums in release 1.6's ``make signoff`` (run 40)
+   * - P39
+     - The locked outline bounds what the tree and repair can remove:
+       utilization may not fall under 51.5%.
+     - medium
+     - Every measure is priced in area as well as power; the net removal is
+       held to about 14,000 um2.
+     - the routed floorplan check and the sign-off's utilization (run 38:
+       51.72%, 4,679 um2 removed; runs 39 and 40)
+   * - P40
+     - Correcting the tree stage's reading moves the port registers about
+       0.14 ns later, while the 1.53 ns limit rests on release 1.2's output
+       stage, and the port skew kept only 30 ps.
+     - medium
+     - ``port_register_limit`` is set from run 34's own output paths
+       (0.751 ns, limit 1.52 ns) before the stage is corrected; the stage
+       reads the tree with the extraction's wire figures; the port registers
+       stay within 0.45 ns of the mean.
+     - the tree check with the outputs' setup at the tree, repaired and
+       routed stages and the sign-off's output setup at the slow corner
+       (run 38: stage mean 1.435 ns against 1.428 routed, port skew 0.244
+       ns, outputs +0.277 ns; runs 39 and 40)

@@ -114,23 +114,24 @@ derivative"). Its top module keeps the name ``passband_emulator``, with the
 same ports, edges, pin layers and supply stripe pitch as the released
 revisions, on a smaller outline: a die of 1492.32 by 2090.34 um and a core of
 1472.16 by 2067.66 um. The pins are placed as below, with positions of pin
-centres from the die's south-west corner in the routed DEF (run 34):
+centres from the die's south-west corner in the routed DEF (release 1.6,
+run 39):
 
 ======  ===================================================  ======================
 Edge    Pins                                                 Position, um
 ======  ===================================================  ======================
 west    ``cv_drive_iq[31:0]``                                y = 745.92 to 798.00
-west    ``cv_out_*``, with ``clk_core`` at y = 1097.04       y = 816.48 to 1176.00
-west    ``cv_drive_index[2:0]``, ``cv_drive_valid``          y = 1186.08 to 1192.80
+west    ``cv_out_*``, with ``clk_core`` at y = 1117.20       y = 799.68 to 1174.32
+west    ``cv_drive_index[2:0]``, ``cv_drive_valid``          y = 1189.44 to 1196.16
 west    ``rst_core_n``                                       y = 1344.00
 north   ``htrans[0]``                                        x = 11.52
 north   ``hclk``                                             x = 276.48
 north   ``line_sync``, ``hresetn`` and the other AHB pins    x = 435.84 to 608.64
-south   ``test_mode``, ``scan_en``, ``scan_in[16:0]``,       x = 11.52 to 624.00
+south   ``test_mode``, ``scan_en``, ``scan_in[16:0]``,       x = 11.52 to 616.32
         ``scan_out[16:0]``
 ======  ===================================================  ======================
 
-The converter pins therefore span y = 745.92 to 1192.80 um on the west edge,
+The converter pins therefore span y = 745.92 to 1196.16 um on the west edge,
 around its middle. West pins are on Metal3, north and south pins on Metal2,
 and the east edge has none. ``htrans[0]``, which drives nothing, sits apart
 from the AHB group at the north-west corner.
@@ -144,34 +145,35 @@ TopMetal2 straps of the released revisions (10 um wide, each net every
 151.2 um, the first VDD strap 49.14 um from the south die edge), 14 VDD and
 13 VSS straps cross this die, and the sign-off's ir check is fed at their
 266 VDD and 260 VSS crossings (``signoff/supply_feed_se.toml``). With that
-feed the block's own static drop is 0.122% on VDD (1.46 mV) and 0.114% on
-VSS (1.37 mV), drawing 59.15 mW on the derivative's workload at 7.326 ns
-(run 34). That leaves the chip's straps and everything above them the rest
-of the 3% per rail. The 59.15 mW is 433.3 pJ a cycle, above the
-derivative's own goal of 400 pJ, so run 34 ends SIGNOFF OPEN with that goal
-as its only miss. The chip's power plan should use the measured figure.
+feed the block's own static drop is 0.148% on VDD (1.77 mV) and 0.126% on
+VSS (1.51 mV), drawing 54.03 mW on the derivative's workload at 7.326 ns,
+395.8 pJ a cycle against its goal of 400 pJ (release 1.6, run 39). That
+leaves the chip's straps and everything above them the rest of the 3% per
+rail. Release 1.5's derivative drew 59.15 mW (433.3 pJ); the chip's power
+plan should take the release 1.6 figure.
 
-``clk_core`` runs at 7.326 ns. The tree's mean insertion is 1.765 ns at the
-slow corner, 1.117 ns typical and 0.758 ns fast, with a clock slew of at most
-64 ps at the typical corner. ``hclk``'s mean insertion is 0.489 ns slow,
-0.322 ns typical and 0.227 ns fast (run 34). The tree clocks the two
+``clk_core`` runs at 7.326 ns. The tree's mean insertion is 1.428 ns at the
+slow corner, 0.917 ns typical and 0.633 ns fast, with a clock slew of at most
+60 ps at the typical corner. ``hclk``'s mean insertion is 0.562 ns slow,
+0.359 ns typical and 0.242 ns fast (run 39). The tree clocks the two
 coefficient macros ahead of the mean so that their 512x64 reads fit the
-period: ``u_coef_a`` by 0.654 ns and ``u_coef_b`` by 0.758 ns at the slow
-corner, 0.307 and 0.337 ns at the fast corner. The lead is internal and
+period: ``u_coef_a`` by 0.808 ns and ``u_coef_b`` by 0.775 ns at the slow
+corner, 0.347 and 0.339 ns at the fast corner. The lead is internal and
 asks nothing of the chip.
 
 Unlike revision B, the derivative lists no offset branch in its sign-off.
-Its converter port registers are clocked at 1.296 to 1.320 ns at the slow
-corner (0.445 to 0.469 ns ahead of the mean) and 0.557 to 0.567 ns at the
-fast corner (0.191 to 0.201 ns ahead), within the 0.5 ns of port skew that
-the sign-off allows. The converter's timing is counted from the clock pin,
-65% of the period outside in function:
+Its converter port registers are clocked at 1.184 to 1.202 ns at the slow
+corner (0.226 to 0.244 ns ahead of the mean) and 0.533 to 0.540 ns at the
+fast corner, within the 0.5 ns of port skew that the sign-off allows (0.244
+ns). From a port register's clock pin to its output pin the slow corner
+takes 0.816 ns with derates. The converter's timing is counted from the
+clock pin, 65% of the period outside in function:
 
 ==========================  ==============  ==============  ==============  ==============
-Run 34, from the clock pin  Setup, slow     Hold, slow      Setup, fast     Hold, fast
+Run 39, from the clock pin  Setup, slow     Hold, slow      Setup, fast     Hold, fast
 ==========================  ==============  ==============  ==============  ==============
-``cv_drive_*`` inputs       +0.544 ns       +0.980 ns       +1.624 ns       +0.374 ns
-``cv_out_*`` outputs        +0.212 ns       +1.676 ns       +1.460 ns       +0.681 ns
+``cv_drive_*`` inputs       +0.865 ns       +0.776 ns       +1.785 ns       +0.261 ns
+``cv_out_*`` outputs        +0.277 ns       +1.601 ns       +1.471 ns       +0.670 ns
 ==========================  ==============  ==============  ==============  ==============
 
 The table comes from the port report on the sign-off's parasitics and
@@ -179,10 +181,17 @@ standard-cell views (``make se-routed-figures``), and its setup figures are
 those of the sign-off.
 
 The derivative has 17 scan chains on the same ports, with the shift rules
-that section "Test" gives. The 16 on ``clk_core`` hold 394 to 399
+that section "Test" gives. The 16 on ``clk_core`` hold 387 to 406
 flip-flops each, and the ``hclk`` chain (``scan_in[16]``, ``scan_out[16]``)
-holds 96, which is 6,440 scan flip-flops in all. ``scan_en`` opens every one
-of its 117 clock gates.
+holds 96, which is 6,441 scan flip-flops in all. ``scan_en`` opens every one
+of its 123 clock gates.
+
+While ``run`` is 0 the derivative's engine clears the state macros with one
+pass of the 24 slots after ``run`` falls and after the core reset, and then
+leaves them alone (release 1.5's engine wrote them in every cycle); state
+read-back returns zero in both. Its spare clusters are as released: the
+spare flip-flops stay on the ``clk_core`` tree, with no clock gate of their
+own.
 
 Test
 ----
@@ -234,7 +243,7 @@ Base          130 MHz      run 15      ``build/flow/final/``     ``build/views/b
 ECO           136.5 MHz    run 16      ``build/eco/round1/``     ``build/views/eco/``
 Metal         136.5 MHz    run 22      ``build/metal/round/``    ``build/views/metal/``
 B             162.5 MHz    run 25      ``build/b/flow/final/``   ``build/views/b/``
-Derivative    136.5 MHz    run 34      ``build/se/flow/final/``  ``build/views/se/``
+Derivative    136.5 MHz    run 39      ``build/se/flow/final/``  ``build/views/se/``
 ============  ===========  ==========  ========================  ======================
 
 Revision B has the metal revision's function and register map, so software

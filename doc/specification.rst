@@ -1038,6 +1038,16 @@ whose prefetch has started and whose first issue has not. A run in progress
 issues all of its remaining slots. The frame that begins with the locking or
 relocking word is not a sample, and a relock costs one or two frames.
 
+While ``run`` is 0 the engine clears the state with one pass of the 24 slots,
+from slot 0, once the last slot of a run has been written back, and after the
+core reset; then it writes nothing more. The state window is read-only and a
+slot whose run has ended writes zero, so the state stays zero until ``run``
+is set. A pass cut short by ``run`` rising starts again from slot 0 at the
+next fall. Release 1.5's engine wrote zero in every cycle while ``run`` was 0;
+the single pass is one of release 1.6's energy measures, and
+``make se-state-clear`` reads every state word back as zero after a reset,
+after a run, after a cancel and after a reset within a run.
+
 Run timing
 ~~~~~~~~~~
 
@@ -1323,6 +1333,19 @@ once the pipeline has drained, which no checker can prove from the
 registers alone, for about 0.25 mW. The port registers stay on the free
 clock (finding 37).
 
+The rebuilt derivative (run 38) draws 54.03 mW on the workload, 395.8 pJ a
+cycle, under the goal of 400 pJ. The state units give 2.86 mW (priced
+2.90), the mechanical unit 1.06 mW (priced 1.25), and the estimates at the
+extraction's wire figures 1.20 mW more, mostly in the engine's repair and
+the tree, which was not priced; standard-cell area falls by 4,679 um2 and
+utilization from 51.87% to 51.72%. A gate in each spare cluster was tried
+with that layout's netlist and not taken: it saved 0.54 mW in the spare cells
+but moved the tree by -0.24 to +0.33 mW in two trials, and with its enable
+tied off the timer takes the spare flip-flops as unclocked, so the sign-off's
+constraint check finds 86 endpoints of the scan chains through them
+unconstrained. The run record (runs 36 to 39) gives the figures measure by
+measure.
+
 SRAM reads and the macro lead
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1341,13 +1364,25 @@ sign-off's cell views that query picks both coefficient macros and state Q.
 It then asks the tree builder for these leads and the port registers' lead as
 skew, reads the built tree with the technology LEF's cut resistances as after
 routing, and builds again with corrected requests until the coefficient
-macros lead the mean by 0.8 +- 0.1 ns and the port registers fit the window
-below. The builder's mean moved between 1.71 and 2.18 ns as the requests
-changed, so the stage may need several trees, and it fails after 16. In
-run 33 the fourth tree fitted. On the sign-off's parasitics the coefficient
-macros lead the mean by 0.654 and 0.758 ns at the slow corner and 0.307 and
-0.337 ns at the fast corner. The registers that capture their read data
-keep 1.870 ns of hold at the fast corner. The tree check fails a coefficient
+macros lead the mean by 0.8 +- 0.07 ns and the port registers fit the
+window below. The builder's mean moved between 1.71 and 2.18 ns as the
+requests changed, so the stage may need several trees, and it fails after 16.
+
+In release 1.5 (run 33) the fourth tree fitted, but the stage read it with
+the platform's wire figures, which put 33.2 pF of wire on the clock nets
+where the sign-off's extraction puts 28.9 pF. It read the mean at 1.904 ns,
+where the sign-off read 1.765 ns, and ``u_coef_a``'s lead at the 0.8 ns it
+asked, where the sign-off read 0.654 ns. From release 1.6 the derivative's
+estimates scale the platform's layer figures to the extraction's
+(``estimate_rc_scale``: capacitance 0.87, resistance 0.6, fitted on run 34's
+routed database), while the builder itself keeps the platform's, with which
+it builds a shorter tree. In run 38 the first tree fitted, read at a mean of
+1.435 ns with the macros 0.796 and 0.791 ns ahead, and the sign-off's
+parasitics read 1.428 ns and 0.808 and 0.775 ns at the slow corner, 0.347 and
+0.339 ns at the fast. The registers that capture the read data keep 1.904
+and 1.872 ns of hold at the fast corner. On these figures the timing query
+no longer gives state Q the lead: its reads keep 0.247 ns with ideal clocks.
+The tree check fails a coefficient
 macro outside 0.6 to 1.0 ns at the tree, repaired and routed stages, and
 ``make tree-lead-test`` shows it failing on a tree that the stage built
 without the lead (0.308 and 0.296 ns).
@@ -1372,19 +1407,32 @@ and on the routed placement 46.6 to 48.8%, with 20.9% in the channels
 (run 33). Held beside its two sandwiches alone, the engine would have filled
 about 86% of that field.
 
+The corridor east of the column is 21.6 um wide and the halo on the macros'
+west faces 28.8 um, against the released 14.4 and 20 um. The engine's cells
+south of the column reach the lowest channel up that corridor, and the 512x64
+macro's 64 read-data bits leave by its west face beside the state macro's
+read-back data. With the released widths the global route before detailed
+routing ended with 2 to 6 tracks of overflow there (runs 33 and 36), and
+with these it ends with none (run 38).
+
 Converter port registers
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The outputs leave 35% of 7.326 ns less 0.2198 ns, 2.344 ns from the clock
-pin, and the output stage takes about 0.81 ns with derates (release 1.2's
-routed figure), so the latest port register must be clocked by 1.53 ns at
-the slow corner. The derivative's settings hold the latest to 1.53 ns
-(``port_register_limit``) and every port register within 0.5 ns of the mean
-(``port_register_window``). The tree stage aims the latest port register
-0.08 ns inside its limit and keeps 0.03 ns inside the window's lower edge,
-since routing moves the mean and the registers together. In run 33 the
-routed mean is 1.765 ns at the slow corner, the port registers reach
-1.320 ns, and the sign-off's port skew is 0.470 ns against its 0.5 ns.
+pin. In run 34 the derivative's own output stage took 0.751 ns from the
+register's clock pin to the port at the slow corner with derates, and a port
+register's late arrival read 0.066 ns above the mid arrival that the tree
+stage and check compare, which leaves 1.527 ns. The derivative's settings
+hold the latest port register to 1.52 ns (``port_register_limit``; release
+1.5 took 1.53 ns from release 1.2's 0.81 ns) and every port register within
+0.45 ns of the mean (``port_register_window``), inside the sign-off's 0.5 ns.
+The tree stage aims the latest port register 0.08 ns inside its limit and
+keeps 0.03 ns inside the window's lower edge, and the tree check prints the
+outputs' slow-corner setup at the tree, repaired and routed stages. In run
+33 the routed port registers reached 1.320 ns with a port skew of 0.470 ns.
+In run 38 they reach 1.202 ns on a mean of 1.428 ns, a port skew of
+0.244 ns, and the outputs keep 0.277 ns of setup; that layout's output stage
+takes 0.816 ns, so the limit keeps 0.05 ns to spare on it.
 
 Timing in the flow and at sign-off
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1403,6 +1451,15 @@ were, and the derivative times every stage on them (``platform_liberty``).
 On the sign-off's parasitics the routed tree check reads the derivative's
 worst setup as +0.068 ns against the sign-off's +0.072 ns (run 33).
 
+The estimates before routing were heavier than the extraction too: on run
+34's routed database the platform's layer figures give the engine's nets
+60.2 pF of wire against the extraction's 52.5 pF, and the clock nets 33.2
+against 28.9 pF. The router prices clock trunks by their layers, not by its
+clock wire figure. From release 1.6 the derivative's estimates take the
+layer figures scaled to the extraction (``estimate_rc_scale``, applied in
+``flow/rc.tcl``), so placement repairs against wires as they will be
+extracted. Run 38 has 445 fewer repair cells than run 34.
+
 RTL freeze
 ----------
 
@@ -1416,7 +1473,10 @@ it in the commit.
 The single-engine derivative's RTL is frozen at commit e39266a, where its
 first full pass ran through the whole sign-off (run 33). Its modules are
 those of its first synthesis (commit cfbab93, run 28); the pass called for
-no RTL change, and its outline is the derivative's die-area goal.
+no RTL change, and its outline is the derivative's die-area goal. Release
+1.6 changes it three times for energy, each for run 34's power report
+(section "Energy measures of release 1.6"): commits 957349e and 08df8d5 in
+the mechanical unit and 1bba4bc in the engine.
 
 Revision B's RTL is frozen at commit 4810bf9, where its first full pass
 through the whole sign-off had passed: the metal revision's patched RTL, with

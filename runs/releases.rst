@@ -5,7 +5,10 @@ Every release of the block is one commit. ``make signoff`` on a checkout of
 that commit rebuilds each revision of the release from the RTL and signs it
 off, and the release run is either that command with the release bars
 (``RECORD=--release``) or ``signoff run --release`` on the release's own
-databases. Every release run ended in SIGNOFF PASS on each of its revisions.
+databases. The release runs of releases 1.0 to 1.4 ended in SIGNOFF PASS on
+each of their revisions. Release 1.5's run passed on its four released
+revisions and failed the release bars on the derivative's energy goal alone,
+so the derivative was released unsigned; release 1.6 closes that goal.
 The run records named below by title hold the reports' lines, the causes and
 the figures before and after.
 
@@ -23,17 +26,20 @@ Release         Commit     Change                                   Revisions   
 ==============  =========  =======================================  ===================  ================================
 
 Energy per core cycle on the sustained workload at the typical corner, in pJ.
-The specification's target of 692.3 pJ at most holds from release 1.1 on.
+The specification's target of 692.3 pJ at most holds from release 1.1 on,
+and the derivative's own goal of 400 pJ from release 1.5.
 
-=========  ===============  ===============  ===============  ===============
-Release    Base             ECO              Metal            B
-=========  ===============  ===============  ===============  ===============
+=========  ===============  ===============  ===============  ===============  ===================
+Release    Base             ECO              Metal            B                Derivative
+=========  ===============  ===============  ===============  ===============  ===================
 1.0        772.1 (run 9)    770.5 (run 10)
 1.1        661.8 (run 12)   660.3 (run 13)
 1.2        667.6 (run 15)   666.1 (run 16)
 1.3        667.6 (run 15)   666.1 (run 16)   666.3 (run 22)
 1.4        667.6 (run 15)   666.1 (run 16)   666.3 (run 22)   653.1 (run 25)
-=========  ===============  ===============  ===============  ===============
+1.5        667.6 (run 15)   666.1 (run 16)   666.3 (run 22)   653.1 (run 25)   433.3 (run 34), open
+1.6        667.6 (run 15)   666.1 (run 16)   666.3 (run 22)   653.1 (run 25)   395.8 (run 39)
+=========  ===============  ===============  ===============  ===============  ===================
 
 Release 1.0
 -----------
