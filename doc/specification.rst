@@ -1381,7 +1381,7 @@ it builds a shorter tree. In run 38 the first tree fitted, read at a mean of
 parasitics read 1.428 ns and 0.808 and 0.775 ns at the slow corner, 0.347 and
 0.339 ns at the fast. The registers that capture the read data keep 1.904
 and 1.872 ns of hold at the fast corner. On these figures the timing query
-no longer gives state Q the lead: its reads keep 0.247 ns with ideal clocks.
+no longer gives state Q the lead: its reads keep 0.228 ns with ideal clocks.
 The tree check fails a coefficient
 macro outside 0.6 to 1.0 ns at the tree, repaired and routed stages, and
 ``make tree-lead-test`` shows it failing on a tree that the stage built

@@ -30,7 +30,8 @@ check (10 cases), the case check, the change check and the four-state start
 passed on its own copy of the derivative. The mutants give the same two
 survivors as release 1.5 (squarer bit 22 and the engine's ``busy`` term).
 ``make se-state-clear`` passes on 1bba4bc and fails on release 1.5's engine,
-which leaves state words unwritten when ``run`` is low for about 26 cycles;
+which leaves state words unwritten when ``run`` is low for about 26 cycles
+(``runs/signoff/se_1_6_rtl_checks.txt`` holds the checks of each commit);
 ``make se-state-clear-test`` shows it failing on an engine with no zero
 writes and on one whose pass stops a slot short.
 
@@ -164,8 +165,8 @@ Figure                      Tree stage      Routed       Run 34
                                             parasitics)  parasitics)
 ==========================  ==============  ===========  ===========
 Mean insertion, ns          1.435           1.428        1.765
-Port registers, ns          up to 1.242     1.202        1.295-1.320
-Port skew, ns               0.20            0.244        0.470
+Port registers, ns          1.228-1.242     1.184-1.202  1.295-1.320
+Port skew, ns               0.207           0.244        0.470
 ``u_coef_a`` lead, ns       0.796           0.808        0.654
 ``u_coef_b`` lead, ns       0.791           0.775        0.758
 Outputs' setup, ns          0.138, 0.251    0.277        0.212
@@ -197,7 +198,8 @@ The project's own checks passed in the same run: the routed floorplan check
 (51.72%), the spare check at every stage, the four-state start, scan shift
 through all 17 chains, the SRAM pin check, the change check, the tree check
 on the sign-off's parasitics and ``make tree-lead-test`` (0.363 and 0.324 ns
-without the lead). The excerpts are ``se_run39_signoff.txt`` and
+without the lead). ``make views-se`` wrote the hand-off views of this
+layout and read them back: PASS, 47 checks. The excerpts are ``se_run39_signoff.txt`` and
 ``se_run39_figures.txt`` under ``runs/signoff/``. Run 38, before the pending
 row went:
 
