@@ -216,3 +216,8 @@ do not apply to the derivative (frozen, rebuilt, levels, faults).
 
 .. image:: routed_se.png
    :width: 40%
+
+Release run 40 (``make signoff RECORD=--release THREADS=8`` on a fresh clone
+of commit 2d9d067, 88 minutes) rebuilt the derivative to the same DEF and
+passed it with the release bars, with the four released revisions at their
+checksums (``runs/signoff/run40_release.txt``).

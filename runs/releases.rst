@@ -23,6 +23,7 @@ Release         Commit     Change                                   Revisions   
                                                                                          and the rebuild of run 27
 1.5             69f0ce4    single-engine derivative                 the four of 1.4 and  run 35, rebuilt in 103 minutes,
                                                                     the derivative       the derivative short of energy
+1.6             2d9d067    the derivative's energy to its goal      the five of 1.5      run 40, rebuilt in 88 minutes
 ==============  =========  =======================================  ===================  ================================
 
 Energy per core cycle on the sustained workload at the typical corner, in pJ.
@@ -231,6 +232,55 @@ Open for the derivative:
 * The flow's own extraction carries about 2.5% more capacitance than the
   sign-off's. The worst routed setup agrees within 0.01 ns, but single
   endpoints can read up to 0.1 ns low.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 2d9d067. It brings the derivative's energy under its
+goal of 400 pJ a cycle with three RTL changes after its freeze, each for run
+34's power report: gates of their own for the mechanical unit's
+load-conditioned registers (957349e, proved equal to the frozen unit), a gate
+of its own for its squarer with the unit's gate on the run's window
+(08df8d5), and a single pass of the engine's zero walk after ``run`` falls
+and after reset (1bba4bc). The flow's estimates read the wires as the
+extraction does, which puts the tree stage's reading within 0.01 ns of the
+routed tree, ``port_register_limit`` comes from the derivative's own outputs,
+and a wider corridor and west halo end the global route without overflow.
+The measures were priced from run 34's table before the changes (4.15 mW);
+the rebuild measured 5.12 mW. A gate in each spare cluster was tried and not
+taken. The record is "Runs 36 to 39: the derivative's energy to its goal",
+picture ``runs/routed_se.png``.
+
+Run 40 is the release run: ``make signoff RECORD=--release THREADS=8`` on a
+fresh clone of commit 2d9d067, 88 minutes. All five configurations pass the
+whole sign-off with the release bars and the project's own checks, and all
+five DEFs match their checksums: the four released ones as runs 15, 16, 22
+and 25, and the derivative's (32a8a585…ff60d, in ``eco/release_1_6.sha256``)
+as runs 38 and 39. Every figure of the derivative equals that of the README
+and of run 39. Its excerpt is ``run40_release.txt`` under ``runs/signoff/``.
+
+=================================  ======================  ==================================
+Target                             Derivative's limit      Derivative, runs 39 and 40
+=================================  ======================  ==================================
+Core clock                         7.326 ns                7.326 ns
+Frame, bench                       32 cycles at most       32 cycles
+Latency, drive to output           32 cycles at most       29 cycles
+Coverage, lines and branches       90%                     100%, 100%
+Mutants, all and control           85%, 70%                96.7%, 95.0%
+Cells                              64,000                  54,031 synthesized, 6,331 flops
+Setup, slow corner                 no violation            +0.072 ns
+Hold, fast corner                  no violation            +0.075 ns
+Port skew                          0.5 ns                  0.244 ns
+Coefficient macros' lead           0.7 to 0.9 ns (aim)     0.808 and 0.775 ns
+Die area                           3,119,200 to            3,119,456 um2 (1492.32 by
+                                   3,119,700 um2           2090.34 um)
+Utilization                        52% +- 0.5              51.72%
+Static IR drop, VDD and VSS        3% per rail             0.148%, 0.126%
+Energy per core cycle              400 pJ                  395.8 pJ (54.03 mW)
+DRC, LVS, antennas                 clean                   clean
+=================================  ======================  ==================================
+
+What stays open for the derivative is listed in the README and the record.
 
 Figures of the released revisions
 ---------------------------------

@@ -38,3 +38,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 37,2026-12-24,2f960e8 with a 21.6 um corridor,derivative layout (make se-gds),0.0,0.0,0.08,2,0,,,"east corridor 21.6 um: the corridor's overflow gone, 2 tracks left at the 512x64 macro's west face"
 38,2026-12-24,85cf82a,derivative sign-off (make signoff-se),0.072,0.0,0.075,0,0,933017,51.72,"west halo 28.8 um as well: no overflow before detailed routing; tree stage mean 1.435 ns against 1.428 routed, coefficient leads 0.808 and 0.775 ns, port skew 0.244 ns; 54.027 mW, 395.8 pJ; every check passes but goals (the pending row no longer fails) and record; DEF SHA-256 32a8a585...ff60d, the same at 5 and 8 threads"
 39,2026-12-24,6dd6200,derivative sign-off with --record (make signoff-se),0.072,0.0,0.075,0,0,933017,51.72,"fresh clone, same DEF as run 38; SIGNOFF PASS with 28 checks, energy 395.8 pJ; lock not applicable in a clone outside the project's folder; 14 minutes"
+40,2026-12-24,2d9d067,release 1.6 (make signoff RECORD=--release),,,,,,,,"fresh clone, 88 minutes: SIGNOFF PASS with the release bars on base, ECO, metal, revision B and the derivative (energy 395.8 pJ); all five DEFs match eco/release_1_2 to 1_4 and release_1_6.sha256"
