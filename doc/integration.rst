@@ -193,6 +193,12 @@ read-back returns zero in both. Its spare clusters are as released: the
 spare flip-flops stay on the ``clk_core`` tree, with no clock gate of their
 own.
 
+The derivative is signed off in release 1.6 (run 39, and with the release
+bars in run 40). Software should note that a state read-back of AHB slot 128
+or above reads a slot that the engine writes, since the derivative's map
+wraps modulo 256. This and the derivative's other open items are listed in
+"Open items".
+
 Test
 ----
 

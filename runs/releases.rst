@@ -201,37 +201,24 @@ lead and the port register window, built by the tree stage itself and held
 by the tree check, the routed floorplan, spare, four-state, scan-shift and
 SRAM pin checks, and its views (``make views-se``).
 
-Open for the derivative:
+Open for the derivative at release 1.5:
 
 * Energy: 433.3 pJ a cycle against its goal of 400 pJ, in
   ``signoff/pending``. The budget scaled run 22's power by unit without the
   workloads' busy fractions; the derivative's memories are enabled in 0.575
   of its cycles against 0.465. The layout offers no 4.5 mW, so closing it
-  needs RTL power work after the freeze.
+  needs RTL power work after the freeze. Release 1.6 closed it.
 * ``u_coef_a`` leads the mean by 0.654 ns, 54 ps inside its bound, and the
   port skew is 0.470 ns against 0.5 ns. The tree builder's mean moves by up
   to 0.45 ns as its requests change, so the stage may need several trees.
-* Two mutants survive without an effect at the ports: a squarer adder bit
-  that no later addition carries from, and a term of the engine's ``busy``
-  that only the wrapper's collision assertion sees.
-* A state read-back of AHB slot 128 or above reads a slot that the engine
-  writes, since the derivative's map wraps modulo 256. The interface
-  description leaves those slots undefined, as for the core.
-* Weaknesses of the tests. The relock case follows each relock with two
-  frames, not the released four. The bench's set-switch test, as released,
-  passes when it finds no run of six outputs, and its status test checks
-  final values only. The change check finds the ``detune_walk`` run by its
-  text, not by what the test reads. Taking the detuning on every even slot
-  instead of mode 0 alone would give the same results, since ``T(c)`` does
-  not move between the two takes; no test tells them apart, and only power
-  differs. A pi-power tap on every even slot passes ``detune_walk`` and is
-  caught by ``mechanics``. The models refuse a line-sync edge within four
-  cycles of a run, so the bench never puts one in frame cycles 26 to 31 or
-  0, and the model check compares those by recording the refusal. A drive
-  word compared on four frame bits has no effect in the model.
-* The flow's own extraction carries about 2.5% more capacitance than the
-  sign-off's. The worst routed setup agrees within 0.01 ns, but single
-  endpoints can read up to 0.1 ns low.
+  Release 1.6's tree leads by 0.808 and 0.775 ns with a port skew of
+  0.244 ns.
+
+The other items open at release 1.5 are still open: the two surviving
+mutants, the state read-back of AHB slots 128 and above, the weaknesses of
+the derivative's tests and the extra capacitance of the flow's own
+extraction. "Open items" lists them in its section "Single-engine
+derivative".
 
 Release 1.6
 -----------
@@ -250,6 +237,16 @@ The measures were priced from run 34's table before the changes (4.15 mW);
 the rebuild measured 5.12 mW. A gate in each spare cluster was tried and not
 taken. The record is "Runs 36 to 39: the derivative's energy to its goal",
 picture ``runs/routed_se.png``.
+
+Runs 38 and 39 (commits 85cf82a and 6dd6200) carry the three changes over
+the derivative's freeze at e39266a, and took its energy from 433.3 to
+395.8 pJ a cycle. The derivative passes its change check, its model check
+against the released model (with a drive word, a relock and a line-sync edge
+in each of the 32 frame cycles) and the comparison of its cases with its
+generator. In run 39 it passed the whole sign-off, its energy goal included,
+with the project's own routed checks: floorplan, spares, four-state start,
+scan shift through all 17 chains, SRAM pins, the change check and the tree
+check on the sign-off's parasitics.
 
 Run 40 is the release run: ``make signoff RECORD=--release THREADS=8`` on a
 fresh clone of commit 2d9d067, 88 minutes. All five configurations pass the
@@ -280,7 +277,8 @@ Energy per core cycle              400 pJ                  395.8 pJ (54.03 mW)
 DRC, LVS, antennas                 clean                   clean
 =================================  ======================  ==================================
 
-What stays open for the derivative is listed in the README and the record.
+What stays open for the derivative is listed in "Open items" and in the
+record.
 
 Figures of the released revisions
 ---------------------------------
@@ -371,59 +369,20 @@ routed netlist, the SRAM pin check, the tree check at 6.1538 ns at the tree,
 repaired and routed stages, and the read-back of its views. No RTL change of
 its own was needed.
 
-Open for revision B
-~~~~~~~~~~~~~~~~~~~
+Open
+~~~~
 
-* The converter port registers run on an offset branch 0.86 to 0.91 ns ahead
-  of the mean, listed under ``[[timing.offset]]``, instead of within 500 ps
-  of a mean near 1.60 ns. No tree tried came near that mean. The lead that
-  the tree builder gives moves with the placement (0.88 ns asked gave the
-  latest port register at 1.08 ns on one placement and 1.21 ns on the next),
-  so a rebuild on a changed netlist may need the lead set again.
-* Setup of +0.071 ns at the slow corner is thinner than the other revisions'
-  (the SRAM reads and the engine's write data bind). The project's own
-  timing reads about 0.04 ns lower than the sign-off's, a difference not
-  traced.
-* The rtl check rests 1,720 of 30,314 compare points on random cycles, as
-  for the other revisions.
-* Revision B's synthesis has 1,242 cells left under the release bar of
-  96,000.
-
-Open, and weaker than release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* The earliest converter port register leads the tree's mean by 0.447 ns,
-  53 ps inside the sign-off's window of 0.5 ns (1.1: 56 ps), and the tree is
-  frozen in the ECO and metal revisions.
-* The converter outputs keep +0.122 ns at 7.326 ns (1.1: +0.253 ns). They
-  are the worst setup of the ECO and metal revisions.
-* The spares cost 1.70 mW against the estimate of 1.1 mW, and 230 hold cells
-  on the shift chains' links into and out of spare flops.
-* Of the measures, the SRAM-only hold margin and the recovery round gave
-  1,324 um2 against an estimate of 4,500. The repairs on routed wires added
-  back the hold cells that the margin saved after the tree.
-* The sign-off's comparison of the RTL with the routed netlist rests 1,740 of
-  30,296 compare points (the engines' squaring path) on random cycles rather
-  than a proof, as in 1.0 and 1.1. The metal revision's run 22 rests 1,735
-  of 30,314 there by its sign-off lines, and 1,741 by the record of runs 19
-  to 22.
-* The tree's latency moves with small changes of placement and sinks
-  (0.25 ns between the two flows of the record of runs 15 to 17), so a later
-  rebuild of the base may need its tree checks again.
-* Metal revision: a lost reset on the flag registers is not seen at the
-  ports, since the core reset also clears ``run`` and the flags clear at the
-  next edge. The bench accepts either value of a flag over a whole STATUS
-  transfer (about 18 core cycles), not only in the capture cycle. Bit 19 of
-  the holding register keeps the least setup of the new paths: +0.148 ns on
-  the round's own extraction, and +0.133 ns by the project's slack script on
-  run 22's sign-off parasitics, which reads about 0.1 ns low.
+What release 1.4 left open for the base, ECO, metal and B revisions is still
+open. "Open items" lists it by revision, with the figures that release 1.1
+gave where an item is weaker than there.
 
 Pictures
 --------
 
-The README shows the routed base, ``runs/routed.png``. The ECO round moves no
-macro or wire of the grid, and its picture is ``runs/routed_eco.png``.
+The routed base is ``runs/routed.png``. The ECO round moves no macro or wire
+of the grid, and its picture, ``runs/routed_eco.png``, is the one the README
+shows.
 ``runs/spares.png`` marks the spare clusters and ``runs/spares_metal.png`` the
 ones that the metal revision uses, with its new wires. Revision B routed is
-``runs/routed_b.png`` and the derivative's first placement
-``runs/se_placed.png``.
+``runs/routed_b.png``, the derivative's first placement
+``runs/se_placed.png`` and the derivative routed ``runs/routed_se.png``.
