@@ -987,6 +987,54 @@ se-gate-proof-test: se-gate-proof
 	if [ $$status -ne $(PROVE_DIFFERENCE_EXIT) ]; then echo "gate proof: exit $$status on a gate opened a cycle late"; false; fi
 	@echo "gate proof: a gate opened a cycle late is found to differ"
 
+# The mechanical unit with the squarer on a gate of its own and the unit's gate on the run's window
+# (commit 08df8d5) proved equal to the frozen unit at its ports, by one step of induction on a miter
+# of the two RTL versions, and the proof seen to fail on a copy whose squarer gate leaves out
+# pi_valid, so that it opens a cycle late. Both units share the frozen unit's clock gate, synchronizer and multiplier modules.
+SE_SQUARER_COMMIT := 08df8d5
+SQUARER_PROOF := build/squarer_proof
+SQUARER_PROOF_SHARED := rtl/clock_gate.sv rtl/sync_cell.sv rtl/partial_products.sv
+SQUARER_PROOF_FILES := $(abspath tests/formal/sg13g2_slgcp_1.sv $(SQUARER_PROOF_SHARED))
+# Processes of the proof (base case and induction, one solver thread each) and the exit
+# status of a failed assertion
+SQUARER_PROOF_JOBS := 2
+SQUARER_PROOF_FAIL_EXIT := 2
+
+# Miter and proof in folder $(1), holding frozen.sv and gated.sv
+define squarer_proof
+	cd $(1) && MITER_SOURCES="$(SQUARER_PROOF_FILES) frozen.sv gated.sv $(abspath tests/formal/se_mechanical_miter.sv)" \
+	  MITER_CLOCK=$(abspath tests/formal/se_mechanical_clock.v) MITER_OUT=miter.il TMPDIR=/tmp \
+	  yosys -q -l miter.log -y $(abspath scripts/share_products.py) > /dev/null || (tail -20 miter.log; false)
+	grep -c 'shared product' $(1)/miter.log
+	cp tests/formal/se_squarer_proof.sby $(1)/proof.sby
+endef
+
+.PHONY: se-squarer-proof se-squarer-proof-test
+se-squarer-proof:
+	git diff --quiet $(SE_FREEZE) -- $(SQUARER_PROOF_SHARED)
+	rm -rf $(SQUARER_PROOF) && mkdir -p $(SQUARER_PROOF)
+	git show $(SE_FREEZE):se/rtl/mechanical_detuning.sv | sed 's/^module mechanical_detuning (/module mechanical_detuning_frozen (/' \
+	  > $(SQUARER_PROOF)/frozen.sv
+	grep -q '^module mechanical_detuning_frozen (' $(SQUARER_PROOF)/frozen.sv
+	git show $(SE_SQUARER_COMMIT):se/rtl/mechanical_detuning.sv > $(SQUARER_PROOF)/gated.sv
+	$(call squarer_proof,$(SQUARER_PROOF))
+	cd $(SQUARER_PROOF) && sby -f -j $(SQUARER_PROOF_JOBS) proof.sby > proof.log 2>&1 || (tail -20 proof.log; false)
+	grep -q 'DONE (PASS, rc=0)' $(SQUARER_PROOF)/proof.log
+	@grep -E 'Temporal induction successful|summary: Elapsed clock' $(SQUARER_PROOF)/proof.log
+	@echo "squarer proof: the gated unit is equal to the frozen one at its ports"
+se-squarer-proof-test: se-squarer-proof
+	rm -rf $(SQUARER_PROOF)/late && mkdir -p $(SQUARER_PROOF)/late
+	cp $(SQUARER_PROOF)/frozen.sv $(SQUARER_PROOF)/late/frozen.sv
+	sed 's/(pi_valid | tap_valid | square_first | square_second),/(tap_valid | square_first | square_second),/' \
+	  $(SQUARER_PROOF)/gated.sv > $(SQUARER_PROOF)/late/gated.sv
+	! cmp -s $(SQUARER_PROOF)/gated.sv $(SQUARER_PROOF)/late/gated.sv
+	$(call squarer_proof,$(SQUARER_PROOF)/late)
+	@status=0; cd $(SQUARER_PROOF)/late && sby -f -j $(SQUARER_PROOF_JOBS) proof.sby > proof.log 2>&1 || status=$$?; \
+	if [ $$status -ne $(SQUARER_PROOF_FAIL_EXIT) ]; then echo "squarer proof: exit $$status on a squarer gate opened a cycle late"; false; fi
+	grep -q 'DONE (FAIL, rc=$(SQUARER_PROOF_FAIL_EXIT))' $(SQUARER_PROOF)/late/proof.log
+	@grep -m 1 'failed assertion' $(SQUARER_PROOF)/late/proof.log
+	@echo "squarer proof: a squarer gate opened a cycle late is found to differ"
+
 # Any rule above on the derivative, as make se-TARGET: se-synth, se-units, se-global, se-path-classes ...
 se-%: $(SE_SRC)/design.json
 	$(SE_MAKE) $*
