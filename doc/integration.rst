@@ -70,8 +70,8 @@ its mean insertion is 1.014 ns at the slow corner (run 15).
 synchronously to ``hclk``, as the AMBA AHB-Lite protocol requires, since it
 goes straight to the bridge's flip-flops and its release is timed as a
 synchronous input. Either reset can be used alone: the interface description
-says what each does. ``line_sync`` is asynchronous and must be at least two
-core cycles long.
+says what each does. ``line_sync`` is asynchronous, and its pulses and the
+low time between them must each be at least two core cycles long.
 
 Revision B at 162.5 MHz
 -----------------------

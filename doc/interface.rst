@@ -229,9 +229,24 @@ First access after a reset
     bridge sees the core leave reset.
 
 ``line_sync``
-    A rising edge at least four core cycles before a run's first issue
-    resets the microphonics phase for that run. A pulse must be at least two
-    core cycles long.
+    A rising edge resets the microphonics phase at one run. An edge first
+    sampled by the rising edge of ``clk_core`` that starts cycle ``I0 - 4``
+    of a run, or by an earlier one, is taken at that run. An edge first
+    sampled at ``I0 - 3`` or later is taken at the next run that issues,
+    which is the one after a cancelled run. With a run in every frame, ``I0``
+    is frame cycle 1, so an edge sampled in frame cycles 2 to 13 is taken at
+    the next frame's run and one sampled in frame cycles 14, 15, 0 or 1 at
+    the run after it. Edges taken at the same run reset the phase once. While
+    ``run`` is 0 no edge is kept, and an edge not yet taken when ``run`` is
+    cleared is lost.
+
+    The pin is asynchronous, so an edge that arrives within one core cycle
+    of the clock edge that starts ``I0 - 4`` can be sampled by that clock
+    edge or by the next, and it can be taken at either run. A pin that
+    changes at the falling edge of ``clk_core``, as the testbench drives it,
+    has one first sampling edge for each rise and follows the rule exactly.
+    A pulse, and the low time between two pulses, must each last at least
+    two core cycles, so that the synchronizer samples every level.
 
 Single-engine derivative
 ------------------------
@@ -256,7 +271,8 @@ loaded at edge ``t``
 Outputs of a frame                   every second cycle           every fourth cycle
 Latency, cavity 5                    17 cycles                    29 cycles
 Relock that cancels a run            frame cycles 8 to 15         frame cycles 24 to 31
-Line-sync edge taken at a run        by frame cycle 13 before it  by frame cycle 29 before it
+Line-sync edge taken at a run        first sampled by frame       first sampled by frame
+                                     cycle 13 before it           cycle 29 before it
 Coefficient access by the loader     frame cycles 5 to 8,         frame cycles 17 to 24,
                                      at most 16 core cycles       at most 32 core cycles
 State read-back                      frame cycles 13 to 15 and 0  frame cycles 25 to 31 and 0

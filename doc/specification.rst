@@ -215,8 +215,29 @@ Cycle               Event
 ``I0 + 2c + 8``
 =================== =====================================================
 
-A rising edge at ``line_sync`` that occurs at least four core cycles before a
-run's ``I0`` is taken at that run. Later edges are taken at the next run.
+``line_sync`` passes a ``sync_cell`` and two more register stages, and the
+rise of the delayed level sets the pending flag. An edge first sampled by the
+clock edge that starts cycle ``k`` sets the flag from ``k + 4``. At ``I0`` the
+run takes the flag and clears it, except that a rise in cycle ``I0`` itself
+sets it again, so that edge is kept. The outcome of each edge, in sampled core
+cycles:
+
+=====================  ==============================================
+First sampled at       Taken at
+=====================  ==============================================
+``I0 - 4`` or earlier  this run
+``I0 - 3``             the next run (it sets the flag in cycle ``I0``,
+                       as this run clears it)
+``I0 - 2`` and later   the next run
+=====================  ==============================================
+
+"The next run" is the next one that issues, since a cancelled run has no
+``I0``. Edges taken at the same run reset ``phi`` once, and an edge that sets
+the flag in cycle ``I0`` is kept for the next run even when an earlier edge is
+taken there. The flag is held clear while ``run`` is 0. Since the pin is asynchronous, an edge that arrives within one
+core cycle of the clock edge that starts ``I0 - 4`` can be sampled by that
+edge or the next, so it can be taken at either run. The interface description
+gives the rule at the pin.
 
 Pipeline and latency
 --------------------
@@ -1087,9 +1108,11 @@ read the powers at ``I0 + 1``, ``I0 + 3`` (the copy for the third step) and
 ``I0 + 6``, before the earliest new power at ``I0 + 8``, and the previous
 run's last power, ``P(5)``, is stored at ``I0 - 4``.
 
-A rising edge at ``line_sync`` that occurs at least four core cycles before a
-run's ``I0`` is taken at that run, as released, so an edge by frame cycle 29
-reaches the next frame's run.
+The line-sync rule is the released one, in sampled core cycles: an edge first
+sampled at ``I0 - 4`` or earlier is taken at that run, and a later one at the
+next run that issues. With a run in every frame, an edge sampled in frame
+cycles 2 to 29 is taken at the next frame's run, and one sampled in frame
+cycles 30, 31, 0 or 1 at the run after it.
 
 Memories
 ~~~~~~~~
