@@ -56,6 +56,7 @@ class Case:
         self.events = []
         self.alternate_set = None
         self.keep_states = False
+        self.boundary_edges = []
 
     # setup writes
 
@@ -119,6 +120,12 @@ class Case:
     def line_sync(self, cycle, width=4):
         for offset in range(width):
             self.stream[cycle + offset][0] = 1
+
+    def boundary_edge(self, first_issue, lead, width=2):
+        """A pulse that rises lead cycles before a run's first issue, whose
+        outcome must show at the outputs."""
+        self.line_sync(first_issue - lead, width)
+        self.boundary_edges.append((first_issue, lead, width))
 
     def random_drive(self, scale):
         return [complex(self.random.randint(-scale, scale), self.random.randint(-scale, scale))
@@ -392,6 +399,10 @@ def mechanics():
     # two edges before one run reset the phase once
     case.line_sync(lead + FRAME_CYCLES * 150 + 2, width=2)
     case.line_sync(lead + FRAME_CYCLES * 150 + 8, width=2)
+
+    # edges from I0 - 8 to I0, each at its own run, across the cut-off at I0 - 4
+    for number, frame in enumerate((30, 34, 38, 42, 46, 50, 54, 105, 111)):
+        case.boundary_edge(lead + FRAME_CYCLES * frame + 1, 8 - number)
     return case
 
 
@@ -428,8 +439,25 @@ def write_lines(path, width, lines):
         handle.write("F" * width + "\n")
 
 
+def require_visible_edges(case, result):
+    """Each boundary edge moved to the other side of the cut-off, so that it is
+    taken one run later or earlier, must change the outputs."""
+    for first_issue, lead, width in case.boundary_edges:
+        moved_lead = 3 if lead >= 4 else 4
+        stream = [list(line) for line in case.stream]
+        for offset in range(width):
+            stream[first_issue - lead + offset][0] = 0
+        for offset in range(width):
+            stream[first_issue - moved_lead + offset][0] = 1
+        other = simulate(case.setup, stream, case.events, case.alternate_set)
+        if other.outputs == result.outputs:
+            raise ValueError(f"{case.name}: the line-sync edge at I0 - {lead} of the run at "
+                             f"{first_issue} gives the same outputs at I0 - {moved_lead}")
+
+
 def generate(case):
     result = simulate(case.setup, case.stream, case.events, case.alternate_set)
+    require_visible_edges(case, result)
     folder = CASES / case.name
     if folder.exists():
         shutil.rmtree(folder)

@@ -373,6 +373,7 @@ def simulate(setup, stream, events=(), alternate_set=None):
         for run in runs:
             if run.cancelled or run.first_issue != cycle:
                 continue
+            # An edge sampled at I0 - 3 sets the flag as this run clears it, so it waits
             if any(edge + LINE_SYNC_DELAY <= cycle for edge in pending_edges):
                 mechanics.phi = 0
             else:
@@ -397,18 +398,8 @@ def simulate(setup, stream, events=(), alternate_set=None):
 
         runs = [run for run in runs if run.first_issue + CAVITIES >= cycle]
 
-    check_line_sync_margin(result)
     length = len(stream)
     result.outputs = sorted(entry for entry in result.outputs if entry[0] < length)
     result.writebacks = sorted(entry for entry in result.writebacks if entry[0] < length)
     result.runs = [run for run in result.runs if run.first_issue < length]
     return result
-
-
-def check_line_sync_margin(result, margin=4):
-    """Rejects a stream whose line-sync edge lands near a run's cut-off."""
-    for edge in result.line_sync_edges:
-        for run in result.runs:
-            if abs(run.first_issue - (edge + LINE_SYNC_DELAY)) < margin:
-                raise ValueError(f"line_sync edge at {edge} is within {margin} cycles "
-                                 f"of the cut-off of the run at {run.first_issue}")

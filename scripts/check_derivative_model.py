@@ -510,9 +510,9 @@ def schedule_faults(result, stream, frame_cycles, step, name):
 # A cavity 0 word in frame cycle 0 is no relock. Its stimulus resumes the stream in phase after two
 # frames without words.
 #
-# The models refuse a stream with an edge within four cycles of a run's cut-off, because the bench
-# cannot place an asynchronous edge that closely. Here that guard only records its verdict, so edges
-# in frame cycles 26 to 31 and 0 are compared as well, and a refusal by one model alone is a fault.
+# Edges in frame cycles 26 to 31 and 0 lie within four cycles of a run's cut-off at I0 - 4. Both
+# models take them by the rule in sampled cycles, and the line-sync line counts them, since a check
+# that compares none of them has not reached the cut-off.
 
 STIMULUS_FRAMES = 7
 TEST_FRAME = 3
@@ -629,26 +629,11 @@ def events_in(stream, frame_cycles):
     return found
 
 
-def run_guarded(model, setup, stream):
-    """The model's result with its line-sync guard turned into a record, and that record."""
-    guard = model.check_line_sync_margin
-    verdicts = []
-
-    def record(result, *args, **kwargs):
-        try:
-            guard(result, *args, **kwargs)
-            verdicts.append(None)
-        except ValueError as error:
-            verdicts.append(str(error))
-
-    model.check_line_sync_margin = record
-    try:
-        result = model.simulate(setup, stream, [], None)
-    finally:
-        model.check_line_sync_margin = guard
-    if len(verdicts) != 1:
-        raise CaseError(f"the model checked its line-sync margin {len(verdicts)} times")
-    return result, verdicts[0]
+def near_cut_off(result, stream):
+    """Rising edges first sampled from I0 - 7 to I0 - 1 of a run."""
+    edges = [cycle for cycle, line in enumerate(stream) if line[0] and (cycle == 0 or not stream[cycle - 1][0])]
+    starts = [run.first_issue for run in result.runs]
+    return sum(any(start - 7 <= edge <= start - 1 for start in starts) for edge in edges)
 
 
 def stimulus_faults(item, setup, released, derivative):
@@ -658,18 +643,19 @@ def stimulus_faults(item, setup, released, derivative):
     if item["cycle"] is not None and (item["kind"], item["cycle"]) not in placed:
         faults.append(f"the derivative's stream has no {item['kind']} in frame cycle {item['cycle']}")
 
-    old, old_refusal = run_guarded(released, setup, padded)
-    new, new_refusal = run_guarded(derivative, setup, mapped)
-    if (old_refusal is None) != (new_refusal is None):
-        faults.append(f"line-sync guard: released {old_refusal or 'accepts'}, derivative {new_refusal or 'accepts'}")
+    old = released.simulate(setup, padded, [], None)
+    new = derivative.simulate(setup, mapped, [], None)
 
     # The schedule's faults first, since they name the rule
     step = line_step(setup)
     faults.extend(schedule_faults(old, padded, RELEASED_FRAME, step, "released model"))
     faults.extend(schedule_faults(new, mapped, DERIVATIVE_FRAME, step, "derivative model"))
     old_runs, _, outputs, writebacks = result_faults(old, new, cycle_of, length, faults)
-    refused = old_refusal is not None and new_refusal is not None
-    return faults, (len(old_runs), outputs, writebacks, len(old.missed), refused), placed
+    near = near_cut_off(old, padded)
+    if near != near_cut_off(new, mapped):
+        faults.append(f"{near} edges near a cut-off in the released stream, "
+                      f"{near_cut_off(new, mapped)} in the derivative's")
+    return faults, (len(old_runs), outputs, writebacks, len(old.missed), near), placed
 
 
 def check_stimuli(stimuli, released, derivative, setup):
@@ -695,14 +681,17 @@ def check_stimuli(stimuli, released, derivative, setup):
         if totals[0] == 0 or totals[1] == 0:
             faults.append("nothing compared")
             shown.append("nothing compared")
+        if kind == "line-sync edge" and totals[4] == 0:
+            faults.append("no edge near a cut-off compared")
+            shown.append("no edge near a cut-off compared")
         for fault in shown[:FAULTS_SHOWN]:
             print(f"    {fault}")
         if len(faults) > min(len(shown), FAULTS_SHOWN):
             print(f"    ... {len(faults) - min(len(shown), FAULTS_SHOWN)} more")
-        refused = f", {totals[4]} refused by both guards" if kind == "line-sync edge" else ""
+        near = f", {totals[4]} edges near a cut-off" if kind == "line-sync edge" else ""
         print(f"derivative model: {kind + 's':16} {'FAIL' if faults else 'same'} {len(items):3} stimuli "
               f"{totals[0]:4} runs {totals[1]:5} outputs {totals[2]:6} write-backs {totals[3]:3} flag changes"
-              f"{refused}")
+              f"{near}")
         failed += bool(faults)
 
     lacking = [f"{kind} in {sorted(set(range(DERIVATIVE_FRAME)) - {cycle for what, cycle in covered if what == kind})}"
