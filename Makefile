@@ -338,6 +338,12 @@ gate-edges:
 gate-edges-test:
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" SIM_OUT=$(SIM_OUT) tests/gate_edges_stuck_open.sh $(RTL)
 
+# The bench's mechanics run on copies of the mechanical unit with the line-sync cut-off a cycle off,
+# on the derivative as make se-line-sync-test
+.PHONY: line-sync-test
+line-sync-test:
+	SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" SIM_OUT=$(SIM_OUT) tests/line_sync_bad_input.sh $(DESIGN_JSON)
+
 # FOUR_STATE_RTL=$(METAL_RTL) runs it on the metal revision's patched RTL, and FRAME_CYCLES=32 on
 # the derivative's frame
 FOUR_STATE_RTL ?= $(RTL)
@@ -389,7 +395,7 @@ CI_LANE_bench := bench-check b-bench-check
 CI_LANE_metal := metal-cases-check metal-bench se-bench-check
 CI_LANE_checks := model-accuracy supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test \
   four-state expected-differences-test b-changes-test path-classes-test se-changes-test se-model-check se-model-test se-cases-check \
-  density-map-test se-bench-sim se-state-clear se-state-clear-test free-running-test
+  density-map-test se-bench-sim se-state-clear se-state-clear-test free-running-test line-sync-test se-line-sync-test
 CI_STEPS := cases-check $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS := build/ci
 

@@ -116,6 +116,18 @@ expect_failure line_sync_late "edit $model 'LINE_SYNC_DELAY = 4' 'LINE_SYNC_DELA
 expect_failure line_sync_early "edit $model 'LINE_SYNC_DELAY = 4' 'LINE_SYNC_DELAY = 3'" \
   "line-sync edge in frame cycle 30: derivative model run at [0-9]+ has phi"
 
+# An edge that sets the pending flag in cycle I0 is dropped with the flag the run clears, rather
+# than kept for the next run
+expect_failure line_sync_rise_lost "edit $model \
+  'if edge + LINE_SYNC_DELAY > cycle]' 'if edge + LINE_SYNC_DELAY > cycle + 1]'" \
+  "line-sync edge in frame cycle 30: derivative model run at [0-9]+ has phi"
+
+# The refusal of an edge within four cycles of the cut-off, as the models had it before
+expect_failure line_sync_refused "edit $model 'result.runs.append(run)' 'result.runs.append(run)
+            if any(abs(cycle - edge - LINE_SYNC_DELAY) < 4 for edge in result.line_sync_edges):
+                raise ValueError(\"line-sync edge near the cut-off\")'" \
+  "exception: ValueError: line-sync edge near the cut-off"
+
 # Words taken one cycle after their own frame cycle
 expect_failure word_window_late "edit $model 'and index < CAVITIES and frame == index:' \
   'and index < CAVITIES and frame == index + 1:' && \
@@ -145,6 +157,11 @@ expect_failure mapping_shifted "edit scripts/check_derivative_model.py 'INSERT_A
 expect_failure cycles_uncovered "edit scripts/check_derivative_model.py \
   'for cycle in range(DERIVATIVE_FRAME)]' 'for cycle in range(DERIVATIVE_FRAME - 8)]'" \
   "no word in \\[24, 25, 26, 27, 28, 29, 30, 31\\]"
+
+# A count of the edges near a cut-off that finds none
+expect_failure cut_off_uncounted "edit scripts/check_derivative_model.py \
+  'start - 7 <= edge <= start - 1' 'start - 7 <= edge <= start - 8'" \
+  "no edge near a cut-off compared"
 
 echo "derivative_model_bad_input: $caught of $((caught + missed)) bad inputs rejected"
 test "$missed" -eq 0
