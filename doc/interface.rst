@@ -195,7 +195,11 @@ AHB transfer while the core is in reset     The bridge waits, with no request ra
                                             the data phase began, ERROR, and a write has no effect.
 Core reset while a transfer is pending      ERROR, starting within 6 ``hclk`` cycles of the reset's
                                             assertion. A pending write may or
-                                            may not have taken effect.
+                                            may not have taken effect. A register
+                                            write whose data phase has lasted three
+                                            ``hclk`` cycles when the reset asserts
+                                            never lands after the reset ends, so the
+                                            register then reads its reset value.
 ``hresetn`` while a transfer is pending     The transfer is abandoned. A write may or may not have
                                             taken effect. The core drops a request that falls before
                                             it has acknowledged, and the bridge's next request waits
