@@ -165,6 +165,9 @@ The bridge answers with a two-cycle ERROR response (``hresp`` = 1, first with
   phase lasts more than 66 cycles.
 
 IDLE and BUSY transfers, and cycles with ``hsel`` low, get a zero-wait OKAY.
+A register read whose address phase follows an idle bus cycle, with the core
+out of reset, ends after at most six wait states at the specified clocks
+(``hclk`` at 50 MHz, ``clk_core`` at 130 or 136.5 MHz).
 ``hrdata`` is valid only in the last cycle of a read with OKAY. It keeps the
 last read value otherwise, and ``hresetn`` clears it to zero.
 
