@@ -367,6 +367,13 @@ bench-sim:
 	test $$number -gt 0 || { echo "bench-sim: FAIL no bench run listed"; failed=1; }; \
 	exit $$failed
 
+# The workload run in the four-state simulator on copies whose state wrapper grants a read-back
+# during a write of the same slot, one state macro at a time; each copy must fail
+.PHONY: state-collision-test
+state-collision-test:
+	SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" SIM_OUT=$(SIM_OUT) tests/state_collision_bad_input.sh $(DESIGN_JSON) \
+	  u_state_i0 u_state_q0 u_state_i1 u_state_q1
+
 # The committed cases must be what the model writes today
 cases-check:
 	python3 model/generate_cases.py > /dev/null
@@ -957,6 +964,13 @@ se-state-clear: $(SE_SRC)/design.json
 	test "$$(tail -n 1 $(SE)/sim/se_state_clear.log)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(SE)/sim/se_state_clear.log
 se-state-clear-test: $(SE_SRC)/design.json
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(SE_KIT_MODELS)" SIM_OUT=$(SE)/sim tests/se_state_clear_bad_input.sh $(SE_SRC)/rtl
+
+# The derivative's workload run on copies whose state wrapper grants a read-back during a write of
+# the same slot
+.PHONY: se-state-collision-test
+se-state-collision-test: $(SE_SRC)/design.json
+	SIMULATE="$(SIMULATE)" KIT_MODELS="$(SE_KIT_MODELS)" SIM_OUT=$(SE)/sim tests/state_collision_bad_input.sh $(SE_SRC)/design.json \
+	  u_state_i u_state_q
 
 # The derivative's mechanical unit with its load-conditioned registers behind gates of their own
 # (commit 957349e) proved equal to the frozen unit (commit e39266a), and the proof seen to fail on
