@@ -165,6 +165,9 @@ The bridge answers with a two-cycle ERROR response (``hresp`` = 1, first with
   phase lasts more than 66 cycles.
 
 IDLE and BUSY transfers, and cycles with ``hsel`` low, get a zero-wait OKAY.
+A register read whose address phase follows an idle bus cycle, with the core
+out of reset, ends after at most six wait states at the specified clocks
+(``hclk`` at 50 MHz, ``clk_core`` at 130 or 136.5 MHz).
 ``hrdata`` is valid only in the last cycle of a read with OKAY. It keeps the
 last read value otherwise, and ``hresetn`` clears it to zero.
 
@@ -195,7 +198,11 @@ AHB transfer while the core is in reset     The bridge waits, with no request ra
                                             the data phase began, ERROR, and a write has no effect.
 Core reset while a transfer is pending      ERROR, starting within 6 ``hclk`` cycles of the reset's
                                             assertion. A pending write may or
-                                            may not have taken effect.
+                                            may not have taken effect. A register
+                                            write whose data phase has lasted three
+                                            ``hclk`` cycles when the reset asserts
+                                            never lands after the reset ends, so the
+                                            register then reads its reset value.
 ``hresetn`` while a transfer is pending     The transfer is abandoned. A write may or may not have
                                             taken effect. The core drops a request that falls before
                                             it has acknowledged, and the bridge's next request waits
