@@ -4,6 +4,7 @@ checks that the changes are only those that the derivative may make."""
 
 import argparse
 import filecmp
+import importlib.util
 import json
 import re
 import shutil
@@ -11,6 +12,8 @@ import subprocess
 import sys
 import tempfile
 from pathlib import Path
+
+CAVITIES = 6
 
 # Whole modules that the derivative replaces or adds
 MODULES = {
@@ -29,7 +32,8 @@ PATCHES = {
 REASON = re.compile(r"^\+\s*(//|#)\s*Derivative:\s*\S")
 
 MACROS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
-NEW_CASES = {"detune_walk"}
+# A case of the derivative's own is a detuning walk: every T(c) moves on every one of its runs
+WALK_RUNS = 48
 # Keys of design.json that the derivative may set its own way; the core clock's period is set
 # afterwards by the relocation
 OWN_KEYS = {"files", "macros"}
@@ -103,9 +107,110 @@ def design_faults(own, patched, period):
     for run in patched_bench["plusargs"]:
         if plain(run) not in plain_runs:
             faults.append(f"design.json drops the released bench run '{run}'")
-    for case in sorted(NEW_CASES):
-        if not any(f"+case={case}" in run for run in runs):
-            faults.append(f"design.json has no bench run on the case {case}")
+    return faults
+
+
+# The derivative's own cases, found by what they drive
+#
+# A case that is not a released one must be a detuning walk: under the derivative's model its
+# stimulus gives at least WALK_RUNS runs, and every cavity's T(c) differs from the run before in
+# each of them. A walk counts only if a bench run loads it and compares all of its outputs: the
+# run names it with +case=, sets no other case folder, and its test, as the bench dispatches it,
+# loads the case that +case names and compares every expected output up to the case's last cycle.
+
+def walk_faults(name, folder, model):
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    from check_derivative_model import CaseError, read_case
+    try:
+        case = read_case(folder)
+        result = model.simulate(case["setup"], case["stream"], case["events"], case["alternate"])
+    except (CaseError, ValueError) as error:
+        return [f"cases/{name} cannot be run through the derivative's model: {error}"]
+    faults = []
+    if len(result.runs) < WALK_RUNS:
+        faults.append(f"cases/{name} gives {len(result.runs)} runs, fewer than a detuning walk's {WALK_RUNS}")
+    previous = [0] * CAVITIES
+    for number, run in enumerate(result.runs):
+        still = [cavity for cavity in range(CAVITIES) if run.detune[cavity] == previous[cavity]]
+        if still:
+            faults.append(f"cases/{name} is no detuning walk: T({still[0]}) of run {number} repeats the run before")
+            break
+        previous = run.detune
+    return faults
+
+
+def bench_tasks(text):
+    """Each task of the bench: its parameter names and its body."""
+    tasks = {}
+    for match in re.finditer(r"task\s+automatic\s+(\w+)\s*\((.*?)\);(.*?)\bendtask", text, re.S):
+        parameters = [part.split("=")[0].split()[-1] for part in match.group(2).split(",") if part.strip()]
+        tasks[match.group(1)] = (parameters, match.group(3))
+    empty = re.finditer(r"task\s+automatic\s+(\w+)\s*;(.*?)\bendtask", text, re.S)
+    tasks.update({match.group(1): ([], match.group(2)) for match in empty})
+    return tasks
+
+
+def dispatch(text):
+    """The statement that the bench runs for each +test= name."""
+    match = re.search(r"\bcase\s*\(\s*test_name\s*\)(.*?)\bendcase", text, re.S)
+    if not match:
+        return None
+    tests = {}
+    items = list(re.finditer(r'^\s*"(\w+)"\s*:', match.group(1), re.M))
+    for number, item in enumerate(items):
+        end = items[number + 1].start() if number + 1 < len(items) else len(match.group(1))
+        tests[item.group(1)] = match.group(1)[item.end():end]
+    return tests
+
+
+def full_compare(body, case_name):
+    """The task loads case_name and compares every output up to the case's last cycle."""
+    if not re.search(rf"\bload_case\s*\(\s*{case_name}\s*,", body):
+        return False
+    lasts = re.findall(r"\b(\w+)\s*=\s*case_last_cycle\s*\(\s*\)\s*;", body)
+    for last in lasts:
+        assigned = re.findall(rf"\b{last}\s*=[^=]", body)
+        if (len(assigned) == 1
+                and re.search(rf"\bstream_start\s*\(\s*drive_count\s*,\s*{last}\s*,\s*CHECK_EXACT\s*\)", body)
+                and re.search(rf"\bcheck_compared\s*\(\s*{last}\s*\)", body)):
+            return True
+    return False
+
+
+def reads_case(statement, tasks):
+    """Whether a dispatched statement loads the +case stream and compares all of it."""
+    for call in re.finditer(r"\b(\w+)\s*\(([^;]*)\)\s*;", statement):
+        if call.group(1) not in tasks:
+            continue
+        parameters, body = tasks[call.group(1)]
+        arguments = [argument.strip() for argument in call.group(2).split(",")] if call.group(2).strip() else []
+        names = ["stream_case"] + [parameter for parameter, argument in zip(parameters, arguments)
+                                   if argument == "stream_case"]
+        if any(full_compare(body, name) for name in names):
+            return True
+    return False
+
+
+def case_run_faults(walks, runs, bench):
+    text = bench.read_text() if bench.is_file() else ""
+    tests = dispatch(text)
+    if tests is None:
+        return ["the derivative's bench has no test dispatch to read"]
+    if not re.search(r'\$value\$plusargs\s*\(\s*"case=%s"\s*,\s*stream_case\s*\)', text):
+        return ["the derivative's bench does not take +case= into stream_case"]
+    tasks = bench_tasks(text)
+    faults = []
+    for walk in walks:
+        loading = []
+        for run in runs:
+            words = run.split()
+            if f"+case={walk}" not in words or any(word.startswith("+cases=") for word in words):
+                continue
+            test = next((word[len("+test="):] for word in words if word.startswith("+test=")), "workload")
+            if test in tests and reads_case(tests[test], tasks):
+                loading.append(run)
+        if not loading:
+            faults.append(f"no bench run loads the detuning walk {walk} and compares all of its outputs")
     return faults
 
 
@@ -143,14 +248,15 @@ def main():
     for name in patches:
         faults.extend(patch_faults(name, (changes / "patches" / name).read_text()))
 
-    # Cases: every released case with its files, and the new ones
+    # Cases: every released case with its files, and the derivative's own, checked as walks below
     released_cases = {path.name for path in (patched / "tests/cases").iterdir() if path.is_dir()}
     own_cases = {path.parts[1] for path in cases}
-    for case in sorted(released_cases | NEW_CASES):
+    for case in sorted(released_cases):
         if case not in own_cases:
             faults.append(f"cases/{case} is missing")
-    for case in sorted(own_cases - released_cases - NEW_CASES):
-        faults.append(f"cases/{case} is not a released case or a new one of the derivative")
+    walks = sorted(own_cases - released_cases)
+    if not walks:
+        faults.append("no case besides the released ones, so no detuning walk")
     for case in sorted(released_cases & own_cases):
         wanted = {path.name for path in (patched / "tests/cases" / case).iterdir()}
         have = {path.name for path in (changes / "cases" / case).iterdir()}
@@ -185,6 +291,18 @@ def main():
         shutil.rmtree(reference / "tests/cases")
         shutil.copytree(changes / "cases", reference / "tests/cases")
         shutil.copyfile(design_path, reference / "design.json")
+        if not faults:
+            spec = importlib.util.spec_from_file_location("derivative_model", reference / "model/passband_model.py")
+            model = importlib.util.module_from_spec(spec)
+            spec.loader.exec_module(model)
+            for walk in walks:
+                faults.extend(walk_faults(walk, changes / "cases" / walk, model))
+            faults.extend(case_run_faults(walks, own_design["bench"]["plusargs"],
+                                          reference / "tb/passband_emulator_tb.sv"))
+        if faults:
+            for fault in faults:
+                print(f"derivative changes: FAIL {fault}")
+            sys.exit(1)
         if args.apply and not faults:
             if derivative.exists():
                 shutil.rmtree(derivative)
@@ -210,7 +328,8 @@ def main():
     if faults:
         sys.exit(1)
     print(f"derivative changes: {len(modules)} modules, {len(patches)} patches with a reason on every hunk, "
-          f"{len(own_cases)} cases; every other file as patched")
+          f"{len(own_cases)} cases, of them {len(walks)} detuning walk ({', '.join(walks)}) loaded and compared whole "
+          f"by a bench run; every other file as patched")
 
 
 if __name__ == "__main__":

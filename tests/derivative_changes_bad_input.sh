@@ -64,8 +64,10 @@ expect_failure run_case patch_does_not_apply "sed -i '0,/^ /s/^ / x/' patches/pa
 expect_failure run_case empty_patch "echo > patches/passband_model.patch" "has no hunk"
 # Cases
 expect_failure run_case missing_case "rm -r cases/relock" "cases/relock is missing"
-expect_failure run_case missing_new_case "rm -r cases/detune_walk" "cases/detune_walk is missing"
-expect_failure run_case stray_case "cp -r cases/relock cases/relock_copy" "cases/relock_copy is not a released case"
+expect_failure run_case missing_new_case "rm -r cases/detune_walk" "no case besides the released ones"
+expect_failure run_case stray_case "cp -r cases/relock cases/relock_copy" "no bench run loads the detuning walk relock_copy"
+expect_failure run_case walk_standing "cp cases/saturation/*.hex cases/detune_walk/" "cases/detune_walk is no detuning walk"
+expect_failure run_case walk_renamed "mv cases/detune_walk cases/drift" "no bench run loads the detuning walk drift"
 expect_failure run_case case_file_missing "rm cases/workload/states.hex" "cases/workload holds"
 # Design description
 expect_failure run_case dropped_run "python3 -c \"import json; d=json.load(open('design.json')); d['bench']['plusargs'].pop(0); open('design.json','w').write(json.dumps(d))\"" "drops the released bench run"
@@ -74,6 +76,18 @@ expect_failure run_case other_period_run "python3 -c \"import json; d=json.load(
 expect_failure run_case old_wrapper "sed -i 's#rtl/sram_1p_512x64.sv#rtl/sram_1p_256x64.sv#' design.json" "RTL list is not"
 expect_failure run_case other_macro "sed -i 's#RM_IHPSG13_1P_512x64_c2_bm_bist#RM_IHPSG13_1P_256x64_c2_bm_bist#' design.json" "macros are not"
 expect_failure run_case other_model "sed -i 's#model/passband_model.py#model/other.py#' design.json" "differs from the patched tree's in 'model'"
+# The walk's bench run: a test that ignores +case, compares part of the case or none of it, or
+# another case folder
+walk_run() {
+  echo "python3 -c \"import json; d=json.load(open('design.json')); r=d['bench']['plusargs']; \
+r[r.index('+test=ahb_reset +case=detune_walk')]='$1'; open('design.json','w').write(json.dumps(d))\""
+}
+expect_failure run_case walk_under_mechanics "$(walk_run '+test=mechanics +case=detune_walk')" "no bench run loads the detuning walk detune_walk"
+expect_failure run_case walk_under_core_reset "$(walk_run '+test=core_reset +case=detune_walk')" "no bench run loads the detuning walk detune_walk"
+expect_failure run_case walk_under_run_bit "$(walk_run '+test=run_bit +case=detune_walk')" "no bench run loads the detuning walk detune_walk"
+expect_failure run_case walk_under_status "$(walk_run '+test=status +case=detune_walk')" "no bench run loads the detuning walk detune_walk"
+expect_failure run_case walk_other_folder "$(walk_run '+test=ahb_reset +case=detune_walk +cases=tests/other')" "no bench run loads the detuning walk detune_walk"
+expect_failure run_case walk_bench_partial "python3 $root/tests/derivative_changes_hunk.py patches/passband_emulator_tb.patch $patched/tb/passband_emulator_tb.sv" "no bench run loads the detuning walk detune_walk"
 expect_failure run_case broken_json "echo '{' > design.json" "design.json cannot be read"
 # The derivative's copy edited after it was built
 expect_failure check_only edited_bridge "echo '// edited' >> rtl/ahb_bridge.sv" "rtl/ahb_bridge.sv in the derivative's copy is not"
@@ -81,6 +95,13 @@ expect_failure check_only edited_bench "echo '// edited' >> tb/passband_emulator
 expect_failure check_only edited_case "echo 00 >> tests/cases/relock/drive.hex" "tests/cases/relock/drive.hex in the derivative's copy is not"
 expect_failure check_only extra_module "cp rtl/ahb_bridge.sv rtl/spare.sv" "rtl/spare.sv is only in the derivative's copy"
 expect_failure check_only old_wrapper_back "cp $patched/rtl/sram_1p_256x64.sv rtl/" "rtl/sram_1p_256x64.sv is only in the derivative's copy"
+
+# The walk renamed together with its run is the same walk
+if ! run_case walk_renamed_with_run "mv cases/detune_walk cases/drift && sed -i 's/+case=detune_walk/+case=drift/' design.json"; then
+  cat "$scratch/walk_renamed_with_run.log"
+  echo "derivative_changes_bad_input: MISSED the walk renamed with its run is refused"
+  missed=$((missed + 1))
+fi
 
 echo "derivative_changes_bad_input: $caught of $((caught + missed)) bad inputs rejected"
 [ "$missed" -eq 0 ] || { echo "derivative_changes_bad_input: FAIL"; exit 1; }
