@@ -138,7 +138,9 @@ Range               Access  Contents
                             bits 15:0 are cavity ``2m``, bits 31:16 cavity ``2m + 1``
 ==================  ======  ======================================================================
 
-State locations of slots 12 to 255 are never written and read back undefined.
+State locations of slots 12 to 255 are never written and read back undefined in the core. The
+derivative maps its slots differently, and some of these addresses reach live states there
+(section "Single-engine derivative").
 Coefficient and microphonics memory power up undefined and keep their
 contents through either reset.
 
@@ -270,3 +272,23 @@ of cavity ``m / 2`` in both blocks. The derivative stores it in its one
 engine's slot ``4 (m / 2) + 2e + (m mod 2)``, which software never sees.
 Coefficient slots 12 to 15 of each set are stored and read back as in the
 core.
+
+The state window's slot field ``m`` (``haddr[9:2]``) reaches state address
+``4 (m / 2) + 2e + (m mod 2)`` modulo 256, so its top bit is dropped, and a
+read of slot ``m`` from 128 to 255 returns exactly what a read of slot
+``m - 128`` of the same engine and part returns:
+
+=================  ===================================  =======================================
+Slot ``m``         State address                        Read returns
+=================  ===================================  =======================================
+0 to 11            0 to 23                              the live state of the slot
+12 to 127          24 to 255                            undefined (never written)
+128 to 139         0 to 23, as slot ``m - 128``         the live state of slot ``m - 128``
+140 to 255         24 to 255, as slot ``m - 128``       undefined (never written)
+=================  ===================================  =======================================
+
+For example, engine 1, part Q, slot 131 (``0x1E0C``) reads state address 7,
+the Q part of cavity 1, mode 3, as engine 1, part Q, slot 3 (``0x1C0C``)
+does. Such a read waits and meets write-backs as a read of slot ``m - 128``
+does (section "Requests that meet on one resource"). A write anywhere in the
+state window is answered with ERROR and changes nothing, as in the core.

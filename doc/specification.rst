@@ -1140,7 +1140,8 @@ mode ``2e + (m mod 2)`` of cavity ``m / 2`` in both blocks:
   the word at address ``{set, s}`` of macro A or B, where ``s`` runs from 0
   to 31 (slots 24 to 31 are stored and read back but not used);
 * state read-back of engine ``e``, slot ``m`` reads state address ``s``
-  modulo 256. Slots 12 to 255 read back undefined, as released.
+  modulo 256, so slots 128 to 139 read the live states of slots 0 to 11
+  (interface description, section "Single-engine derivative").
 
 ``IDENTITY`` reads 0x5045_0201: ``IDENTITY[15:8]``, the configuration, is
 0x02 for the single-engine derivative and 0x01 for the two-engine core, and
