@@ -947,8 +947,9 @@ se-bench-check: $(SE_SRC)/design.json
 	signoff run signoff/$(DESIGN)_se.toml -D se=$(SE) --only lock,design,bench,coverage,mutants --out build/signoff/se_bench
 
 # The derivative's state clearing after reset, after run falls and after a cancel, through the
-# state window and the converter outputs, and the bench seen to fail on copies of the engine
-# that leave states unwritten
+# state window and the converter outputs, and its state window above slot 127, and the bench seen
+# to fail on copies of the engine that leave states unwritten and of the loader that read those
+# slots otherwise
 SE_KIT_MODELS := $(subst RM_IHPSG13_1P_256x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist,$(KIT_MODELS))
 .PHONY: se-state-clear se-state-clear-test
 se-state-clear: $(SE_SRC)/design.json

@@ -20,26 +20,26 @@ mkdir -p "$logs"
 passed=0
 failures=0
 
-# Copy the RTL and edit one line of the engine. The edit must change exactly
-# that line, or the test stops.
+# Copy the RTL and edit one line of a module, the engine unless named. The edit
+# must change exactly that line, or the test stops.
 make_copy() {
-    local name=$1 pattern=$2 edit=$3
+    local name=$1 pattern=$2 edit=$3 module=${4:-mode_engine.sv}
     mkdir -p "$work/$name"
     cp "$rtl"/*.sv "$work/$name/"
     [ -n "$pattern" ] || return 0
-    local target=$work/$name/mode_engine.sv
+    local target=$work/$name/$module
     local count
     count=$(grep -c -E "$pattern" "$target" || true)
     if [ "$count" != 1 ]; then
-        echo "$name: the line to edit appears $count times in mode_engine.sv" >&2
+        echo "$name: the line to edit appears $count times in $module" >&2
         exit 1
     fi
     sed -i -E "/$pattern/ $edit" "$target"
-    if [ "$(diff "$rtl/mode_engine.sv" "$target" | grep -c '^>' || true)" != 1 ]; then
-        echo "$name: the edit did not change exactly one line of mode_engine.sv" >&2
+    if [ "$(diff "$rtl/$module" "$target" | grep -c '^>' || true)" != 1 ]; then
+        echo "$name: the edit did not change exactly one line of $module" >&2
         exit 1
     fi
-    diff "$rtl/mode_engine.sv" "$target" | grep '^[<>]' | sed 's/^/      /' || true
+    diff "$rtl/$module" "$target" | grep '^[<>]' | sed 's/^/      /' || true
 }
 
 # A pass needs exit 0 and BENCH PASS as the last line, a fail a non-zero exit,
@@ -82,6 +82,14 @@ expect no_zero_writes FAIL
 # The pass stops after slot 22, so slot 23 (engine 1, slot 11 in the window) keeps its state
 make_copy one_slot_short "^ *cleared *<= walk_slot == 5'\\(LAST_SLOT\\);" "s/5'\\(LAST_SLOT\\)/5'(LAST_SLOT - 1)/"
 expect one_slot_short FAIL "engine 1 slot 11"
+
+# Slots from 128 read zero, or reach another slot than m - 128
+make_copy high_slots_zero '^ *read_data = state_rdata\[32 \* command_address\[8\] \+: 32\];' \
+    's/= state_rdata/= command_address[7] ? 32'"'"'d0 : state_rdata/' coefficient_loader.sv
+expect high_slots_zero FAIL
+make_copy high_slots_shifted '^ *assign state_slot = \{command_address\[6:1\], engine, command_address\[0\]\};' \
+    's/command_address\[6:1\], engine/command_address[6:2], command_address[1] ^ command_address[7], engine/' coefficient_loader.sv
+expect high_slots_shifted FAIL
 
 echo "state clearing: $passed passed, $failures failed"
 [ $failures -eq 0 ]

@@ -229,6 +229,55 @@ module se_state_clear_tb;
     end
   endtask
 
+  // Coefficients of set 1 that hold every state
+  // With c = 1 - 2^-26, no rotation and no drive coupling, a step gives back
+  // any state below 2^25 in magnitude, so the words stand still while we read.
+  task automatic load_holding_set();
+    logic [63:0] word_a;
+    logic [63:0] word_b;
+    word_a = {10'd0, 27'd0, 27'h3FF_FFFF};
+    word_b = {16'd4_000, 16'd4_000, 14'd0, 18'd0};
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int slot = 0; slot < 12; slot++) begin
+        write_word(coefficient_address(engine, slot, 0, 0) | 16'h0100, word_a[31:0]);
+        write_word(coefficient_address(engine, slot, 0, 1) | 16'h0100, word_a[63:32]);
+        write_word(coefficient_address(engine, slot, 1, 0) | 16'h0100, word_b[31:0]);
+        write_word(coefficient_address(engine, slot, 1, 1) | 16'h0100, word_b[63:32]);
+      end
+    end
+  endtask
+
+  // Slots 128 and up read as slot m - 128, across the wrap and at both ends
+  task automatic expect_wrapped_slots(input string when);
+    int          pairs [$];
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] again;
+    int          live;
+    pairs = '{0, 1, 6, 11, 12, 127};
+    live = 0;
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int part = 0; part < 2; part++) begin
+        foreach (pairs[n]) begin
+          read_word(state_address(engine, part, pairs[n]), low);
+          read_word(state_address(engine, part, pairs[n] + 128), high);
+          read_word(state_address(engine, part, pairs[n]), again);
+          if (pairs[n] < 12 && (low !== again || $isunknown(low))) begin
+            fail($sformatf("%s: engine %0d slot %0d %s reads 0x%08h, then 0x%08h, so the state did not hold", when,
+                           engine, pairs[n], part ? "Q" : "I", low, again));
+          end else if (high !== low) begin
+            fail($sformatf("%s: engine %0d slot %0d %s reads 0x%08h, slot %0d 0x%08h", when, engine, pairs[n] + 128,
+                           part ? "Q" : "I", high, pairs[n], low));
+          end else if (pairs[n] < 12 && low != 32'd0) begin
+            live++;
+          end
+        end
+      end
+    end
+    $display("%s: %0d slots from 128 read as their slot m - 128, %0d of them live", when, 4 * pairs.size(), live);
+    if (live != 16) fail($sformatf("%s: only %0d of 16 held states below slot 12 non-zero", when, live));
+  endtask
+
   // Drive stream
   // Frames of 32 cycles from the stream's start. A relock request makes the
   // next frame 26 cycles long, so its successor's cavity 0 word arrives in
@@ -429,6 +478,14 @@ module se_state_clear_tb;
     compare_capture("run after run cleared");
     wait_frames(2);
     expect_state_live("run after run cleared");
+
+    // State window above slot 127, on states that the holding set keeps still
+    load_holding_set();
+    write_word(CONTROL, 32'h0000_0011);
+    wait_frames(3);
+    expect_wrapped_slots("holding set");
+    write_word(CONTROL, 32'h0000_0001);
+    wait_frames(3);
 
     // Relock in frame cycle 26, which cancels the run whose prefetch has begun
     relock_request = 1'b1;
