@@ -988,6 +988,13 @@ se-gate-proof-test: se-gate-proof
 	if [ $$status -ne $(PROVE_DIFFERENCE_EXIT) ]; then echo "gate proof: exit $$status on a gate opened a cycle late"; false; fi
 	@echo "gate proof: a gate opened a cycle late is found to differ"
 
+# The squarer's survivor: bit 22 of its partial sum after loop index 13 proved to change no bit of
+# e for any d, and the same proof seen to fail after loop index 5. It takes about 8 minutes, so it
+# runs outside CI.
+.PHONY: se-squarer-proof
+se-squarer-proof:
+	tests/squarer_mutant_proof.sh build/squarer_proof
+
 # Any rule above on the derivative, as make se-TARGET: se-synth, se-units, se-global, se-path-classes ...
 se-%: $(SE_SRC)/design.json
 	$(SE_MAKE) $*
