@@ -995,6 +995,13 @@ se-gate-proof-test: se-gate-proof
 se-squarer-proof:
 	tests/squarer_mutant_proof.sh build/squarer_proof
 
+# The derivative's drive staging with its word compares on four bits of the frame counter proved to
+# give the same outputs, since no run is scheduled in frame cycles 16 to 21, and the proof seen to
+# fail on three bits. The four-bit proof took 28 minutes, so it runs outside CI.
+.PHONY: se-drive-compare-proof
+se-drive-compare-proof:
+	tests/drive_compare_proof.sh build/drive_compare_proof
+
 # Any rule above on the derivative, as make se-TARGET: se-synth, se-units, se-global, se-path-classes ...
 se-%: $(SE_SRC)/design.json
 	$(SE_MAKE) $*
