@@ -959,6 +959,12 @@ se-state-clear: $(SE_SRC)/design.json
 se-state-clear-test: $(SE_SRC)/design.json
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(SE_KIT_MODELS)" SIM_OUT=$(SE)/sim tests/se_state_clear_bad_input.sh $(SE_SRC)/rtl
 
+# The derivative's bench seen to fail on copies of its RTL whose pi-power tap fires on every even
+# slot and whose word loads compare three bits of the frame counter
+.PHONY: se-bench-bad-input
+se-bench-bad-input: $(SE_SRC)/design.json
+	SIMULATE="$(SIMULATE)" KIT_MODELS="$(SE_KIT_MODELS)" SIM_OUT=$(SE)/sim tests/se_bench_bad_input.sh $(SE_SRC)
+
 # The derivative's mechanical unit with its load-conditioned registers behind gates of their own
 # (commit 957349e) proved equal to the frozen unit (commit e39266a), and the proof seen to fail on
 # a copy with one gate opened a cycle late. It reads both from the history, so it runs outside CI.
