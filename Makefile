@@ -960,8 +960,9 @@ se-bench-check: $(SE_SRC)/design.json
 	signoff run signoff/$(DESIGN)_se.toml -D se=$(SE) --only lock,design,bench,coverage,mutants --out build/signoff/se_bench
 
 # The derivative's state clearing after reset, after run falls and after a cancel, through the
-# state window and the converter outputs, and the bench seen to fail on copies of the engine
-# that leave states unwritten
+# state window and the converter outputs, and its state window above slot 127, and the bench seen
+# to fail on copies of the engine that leave states unwritten and of the loader that read those
+# slots otherwise
 SE_KIT_MODELS := $(subst RM_IHPSG13_1P_256x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist,$(KIT_MODELS))
 .PHONY: se-state-clear se-state-clear-test
 se-state-clear: $(SE_SRC)/design.json
@@ -977,6 +978,12 @@ se-state-clear-test: $(SE_SRC)/design.json
 se-state-collision-test: $(SE_SRC)/design.json
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(SE_KIT_MODELS)" SIM_OUT=$(SE)/sim tests/state_collision_bad_input.sh $(SE_SRC)/design.json \
 	  u_state_i u_state_q
+
+# The derivative's bench seen to fail on copies of its RTL whose pi-power tap fires on every even
+# slot and whose word loads compare three bits of the frame counter
+.PHONY: se-bench-bad-input
+se-bench-bad-input: $(SE_SRC)/design.json
+	SIMULATE="$(SIMULATE)" KIT_MODELS="$(SE_KIT_MODELS)" SIM_OUT=$(SE)/sim tests/se_bench_bad_input.sh $(SE_SRC)
 
 # The derivative's mechanical unit with its load-conditioned registers behind gates of their own
 # (commit 957349e) proved equal to the frozen unit (commit e39266a), and the proof seen to fail on
@@ -1054,6 +1061,20 @@ se-squarer-proof-test: se-squarer-proof
 	grep -q 'DONE (FAIL, rc=$(SQUARER_PROOF_FAIL_EXIT))' $(SQUARER_PROOF)/late/proof.log
 	@grep -m 1 'failed assertion' $(SQUARER_PROOF)/late/proof.log
 	@echo "squarer proof: a squarer gate opened a cycle late is found to differ"
+
+# The squarer's survivor: bit 22 of its partial sum after loop index 13 proved to change no bit of
+# e for any d, and the same proof seen to fail after loop index 5. It takes about 8 minutes, so it
+# runs outside CI.
+.PHONY: se-squarer-proof
+se-squarer-proof:
+	tests/squarer_mutant_proof.sh build/squarer_proof
+
+# The derivative's drive staging with its word compares on four bits of the frame counter proved to
+# give the same outputs, since no run is scheduled in frame cycles 16 to 21, and the proof seen to
+# fail on three bits. The four-bit proof took 28 minutes, so it runs outside CI.
+.PHONY: se-drive-compare-proof
+se-drive-compare-proof:
+	tests/drive_compare_proof.sh build/drive_compare_proof
 
 # Any rule above on the derivative, as make se-TARGET: se-synth, se-units, se-global, se-path-classes ...
 se-%: $(SE_SRC)/design.json
