@@ -1065,9 +1065,9 @@ se-squarer-proof-test: se-squarer-proof
 # The squarer's survivor: bit 22 of its partial sum after loop index 13 proved to change no bit of
 # e for any d, and the same proof seen to fail after loop index 5. It takes about 8 minutes, so it
 # runs outside CI.
-.PHONY: se-squarer-proof
-se-squarer-proof:
-	tests/squarer_mutant_proof.sh build/squarer_proof
+.PHONY: se-squarer-mutant-proof
+se-squarer-mutant-proof:
+	tests/squarer_mutant_proof.sh build/squarer_mutant_proof
 
 # The derivative's drive staging with its word compares on four bits of the frame counter proved to
 # give the same outputs, since no run is scheduled in frame cycles 16 to 21, and the proof seen to

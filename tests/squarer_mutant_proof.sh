@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$(realpath -m "${1:-build/squarer_proof}")
+work=$(realpath -m "${1:-build/squarer_mutant_proof}")
 rm -rf "$work" && mkdir -p "$work"
 cd "$work"
 
