@@ -97,6 +97,25 @@ word at ``+12`` is not mapped.
 ``STATUS.relocks`` counts the phase changes after the first lock. Both clear
 when ``run`` is cleared.
 
+Lock and relock count change one core cycle after the cavity 0 word that
+causes them. If that word is loaded into the drive port register at edge
+``t``, ``locked`` is set and ``relocks`` counts it at edge ``t + 1``. The
+count stops at 255 and stays there until ``run`` is cleared.
+
+A ``STATUS`` read returns the register as it stands at one core clock edge,
+the read's capture. The bridge raises its request at the second ``hclk``
+edge of the data phase. The request passes a two-flop synchronizer and two
+confirming cycles, so the capture is the sixth core edge after that ``hclk``
+edge, 5 to 6 core cycles later. The acknowledge passes a two-flop synchronizer
+on ``hclk``, and the data phase ends at the fourth ``hclk`` edge after the
+capture, 3 to 4 ``hclk`` cycles later. A read therefore counts a relock
+exactly when the relocking word was loaded at least two core edges before
+its capture. Seen from the bus alone, a relock whose word is loaded by one
+``hclk`` cycle and 3 core cycles into the data phase is always counted, and
+one loaded later than one ``hclk`` cycle and 4 core cycles into it never is.
+Which of the two values a read between those times returns depends on the
+phase of the two clocks and is free.
+
 The block has four revisions and a derivative with one register map. They
 differ only in ``IDENTITY``, whose low byte numbers the register map and
 function, and in ``STATUS.missed``:
