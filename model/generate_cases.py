@@ -247,7 +247,7 @@ def relock():
         case.resonance(number, rng.randint(0, 4000), rng.randint(-60000, 60000), rng.randint(-2000, 2000))
     case.micro_gains([rng.randint(-300, 300) for _ in range(CAVITIES)])
     case.write(LINE_STEP, 0x00073A51)
-    case.micro_points(range(4), lambda cavity, point: rng.randint(-32768, 32767))
+    case.micro_points(range(12), lambda cavity, point: rng.randint(-32768, 32767))
     case.start(active)
 
     def full(count=1):
@@ -258,12 +258,12 @@ def relock():
     case.cycles([None, (3, 1000j), (6, 5), None, (7, -5), (2, 77)])
     full(4)
 
-    # restarts at every offset
+    # restarts at every offset, each followed until its outputs are back on the model's
     for offset in range(1, FRAME_CYCLES):
         values = case.random_drive(30000)
         words = [(cavity, values[cavity]) for cavity in range(min(offset, CAVITIES))]
         case.cycles(words + [None] * (offset - len(words)))
-        full(4)
+        full(8)
 
     # cavity 0 last, then back to the old phase
     values = case.random_drive(30000)

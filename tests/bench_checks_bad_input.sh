@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# The bench's relock, STATUS and set-switch checks on mutated copies of the RTL and a damaged case
+set -euo pipefail
+
+if [ $# -ne 1 ]; then
+    echo "usage: SIMULATE=... KIT_MODELS=... $0 TREE" >&2
+    exit 2
+fi
+: "${SIMULATE:?SIMULATE must hold the simulator command line, as make bench-checks-test sets it}"
+: "${KIT_MODELS:?KIT_MODELS must list the kit cell and memory models}"
+
+tree=$(cd "$1" && pwd)
+[ -r "$tree/design.json" ] || { echo "no design.json in $tree" >&2; exit 2; }
+logs=$(realpath -m "${SIM_OUT:-build/sim}")/bench_checks_bad_input
+work=$(mktemp -d "${TMPDIR:-/tmp}/bench_checks.XXXXXX")
+trap 'rm -rf "$work"' EXIT
+mkdir -p "$logs"
+passed=0
+failures=0
+
+# A copy of the tree with its RTL and bench listed by absolute path
+make_copy() {
+    local name=$1
+    mkdir -p "$work/$name"
+    cp -r "$tree/rtl" "$tree/tb" "$work/$name/"
+    mkdir -p "$work/$name/tests"
+    cp -r "$tree/tests/cases" "$work/$name/tests/"
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+        "$tree/design.json" | sed -E "s#^(.*/)?(rtl|tb)/#$work/$name/\2/#" > "$work/$name/files.f"
+}
+
+# Replace one line of a file, which must match exactly once
+edit_line() {
+    local name=$1 file=$2 pattern=$3 edit=$4
+    local target=$work/$name/$file
+    local count
+    count=$(grep -c -E "$pattern" "$target" || true)
+    if [ "$count" != 1 ]; then
+        echo "$name: the line to edit appears $count times in $file" >&2
+        exit 1
+    fi
+    cp "$target" "$work/$name.orig"
+    sed -i -E "/$pattern/ $edit" "$target"
+    diff "$work/$name.orig" "$target" | grep '^[<>]' | sed 's/^/      /' || true
+}
+
+# A pass needs BENCH PASS as the last line; a fail needs BENCH FAIL and the
+# check's own message
+expect() {
+    local name=$1 run=$2 outcome=$3 message=${4:-}
+    local log=$logs/$name.log
+    # shellcheck disable=SC2086
+    (cd "$work/$name" && $SIMULATE $KIT_MODELS -f files.f --top passband_emulator_tb $run > "$log" 2>&1) || true
+    if [ "$outcome" = PASS ]; then
+        if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "ERROR" "$log"; then
+            echo "ok    $name $run: BENCH PASS"
+            passed=$((passed + 1))
+            return
+        fi
+    elif grep -q "^BENCH FAIL" "$log" && grep -q "^ERROR.*$message" "$log"; then
+        echo "ok    $name $run: caught"
+        grep -m 2 "^ERROR.*$message" "$log" | sed 's/^/      /'
+        passed=$((passed + 1))
+        return
+    fi
+    echo "FAIL  $name $run: expected $outcome${message:+ with '$message'}"
+    tail -n 12 "$log" | sed 's/^/      /'
+    failures=$((failures + 1))
+}
+
+make_copy clean
+for run in +test=relock +test=status +test=set_switch; do
+    expect clean "$run" PASS
+done
+
+# A relock leaves the frame counter a cycle ahead
+make_copy relock_cycle_off
+edit_line relock_cycle_off rtl/drive_staging.sv "^ *frame_cycle <= relock_cycle \\? ([45])'d1 :" "s/\\? ([45])'d1 :/? \\1'd2 :/"
+# Every error is printed, because the output compare and the STATUS reads of a
+# tree with missed-word flags reach the usual limit before the recovery check runs.
+expect relock_cycle_off "+test=relock +error_prints=100000" FAIL "after the lock at cycle"
+
+# The relock count takes each relock a cycle late
+make_copy count_late
+edit_line count_late rtl/register_file.sv "^ *logic \\[7:0\\] relocks;" "s/\$/ logic relock_late; always_ff @(posedge clk) relock_late <= relock;/"
+edit_line count_late rtl/register_file.sv "^ *end else if \\(relock && relocks" "s/\\(relock &&/(relock_late \\&\\&/"
+expect count_late +test=status FAIL "STATUS read captured"
+
+# The relock count stops at 254
+make_copy saturates_early
+edit_line saturates_early rtl/register_file.sv "relocks != 8'hff" "s/8'hff/8'hfe/"
+expect saturates_early +test=status FAIL "STATUS read captured"
+
+# Both sets give the same outputs, so no run shows which set it used
+make_copy same_sets
+awk 'length($0) == 41 && $0 !~ /^F+$/ { $0 = substr($0, 1, 25) substr($0, 10, 16) } { print }' \
+    "$tree/tests/cases/set_switch/expected.hex" > "$work/same_sets/tests/cases/set_switch/expected.hex"
+expect same_sets +test=set_switch FAIL "no whole run on the"
+
+echo "bench checks: $passed passed, $failures failed"
+[ $failures -eq 0 ]
