@@ -367,6 +367,12 @@ bench-sim:
 	test $$number -gt 0 || { echo "bench-sim: FAIL no bench run listed"; failed=1; }; \
 	exit $$failed
 
+# The bench's relock recovery, set-switch and STATUS capture checks, seen to fail on mutated copies
+# of the RTL and a damaged case (se-bench-checks-test runs them on the derivative's tree)
+.PHONY: bench-checks-test
+bench-checks-test:
+	SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" SIM_OUT=$(SIM_OUT) tests/bench_checks_bad_input.sh $(dir $(DESIGN_JSON))
+
 # The committed cases must be what the model writes today
 cases-check:
 	python3 model/generate_cases.py > /dev/null
@@ -389,7 +395,7 @@ CI_LANE_bench := bench-check b-bench-check
 CI_LANE_metal := metal-cases-check metal-bench se-bench-check
 CI_LANE_checks := model-accuracy supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test \
   four-state expected-differences-test b-changes-test path-classes-test se-changes-test se-model-check se-model-test se-cases-check \
-  density-map-test se-bench-sim se-state-clear se-state-clear-test free-running-test
+  density-map-test se-bench-sim se-state-clear se-state-clear-test free-running-test bench-checks-test
 CI_STEPS := cases-check $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS := build/ci
 
