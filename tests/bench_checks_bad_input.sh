@@ -91,6 +91,13 @@ make_copy saturates_early
 edit_line saturates_early rtl/register_file.sv "relocks != 8'hff" "s/8'hff/8'hfe/"
 expect saturates_early +test=status FAIL "STATUS read captured"
 
+# STATUS never shows cavity 0's missed-word flag, in a tree that has the flags
+if grep -q "register_rdata = {10'd0, missed, relocks" "$tree/rtl/register_file.sv"; then
+    make_copy flag_dropped
+    edit_line flag_dropped rtl/register_file.sv "register_rdata = \{10'd0, missed, relocks" "s/missed, relocks/missed \& 6'h3E, relocks/"
+    expect flag_dropped +test=status FAIL "STATUS read captured"
+fi
+
 # Both sets give the same outputs, so no run shows which set it used
 make_copy same_sets
 awk 'length($0) == 41 && $0 !~ /^F+$/ { $0 = substr($0, 1, 25) substr($0, 10, 16) } { print }' \
