@@ -89,36 +89,40 @@ and through the sign-off").
 * A clock gate in each spare cluster was tried and not taken. With its
   enable tied off, the sign-off finds the scan chains through the spare
   flip-flops unconstrained.
-* Two mutants survive without an effect at the ports: bit 22 of the squarer,
-  an adder bit that no later addition carries from, and a term of the
-  engine's ``busy`` that only the wrapper's collision assertion sees.
-* A state read-back of AHB slot 128 or above reads a slot that the engine
-  writes, since the derivative's map wraps modulo 256. The interface
-  description leaves those slots undefined, as for the core.
-* The mechanical unit's squarer gate and run window rest on the bench, the
-  mutants and the model check, since the equivalence checker found no
-  relation between the registers within its budget. Only the
-  load-conditioned gates are proved equal to the frozen unit (``make
-  se-gate-proof``, which runs outside CI because it reads the history).
+* A mutant of the engine's ``busy`` (a term dropped) survives the standard
+  draw. It starts the zero walk a cycle early when ``run`` falls with a
+  cancel, which shows only if ``run`` rises again within the pass. Bit 22 of
+  the squarer, the other survivor, is proved to change no output (``make
+  se-squarer-mutant-proof``, record "Runs 41 to 43").
 * The flow's own extraction carries about 2.5% more capacitance than the
   sign-off's. Its worst routed setup agrees with the sign-off's within
   0.01 ns, but single endpoints can read up to 0.1 ns low.
 
-The derivative's tests are weak in these places:
+Verification
+------------
 
-* The relock case follows each relock with two frames, not the released
-  four.
-* The bench's set-switch test, as released, passes when it finds no run of
-  six outputs, and its status test checks final values only.
-* The change check finds the ``detune_walk`` run by its text, not by what
-  the test reads.
-* Taking the detuning on every even slot instead of mode 0 alone would give
-  the same results, since ``T(c)`` does not move between the two takes. No
-  test tells them apart, and only power differs.
-* A pi-power tap on every even slot passes ``detune_walk`` and is caught only
-  by ``mechanics``.
-* The models refuse a line-sync edge within four cycles of a run, so the
-  bench never puts one in frame cycles 26 to 31 or 0, and the model check
-  compares those cycles by recording the refusal.
-* A drive word compared on four frame bits has no effect in the model, so
-  only the RTL bench could see it.
+The benches of all five configurations answer the weaknesses that release
+1.6 listed: relock recovery over eight frames, whole runs around every set
+write, ``STATUS`` at each change, line-sync edges across the cut-off, the
+derivative's walk found by content and its state window above slot 127
+(record "Runs 41 to 43: the benches' listed weaknesses, further mutant draws
+and two proofs"). What is left:
+
+* The release run of these benches has not been made, so their gate-level
+  simulation and the release bars on them are unchecked.
+* Two further mutant draws (``--seed 2`` and ``--seed 3``, run 41) fail the
+  bar for all mutants on the release 1.6 benches: 80.0% on the core and
+  76.7% on the derivative, against 85%. The benches now catch the register,
+  bridge and loader survivors, and the four-state simulator catches the
+  state wrappers' read-back collision; the other survivors of those draws
+  have no test or proof yet.
+* A word compared on three frame bits in the base and ECO core passes every
+  run and is argued, not proved, to change no output.
+* In the metal revision and the derivative, the relock recovery check's own
+  line shows only with ``+error_prints=100000``, since the output compare
+  fails first.
+* Relocks outside the cancel window get the frame-by-frame compare only, the
+  ``STATUS`` capture rule is checked without other bus traffic, and no case
+  drives a line-sync edge while ``run`` is 0.
+* The derivative's change check reads the bench's text to find which test
+  loads its walk.

@@ -9,7 +9,7 @@ Continuous integration
 
 ``make ci`` is the test command, which continuous integration runs on every
 landing from a clean clone. It checks the committed cases, makes the
-revisions' copies of the tree, and then runs its 38 steps in five lanes side
+revisions' copies of the tree, and then runs its 45 steps in five lanes side
 by side, each step with its log in ``build/ci``. The lanes hold:
 
 * the base's flow through global placement with its equivalence proof, early
@@ -28,14 +28,27 @@ by side, each step with its log in ``build/ci``. The lanes hold:
   change checks, the derivative's model check with its bad inputs, its cases
   against its generator, the density map on bad inputs, every derivative
   bench run in the four-state simulator with the RTL's assertions on, the
-  derivative's state-clearing bench and its bad engines, and the
-  free-running flip-flop report on bad inputs
+  derivative's state-clearing bench and its bad engines, the free-running
+  flip-flop report on bad inputs, and the benches of the core and the
+  derivative on mutated copies of the RTL and damaged cases: line-sync paths
+  a cycle off, relocks a cycle off, ``STATUS`` counted late or stopping
+  short, a set switch that no run shows, state read-backs granted during a
+  same-slot write, a pi-power tap on every even slot and word loads on three
+  frame bits
 
 On a clean clone of commit 932b1b3, with an empty ``HOME`` and nothing else
 running, ``make ci`` passed its 38 steps in 11 minutes (686 s) at 4 threads.
 The longest lane was the sign-off's bench checks of the metal revision and
 the derivative (685 s), and the base's layout lane took 343 s. The excerpt is
 ``ci_932b1b3.txt`` under ``runs/signoff/``.
+
+On a clean clone of commit 59676c7, with the benches of record "Runs 41 to
+43", ``make ci`` passed its 45 steps in 55 minutes (3,282 s) at 4 threads,
+while other runs kept the machine's 15 cores busy. The bench and metal lanes,
+whose sign-off bench checks build the bench in Verilator four times each,
+took 2,757 s and 3,279 s, and the base's layout lane 859 s. The bench's
+largest generated source grew by about 15% with the new checks. The excerpt
+is ``ci_59676c7.txt`` under ``runs/signoff/``.
 
 Full rebuild
 ------------
@@ -88,6 +101,14 @@ Target                                   Result
 ``power-table-se``,
 ``power-table-se-rebuilt``,
 ``free-running-se``
+``make line-sync-test``,                 the benches' own checks on mutated RTL copies and damaged cases,
+``bench-checks-test``,                   each with its ``se-`` form on the derivative (record "Runs 41
+``state-collision-test``,                to 43")
+``se-bench-bad-input``
+``make se-squarer-proof``,               proofs outside CI: the derivative's squarer gate against the
+``se-squarer-proof-test``,               frozen unit (and its failing copy), its squarer survivor, and
+``se-squarer-mutant-proof``,             its word compare on four frame bits
+``se-drive-compare-proof``
 ``make trial``, ``trial-signoff``,       the metal-only trial on a copy of the ECO database, its
 ``trial-metal``                          sign-off and its changes by layer (``eco/trial.tcl`` is the
                                          template for a change of function)

@@ -280,6 +280,16 @@ DRC, LVS, antennas                 clean                   clean
 What stays open for the derivative is listed in "Open items" and in the
 record.
 
+After release 1.6
+-----------------
+
+The benches, cases, models and checks of all five configurations were
+strengthened after release 1.6, with no change to the RTL or the layouts
+(record "Runs 41 to 43: the benches' listed weaknesses, further mutant draws
+and two proofs"). The derivative's squarer gate is now proved equal to its
+frozen unit. These benches have not yet been through a release run, so
+release 1.6 stays the latest release.
+
 Figures of the released revisions
 ---------------------------------
 

@@ -39,3 +39,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 38,2026-12-24,85cf82a,derivative sign-off (make signoff-se),0.072,0.0,0.075,0,0,933017,51.72,"west halo 28.8 um as well: no overflow before detailed routing; tree stage mean 1.435 ns against 1.428 routed, coefficient leads 0.808 and 0.775 ns, port skew 0.244 ns; 54.027 mW, 395.8 pJ; every check passes but goals (the pending row no longer fails) and record; DEF SHA-256 32a8a585...ff60d, the same at 5 and 8 threads"
 39,2026-12-24,6dd6200,derivative sign-off with --record (make signoff-se),0.072,0.0,0.075,0,0,933017,51.72,"fresh clone, same DEF as run 38; SIGNOFF PASS with 28 checks, energy 395.8 pJ; lock not applicable in a clone outside the project's folder; 14 minutes"
 40,2026-12-24,2d9d067,release 1.6 (make signoff RECORD=--release),,,,,,,,"fresh clone, 88 minutes: SIGNOFF PASS with the release bars on base, ECO, metal, revision B and the derivative (energy 395.8 pJ); all five DEFs match eco/release_1_2 to 1_4 and release_1_6.sha256"
+41,2026-12-24,547baa6,mutant draws --seed 2 and 3 (core and derivative),,,,,,,,"release 1.6 benches; core 80.0% and 80.0% of all mutants (bar 85%), derivative 76.7% and 76.7%; control passes in all four; no layout change: make released-checksums on a clean clone matched all five DEFs at 8 threads in 28 minutes"
+42,2026-12-24,59676c7,"design, bench and coverage on the merged benches (four configurations)",,,,,,,,"benches of record 21: all pass, 12 runs each; simulation 4.18 s core, 5.21 s metal, 5.28 s B, 5.94 s derivative; lines 100% on all, branches 100% core and derivative, 99.687% metal and B"
+43,2026-12-24,638eda6,mutant draws --seed 2 and 3 (core),,,,,,,,"core survivor checks alone: seed 2 86.7% (passes), seed 3 80.0% (fails the 85% bar); control 95.0% on both"
