@@ -179,7 +179,9 @@ The bridge answers with a two-cycle ERROR response (``hresp`` = 1, first with
   register page and microphonics macro 3
 * a write to a read-only register or to the state window
 * a transfer that is not a word (``hsize`` other than 2) or is not aligned
-* a pending transfer when the core domain enters reset
+* a transfer whose request has been raised when the bridge sees the core
+  domain enter reset, unless the core answered it before the reset asserted
+  (section "Requests that meet on one resource" gives the times)
 * a transfer that the core has not answered within 64 ``hclk`` cycles, which
   includes one that waited for the core to leave a long reset. The ERROR
   response then starts by the 64th cycle of the data phase, so no data
@@ -215,15 +217,25 @@ Write to ``CONTROL.set``                    Taken at the next prefetch start, so
                                             of the write's OKAY.
 AHB transfer while the core is in reset     The bridge waits, with no request raised, until the core
                                             has left reset, and then completes the transfer normally.
-                                            If the core is still in reset 64 ``hclk`` cycles after
-                                            the data phase began, ERROR, and a write has no effect.
-Core reset while a transfer is pending      ERROR, starting within 6 ``hclk`` cycles of the reset's
-                                            assertion. A pending write may or
-                                            may not have taken effect. A register
-                                            write whose data phase has lasted three
-                                            ``hclk`` cycles when the reset asserts
-                                            never lands after the reset ends, so the
-                                            register then reads its reset value.
+                                            The next row gives the outcome of a transfer whose
+                                            request the bridge raised before it saw the reset. If
+                                            the core is still in reset 64 ``hclk`` cycles after the
+                                            data phase began, ERROR, and a write has no effect. A
+                                            transfer that the limit ends after the core has left
+                                            reset may or may not have taken effect.
+Core reset while a transfer is pending      The bridge sees the reset two ``hclk`` edges after it
+                                            asserts. A transfer whose request it has raised by then
+                                            ends with ERROR, starting within 6 ``hclk`` cycles of
+                                            the assertion, unless the core answered it before the
+                                            assertion. That transfer ends with OKAY by the third
+                                            ``hclk`` edge after the assertion. A transfer whose
+                                            request is not yet raised waits as in the row above,
+                                            and a read then returns the value after the reset.
+                                            A write that the reset ends with ERROR may or may not
+                                            have taken effect. A register write whose data phase
+                                            has lasted three ``hclk`` cycles when the reset asserts
+                                            never lands after the reset ends, so the register then
+                                            reads its reset value.
 ``hresetn`` while a transfer is pending     The transfer is abandoned. A write may or may not have
                                             taken effect. The core drops a request that falls before
                                             it has acknowledged, and the bridge's next request waits

@@ -423,8 +423,12 @@ two-flop synchronizers:
   wait keeps such a capture out of use.
 * A ``reset_sync`` on ``hclk`` fed by ``rst_core_n``, followed by a
   ``sync_cell``, tells the bridge that the core is in reset. The bridge then
-  ends a pending transfer with an ERROR response and drops its request. A
-  new transfer waits, with no request raised, until the core has left reset.
+  ends a transfer whose request it has raised with an ERROR response and
+  drops the request, unless the core acknowledged the transfer before the
+  reset asserted, in which case it ends with OKAY. A transfer with no
+  request raised waits until the core has left reset. The interface
+  description, section "Requests that meet on one resource", gives the
+  times at the bus.
   The ``sync_cell`` resets to 0, so after ``hresetn`` the bridge waits to
   see the core running before it raises a request.
   The extra ``sync_cell`` keeps the asynchronous assertion away from the
