@@ -190,7 +190,8 @@ The bridge answers with a two-cycle ERROR response (``hresp`` = 1, first with
 IDLE and BUSY transfers, and cycles with ``hsel`` low, get a zero-wait OKAY.
 A register read whose address phase follows an idle bus cycle, with the core
 out of reset, ends after at most six wait states at the specified clocks
-(``hclk`` at 50 MHz, ``clk_core`` at 130 or 136.5 MHz).
+(``hclk`` at 50 MHz, ``clk_core`` at 130 or 136.5 MHz). The first transfer
+after either reset can take longer (section "Resets").
 ``hrdata`` is valid only in the last cycle of a read with OKAY. It keeps the
 last read value otherwise, and ``hresetn`` clears it to zero.
 
@@ -263,10 +264,10 @@ Resets
 
 First access after a reset
     A transfer whose address phase is in the first ``hclk`` cycle after
-    ``hresetn`` rises is accepted and completes normally. A transfer whose
-    address phase is in the first ``hclk`` cycle after ``rst_core_n`` rises
-    also completes normally, after up to five extra wait states while the
-    bridge sees the core leave reset.
+    ``hresetn`` rises is accepted and completes normally, after up to two
+    extra wait states. A transfer whose address phase is in the first
+    ``hclk`` cycle after ``rst_core_n`` rises also completes normally, after
+    up to five extra wait states while the bridge sees the core leave reset.
 
 ``line_sync``
     A rising edge resets the microphonics phase at one run. An edge first
