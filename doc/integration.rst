@@ -66,12 +66,13 @@ in scan shift. ``hclk`` is the 50 MHz fabric clock, asynchronous to
 ``clk_core``, with 40% of its period outside the block on every AHB signal;
 its mean insertion is 1.014 ns at the slow corner (run 15).
 
-``rst_core_n`` may assert at any time. ``hresetn`` must be released
-synchronously to ``hclk``, as the AMBA AHB-Lite protocol requires, since it
-goes straight to the bridge's flip-flops and its release is timed as a
-synchronous input. Either reset can be used alone: the interface description
-says what each does. ``line_sync`` is asynchronous, and its pulses and the
-low time between them must each be at least two core cycles long.
+``rst_core_n`` may assert at any time, and a pulse shorter than a core cycle
+is allowed. ``hresetn`` must be released synchronously to ``hclk``, as the
+AMBA AHB-Lite protocol requires, since it goes straight to the bridge's
+flip-flops and its release is timed as a synchronous input. Either reset can
+be used alone, and the interface description, section "Resets", says what
+each does. ``line_sync`` is asynchronous, and its pulses and the low time
+between them must each be at least two core cycles long.
 
 Revision B at 162.5 MHz
 -----------------------

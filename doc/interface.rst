@@ -255,7 +255,8 @@ Resets
     transfer that arrives during the reset waits for its end, as above.
     After the reset ends, software sets
     ``run`` again (the coefficients and tables need no reload), and the
-    first cavity 0 word locks the frame.
+    first cavity 0 word locks the frame. A pulse shorter than a core cycle
+    resets the core domain as a long one does.
 
 ``hresetn`` alone
     The bridge resets and answers OKAY with ``hreadyout`` high, as the
