@@ -342,6 +342,9 @@ its write-back, so a slot whose coefficients were never read writes zero
 even when ``run`` returns within a frame. Software loads
 a set and the microphonics tables, then sets ``run``.
 
+While ``run`` stays 0, every state reads zero from two frames after ``run``
+falls or the core reset ends.
+
 Memories
 --------
 
