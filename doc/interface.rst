@@ -104,17 +104,20 @@ count stops at 255 and stays there until ``run`` is cleared.
 
 A ``STATUS`` read returns the register as it stands at one core clock edge,
 the read's capture. The bridge raises its request at the second ``hclk``
-edge of the data phase. The request passes a two-flop synchronizer and two
-confirming cycles, so the capture is the sixth core edge after that ``hclk``
-edge, 5 to 6 core cycles later. The acknowledge passes a two-flop synchronizer
-on ``hclk``, and the data phase ends at the fourth ``hclk`` edge after the
-capture, 3 to 4 ``hclk`` cycles later. A read therefore counts a relock
-exactly when the relocking word was loaded at least two core edges before
-its capture. Seen from the bus alone, a relock whose word is loaded by one
+edge of the data phase after an idle ``hclk`` cycle. The request passes a
+two-flop synchronizer and two confirming cycles, so the capture is the sixth
+core edge after that ``hclk`` edge, 5 to 6 core cycles later. The
+acknowledge passes a two-flop synchronizer on ``hclk``, and the data phase
+ends at the fourth ``hclk`` edge after the capture, 3 to 4 ``hclk`` cycles
+later. A read therefore counts a relock exactly when the relocking word was
+loaded at least two core edges before its capture. Seen from the bus alone,
+a relock whose word is loaded by one
 ``hclk`` cycle and 3 core cycles into the data phase is always counted, and
 one loaded later than one ``hclk`` cycle and 4 core cycles into it never is.
 Which of the two values a read between those times returns depends on the
-phase of the two clocks and is free.
+phase of the two clocks and is free. After a transfer that has just ended,
+the request waits until the bridge has seen that transfer's acknowledge
+fall, and the capture moves with it.
 
 The block has four revisions and a derivative with one register map. They
 differ only in ``IDENTITY``, whose low byte numbers the register map and
@@ -136,12 +139,15 @@ Derivative      136.5 MHz     0x5045_0201             ``missed``
 In the metal revision, ``STATUS.missed`` bit ``16 + c`` is a sticky flag that
 is set when a run drives cavity ``c`` with zero in place of a drive word:
 the word was missing, late or carried another index, or a relock ended the
-run before cavity ``c``'s frame cycle. The exact rule, as an equation on the
-drive staging's signals, is in the specification, section "Missed-word
-flags". The flags clear while ``run`` is 0 and at core reset, and keep their
-value through an ``hresetn`` alone. A ``STATUS`` read that meets the cycle in
-which a flag sets returns the value before or after it; which one is free.
-Memory read-back never returns the flags, whatever the low address bits.
+run before cavity ``c``'s frame cycle. A flag is set at edge ``t + 1``, where
+``t`` is the edge at which its cavity's word was due in the drive port
+register, or at which the relocking word was loaded. The exact rule, as an
+equation on the drive staging's signals, is in the specification, section
+"Missed-word flags". The flags clear while ``run`` is 0 and at core reset,
+and keep their value through an ``hresetn`` alone. A ``STATUS`` read that
+meets the cycle in which a flag sets returns the value before or after it.
+Which of the two is free. Memory read-back never returns the flags, whatever
+the low address bits.
 
 Memory windows
 --------------

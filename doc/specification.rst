@@ -324,8 +324,9 @@ equation:
 * ``run`` low holds every flag clear, so a fall of ``run`` sets nothing.
 * ``hresetn`` alone leaves the flags as they are.
 
-A ``STATUS`` read whose capture meets the cycle in which a flag sets may
-return the value before or after it.
+The interface description, section "Register map", gives the edge at which
+a flag sets, counted from the drive port register, and what a ``STATUS`` read
+that meets it returns.
 
 The run bit
 -----------
