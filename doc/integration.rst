@@ -187,9 +187,10 @@ flip-flops each, and the ``hclk`` chain (``scan_in[16]``, ``scan_out[16]``)
 holds 96, which is 6,441 scan flip-flops in all. ``scan_en`` opens every one
 of its 123 clock gates.
 
-While ``run`` is 0 the derivative's engine clears the state macros with one
-pass of the 24 slots after ``run`` falls and after the core reset, and then
-leaves them alone (release 1.5's engine wrote them in every cycle); state
+The derivative's engine clears the state macros with one pass of the 24 slots
+after each fall of ``run`` and after the core reset, which goes on after
+``run`` is set again until every slot is written, and then leaves them alone
+(release 1.5's engine wrote them in every cycle while ``run`` was 0); state
 read-back returns zero in both. Its spare clusters are as released: the
 spare flip-flops stay on the ``clk_core`` tree, with no clock gate of their
 own.

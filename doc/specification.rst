@@ -338,13 +338,21 @@ its resonances, powers, ``phi`` and detuning at zero. No coefficient is read
 while ``run`` is 0, so unwritten coefficient memory never reaches a state.
 When ``run`` is cleared during a run, that run still issues its remaining
 slots but writes zero states, and no further output is given. A slot writes
-its computed state only if ``run`` was 1 both at its coefficient read and at
-its write-back, so a slot whose coefficients were never read writes zero
-even when ``run`` returns within a frame. Software loads
-a set and the microphonics tables, then sets ``run``.
+its computed state only if ``run`` was 1 in every cycle from its coefficient
+read to its write-back, and a cavity's output word leaves only if ``run`` was
+1 in every cycle from its second slot's coefficient read to the output port
+register. A slot whose coefficients were never read therefore writes zero even
+when ``run`` returns within a frame. Software loads a set and the microphonics
+tables, then sets ``run``.
 
-While ``run`` stays 0, every state reads zero from two frames after ``run``
-falls or the core reset ends.
+Each fall of ``run``, and the end of a core reset, starts a zero walk of
+every slot on the state write port from slot 0, in the cycles with no run in
+progress. The walk goes on after ``run`` is set again until it has written
+every slot. Setting ``run`` again takes a whole register write through the
+bridge, and the first run start comes at least 8 cycles after ``run`` rises,
+so the walk always ends before the next run. However briefly ``run`` is 0, every state is zero when the next
+run reads it. While ``run`` stays 0, every state reads zero from two frames
+after ``run`` falls or the core reset ends.
 
 Memories
 --------
@@ -1067,13 +1075,14 @@ whose prefetch has started and whose first issue has not. A run in progress
 issues all of its remaining slots. The frame that begins with the locking or
 relocking word is not a sample, and a relock costs one or two frames.
 
-While ``run`` is 0 the engine clears the state with one pass of the 24 slots,
-from slot 0, once the last slot of a run has been written back, and after the
-core reset; then it writes nothing more. The state window is read-only and a
-slot whose run has ended writes zero, so the state stays zero until ``run``
-is set. A pass cut short by ``run`` rising starts again from slot 0 at the
-next fall. Release 1.5's engine wrote zero in every cycle while ``run`` was 0;
-the single pass is one of release 1.6's energy measures, and
+The engine clears the state with one pass of the 24 slots from slot 0 after
+each fall of ``run`` and after the core reset, once the last slot of a run has
+been written back; then it writes nothing more. The state window is read-only
+and a slot whose run has ended writes zero, so the state stays zero until
+``run`` is set. A pass goes on after ``run`` rises, and the first run start
+comes at least 24 cycles later, so the pass always ends first. Release 1.5's
+engine wrote zero in every cycle while ``run`` was 0; the single pass is one
+of release 1.6's energy measures, and
 ``make se-state-clear`` reads every state word back as zero after a reset,
 after a run, after a cancel and after a reset within a run.
 

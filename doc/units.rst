@@ -139,8 +139,12 @@ Signal                 Dir    Width  Meaning
 ``pi_im``              out    16     ``s'_im[31:16]``
 =====================  =====  =====  ================================================
 
-While ``run`` is 0 and no run is in progress, the engine walks slots 0 to 11
-on port B writing zero.
+A slot stays live from its coefficient read only while ``run`` stays 1: it
+writes its computed state at ``I + 5`` and gives ``pair_valid`` at ``I + 8``
+only if ``run`` was 1 in every cycle since. Each fall of ``run``, and the
+reset, starts a walk of slots 0 to 11 on port B writing zero, in the cycles
+with no run in progress. The walk goes on in every such cycle while ``run`` is
+0, and after ``run`` rises until it has written all 12 slots or a run starts.
 
 Output combiner
 ---------------

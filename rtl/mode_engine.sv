@@ -62,12 +62,14 @@ module mode_engine #(
 
   logic        token_valid [AT_PAIR:0];
   logic [3:0]  token_slot  [AT_PAIR:0];
-  logic        token_live  [AT_WRITE:0];
+  logic        token_live  [AT_PAIR:0];
   logic        token_run   [AT_READ-1:0];
 
   logic        busy;
   logic        walk;
   logic [3:0]  walk_slot;
+  logic        cleared;
+  logic        run_seen;
   logic        keep;
   logic        write_back;
 
@@ -116,7 +118,7 @@ module mode_engine #(
         token_valid[n] <= 1'b0;
         token_slot[n]  <= '0;
       end
-      for (int n = 1; n <= AT_WRITE; n++) begin
+      for (int n = 1; n <= AT_PAIR; n++) begin
         token_live[n] <= 1'b0;
       end
       for (int n = 1; n < AT_READ; n++) begin
@@ -132,8 +134,10 @@ module mode_engine #(
         token_valid[n] <= token_valid[n-1];
         token_slot[n]  <= token_slot[n-1];
       end
-      for (int n = 2; n <= AT_WRITE; n++) begin
-        token_live[n] <= token_live[n-1];
+      // A slot stays live only while run stays 1, so a dip of run anywhere between
+      // its coefficient read and its output leaves it a zero write and no output.
+      for (int n = 2; n <= AT_PAIR; n++) begin
+        token_live[n] <= token_live[n-1] & run;
       end
       for (int n = 2; n < AT_READ; n++) begin
         token_run[n] <= token_run[n-1];
@@ -683,6 +687,10 @@ module mode_engine #(
   // Write-back and zero walk
   // The walk runs only while no slot is between its coefficient request and
   // its write-back, so it never meets an engine read or write on the macro.
+  // Each fall of run, and each reset, starts a pass at slot 0 that goes on
+  // after run rises until it has written every slot. The next run start comes
+  // at least 8 cycles after run rises, and setting run again takes the bridge's
+  // whole handshake, so the pass always ends first. A run start ends the pass.
   always_comb begin
     busy = fetch_valid;
     for (int n = 1; n <= AT_WRITE; n++) begin
@@ -692,13 +700,26 @@ module mode_engine #(
 
   assign write_back = token_valid[AT_WRITE];
   assign keep       = write_back & token_live[AT_WRITE] & run;
-  assign walk       = ~run & ~busy;
+  assign walk       = ~busy & (~run | ~cleared) & ~(run_seen & ~run);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      run_seen  <= 1'b0;
       walk_slot <= '0;
-    end else if (walk) begin
-      walk_slot <= (walk_slot == 4'(LAST_SLOT)) ? 4'd0 : walk_slot + 4'd1;
+      cleared   <= 1'b0;
+    end else begin
+      run_seen <= run;
+      if (run_seen && !run) begin
+        walk_slot <= '0;
+        cleared   <= 1'b0;
+      end else begin
+        if (walk) begin
+          walk_slot <= (walk_slot == 4'(LAST_SLOT)) ? 4'd0 : walk_slot + 4'd1;
+        end
+        if (run_start || (walk && walk_slot == 4'(LAST_SLOT))) begin
+          cleared <= 1'b1;
+        end
+      end
     end
   end
 
@@ -781,7 +802,7 @@ module mode_engine #(
       pair_valid  <= 1'b0;
       pair_cavity <= '0;
     end else begin
-      pair_valid  <= token_valid[AT_PAIR] & token_slot[AT_PAIR][0];
+      pair_valid  <= token_valid[AT_PAIR] & token_slot[AT_PAIR][0] & token_live[AT_PAIR] & run;
       pair_cavity <= token_slot[AT_PAIR][3:1];
     end
   end

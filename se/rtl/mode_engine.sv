@@ -59,13 +59,14 @@ module mode_engine (
 
   logic        token_valid [AT_PAIR:0];
   logic [4:0]  token_slot  [AT_PAIR:0];
-  logic        token_live  [AT_WRITE:0];
+  logic        token_live  [AT_PAIR:0];
   logic        token_run   [AT_READ-1:0];
 
   logic        busy;
   logic        walk;
   logic [4:0]  walk_slot;
   logic        cleared;
+  logic        run_seen;
   logic        keep;
   logic        write_back;
 
@@ -114,7 +115,7 @@ module mode_engine (
         token_valid[n] <= 1'b0;
         token_slot[n]  <= '0;
       end
-      for (int n = 1; n <= AT_WRITE; n++) begin
+      for (int n = 1; n <= AT_PAIR; n++) begin
         token_live[n] <= 1'b0;
       end
       for (int n = 1; n < AT_READ; n++) begin
@@ -130,8 +131,10 @@ module mode_engine (
         token_valid[n] <= token_valid[n-1];
         token_slot[n]  <= token_slot[n-1];
       end
-      for (int n = 2; n <= AT_WRITE; n++) begin
-        token_live[n] <= token_live[n-1];
+      // A slot stays live only while run stays 1, so a dip of run anywhere between
+      // its coefficient read and its output leaves it a zero write and no output.
+      for (int n = 2; n <= AT_PAIR; n++) begin
+        token_live[n] <= token_live[n-1] & run;
       end
       for (int n = 2; n < AT_READ; n++) begin
         token_run[n] <= token_run[n-1];
@@ -681,8 +684,10 @@ module mode_engine (
   // Write-back and zero walk
   // The walk runs only while no slot is between its coefficient request and
   // its write-back, so it never meets an engine read or write on the macro.
-  // One pass over the 24 slots after run falls, or after reset, clears the
-  // state; nothing else writes it while run is low, so the walk then stops.
+  // One pass over the 24 slots after each fall of run, or after reset, clears
+  // the state, and nothing else writes it while run is low, so the walk then
+  // stops. The pass goes on after run rises, because the next run start comes
+  // at least 24 cycles later. A run start ends it.
   always_comb begin
     busy = fetch_valid;
     for (int n = 1; n <= AT_WRITE; n++) begin
@@ -692,18 +697,26 @@ module mode_engine (
 
   assign write_back = token_valid[AT_WRITE];
   assign keep       = write_back & token_live[AT_WRITE] & run;
-  assign walk       = ~run & ~busy & ~cleared;
+  assign walk       = ~busy & ~cleared & ~(run_seen & ~run);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      run_seen  <= 1'b0;
       walk_slot <= '0;
       cleared   <= 1'b0;
-    end else if (run) begin
-      walk_slot <= '0;
-      cleared   <= 1'b0;
-    end else if (walk) begin
-      walk_slot <= (walk_slot == 5'(LAST_SLOT)) ? 5'd0 : walk_slot + 5'd1;
-      cleared   <= walk_slot == 5'(LAST_SLOT);
+    end else begin
+      run_seen <= run;
+      if (run_seen && !run) begin
+        walk_slot <= '0;
+        cleared   <= 1'b0;
+      end else begin
+        if (walk) begin
+          walk_slot <= (walk_slot == 5'(LAST_SLOT)) ? 5'd0 : walk_slot + 5'd1;
+        end
+        if (run_start || (walk && walk_slot == 5'(LAST_SLOT))) begin
+          cleared <= 1'b1;
+        end
+      end
     end
   end
 
@@ -789,7 +802,7 @@ module mode_engine (
       pair_second <= 1'b0;
       pair_cavity <= '0;
     end else begin
-      pair_valid  <= token_valid[AT_PAIR] & token_slot[AT_PAIR][0];
+      pair_valid  <= token_valid[AT_PAIR] & token_slot[AT_PAIR][0] & token_live[AT_PAIR] & run;
       pair_second <= token_slot[AT_PAIR][1];
       pair_cavity <= token_slot[AT_PAIR][4:2];
     end

@@ -225,6 +225,7 @@ module mode_engine_tb;
   logic [31:0]  couplings_expect [int];
   logic [2:0]   pair_expect [int];
   logic         pair_known [int];
+  logic         pair_live [int];
   logic [34:0]  pair_sums [int][4];
   logic [143:0] detune_history [int];
   logic [31:0]  drive_history [int];
@@ -236,6 +237,9 @@ module mode_engine_tb;
   logic [34:0] slot_products [12][4];
   logic        slot_kept [12];
   int          walk_expect = 0;
+  bit          pass_done = 1'b0;
+  bit          run_before = 1'b0;
+  bit          run_history [int];
   int          runs = 0;
   int          cancels = 0;
   int          zero_runs = 0;
@@ -255,6 +259,15 @@ module mode_engine_tb;
       end
     end
     return 1'b0;
+  endfunction
+
+  function automatic bit run_high(int first, int last);
+    for (int n = first; n <= last; n++) begin
+      if (!run_history.exists(n) || !run_history[n]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   function automatic bit pending_run(int cycle);
@@ -297,6 +310,7 @@ module mode_engine_tb;
         run = 1'b0;
       end
     end
+    run_history[cycle] = run;
 
     for (int c = 0; c < 6; c++) begin
       value[24 * c +: 24] = 24'(random_field(24));
@@ -411,7 +425,7 @@ module mode_engine_tb;
     // Write-back and zero walk
     if (write_expect.exists(cycle)) begin
       slot = int'(write_expect[cycle]);
-      kept = live_expect[cycle] && run;
+      kept = live_expect[cycle] && run_high(cycle - 13, cycle);
       want_re = kept ? next_re_expect[cycle] : 32'd0;
       want_im = kept ? next_im_expect[cycle] : 32'd0;
       if (!kept) begin
@@ -437,6 +451,7 @@ module mode_engine_tb;
       slot_products[slot][3] = product(couplings_expect[cycle][31:16], want_im);
       if (slot % 2 == 1) begin
         pair_expect[cycle + 4] = 3'(slot / 2);
+        pair_live[cycle + 4]   = live_expect[cycle];
         pair_known[cycle + 4]  = slot_kept[slot] && slot_kept[slot - 1];
         for (int n = 0; n < 4; n++) begin
           pair_sums[cycle + 4][n] = slot_products[slot][n] + slot_products[slot - 1][n];
@@ -444,19 +459,33 @@ module mode_engine_tb;
       end
     end else begin
       check(pi_valid === 1'b0, "unexpected pi tap", cycle);
-      if (!run && !in_progress(cycle)) begin
+      // A fall of run starts a pass at slot 0, which goes on after run rises
+      // until every slot is written or a run starts
+      if (!in_progress(cycle) && (!run || !pass_done) && !(run_before && !run)) begin
         walks++;
         check(state_write === 1'b1, "zero walk missing", cycle);
-        check(state_write_addr === 8'(walk_expect), "zero walk address", cycle);
+        check(state_write_addr === 8'(walk_expect), $sformatf("zero walk address %0d, expected %0d",
+              state_write_addr, walk_expect), cycle);
         check(state_i_wdata === 32'd0 && state_q_wdata === 32'd0, "zero walk data", cycle);
+        if (walk_expect == 11) begin
+          pass_done = 1'b1;
+        end
         walk_expect = (walk_expect == 11) ? 0 : walk_expect + 1;
       end else begin
         check(state_write === 1'b0, "unexpected state write", cycle);
       end
     end
+    if (run_before && !run) begin
+      walk_expect = 0;
+      pass_done = 1'b0;
+    end else if (run_start) begin
+      pass_done = 1'b1;
+    end
+    run_before = run;
 
-    // Pair sums
-    if (pair_expect.exists(cycle)) begin
+    // Pair sums, given only while run stays high from the second slot's
+    // coefficient read to the pair stage
+    if (pair_expect.exists(cycle) && pair_live[cycle] && run_high(cycle - 17, cycle - 1)) begin
       check(pair_valid === 1'b1, "pair sum missing", cycle);
       check(pair_cavity === pair_expect[cycle], "pair cavity", cycle);
       if (pair_known[cycle]) begin
