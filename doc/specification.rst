@@ -239,6 +239,11 @@ core cycle of the clock edge that starts ``I0 - 4`` can be sampled by that
 edge or the next, so it can be taken at either run. The interface description
 gives the rule at the pin.
 
+A write to ``LINE_STEP``, ``MICRO_GAIN`` or a resonance register while running
+is used by the run in progress or by the next one, which of the two is free.
+Each step and each ``M(c)`` uses one value of each register, because a step
+takes ``alpha`` and ``omega`` once, in the cycle of its ``g * P`` product.
+
 Pipeline and latency
 --------------------
 

@@ -478,22 +478,46 @@ module mechanical_detuning (
     end
   end
 
+  // Step coefficients
+  // alpha and omega are taken once, in the step's g * P cycle, so a register
+  // write that lands inside a step reaches all four of its products or none.
+  logic signed [17:0] step_decay;
+  logic signed [17:0] step_rotate;
+  logic               step_clk;
+
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (active & (issue_kind == KIND_FORCE)),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_decay <= 18'sd0;
+      step_rotate <= 18'sd0;
+    end else begin
+      step_decay <= coefficient_decay;
+      step_rotate <= coefficient_rotate;
+    end
+  end
+
   always_comb begin
     case (issue_kind)
       KIND_DECAY_RE: begin
-        select_coefficient = -19'(coefficient_decay);
+        select_coefficient = -19'(step_decay);
         select_value = read_state;
       end
       KIND_ROTATE_RE: begin
-        select_coefficient = -19'(coefficient_rotate);
+        select_coefficient = -19'(step_rotate);
         select_value = read_state;
       end
       KIND_ROTATE_IM: begin
-        select_coefficient = 19'(coefficient_rotate);
+        select_coefficient = 19'(step_rotate);
         select_value = read_state;
       end
       KIND_DECAY_IM: begin
-        select_coefficient = -19'(coefficient_decay);
+        select_coefficient = -19'(step_decay);
         select_value = read_state;
       end
       default: begin
