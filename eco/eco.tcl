@@ -155,7 +155,11 @@ proc close_round {} {
   write_db $round_out/$design.odb
   write_def $round_out/$design.def
   write_verilog $round_out/$design.v
+  # The round's SDC is the functional mode's hand-off, which holds scan_en at 0 as
+  # func.sdc does. The round itself times the shift paths too.
+  set_case_analysis 0 [get_ports scan_en]
   write_sdc $round_out/$design.sdc
+  unset_case_analysis [get_ports scan_en]
   source flow/parasitics.tcl
   corner_parasitics $round_out/$design
   puts "eco: ends at setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"

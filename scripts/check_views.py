@@ -1086,6 +1086,28 @@ def check_sdc(path):
     return [], f"{len(clocks)} clocks"
 
 
+# Each mode's static test inputs, as its SDC holds them by case analysis
+MODE_CASES = {
+    "func": {"test_mode": "0", "scan_en": "0"},
+    "shift": {"test_mode": "1", "scan_en": "1"},
+}
+
+
+def check_sdc_cases(path, mode):
+    with open(path, errors="replace") as stream:
+        text = stream.read()
+    found = {}
+    for value, port in re.findall(r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([\w\[\]]+)\}?\s*\]", text, re.M):
+        found.setdefault(port, set()).add(value)
+    faults = []
+    for port, value in MODE_CASES[mode].items():
+        if port not in found:
+            faults.append(f"no case analysis on {port}, which {mode} holds at {value}")
+        elif found[port] != {value}:
+            faults.append(f"{port} held at {', '.join(sorted(found[port]))}, {mode} holds it at {value}")
+    return faults, ", ".join(f"{port} {value}" for port, value in MODE_CASES[mode].items())
+
+
 def check_rtl(report, rtl, top):
     ports = report.load(read_module, rtl, top)
     return [], f"module {top}, {len(ports)} ports, {len(bits_of(ports))} bits"
@@ -1382,9 +1404,10 @@ def main():
     report.check(f"gds {os.path.basename(gds)}", check_gds, gds, top)
     for spef in spefs:
         report.check(f"spef {os.path.basename(spef)}", check_spef, spef, top)
-    for sdc in sdcs:
+    for sdc, mode in zip(sdcs, ("func", "shift")):
         report.check(f"sdc {os.path.basename(sdc)}", check_sdc, sdc)
         report.check(f"sdc {os.path.basename(sdc)} resolved", check_sdc_resolved, sdc)
+        report.check(f"sdc {os.path.basename(sdc)} cases", check_sdc_cases, sdc, mode)
 
     # Every text file that goes with the views, named above or not
     for name in sorted(os.listdir(arguments.views)):

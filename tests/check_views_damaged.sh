@@ -150,6 +150,11 @@ folder=$(copy_views sdc_absolute_path)
 damage "$folder" ${top}_func.sdc sed '0,/-library sg13g2_stdcell_slow_1p08V_125C /s##-library /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib #'
 expect_failure sdc_absolute_path "$folder" '^FAIL refs '"${top}"'_func.sdc: names paths outside the views: /opt/pdk/'
 
+# Functional SDC that times the scan paths, without the case analysis on scan_en
+folder=$(copy_views sdc_scan_enable_free)
+damage "$folder" ${top}_func.sdc sed '/^set_case_analysis 0 \[get_ports {\?scan_en}\?\]/d'
+expect_failure sdc_scan_enable_free "$folder" '^FAIL sdc '"${top}"'_func.sdc cases: no case analysis on scan_en, which func holds at 0'
+
 # SDC sourcing a helper, by a name without a folder
 folder=$(copy_views sdc_source)
 damage "$folder" ${top}_shift.sdc sed '/^current_design /a source sdc_helpers.tcl'
