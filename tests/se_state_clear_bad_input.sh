@@ -80,7 +80,7 @@ make_copy no_zero_writes '^ *assign state_write *= write_back \| walk;' 's/write
 expect no_zero_writes FAIL
 
 # The pass stops after slot 22, so slot 23 (engine 1, slot 11 in the window) keeps its state
-make_copy one_slot_short "^ *cleared *<= walk_slot == 5'\\(LAST_SLOT\\);" "s/5'\\(LAST_SLOT\\)/5'(LAST_SLOT - 1)/"
+make_copy one_slot_short "^ *if \\(run_start \\|\\| \\(walk && walk_slot == 5'\\(LAST_SLOT\\)\\)\\) begin" "s/5'\\(LAST_SLOT\\)/5'(LAST_SLOT - 1)/"
 expect one_slot_short FAIL "engine 1 slot 11"
 
 # Slots from 128 read zero, or reach another slot than m - 128
