@@ -128,13 +128,19 @@ signoff:
 	$(MAKE) --no-print-directory released-checksums || failed=1; \
 	exit $$failed
 
-# The released DEFs, bit for bit as runs 15, 16, 22, 25 and, for the derivative, release 1.6's
-# run 38. Revision B's SHA-256 was taken from a rebuild whose DEF has run 25's MD5, 796bcfc7.
-# Release 1.5's file stays as the record of its derivative (runs 33 to 35), which release 1.6's
-# replaces here.
-.PHONY: released-checksums
+# The released DEFs of all five configurations, bit for bit as release 1.7's build: the base and
+# the ECO revision, which the metal round starts from, and then the metal revision, revision B and
+# the derivative. The files of releases 1.2 to 1.6 stay as the record of the layouts before it,
+# which a checkout of release 1.6 (commit 87f681e) rebuilds. release-sums-start and release-sums
+# write the two files from a release build, once each.
+.PHONY: released-checksums release-sums-start release-sums
 released-checksums:
-	sha256sum -c eco/release_1_2.sha256 eco/release_1_3.sha256 eco/release_1_4.sha256 eco/release_1_6.sha256
+	sha256sum -c eco/release_1_7_start.sha256 eco/release_1_7.sha256
+	test "$$(cat eco/release_1_7_start.sha256 eco/release_1_7.sha256 | wc -l)" -eq 5
+release-sums-start:
+	sha256sum $(FINAL).def $(ECO_LAST).def > eco/release_1_7_start.sha256
+release-sums:
+	sha256sum $(METAL_LAST).def $(B)/flow/final/$(DESIGN).def $(SE)/flow/final/$(DESIGN).def > eco/release_1_7.sha256
 
 signoff-base: $(FINAL).gds
 	@failed=0; \
@@ -668,10 +674,10 @@ $(METAL)/reference/pass: $(METAL)/synth/$(DESIGN).v $(FLOW)/synth/$(DESIGN).v sc
 	$(EXPECTED_DIFFERENCES) $(METAL)/reference/report.json --differs 'u_loader.acknowledge_rdata[0]$$_DFF_P_:data'
 	touch $@
 
-# The start database: the 136.5 MHz revision as released, by its DEF's checksum
+# The start database: the base and the 136.5 MHz revision as released, by their DEFs' checksums
 metal-start: $(METAL)/start.pass
-$(METAL)/start.pass: $(ECO_LAST).def eco/release_1_2.sha256
-	sha256sum -c eco/release_1_2.sha256
+$(METAL)/start.pass: $(ECO_LAST).def eco/release_1_7_start.sha256
+	sha256sum -c eco/release_1_7_start.sha256
 	@mkdir -p $(@D)
 	touch $@
 
