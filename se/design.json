@@ -66,7 +66,8 @@
       "+test=mechanics",
       "+test=resonance_reset",
       "+test=status",
-      "+test=ahb_reset +case=detune_walk"
+      "+test=ahb_reset +case=detune_walk",
+      "+test=run_dips"
     ]
   },
   "spec": "doc/specification.rst",
