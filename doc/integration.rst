@@ -66,12 +66,13 @@ in scan shift. ``hclk`` is the 50 MHz fabric clock, asynchronous to
 ``clk_core``, with 40% of its period outside the block on every AHB signal;
 its mean insertion is 1.014 ns at the slow corner (run 15).
 
-``rst_core_n`` may assert at any time. ``hresetn`` must be released
-synchronously to ``hclk``, as the AMBA AHB-Lite protocol requires, since it
-goes straight to the bridge's flip-flops and its release is timed as a
-synchronous input. Either reset can be used alone: the interface description
-says what each does. ``line_sync`` is asynchronous, and its pulses and the
-low time between them must each be at least two core cycles long.
+``rst_core_n`` may assert at any time, and a pulse shorter than a core cycle
+is allowed. ``hresetn`` must be released synchronously to ``hclk``, as the
+AMBA AHB-Lite protocol requires, since it goes straight to the bridge's
+flip-flops and its release is timed as a synchronous input. Either reset can
+be used alone, and the interface description, section "Resets", says what
+each does. ``line_sync`` is asynchronous, and its pulses and the low time
+between them must each be at least two core cycles long.
 
 Revision B at 162.5 MHz
 -----------------------
@@ -186,9 +187,10 @@ flip-flops each, and the ``hclk`` chain (``scan_in[16]``, ``scan_out[16]``)
 holds 96, which is 6,441 scan flip-flops in all. ``scan_en`` opens every one
 of its 123 clock gates.
 
-While ``run`` is 0 the derivative's engine clears the state macros with one
-pass of the 24 slots after ``run`` falls and after the core reset, and then
-leaves them alone (release 1.5's engine wrote them in every cycle); state
+The derivative's engine clears the state macros with one pass of the 24 slots
+after each fall of ``run`` and after the core reset, which goes on after
+``run`` is set again until every slot is written, and then leaves them alone
+(release 1.5's engine wrote them in every cycle while ``run`` was 0); state
 read-back returns zero in both. Its spare clusters are as released: the
 spare flip-flops stay on the ``clk_core`` tree, with no clock gate of their
 own.
