@@ -380,8 +380,8 @@ state-collision-test:
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" SIM_OUT=$(SIM_OUT) tests/state_collision_bad_input.sh $(DESIGN_JSON) \
 	  u_state_i0 u_state_q0 u_state_i1 u_state_q1
 
-# The bench's relock recovery, set-switch and STATUS capture checks, seen to fail on mutated copies
-# of the RTL and a damaged case (se-bench-checks-test runs them on the derivative's tree)
+# The bench's relock recovery, set-switch, STATUS capture and run-bit checks, seen to fail on mutated
+# copies of the RTL and a damaged case (se-bench-checks-test runs them on the derivative's tree)
 .PHONY: bench-checks-test
 bench-checks-test:
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(KIT_MODELS)" SIM_OUT=$(SIM_OUT) tests/bench_checks_bad_input.sh $(dir $(DESIGN_JSON))

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The bench's relock, STATUS and set-switch checks on mutated copies of the RTL and a damaged case
+# The bench's relock, STATUS, set-switch and run-bit checks on mutated copies of the RTL and a damaged case
 set -euo pipefail
 
 if [ $# -ne 1 ]; then
@@ -69,7 +69,7 @@ expect() {
 }
 
 make_copy clean
-for run in +test=relock +test=status +test=set_switch; do
+for run in +test=relock +test=status +test=set_switch "+test=run_dips +period_ns=7.326"; do
     expect clean "$run" PASS
 done
 
@@ -103,6 +103,33 @@ make_copy same_sets
 awk 'length($0) == 41 && $0 !~ /^F+$/ { $0 = substr($0, 1, 25) substr($0, 10, 16) } { print }' \
     "$tree/tests/cases/set_switch/expected.hex" > "$work/same_sets/tests/cases/set_switch/expected.hex"
 expect same_sets +test=set_switch FAIL "no whole run on the"
+
+# The zero walk stops when run rises, so a short dip of run leaves states of the last run. In the
+# core it also goes on from the slot where it stopped, and in the derivative it starts at slot 0 at
+# each fall, as each engine's walk did before it went on after run rises.
+derivative=0
+if grep -q "localparam int FRAME_CYCLES = 32;" "$tree/tb/passband_emulator_tb.sv"; then
+    derivative=1
+fi
+make_copy walk_stops
+edit_line walk_stops rtl/mode_engine.sv "^ *assign walk += ~busy & " "s/= ~busy &/= ~run \\& ~busy \\&/"
+if [ $derivative = 0 ]; then
+    edit_line walk_stops rtl/mode_engine.sv "^ *if \\(run_seen && !run\\) begin" "s/run_seen && !run/1'b0/"
+fi
+expect walk_stops "+test=run_dips +period_ns=7.326" FAIL "expected zero four frames after run was cleared"
+
+# The same walk after a core reset and run set at once, which only the derivative's 24 slots outlast
+if [ $derivative = 1 ]; then
+    expect clean "+test=core_reset +case=missed_words +period_ns=7.326" PASS
+    expect walk_stops "+test=core_reset +case=missed_words +period_ns=7.326" FAIL \
+        "expected zero four frames after a .*-cycle core reset"
+fi
+
+# A run cut by a dip of run still gives its output word when run is back
+make_copy cut_output
+edit_line cut_output rtl/mode_engine.sv "^ *pair_valid  <= token_valid\\[AT_PAIR\\] & token_slot\\[AT_PAIR\\]\\[0\\] & token_live" \
+    "s/ & token_live\\[AT_PAIR\\] & run;/;/"
+expect cut_output "+test=run_dips +period_ns=7.326" FAIL "after run was cleared (OKAY in cycle"
 
 echo "bench checks: $passed passed, $failures failed"
 [ $failures -eq 0 ]
