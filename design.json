@@ -66,9 +66,7 @@
       "+test=mechanics",
       "+test=resonance_reset",
       "+test=status",
-      "+test=set_switch +period_ns=7.326",
-      "+test=run_dips",
-      "+test=run_dips +period_ns=7.326"
+      "+test=set_switch +period_ns=7.326"
     ]
   },
   "spec": "doc/specification.rst",

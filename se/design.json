@@ -66,8 +66,7 @@
       "+test=mechanics",
       "+test=resonance_reset",
       "+test=status",
-      "+test=ahb_reset +case=detune_walk",
-      "+test=run_dips"
+      "+test=ahb_reset +case=detune_walk"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,7 +69,7 @@ expect() {
 }
 
 make_copy clean
-for run in +test=relock +test=status +test=set_switch "+test=run_dips +period_ns=7.326"; do
+for run in +test=relock +test=status +test=set_switch "+test=run_bit +period_ns=7.326"; do
     expect clean "$run" PASS
 done
 
@@ -116,7 +116,7 @@ edit_line walk_stops rtl/mode_engine.sv "^ *assign walk += ~busy & " "s/= ~busy 
 if [ $derivative = 0 ]; then
     edit_line walk_stops rtl/mode_engine.sv "^ *if \\(run_seen && !run\\) begin" "s/run_seen && !run/1'b0/"
 fi
-expect walk_stops "+test=run_dips +period_ns=7.326" FAIL "expected zero four frames after run was cleared"
+expect walk_stops "+test=run_bit +period_ns=7.326" FAIL "expected zero four frames after run was cleared"
 
 # The same walk after a core reset and run set at once, which only the derivative's 24 slots outlast
 if [ $derivative = 1 ]; then
@@ -129,7 +129,7 @@ fi
 make_copy cut_output
 edit_line cut_output rtl/mode_engine.sv "^ *pair_valid  <= token_valid\\[AT_PAIR\\] & token_slot\\[AT_PAIR\\]\\[0\\] & token_live" \
     "s/ & token_live\\[AT_PAIR\\] & run;/;/"
-expect cut_output "+test=run_dips +period_ns=7.326" FAIL "after run was cleared (OKAY in cycle"
+expect cut_output "+test=run_bit +period_ns=7.326" FAIL "after run was cleared (OKAY in cycle"
 
 echo "bench checks: $passed passed, $failures failed"
 [ $failures -eq 0 ]
