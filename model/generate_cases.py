@@ -57,6 +57,8 @@ class Case:
         self.alternate_set = None
         self.keep_states = False
         self.boundary_edges = []
+        self.meter_cycles = 0
+        self.landing_runs = {}
 
     # setup writes
 
@@ -428,6 +430,64 @@ def resonance_reset():
     return case
 
 
+def resonance_writes():
+    case = Case("resonance_writes", 11)
+    rng = case.random
+    active = 4
+
+    # Only mode 1 of each cavity sees the detuning, and it adds nothing to the
+    # outputs, so the outputs are the same whichever run takes a write.
+    modes = []
+    for cavity in range(CAVITIES):
+        pi = Mode(pole(2e-3, radians(rng.uniform(-300.0, 300.0))), 0.0078, 0.0, 0.2, -0.2)
+        meter = Mode(pole(1e-3, radians(rng.uniform(-2e3, 2e3))), 0.002, 8191 / 8192, 0.0, 0.0)
+        row = [pi, meter]
+        for _ in range(2):
+            row.append(Mode(pole(rng.uniform(0.02, 0.08), rng.uniform(-math.pi, math.pi)),
+                            rng.uniform(-0.004, 0.004), 0.0, rng.uniform(-0.3, 0.3), rng.uniform(-0.3, 0.3)))
+        modes.append(row)
+    case.load_set(active, modes)
+
+    decays = [rng.randint(2000, 8000) for _ in range(12)]
+    rotations = [rng.choice((-1, 1)) * rng.randint(50000, 131071) for _ in range(12)]
+    for number in range(12):
+        case.resonance(number, decays[number], rotations[number], (-1) ** number * rng.randint(12000, 20000))
+    case.micro_points((0, 1), lambda cavity, point: 0)
+    case.start(active)
+
+    lead = 5
+    writes = FRAME_CYCLES
+    spacing = 9 * FRAME_CYCLES + 1
+    first = lead + 100 * FRAME_CYCLES
+    case.idle(lead)
+    frames = (first + writes * spacing) // FRAME_CYCLES + 60
+    for _ in range(frames):
+        case.frame([complex(30000, -30000)] * CAVITIES)
+    case.meter_cycles = 480
+
+    # One write in each frame cycle, nine frames apart, so that each lands in
+    # the next group of resonances. A write reaches its register about 17
+    # cycles after its address phase, and it is aimed at the resonance whose
+    # step is under way then. A run's three steps follow one another over the
+    # 16 cycles from its first issue.
+    issues = [run.first_issue for run in simulate(case.setup, case.stream).runs]
+    for number in range(writes):
+        cycle = first + spacing * number
+        landing = cycle + 17
+        run = sum(1 for issue in issues if issue <= landing) - 1
+        step = 3 * (landing - issues[run]) // 16
+        case.landing_runs[number] = run - (sum(1 for issue in issues if issue <= cycle) - 1)
+        resonance = 3 * (run % 4) + step
+        address = RESONANCE + 16 * resonance
+        if number % 2 == 0:
+            decays[resonance] = rng.randint(100000, 131071) if decays[resonance] < 50000 else rng.randint(2000, 8000)
+            case.events.append((cycle, address, unsigned(decays[resonance], 18)))
+        else:
+            rotations[resonance] = (1 if rotations[resonance] > 0 else -1) * (131071 + 50000 - abs(rotations[resonance]))
+            case.events.append((cycle, address + 4, unsigned(rotations[resonance], 18)))
+    return case
+
+
 # Output
 
 def write_lines(path, width, lines):
@@ -455,6 +515,49 @@ def require_visible_edges(case, result):
                              f"{first_issue} gives the same outputs at I0 - {moved_lead}")
 
 
+def meter_states(case, result):
+    start = len(case.stream) - case.meter_cycles
+    states = {cavity: [] for cavity in range(CAVITIES)}
+    for cycle, engine, slot, re, im in result.writebacks:
+        for cavity in range(CAVITIES):
+            if cycle >= start and (engine, slot) == slot_of(cavity, 1):
+                states[cavity].append((cycle, re, im))
+    return states
+
+
+def meter_histories(case, result):
+    """Mode 1 states of each cavity for every choice of the run that takes each
+    resonance write aimed at a step: the run in progress where it lands, or the
+    next one. The landing is an estimate, and a history stands for every run
+    that gives the same states, since the written resonance steps once every
+    four runs."""
+    writes = {cavity: [] for cavity in range(CAVITIES)}
+    for number in case.landing_runs:
+        writes[(case.events[number][1] - RESONANCE) // 32].append(number)
+
+    most = max(len(numbers) for numbers in writes.values())
+    histories = {cavity: {} for cavity in range(CAVITIES)}
+    for choice in range(1 << most):
+        delays = {}
+        for cavity, numbers in writes.items():
+            own = choice % (1 << len(numbers))
+            delays.update({number: case.landing_runs[number] + (own >> bit & 1) for bit, number in enumerate(numbers)})
+        other = simulate(case.setup, case.stream, case.events, case.alternate_set, delays)
+        if other.outputs != result.outputs:
+            raise ValueError(f"{case.name}: the outputs depend on the run that takes a resonance write")
+        for cavity, states in meter_states(case, other).items():
+            histories[cavity].setdefault(choice % (1 << len(writes[cavity])), states)
+
+    # Each write must show in its cavity's states
+    for cavity, numbers in writes.items():
+        for bit, number in enumerate(numbers):
+            if histories[cavity][1 << bit] == histories[cavity][0]:
+                cycle, address, _ = case.events[number]
+                raise ValueError(f"{case.name}: the write of 0x{address:04x} at {cycle} gives the same "
+                                 f"mode 1 states of cavity {cavity} in either run")
+    return histories
+
+
 def generate(case):
     result = simulate(case.setup, case.stream, case.events, case.alternate_set)
     require_visible_edges(case, result)
@@ -474,6 +577,12 @@ def generate(case):
     if case.events:
         write_lines(folder / "events.hex", 24,
                     [f"{cycle:08X}{address:08X}{data:08X}" for cycle, address, data in case.events])
+    if case.meter_cycles:
+        histories = meter_histories(case, result)
+        write_lines(folder / "meters.hex", 27,
+                    [f"{cycle:08X}{cavity:X}{history:02X}{unsigned(re, 32):08X}{unsigned(im, 32):08X}"
+                     for cavity in range(CAVITIES) for history, states in sorted(histories[cavity].items())
+                     for cycle, re, im in states])
     if case.keep_states:
         write_lines(folder / "states.hex", 27,
                     [f"{cycle:08X}{engine:X}{slot:02X}{unsigned(re, 32):08X}{unsigned(im, 32):08X}"
@@ -487,7 +596,8 @@ def generate(case):
 
 
 def main():
-    cases = [workload(), saturation(), relock(), set_switch(), mechanics(), resonance_reset()]
+    cases = [workload(), saturation(), relock(), set_switch(), mechanics(), resonance_reset(),
+             resonance_writes()]
     for case in cases:
         generate(case)
     return 0

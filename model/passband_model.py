@@ -199,6 +199,13 @@ def mode_of(engine, slot):
     return slot // 2, 2 * engine + slot % 2
 
 
+def stepped_register(address):
+    """MICRO_GAIN and the resonance registers, which a run reads at its steps."""
+    if MICRO_GAIN <= address < MICRO_GAIN + 4 * CAVITIES:
+        return address % 4 == 0
+    return RESONANCE <= address < RESONANCE + 16 * RESONANCES and address % 16 in (0, 4, 8)
+
+
 # Schedule
 
 class Run:
@@ -301,12 +308,15 @@ def step_run(image, run, states, mechanics, alternate_set):
     return outputs, writebacks
 
 
-def simulate(setup, stream, events=(), alternate_set=None):
+def simulate(setup, stream, events=(), alternate_set=None, delays=None):
     """setup: (address, data) writes before the stream.
     stream: (line_sync, valid, index, iq) for each stream cycle.
     events: (cycle, address, data) writes during the stream. Only writes that
     cannot change the outcome are accepted: CONTROL with the active or the
     alternate set, and coefficient writes outside both sets.
+    Writes of MICRO_GAIN and of the resonance registers are also accepted.
+    The run in progress at the event's cycle takes such a write, or a later
+    run when delays maps the event's index to a number of runs.
     Returns a Result with outputs and write-backs before the end of the stream."""
     image = Image()
     for address, data in setup:
@@ -315,7 +325,8 @@ def simulate(setup, stream, events=(), alternate_set=None):
         raise ValueError("the setup must end with run set")
     primary_set = image.active_set
 
-    for cycle, address, data in events:
+    register_writes = []
+    for number, (cycle, address, data) in enumerate(events):
         if address == CONTROL:
             if not data & 1 or ((data >> 4) & 0xF) not in (primary_set, alternate_set):
                 raise ValueError(f"event at {cycle} selects a set the model does not follow")
@@ -323,8 +334,25 @@ def simulate(setup, stream, events=(), alternate_set=None):
             if (address >> 8) & 0xF in (primary_set, alternate_set):
                 raise ValueError(f"event at {cycle} writes a set in use")
             image.write(address, data)
+        elif stepped_register(address):
+            register_writes.append((cycle, number, address, data))
         else:
             raise ValueError(f"event at {cycle} writes 0x{address:04x}")
+
+    # Register writes by the run that takes them
+    # Register writes do not move the schedule, so a pass without them gives
+    # the run in progress at each write's cycle.
+    pending_writes = []
+    if register_writes:
+        others = [event for event in events if not stepped_register(event[1])]
+        issues = [run.first_issue for run in simulate(setup, stream, others, alternate_set).runs]
+        for cycle, number, address, data in register_writes:
+            in_progress = sum(1 for issue in issues if issue <= cycle) - 1
+            if in_progress < 0:
+                raise ValueError(f"event at {cycle} writes 0x{address:04x} before the first run")
+            taken = in_progress + (delays or {}).get(number, 0)
+            pending_writes.append((taken, number, address, data))
+        pending_writes.sort()
 
     result = Result()
     states = {(engine, slot): (0, 0) for engine in (0, 1) for slot in range(SLOTS)}
@@ -385,6 +413,10 @@ def simulate(setup, stream, events=(), alternate_set=None):
         # arithmetic once the last word has had its chance
         for run in runs:
             if not run.cancelled and run.first_issue + CAVITIES - 1 == cycle:
+                for taken, number, address, data in pending_writes:
+                    if taken <= mechanics.runs:
+                        image.write(address, data)
+                pending_writes = [entry for entry in pending_writes if entry[0] > mechanics.runs]
                 outputs, writebacks = step_run(image, run, states, mechanics, alternate_set)
                 result.outputs.extend(outputs)
                 result.writebacks.extend(writebacks)

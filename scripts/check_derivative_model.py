@@ -10,7 +10,7 @@ import traceback
 from pathlib import Path
 
 RELEASED_CASES = ["workload", "saturation", "relock", "set_switch", "mechanics", "resonance_reset",
-                  "missed_words", "stray_words", "relock_phase"]
+                  "missed_words", "stray_words", "relock_phase", "resonance_writes"]
 DERIVATIVE_CASES = ["detune_walk"]
 MOVING_DETUNE = {"detune_walk"}
 
