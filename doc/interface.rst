@@ -104,17 +104,20 @@ count stops at 255 and stays there until ``run`` is cleared.
 
 A ``STATUS`` read returns the register as it stands at one core clock edge,
 the read's capture. The bridge raises its request at the second ``hclk``
-edge of the data phase. The request passes a two-flop synchronizer and two
-confirming cycles, so the capture is the sixth core edge after that ``hclk``
-edge, 5 to 6 core cycles later. The acknowledge passes a two-flop synchronizer
-on ``hclk``, and the data phase ends at the fourth ``hclk`` edge after the
-capture, 3 to 4 ``hclk`` cycles later. A read therefore counts a relock
-exactly when the relocking word was loaded at least two core edges before
-its capture. Seen from the bus alone, a relock whose word is loaded by one
+edge of the data phase after an idle ``hclk`` cycle. The request passes a
+two-flop synchronizer and two confirming cycles, so the capture is the sixth
+core edge after that ``hclk`` edge, 5 to 6 core cycles later. The
+acknowledge passes a two-flop synchronizer on ``hclk``, and the data phase
+ends at the fourth ``hclk`` edge after the capture, 3 to 4 ``hclk`` cycles
+later. A read therefore counts a relock exactly when the relocking word was
+loaded at least two core edges before its capture. Seen from the bus alone,
+a relock whose word is loaded by one
 ``hclk`` cycle and 3 core cycles into the data phase is always counted, and
 one loaded later than one ``hclk`` cycle and 4 core cycles into it never is.
 Which of the two values a read between those times returns depends on the
-phase of the two clocks and is free.
+phase of the two clocks and is free. After a transfer that has just ended,
+the request waits until the bridge has seen that transfer's acknowledge
+fall, and the capture moves with it.
 
 The block has four revisions and a derivative with one register map. They
 differ only in ``IDENTITY``, whose low byte numbers the register map and
@@ -136,12 +139,15 @@ Derivative      136.5 MHz     0x5045_0201             ``missed``
 In the metal revision, ``STATUS.missed`` bit ``16 + c`` is a sticky flag that
 is set when a run drives cavity ``c`` with zero in place of a drive word:
 the word was missing, late or carried another index, or a relock ended the
-run before cavity ``c``'s frame cycle. The exact rule, as an equation on the
-drive staging's signals, is in the specification, section "Missed-word
-flags". The flags clear while ``run`` is 0 and at core reset, and keep their
-value through an ``hresetn`` alone. A ``STATUS`` read that meets the cycle in
-which a flag sets returns the value before or after it; which one is free.
-Memory read-back never returns the flags, whatever the low address bits.
+run before cavity ``c``'s frame cycle. A flag is set at edge ``t + 1``, where
+``t`` is the edge at which its cavity's word was due in the drive port
+register, or at which the relocking word was loaded. The exact rule, as an
+equation on the drive staging's signals, is in the specification, section
+"Missed-word flags". The flags clear while ``run`` is 0 and at core reset,
+and keep their value through an ``hresetn`` alone. A ``STATUS`` read that
+meets the cycle in which a flag sets returns the value before or after it.
+Which of the two is free. Memory read-back never returns the flags, whatever
+the low address bits.
 
 Memory windows
 --------------
@@ -179,7 +185,9 @@ The bridge answers with a two-cycle ERROR response (``hresp`` = 1, first with
   register page and microphonics macro 3
 * a write to a read-only register or to the state window
 * a transfer that is not a word (``hsize`` other than 2) or is not aligned
-* a pending transfer when the core domain enters reset
+* a transfer whose request has been raised when the bridge sees the core
+  domain enter reset, unless the core answered it before the reset asserted
+  (section "Requests that meet on one resource" gives the times)
 * a transfer that the core has not answered within 64 ``hclk`` cycles, which
   includes one that waited for the core to leave a long reset. The ERROR
   response then starts by the 64th cycle of the data phase, so no data
@@ -188,7 +196,8 @@ The bridge answers with a two-cycle ERROR response (``hresp`` = 1, first with
 IDLE and BUSY transfers, and cycles with ``hsel`` low, get a zero-wait OKAY.
 A register read whose address phase follows an idle bus cycle, with the core
 out of reset, ends after at most six wait states at the specified clocks
-(``hclk`` at 50 MHz, ``clk_core`` at 130 or 136.5 MHz).
+(``hclk`` at 50 MHz, ``clk_core`` at 130 or 136.5 MHz). The first transfer
+after either reset can take longer (section "Resets").
 ``hrdata`` is valid only in the last cycle of a read with OKAY. It keeps the
 last read value otherwise, and ``hresetn`` clears it to zero.
 
@@ -215,15 +224,25 @@ Write to ``CONTROL.set``                    Taken at the next prefetch start, so
                                             of the write's OKAY.
 AHB transfer while the core is in reset     The bridge waits, with no request raised, until the core
                                             has left reset, and then completes the transfer normally.
-                                            If the core is still in reset 64 ``hclk`` cycles after
-                                            the data phase began, ERROR, and a write has no effect.
-Core reset while a transfer is pending      ERROR, starting within 6 ``hclk`` cycles of the reset's
-                                            assertion. A pending write may or
-                                            may not have taken effect. A register
-                                            write whose data phase has lasted three
-                                            ``hclk`` cycles when the reset asserts
-                                            never lands after the reset ends, so the
-                                            register then reads its reset value.
+                                            The next row gives the outcome of a transfer whose
+                                            request the bridge raised before it saw the reset. If
+                                            the core is still in reset 64 ``hclk`` cycles after the
+                                            data phase began, ERROR, and a write has no effect. A
+                                            transfer that the limit ends after the core has left
+                                            reset may or may not have taken effect.
+Core reset while a transfer is pending      The bridge sees the reset two ``hclk`` edges after it
+                                            asserts. A transfer whose request it has raised by then
+                                            ends with ERROR, starting within 6 ``hclk`` cycles of
+                                            the assertion, unless the core answered it before the
+                                            assertion. That transfer ends with OKAY by the third
+                                            ``hclk`` edge after the assertion. A transfer whose
+                                            request is not yet raised waits as in the row above,
+                                            and a read then returns the value after the reset.
+                                            A write that the reset ends with ERROR may or may not
+                                            have taken effect. A register write whose data phase
+                                            has lasted three ``hclk`` cycles when the reset asserts
+                                            never lands after the reset ends, so the register then
+                                            reads its reset value.
 ``hresetn`` while a transfer is pending     The transfer is abandoned. A write may or may not have
                                             taken effect. The core drops a request that falls before
                                             it has acknowledged, and the bridge's next request waits
@@ -242,7 +261,8 @@ Resets
     transfer that arrives during the reset waits for its end, as above.
     After the reset ends, software sets
     ``run`` again (the coefficients and tables need no reload), and the
-    first cavity 0 word locks the frame.
+    first cavity 0 word locks the frame. A pulse shorter than a core cycle
+    resets the core domain as a long one does.
 
 ``hresetn`` alone
     The bridge resets and answers OKAY with ``hreadyout`` high, as the
@@ -251,10 +271,10 @@ Resets
 
 First access after a reset
     A transfer whose address phase is in the first ``hclk`` cycle after
-    ``hresetn`` rises is accepted and completes normally. A transfer whose
-    address phase is in the first ``hclk`` cycle after ``rst_core_n`` rises
-    also completes normally, after up to five extra wait states while the
-    bridge sees the core leave reset.
+    ``hresetn`` rises is accepted and completes normally, after up to two
+    extra wait states. A transfer whose address phase is in the first
+    ``hclk`` cycle after ``rst_core_n`` rises also completes normally, after
+    up to five extra wait states while the bridge sees the core leave reset.
 
 ``line_sync``
     A rising edge resets the microphonics phase at one run. An edge first
