@@ -29,14 +29,14 @@ make_copy() {
         "$tree/design.json" | sed -E "s#^(.*/)?(rtl|tb)/#$work/$name/\2/#" > "$work/$name/files.f"
 }
 
-# Replace one line of a file, which must match exactly once
+# Replace the lines of a file that match, once unless a count is given
 edit_line() {
-    local name=$1 file=$2 pattern=$3 edit=$4
+    local name=$1 file=$2 pattern=$3 edit=$4 lines=${5:-1}
     local target=$work/$name/$file
     local count
     count=$(grep -c -E "$pattern" "$target" || true)
-    if [ "$count" != 1 ]; then
-        echo "$name: the line to edit appears $count times in $file" >&2
+    if [ "$count" != "$lines" ]; then
+        echo "$name: the line to edit appears $count times in $file, not $lines" >&2
         exit 1
     fi
     cp "$target" "$work/$name.orig"
@@ -69,7 +69,7 @@ expect() {
 }
 
 make_copy clean
-for run in +test=relock +test=status +test=set_switch; do
+for run in +test=relock +test=status +test=set_switch +test=mechanics; do
     expect clean "$run" PASS
 done
 
@@ -103,6 +103,13 @@ make_copy same_sets
 awk 'length($0) == 41 && $0 !~ /^F+$/ { $0 = substr($0, 1, 25) substr($0, 10, 16) } { print }' \
     "$tree/tests/cases/set_switch/expected.hex" > "$work/same_sets/tests/cases/set_switch/expected.hex"
 expect same_sets +test=set_switch FAIL "no whole run on the"
+
+# A resonance step reads alpha and omega from the registers in each of its
+# products again, so a write that lands inside the step tears it
+make_copy step_torn
+edit_line step_torn rtl/mechanical_detuning.sv "select_coefficient = -?19'\\(step_(decay|rotate)\\);" \
+    "s/19'\\(step_(decay|rotate)\\)/19'(coefficient_\\1)/" 4
+expect step_torn +test=mechanics FAIL "which none of the .* histories of its resonance writes"
 
 echo "bench checks: $passed passed, $failures failed"
 [ $failures -eq 0 ]
