@@ -467,7 +467,7 @@ def resonance_writes():
 
     # One write in each frame cycle, nine frames apart, so that each lands in
     # the next group of resonances. A write reaches its register about 17
-    # cycles after its address phase, and it is aimed at the resonance whose
+    # cycles after the bench starts it, and it is aimed at the resonance whose
     # step is under way then. A run's three steps follow one another over the
     # 16 cycles from its first issue.
     issues = [run.first_issue for run in simulate(case.setup, case.stream).runs]
