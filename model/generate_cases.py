@@ -469,17 +469,20 @@ def resonance_writes():
     # the next group of resonances. A write reaches its register about 17
     # cycles after the bench starts it, and it is aimed at the resonance whose
     # step is under way then. A run's three steps follow one another over the
-    # 16 cycles from its first issue.
+    # 16 cycles from its first issue, five cycles each. A write that lands in
+    # the fourth cycle of a step goes to RESn_ROTATE, and any other to
+    # RESn_DECAY.
     issues = [run.first_issue for run in simulate(case.setup, case.stream).runs]
     for number in range(writes):
         cycle = first + spacing * number
         landing = cycle + 17
         run = sum(1 for issue in issues if issue <= landing) - 1
-        step = 3 * (landing - issues[run]) // 16
+        phase = landing - issues[run]
+        step = 3 * phase // 16
         case.landing_runs[number] = run - (sum(1 for issue in issues if issue <= cycle) - 1)
         resonance = 3 * (run % 4) + step
         address = RESONANCE + 16 * resonance
-        if number % 2 == 0:
+        if phase % 5 != 4:
             decays[resonance] = rng.randint(100000, 131071) if decays[resonance] < 50000 else rng.randint(2000, 8000)
             case.events.append((cycle, address, unsigned(decays[resonance], 18)))
         else:
