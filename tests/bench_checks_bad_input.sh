@@ -29,14 +29,14 @@ make_copy() {
         "$tree/design.json" | sed -E "s#^(.*/)?(rtl|tb)/#$work/$name/\2/#" > "$work/$name/files.f"
 }
 
-# Replace one line of a file, which must match exactly once
+# Replace the lines of a file that match, once unless a count is given
 edit_line() {
-    local name=$1 file=$2 pattern=$3 edit=$4
+    local name=$1 file=$2 pattern=$3 edit=$4 lines=${5:-1}
     local target=$work/$name/$file
     local count
     count=$(grep -c -E "$pattern" "$target" || true)
-    if [ "$count" != 1 ]; then
-        echo "$name: the line to edit appears $count times in $file" >&2
+    if [ "$count" != "$lines" ]; then
+        echo "$name: the line to edit appears $count times in $file, not $lines" >&2
         exit 1
     fi
     cp "$target" "$work/$name.orig"
@@ -69,7 +69,7 @@ expect() {
 }
 
 make_copy clean
-for run in +test=relock +test=status +test=set_switch "+test=run_bit +period_ns=7.326"; do
+for run in +test=relock +test=status +test=set_switch +test=mechanics "+test=run_bit +period_ns=7.326"; do
     expect clean "$run" PASS
 done
 
@@ -130,6 +130,13 @@ make_copy cut_output
 edit_line cut_output rtl/mode_engine.sv "^ *pair_valid  <= token_valid\\[AT_PAIR\\] & token_slot\\[AT_PAIR\\]\\[0\\] & token_live" \
     "s/ & token_live\\[AT_PAIR\\] & run;/;/"
 expect cut_output "+test=run_bit +period_ns=7.326" FAIL "after run was cleared (OKAY in cycle"
+
+# A resonance step reads alpha and omega from the registers in each of its
+# products again, so a write that lands inside the step tears it
+make_copy step_torn
+edit_line step_torn rtl/mechanical_detuning.sv "select_coefficient = -?19'\\(step_(decay|rotate)\\);" \
+    "s/19'\\(step_(decay|rotate)\\)/19'(coefficient_\\1)/" 4
+expect step_torn +test=mechanics FAIL "which none of the .* histories of its resonance writes"
 
 echo "bench checks: $passed passed, $failures failed"
 [ $failures -eq 0 ]
