@@ -68,8 +68,17 @@ expect() {
     failures=$((failures + 1))
 }
 
+# The run dips play inside the run_bit run, which the derivative's design list gives with its
+# own case
+derivative=0
+dips="+test=run_bit +period_ns=7.326"
+if grep -q "localparam int FRAME_CYCLES = 32;" "$tree/tb/passband_emulator_tb.sv"; then
+    derivative=1
+    dips="+test=run_bit +case=missed_words +period_ns=7.326"
+fi
+
 make_copy clean
-for run in +test=relock +test=status +test=set_switch +test=mechanics "+test=run_bit +period_ns=7.326"; do
+for run in +test=relock +test=status +test=set_switch +test=mechanics "$dips"; do
     expect clean "$run" PASS
 done
 
@@ -107,16 +116,12 @@ expect same_sets +test=set_switch FAIL "no whole run on the"
 # The zero walk stops when run rises, so a short dip of run leaves states of the last run. In the
 # core it also goes on from the slot where it stopped, and in the derivative it starts at slot 0 at
 # each fall, as each engine's walk did before it went on after run rises.
-derivative=0
-if grep -q "localparam int FRAME_CYCLES = 32;" "$tree/tb/passband_emulator_tb.sv"; then
-    derivative=1
-fi
 make_copy walk_stops
 edit_line walk_stops rtl/mode_engine.sv "^ *assign walk += ~busy & " "s/= ~busy &/= ~run \\& ~busy \\&/"
 if [ $derivative = 0 ]; then
     edit_line walk_stops rtl/mode_engine.sv "^ *if \\(run_seen && !run\\) begin" "s/run_seen && !run/1'b0/"
 fi
-expect walk_stops "+test=run_bit +period_ns=7.326" FAIL "expected zero four frames after run was cleared"
+expect walk_stops "$dips" FAIL "expected zero four frames after run was cleared"
 
 # The same walk after a core reset and run set at once, which only the derivative's 24 slots outlast
 if [ $derivative = 1 ]; then
@@ -129,7 +134,7 @@ fi
 make_copy cut_output
 edit_line cut_output rtl/mode_engine.sv "^ *pair_valid  <= token_valid\\[AT_PAIR\\] & token_slot\\[AT_PAIR\\]\\[0\\] & token_live" \
     "s/ & token_live\\[AT_PAIR\\] & run;/;/"
-expect cut_output "+test=run_bit +period_ns=7.326" FAIL "after run was cleared (OKAY in cycle"
+expect cut_output "$dips" FAIL "after run was cleared (OKAY in cycle"
 
 # A resonance step reads alpha and omega from the registers in each of its
 # products again, so a write that lands inside the step tears it
