@@ -283,7 +283,7 @@ that covers it.
        and may not decide them.
      - medium
      - The patched netlist, with its flags held at 0, is compared with
-       release 1.2's before any spare is mapped, and the first mapped
+       the base's before any spare is mapped, and the first mapped
        database goes through ``equiv`` at once.
      - ``make metal-reference`` (all 30,841 compare points compared, only
        the ``IDENTITY`` bit differs); ``equiv`` passed on the first mapped
@@ -294,9 +294,9 @@ that covers it.
      - low
      - ``make signoff`` builds every revision at 8 threads, and the metal
        round starts only once the rebuilt 136.5 MHz DEF matches the checksum
-       recorded for release 1.2.
-     - ``make metal-start`` (``eco/release_1_2.sha256``) inside ``make
-       signoff``
+       recorded for the release.
+     - ``make metal-start`` (``eco/release_1_7_start.sha256``) inside
+       ``make signoff``
    * - P27
      - Folding the flag patch into the tree, rewriting the frozen RTL for
        6.1538 ns and moving the locked limits and bench to revision B's stops

@@ -823,9 +823,10 @@ Release 1.0's tables
 Metal revision
 --------------
 
-Release 1.3 adds the metal revision on the released 136.5 MHz database. The
-base and ECO revisions stay exactly as release 1.2 built them, and ``make
-signoff`` still rebuilds both bit for bit. The change of function is written
+The metal revision is made on the released 136.5 MHz database, in metal and
+via layers alone, so the base and ECO revisions keep their layouts. It came
+with release 1.3 and was made again on release 1.7's layouts. The change of
+function is written
 as RTL, model, testbench and case changes in ``eco/missed_flags.patch``,
 which make applies to a copy of the tree under ``build/metal/src``. The
 patched RTL has the flags of section "Missed-word flags" in the drive staging
@@ -834,14 +835,14 @@ read mux at address 2, ahead of the loader's ``HOLD`` select, so no memory
 read-back can return them.
 
 The patched RTL is synthesized by the flow's own synthesis step. With its six
-flag registers held at zero, that netlist equals release 1.2's at every
-compare point but the ``IDENTITY`` revision bit (``make metal-reference``), so
+flag registers held at zero, that netlist equals the base's at every compare
+point but the ``IDENTITY`` revision bit (``make metal-reference``), so
 synthesis rebuilt nothing else and the metal revision's equivalence check
 compares unchanged engines.
 
 The round itself is ``eco/missed_flags.tcl`` on the rebuilt 136.5 MHz
-database, whose DEF must match the checksum recorded for release 1.2
-(``eco/release_1_2.sha256``). ``eco/missed_flags_plan.py`` finds the nets to
+database, whose DEF must match the checksum recorded for the release
+(``eco/release_1_7_start.sha256``, with the base's). ``eco/missed_flags_plan.py`` finds the nets to
 tap by function: it evaluates every net whose inputs are only the drive
 staging's or the loader's registers over all their values, and keeps those
 equal to a gate enable, to ``~(word_load & word_taken)``, to ``run`` or its
@@ -895,11 +896,10 @@ grade, which is the board's clock.
 Sources and settings
 ~~~~~~~~~~~~~~~~~~~~
 
-The base, ECO and metal revisions stay exactly as released, and ``make
-signoff`` rebuilds them bit for bit and then signs off revision B. It checks
-the four DEFs against the checksums of runs 15, 16, 22 and 25
-(``eco/release_1_2.sha256``, ``eco/release_1_3.sha256`` and
-``eco/release_1_4.sha256``). Revision B's sources are a copy of the tree
+``make signoff`` rebuilds the base, ECO and metal revisions and then revision
+B, and checks the DEFs against release 1.7's checksums
+(``eco/release_1_7_start.sha256`` and ``eco/release_1_7.sha256``). Revision
+B's sources are a copy of the tree
 with ``eco/missed_flags.patch`` applied and the whole modules of ``rev_b/``
 laid over it (``make b-src``, into ``build/b/src``). Its own changes may touch
 no bench, case or model file: ``scripts/check_revision_changes.py`` refuses

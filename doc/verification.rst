@@ -59,7 +59,7 @@ Full rebuild
 database, the metal round on the ECO database, revision B from its copy of
 the tree to GDS and the derivative from its copy. Each is followed by the
 whole sign-off and the project's own checks. The five DEFs are then checked
-against the checksums of runs 15, 16, 22, 25 and 38 (``make
+against release 1.7's checksums, those of run 44's layouts (``make
 released-checksums``). ``RECORD=--record`` renews ``runs/signoff.csv``, and
 ``RECORD=--release`` applies the release bars. The command runs outside CI.
 Release 1.6's run 40 took 88 minutes.
