@@ -42,3 +42,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 41,2026-12-24,547baa6,mutant draws --seed 2 and 3 (core and derivative),,,,,,,,"release 1.6 benches; core 80.0% and 80.0% of all mutants (bar 85%), derivative 76.7% and 76.7%; control passes in all four; no layout change: make released-checksums on a clean clone matched all five DEFs at 8 threads in 28 minutes"
 42,2026-12-24,59676c7,"design, bench and coverage on the merged benches (four configurations)",,,,,,,,"benches of record 21: all pass, 12 runs each; simulation 4.18 s core, 5.21 s metal, 5.28 s B, 5.94 s derivative; lines 100% on all, branches 100% core and derivative, 99.687% metal and B"
 43,2026-12-24,638eda6,mutant draws --seed 2 and 3 (core),,,,,,,,"core survivor checks alone: seed 2 86.7% (passes), seed 3 80.0% (fails the 85% bar); control 95.0% on both"
+44,2026-12-25,52031e2,"layouts of all five on the repaired RTL at 8 threads, slack and electrical",,,,,,,,"base setup +0.333 ns hold +0.094 ns at 7.692 ns; ECO +0.152/+0.094 (11 hold buffers); metal +0.151/+0.094 (38 spares); B +0.083/+0.095 at 6.1538 ns; derivative +0.072/+0.078, power 54.809 mW = 401.5 pJ (goal 400); DEFs in eco/release_1_7_start.sha256 and release_1_7.sha256"
+45,2026-12-25,87f681e,release 1.6 derivative rebuilt for comparison (se-gds and power),,,,,,,,"DEF at release 1.6's checksum, power 54.027 mW as run 39"
+46,2026-12-25,uncommitted,"derivative with the couplings on the samples' gate (trial)",0.060,,0.074,,,,,"power 54.976 mW (402.7 pJ); not taken"
