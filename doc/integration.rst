@@ -7,6 +7,12 @@ This page lists what the chip needs to know to place it, feed it and time it.
 The ports and registers are described in the interface description, and the
 design in the specification.
 
+The layouts of release 1.7 (run 44) keep the outlines, pins, pin layers and
+supply stripes of release 1.6. The figures below that name runs 15, 16, 22,
+25 and 39 were measured on release 1.6's layouts (tree insertion, port
+slacks, IR drop and power), and the README's table gives release 1.7's
+sign-off figures (run 47).
+
 Outline and pins
 ----------------
 

@@ -1,11 +1,44 @@
 Open items
 ==========
 
-Every configuration of release 1.6 passes the whole sign-off with the release
-bars (run 40), and ``signoff/pending`` is empty. The items below passed the
-sign-off but keep a thin margin, rest on weaker evidence than a proof or a
-direct test, or were tried and not taken. Each gives the run that measured
-it, and the run records named hold the reports' lines and the causes.
+The restart and resonance faults of release 1.6 are repaired and all five
+configurations are laid out again (run 44), but the new layouts are not yet
+signed off (record "Runs 44 to 47"). Their open failures come first below.
+The other items passed the sign-off but keep a thin margin, rest on weaker
+evidence than a proof or a direct test, or were tried and not taken. Each
+gives the run that measured it, and the run records named hold the reports'
+lines and the causes. Items measured on release 1.6's layouts (runs 15, 16,
+22, 25, 38 and 39) were not measured again on release 1.7's, except where a
+figure of run 44 or 47 is given.
+
+Failures of the new layouts
+---------------------------
+
+* The base's earliest converter port register leads the tree's mean by
+  0.507 ns at the slow corner, against the sign-off's limit of 0.5 ns, and 50
+  of 136 port registers are beyond it (run 47). The tree stage read them
+  0.392 to 0.398 ns ahead, so the routed tree moves them about 0.11 ns
+  earlier than the estimate on which ``port_register_lead`` (0.42 ns) was
+  sized. The ECO and metal revisions keep this tree, and the flow has no
+  check of the port window on the routed tree.
+* ``runs/signoff.csv`` holds release 1.6's figures, and the base's count of
+  excepted endpoints moved by more than 2% (6,426 to 6,518), so each new
+  layout needs a sign-off with ``RECORD=--record`` before its release run.
+* The sign-offs of the ECO revision, revision B and the derivative did not
+  finish in run 47 (memory and a routing check's time-out, with three
+  sign-offs and CI side by side).
+
+Derivative's energy
+~~~~~~~~~~~~~~~~~~~
+
+* On release 1.7's layout the derivative draws 54.81 mW on its workload at
+  7.326 ns, 401.5 pJ a cycle against the goal of 400 (run 44; release 1.6:
+  54.03 mW, 395.8 pJ). Of the 0.78 mW, 0.56 mW is in the logic of the
+  engine's four output products, whose RTL did not change: the same inputs
+  toggle as often, and the resynthesized cells there toggle about 28% more
+  (record "Runs 44 to 47"). Putting the couplings on the gate of the samples,
+  so that both operands load at one edge, gave 54.98 mW (run 46) and was not
+  taken. No measure has been found yet.
 
 Every two-engine revision
 -------------------------
@@ -80,8 +113,7 @@ and through the sign-off").
 * The sign-off's power takes the macros' enable pins as independent, so a
   state macro's write power follows the square of its enable duty. By that
   measure the zero walk's single pass saved 2.86 mW, and taken linearly in
-  the duty it would save about 2.1 mW. The energy goal keeps 4.2 pJ of room
-  (395.8 pJ a cycle against 400).
+  the duty it would save about 2.1 mW.
 * ``port_register_limit`` (1.52 ns) rests on run 34's 0.751 ns from a port
   register's clock pin to its output. This layout's output stage takes
   0.816 ns, which leaves the limit 0.05 ns to spare. The stage's resistance
@@ -90,10 +122,11 @@ and through the sign-off").
   enable tied off, the sign-off finds the scan chains through the spare
   flip-flops unconstrained.
 * A mutant of the engine's ``busy`` (a term dropped) survives the standard
-  draw. It starts the zero walk a cycle early when ``run`` falls with a
-  cancel, which shows only if ``run`` rises again within the pass. Bit 22 of
-  the squarer, the other survivor, is proved to change no output (``make
-  se-squarer-mutant-proof``, record "Runs 41 to 43").
+  draw, in release 1.6 and again on the repaired walk (CI on commit
+  52031e2). It lets the zero walk start while a slot is in flight, where
+  the slots' own zero write-backs hide it. Bit 22 of the squarer, the other
+  survivor, is proved to change no output (``make se-squarer-mutant-proof``,
+  record "Runs 41 to 43").
 * The flow's own extraction carries about 2.5% more capacitance than the
   sign-off's. Its worst routed setup agrees with the sign-off's within
   0.01 ns, but single endpoints can read up to 0.1 ns low.
@@ -108,8 +141,11 @@ derivative's walk found by content and its state window above slot 127
 (record "Runs 41 to 43: the benches' listed weaknesses, further mutant draws
 and two proofs"). What is left:
 
-* The release run of these benches has not been made, so their gate-level
-  simulation and the release bars on them are unchecked.
+* The benches passed the base's whole sign-off in run 47, its gate-level
+  simulation and mutants included. The other configurations' sign-offs of
+  them did not finish (above), but the sign-off's design, bench, coverage and
+  mutant checks passed on the core, the metal revision, revision B and the
+  derivative in CI on commit 52031e2.
 * Two further mutant draws (``--seed 2`` and ``--seed 3``, run 41) fail the
   bar for all mutants on the release 1.6 benches: 80.0% on the core and
   76.7% on the derivative, against 85%. The benches now catch the register,
@@ -126,3 +162,24 @@ and two proofs"). What is left:
   drives a line-sync edge while ``run`` is 0.
 * The derivative's change check reads the bench's text to find which test
   loads its walk.
+* The run dips play in the sign-off's bench at 130 MHz in the core, the
+  metal revision and revision B (the sign-off allows 12 runs, and run_bit is
+  the 130 MHz one), and at 136.5 MHz in the derivative. The core at
+  136.5 MHz meets them only in ``make bench-checks-test``. At 130 MHz their
+  failure before the repair showed with five of six ``hclk`` periods tried
+  (the bench's 20.03 ns among them), and only through the resumed stream's
+  compare and the output watch, never through a nonzero state word.
+* A core walk that stops when ``run`` rises but starts at slot 0 at each
+  fall passes the core's dips, and so does a core whose slots in flight
+  ignore ``run``. Both fail in the derivative, whose 24 slots outlast the
+  dip. The core reset followed at once by ``run`` passes in the core before
+  and after the repair.
+* Of the 16 resonance writes in the core, 6 tore a step on release 1.6's
+  RTL, since a write lands within a cycle either way. A replay shows 14 of 16
+  tears visible in the meters. A write taken two or more runs late cannot be
+  told from one taken at the next run, about half of the derivative's 32
+  writes meet a step, and no case writes ``LINE_STEP`` or ``MICRO_GAIN``
+  while running.
+* The integration notes' figures of the layouts (tree insertion, port
+  slacks, IR drop and power by revision) are those of release 1.6 where they
+  name runs 15, 16, 22, 25 and 39.

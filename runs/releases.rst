@@ -287,11 +287,23 @@ The benches, cases, models and checks of all five configurations were
 strengthened after release 1.6, with no change to the RTL or the layouts
 (record "Runs 41 to 43: the benches' listed weaknesses, further mutant draws
 and two proofs"). The derivative's squarer gate is now proved equal to its
-frozen unit. These benches have not yet been through a release run, so
-release 1.6 stays the latest release.
+frozen unit.
 
-Figures of the released revisions
----------------------------------
+Four faults of release 1.6's RTL were then repaired: a short dip of ``run``
+left the last run's states, the derivative kept them after a core reset
+followed at once by ``run``, a cut run still gave an output word, and a
+resonance register write tore a step. The ECO and metal revisions' handed-off
+functional SDC gained its case analysis on ``scan_en``. All five layouts were
+made again on the repaired RTL (run 44), and the release run of the new
+layouts and benches is run 47 (record "Runs 44 to 47: restart and resonance
+repairs, all five layouts again"). In run 47 the base failed its sign-off
+on the converter port registers' skew (0.507 ns against 0.5) and on the
+figures recorded for release 1.6, three of the other sign-offs did not finish,
+and the derivative misses its energy goal (401.5 pJ). Release 1.6 stays the
+latest release signed off, with the faults above.
+
+Figures of release 1.6's revisions
+----------------------------------
 
 Each figure comes from the sign-off run named in its column. Runs 15 and 16
 are commit c5b36a7, run 22 commit aa6109c and run 25 commit 4810bf9. The base
