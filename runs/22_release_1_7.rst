@@ -219,9 +219,9 @@ What was not run or not met
   that failed are open.
 * The integration notes' layout figures (tree insertion, port slacks, IR
   drop and power by revision) were not measured again on run 44's layouts.
-* Helpers of the benches listed these weaknesses, now in "Open items": the
-  130 MHz dips' dependence on the ``hclk`` phasing, two engine mutants that
-  pass the core's dips, the core reset check that passes before the repair,
-  and the resonance writes that miss a step.
+* The new bench checks have weaknesses of their own, listed in "Open
+  items": the 130 MHz dips' dependence on the ``hclk`` phasing, two engine
+  mutants that pass the core's dips, the core reset check that passes before
+  the repair, and the resonance writes that miss a step.
 * The views were written and read back on run 44's layouts (``make views
   views-test``) but are not part of the release run.
