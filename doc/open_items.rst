@@ -21,12 +21,16 @@ Failures of the new layouts
   earlier than the estimate on which ``port_register_lead`` (0.42 ns) was
   sized. The ECO and metal revisions keep this tree, and the flow has no
   check of the port window on the routed tree.
+* The metal round leaves one short of a Via1 and a Via2 on the net of a
+  spare tie cell (``spare_r05_c02_tiehi1_net`` at 305.75, 931.98 um), which
+  DRC and the routing check fail (run 47).
 * ``runs/signoff.csv`` holds release 1.6's figures, and the base's count of
   excepted endpoints moved by more than 2% (6,426 to 6,518), so each new
   layout needs a sign-off with ``RECORD=--record`` before its release run.
 * The sign-offs of the ECO revision, revision B and the derivative did not
   finish in run 47 (memory and a routing check's time-out, with three
-  sign-offs and CI side by side).
+  sign-offs and CI side by side), so their power, IR drop, DRC and mutants
+  on the new layouts are not known from a sign-off.
 
 Derivative's energy
 ~~~~~~~~~~~~~~~~~~~

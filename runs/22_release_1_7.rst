@@ -210,6 +210,17 @@ placement, antenna, crossings and equiv. The derivative passed lock, design,
 size, structure, antenna, placement, equiv, crossings, electrical,
 parasitics, slack, corners, grid and lvs.
 
+The metal revision, run alone, passed 27 of its 31 items, its power
+(92.31 mW, 676.3 pJ a cycle), IR drop (0.194% VDD, 0.153% VSS), LVS,
+antennas, the gate-level simulation and mutants among them. It failed
+``clocks`` on the same skew (0.5082 ns, 61 of 136 port registers over),
+``record`` on the same figure, and ``drc`` and ``routing`` on one fault that
+its round left: "rule/V1.a: 1 of '5.19. V1.a : Min. and max. Via1 width:
+0.19 µm' at (305.75, 931.98)", the same for Via2, and the router's
+"Cut_Short/Via1" and "Cut_Short/Via2" on ``spare_r05_c02_tiehi1_net`` at
+305.748, 931.980 um. Revision B's and the derivative's sign-offs were not
+started again.
+
 The lines are in ``run47_signoff.txt`` under ``runs/signoff/``.
 
 What was not run or not met

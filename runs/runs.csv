@@ -45,3 +45,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 44,2026-12-25,52031e2,"layouts of all five on the repaired RTL at 8 threads, slack and electrical",,,,,,,,"base setup +0.333 ns hold +0.094 ns at 7.692 ns; ECO +0.152/+0.094 (11 hold buffers); metal +0.151/+0.094 (38 spares); B +0.083/+0.095 at 6.1538 ns; derivative +0.072/+0.078, power 54.809 mW = 401.5 pJ (goal 400); DEFs in eco/release_1_7_start.sha256 and release_1_7.sha256"
 45,2026-12-25,87f681e,release 1.6 derivative rebuilt for comparison (se-gds and power),,,,,,,,"DEF at release 1.6's checksum, power 54.027 mW as run 39"
 46,2026-12-25,uncommitted,"derivative with the couplings on the samples' gate (trial)",0.060,,0.074,,,,,"power 54.976 mW (402.7 pJ); not taken"
+47,2026-12-25,52031e2,"make signoff RECORD=--release THREADS=8 on a fresh clone (base, ECO, metal), with signoff-b and signoff-se beside it",0.333,,0.094,,,,,"base SIGNOFF FAIL (clocks: port skew 0.507 ns > 0.5; record: excepted endpoints 6518 vs 6426), 28 passed, 88.09 mW = 677.6 pJ; metal SIGNOFF FAIL (clocks 0.508 ns, record, drc and routing: Via1/Via2 short on spare_r05_c02_tiehi1_net), 27 passed, 92.31 mW; ECO and B sign-offs killed for lack of memory, derivative's routing check timed out; all five DEFs at their checksums after the run (make released-checksums lines)"
