@@ -130,8 +130,9 @@ The ECO round added 11 hold buffers and touched 22 nets. The metal round used
 38 spares (39 in release 1.3), created 32 nets and changed 104, and after
 three antenna rounds joined three spare diodes to one net. The DEFs are
 those of ``eco/release_1_7_start.sha256`` and ``eco/release_1_7.sha256``, and
-the release run rebuilt the base's final stage, the ECO round and the metal
-round to the same checksums.
+in the release run the base's final stage, the ECO and metal rounds and the
+final stages of revision B and the derivative ran again by the clone's dates,
+and all five DEFs matched these checksums afterwards.
 
 ========================  ==============  ==============  ==============  ==============  ==============
 Run 44 (1.6 in brackets)  Base            ECO             Metal           B               Derivative
@@ -179,8 +180,7 @@ Release run (run 47)
 
 Run 47 is ``make signoff RECORD=--release THREADS=8`` on a fresh clone of
 commit 52031e2, with the build folder copied from run 44 so that the layouts
-were reused by their hashes. The base's final stage, the ECO round and the
-metal round ran again by the dates of the clone and matched their checksums.
+were reused by their hashes where the dates allowed.
 To save time, ``make signoff-b`` and ``signoff-se`` with the release bars were
 started beside it, while CI also ran. That was a mistake: with three
 sign-offs and CI on one machine it ran out of memory, and the kernel stopped
