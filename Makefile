@@ -108,8 +108,15 @@ final: $(FINAL).def
 $(FINAL).def: $(FLOW)/closure.def flow/final.tcl flow/rc.tcl flow/parasitics.tcl
 	$(STAGE_ENV) $(LAYOUT) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; false)
 
+# The routed tree is held to the tree stage's windows and limits on the final stage's extraction,
+# since routing moved the base's converter port registers 0.11 ns further ahead of the mean than
+# the tree stage's estimate read (run 47), past the sign-off's 0.5 ns.
+$(FLOW)/final_tree_check.pass: $(FINAL).def flow/tree_check.tcl flow/tree_report.tcl $(TREE_SDC)
+	$(MAKE) --no-print-directory eco-clock-check STAGE=final PARASITICS=
+	touch $@
+
 gds: $(FINAL).gds
-$(FINAL).gds: $(FINAL).def scripts/stream_gds.py
+$(FINAL).gds: $(FINAL).def $(FLOW)/final_tree_check.pass scripts/stream_gds.py
 	python3 scripts/stream_gds.py --def $(FINAL).def --top $(DESIGN) --out $@ --macros $(MACROS) > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; false)
 
 # The five configurations from the RTL, each through the sign-off command and the project's own checks,
@@ -523,7 +530,7 @@ worst-endpoints:
 # Clock tree and slack of the base design at 136.5 MHz, ahead of the timing ECO. With STAGE=tree
 # (the tree as built) or STAGE=cts (its repaired placement, before routing), flow/tree_check.tcl
 # times the placement at 7.326 ns, and with STAGE=final the routed base on the parasitics of its
-# last whole sign-off. Without STAGE, the sign-off times the routed design with the 7.326 ns
+# last whole sign-off, or with PARASITICS= on the final stage's own extraction. Without STAGE, the sign-off times the routed design with the 7.326 ns
 # functional SDC in place of the 130 MHz one.
 .PHONY: eco-clock-check
 ifdef STAGE

@@ -93,11 +93,14 @@ set tree_cluster_size 8
 set tree_skew_limit 0.15
 # The converter budget is spent from the clock pin, so the port registers run ahead of the mean
 # arrival. The tree is frozen in the ECO, so the lead is sized for the converter outputs at
-# 7.326 ns, where a port register later than about 1.75 ns misses. A longer lead costs the
-# converter inputs their setup, and the sign-off allows 0.5 ns from the mean. Asked for 0.42 ns
-# the tree gave a mean of 1.82 ns and the registers 0.38 to 0.42 ns ahead of it. Asked for 0.38
-# and 0.40 ns it gave means of 2.12 and 1.97 ns, with the registers at 1.77 and 1.64 ns.
-set port_register_lead 0.42
+# 7.326 ns, where a port register later than about 1.6 ns misses (run 48). A longer lead costs the
+# converter inputs their setup, and the sign-off allows 0.5 ns from the mean. On release 1.7's
+# netlist, asked for 0.42 ns, the tree stage read the registers 0.39 to 0.40 ns ahead of a mean of
+# 1.86 ns and the routed tree put them 0.49 to 0.51 ns ahead of 1.83 ns (run 47). Asked for
+# 0.33 ns, 0.30 to 0.32 ns ahead of 1.89 ns at the tree stage and 0.32 to 0.34 ns ahead of
+# 1.87 ns routed, with the converter outputs 0.055 ns inside 7.326 ns; asked for 0.35 ns, a mean
+# of 2.02 ns, which missed the outputs (run 48). The routed tree is checked as the tree stage is.
+set port_register_lead 0.33
 # Latest converter port register at the slow corner that meets the outputs at 7.326 ns, with
 # 0.655 ns of clock to output and port buffer and 0.231 ns of uncertainty
 set port_register_limit 1.68

@@ -2,7 +2,8 @@
 # and the converter port registers against the mean arrival. CHECK_STAGE names the checkpoint.
 source flow/settings.tcl
 source flow/load.tcl
-# The routed base is timed on the sign-off's parasitics of its last whole run.
+# A routed layout is timed on the sign-off's parasitics of its last whole run where
+# CHECK_PARASITICS names their folder, and otherwise on the final stage's own extraction.
 if {$::env(CHECK_STAGE) eq "final"} {
   read_db $out/final/$design.odb
 } else {
@@ -14,8 +15,13 @@ source flow/rc.tcl
 set clock_tree_built 1
 read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $eco_sdc}]
 if {$::env(CHECK_STAGE) eq "final"} {
-  read_spef -corner slow $::env(CHECK_PARASITICS)/slow_1p08V_125C.spef
-  read_spef -corner fast $::env(CHECK_PARASITICS)/fast_1p32V_m40C.spef
+  if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ne ""} {
+    read_spef -corner slow $::env(CHECK_PARASITICS)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(CHECK_PARASITICS)/fast_1p32V_m40C.spef
+  } else {
+    read_spef -corner slow $out/final/${design}_slow.spef
+    read_spef -corner fast $out/final/${design}_fast.spef
+  }
   # Standard cells as the sign-off reads them (flow/final.tcl)
   read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
