@@ -208,6 +208,7 @@ $(ECO)/round1/$(DESIGN).def: $(FLOW)/hash/eco_round1.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_OUT=$(FLOW) ECO_START=$(FINAL).odb ECO_OUT=$(@D) ECO_SDC=constraints/func_eco.sdc ECO_PARASITICS=$(ECO_START_PARASITICS) \
 	  $(LAYOUT) eco/round1.tcl > $(ECO)/round1.log 2>&1 || (tail -20 $(ECO)/round1.log; false)
+	python3 scripts/check_route_report.py $(@D)/route_drc.rpt
 	@if grep -E '$(LAYOUT_ERRORS)' $(ECO)/round1.log; then echo "round1: the constraints name or cover nothing above"; false; fi
 
 $(ECO)/%/$(DESIGN).gds: $(ECO)/%/$(DESIGN).def scripts/stream_gds.py
@@ -422,7 +423,7 @@ CI_LANE_metal := metal-cases-check metal-bench se-bench-check
 CI_LANE_checks := model-accuracy supply-feed-check power-table-test power-budget-test area-test unit gate-edges gate-edges-test \
   four-state expected-differences-test b-changes-test path-classes-test se-changes-test se-model-check se-model-test se-cases-check \
   density-map-test se-bench-sim se-state-clear se-state-clear-test free-running-test line-sync-test se-line-sync-test \
-  bench-checks-test se-bench-checks-test state-collision-test se-state-collision-test se-bench-bad-input
+  bench-checks-test se-bench-checks-test state-collision-test se-state-collision-test se-bench-bad-input route-report-test
 CI_STEPS := cases-check $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_LOGS := build/ci
 
@@ -716,6 +717,7 @@ $(METAL_LAST).def: $(METAL)/plan.tsv eco/missed_flags.tcl eco/missed_flags_route
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --out $(METAL_ROUND)/held.def
 	$(METAL_ROUND_ENV) MISSED_HELD=$(METAL_ROUND)/held.def $(LAYOUT) eco/missed_flags_route.tcl > $(METAL)/round_route.log 2>&1 \
 	  || (tail -20 $(METAL)/round_route.log; false)
+	python3 scripts/check_route_report.py $(METAL_ROUND)/route_drc.rpt
 	python3 eco/splice_routes.py --edited $(METAL_ROUND)/edited.def --routed $(METAL_ROUND)/routed.def \
 	  --changed $(METAL_ROUND)/changed_nets.txt --out $(METAL_ROUND)/spliced.def
 	$(METAL_ROUND_ENV) MISSED_SPLICED=$(METAL_ROUND)/spliced.def $(LAYOUT) eco/missed_flags_close.tcl > $(METAL)/round_close.log 2>&1 \
@@ -731,7 +733,10 @@ metal-used: $(METAL_LAST).def
 
 # The planner's search by function, and the check of expected netlist differences, each seen to
 # fail on damaged inputs
-.PHONY: missed-plan-test expected-differences-test
+.PHONY: missed-plan-test expected-differences-test route-report-test
+# The router report check of the ECO and metal rounds, on made-up reports
+route-report-test:
+	tests/route_report_bad_input.sh
 missed-plan-test: $(FLOW)/global.def
 	tests/missed_plan_bad_input.sh $(FLOW)/global.v $(FLOW)/global.def $(METAL_LIBERTY)
 expected-differences-test:

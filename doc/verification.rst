@@ -9,7 +9,7 @@ Continuous integration
 
 ``make ci`` is the test command, which continuous integration runs on every
 landing from a clean clone. It checks the committed cases, makes the
-revisions' copies of the tree, and then runs its 45 steps in five lanes side
+revisions' copies of the tree, and then runs its 46 steps in five lanes side
 by side, each step with its log in ``build/ci``. The lanes hold:
 
 * the base's flow through global placement with its equivalence proof, early
@@ -35,7 +35,9 @@ by side, each step with its log in ``build/ci``. The lanes hold:
   short, a set switch that no run shows, a zero walk that stops when ``run``
   rises, an output word of a run that a dip of ``run`` cut, state read-backs
   granted during a same-slot write, a pi-power tap on every even slot and
-  word loads on three frame bits
+  word loads on three frame bits, and the check of the router's violation
+  reports, which the ECO and metal rounds pass before their layouts are
+  used, on made-up reports
 
 On a clean clone of commit 932b1b3, with an empty ``HOME`` and nothing else
 running, ``make ci`` passed its 38 steps in 11 minutes (686 s) at 4 threads.
