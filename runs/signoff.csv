@@ -1,21 +1,21 @@
 name,figure,value
 passband_emulator,bench_frame_cycles,16
 passband_emulator,bench_latency_cycles,17
-passband_emulator,cell_area_um2,1.50011e+06
+passband_emulator,cell_area_um2,1.5088e+06
 passband_emulator,core_area_um2,4.6084e+06
 passband_emulator,die_area_um2,4.70123e+06
 passband_emulator,die_aspect,1.40124
-passband_emulator,energy_per_cycle_pj,667.592
-passband_emulator,excepted_endpoints,6426
+passband_emulator,energy_per_cycle_pj,680.126
+passband_emulator,excepted_endpoints,6518
 passband_emulator,exceptions,20
-passband_emulator,hold_slack_ns,0.086196
+passband_emulator,hold_slack_ns,0.096761
 passband_emulator,max_delays_ns,7.3
 passband_emulator,period_ns,7.692
-passband_emulator,power_mw,86.7904
-passband_emulator,setup_slack_ns,0.249704
-passband_emulator,synth_cells,90853
-passband_emulator,timed_endpoints,45382
-passband_emulator,wire_length_um,5.60854e+06
+passband_emulator,power_mw,88.4199
+passband_emulator,setup_slack_ns,0.19423
+passband_emulator,synth_cells,90905
+passband_emulator,timed_endpoints,45658
+passband_emulator,wire_length_um,5.66184e+06
 passband_emulator_b,bench_frame_cycles,16
 passband_emulator_b,bench_latency_cycles,17
 passband_emulator_b,cell_area_um2,1.55844e+06
