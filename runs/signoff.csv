@@ -35,22 +35,22 @@ passband_emulator_b,timed_endpoints,45506
 passband_emulator_b,wire_length_um,5.84614e+06
 passband_emulator_eco,bench_frame_cycles,16
 passband_emulator_eco,bench_latency_cycles,17
-passband_emulator_eco,cell_area_um2,1.50014e+06
+passband_emulator_eco,cell_area_um2,1.50886e+06
 passband_emulator_eco,core_area_um2,4.6084e+06
 passband_emulator_eco,die_area_um2,4.70123e+06
 passband_emulator_eco,die_aspect,1.40124
-passband_emulator_eco,eco_touched_pct,0.00473741
-passband_emulator_eco,energy_per_cycle_pj,666.113
-passband_emulator_eco,excepted_endpoints,6426
+passband_emulator_eco,eco_touched_pct,0.00849273
+passband_emulator_eco,energy_per_cycle_pj,678.647
+passband_emulator_eco,excepted_endpoints,6518
 passband_emulator_eco,exceptions,20
-passband_emulator_eco,hold_slack_ns,0.085992
+passband_emulator_eco,hold_slack_ns,0.096761
 passband_emulator_eco,max_delays_ns,7.3
 passband_emulator_eco,period_ns,7.326
-passband_emulator_eco,power_mw,90.9246
-passband_emulator_eco,setup_slack_ns,0.121604
-passband_emulator_eco,synth_cells,90853
-passband_emulator_eco,timed_endpoints,45382
-passband_emulator_eco,wire_length_um,5.60856e+06
+passband_emulator_eco,power_mw,92.6354
+passband_emulator_eco,setup_slack_ns,0.066131
+passband_emulator_eco,synth_cells,90905
+passband_emulator_eco,timed_endpoints,45658
+passband_emulator_eco,wire_length_um,5.66188e+06
 passband_emulator_metal,bench_frame_cycles,16
 passband_emulator_metal,bench_latency_cycles,17
 passband_emulator_metal,cell_area_um2,1.50014e+06
