@@ -53,21 +53,21 @@ passband_emulator_eco,timed_endpoints,45658
 passband_emulator_eco,wire_length_um,5.66188e+06
 passband_emulator_metal,bench_frame_cycles,16
 passband_emulator_metal,bench_latency_cycles,17
-passband_emulator_metal,cell_area_um2,1.50014e+06
+passband_emulator_metal,cell_area_um2,1.50886e+06
 passband_emulator_metal,core_area_um2,4.6084e+06
 passband_emulator_metal,die_area_um2,4.70123e+06
 passband_emulator_metal,die_aspect,1.40124
-passband_emulator_metal,energy_per_cycle_pj,666.322
-passband_emulator_metal,excepted_endpoints,6426
+passband_emulator_metal,energy_per_cycle_pj,678.776
+passband_emulator_metal,excepted_endpoints,6518
 passband_emulator_metal,exceptions,20
-passband_emulator_metal,hold_slack_ns,0.088151
+passband_emulator_metal,hold_slack_ns,0.094969
 passband_emulator_metal,max_delays_ns,7.3
 passband_emulator_metal,period_ns,7.326
-passband_emulator_metal,power_mw,90.953
-passband_emulator_metal,setup_slack_ns,0.119432
-passband_emulator_metal,synth_cells,91073
-passband_emulator_metal,timed_endpoints,45394
-passband_emulator_metal,wire_length_um,5.62586e+06
+passband_emulator_metal,power_mw,92.653
+passband_emulator_metal,setup_slack_ns,0.065807
+passband_emulator_metal,synth_cells,90908
+passband_emulator_metal,timed_endpoints,45670
+passband_emulator_metal,wire_length_um,5.67792e+06
 passband_emulator_se,bench_frame_cycles,32
 passband_emulator_se,bench_latency_cycles,29
 passband_emulator_se,cell_area_um2,933017
