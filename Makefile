@@ -1005,7 +1005,8 @@ se-state-collision-test: $(SE_SRC)/design.json
 	  u_state_i u_state_q
 
 # The derivative's bench seen to fail on copies of its RTL whose pi-power tap fires on every even
-# slot and whose word loads compare three bits of the frame counter
+# slot and whose word loads compare three bits of the frame counter, and its token, drive word and
+# coupling count assertions seen to fail on copies whose gates open a cycle off
 .PHONY: se-bench-bad-input
 se-bench-bad-input: $(SE_SRC)/design.json
 	SIMULATE="$(SIMULATE)" KIT_MODELS="$(SE_KIT_MODELS)" SIM_OUT=$(SE)/sim tests/se_bench_bad_input.sh $(SE_SRC)

@@ -132,7 +132,7 @@ fi
 
 # A run cut by a dip of run still gives its output word when run is back
 make_copy cut_output
-edit_line cut_output rtl/mode_engine.sv "^ *pair_valid  <= token_valid\\[AT_PAIR\\] & token_slot\\[AT_PAIR\\]\\[0\\] & token_live" \
+edit_line cut_output rtl/mode_engine.sv "^ *pair_valid +<= token_valid\\[AT_PAIR\\] & token_slot\\[AT_PAIR\\]\\[0\\] & token_live" \
     "s/ & token_live\\[AT_PAIR\\] & run;/;/"
 expect cut_output "$dips" FAIL "after run was cleared (OKAY in cycle"
 

@@ -164,12 +164,35 @@ module drive_staging (
     endcase
   end
 
+  // The word loads in the first slot of each cavity and once more, to zero,
+  // after the last. Entry c changes only in frame cycles 0 to c of a scheduled
+  // frame, before the cavity's slots, so it holds through all four of them.
+  logic issued;
+  logic drive_load;
+  logic drive_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= 1'b0;
+    end else begin
+      issued <= issuing;
+    end
+  end
+
+  assign drive_load = issuing ? (slot[1:0] == 2'd0) : issued;
+
+  clock_gate u_drive_gate (.clk, .enable (drive_load), .scan_en, .gated_clk (drive_clk));
+
+  always_ff @(posedge drive_clk or negedge rst_n) begin
     if (!rst_n) begin
       drive_iq <= 32'd0;
     end else begin
       drive_iq <= issuing ? slot_word : 32'd0;
     end
   end
+
+  // Every skipped load would have loaded the value held
+  drive_word_held : assert property (@(posedge clk) disable iff (!rst_n)
+    drive_load || drive_iq == (issuing ? slot_word : 32'd0));
 
 endmodule

@@ -57,10 +57,10 @@ module mode_engine (
   logic        pending;
   logic        cancel;
 
-  logic        token_valid [AT_PAIR:0];
-  logic [4:0]  token_slot  [AT_PAIR:0];
-  logic        token_live  [AT_PAIR:0];
-  logic        token_run   [AT_READ-1:0];
+  logic                  token_valid [AT_PAIR:0];
+  logic [AT_PAIR:1][4:0] token_slot;
+  logic [AT_PAIR:1]      token_live;
+  logic [AT_READ-1:1]    token_run;
 
   logic        busy;
   logic        walk;
@@ -75,13 +75,24 @@ module mode_engine (
   // remaining slots of the run before it are never dropped.
   assign cancel = run_cancel & pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequencer and the first two token stages change only from a run
+  // start until the run's last token has left stage 1, so one gate carries
+  // them.
+  logic sequencer_clk;
+
+  clock_gate u_sequencer_gate (
+    .clk       (clk),
+    .enable    (run_start | fetch_valid | token_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_slot  <= '0;
       active_set  <= '0;
       run_parity  <= 1'b0;
-      pending     <= 1'b0;
     end else begin
       if (run_start) begin
         fetch_valid <= 1'b1;
@@ -96,7 +107,13 @@ module mode_engine (
           fetch_valid <= 1'b0;
         end
       end
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
       if (run_start) begin
         pending <= 1'b1;
       end else if (cancel || (token_valid[AT_READ] && token_slot[AT_READ] == 5'd0)) begin
@@ -109,35 +126,17 @@ module mode_engine (
   assign coef_addr = {active_set, fetch_slot};
 
   // Token pipeline
+  // Only token_valid moves on every edge. The token's slot, live bit and run
+  // parity follow it on the stage gates, below.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 1; n <= AT_PAIR; n++) begin
         token_valid[n] <= 1'b0;
-        token_slot[n]  <= '0;
-      end
-      for (int n = 1; n <= AT_PAIR; n++) begin
-        token_live[n] <= 1'b0;
-      end
-      for (int n = 1; n < AT_READ; n++) begin
-        token_run[n] <= 1'b0;
       end
     end else begin
       token_valid[1] <= fetch_valid & ~cancel;
-      token_slot[1]  <= fetch_slot;
-      token_live[1]  <= run;
-      token_run[1]   <= run_parity;
-
       for (int n = 2; n <= AT_PAIR; n++) begin
         token_valid[n] <= token_valid[n-1];
-        token_slot[n]  <= token_slot[n-1];
-      end
-      // A slot stays live only while run stays 1, so a dip of run anywhere between
-      // its coefficient read and its output leaves it a zero write and no output.
-      for (int n = 2; n <= AT_PAIR; n++) begin
-        token_live[n] <= token_live[n-1] & run;
-      end
-      for (int n = 2; n < AT_READ; n++) begin
-        token_run[n] <= token_run[n-1];
       end
 
       // Drop the cancelled run's slots, which are all still short of the read
@@ -262,16 +261,29 @@ module mode_engine (
 
   // Coupling rings
   // The probe and reflection couplings are used twelve cycles after their capture and the
-  // drive coupling six. Each waits in the entry of its ring that a free-running count
-  // selects, and the same count reads it back into a stage register when its slot comes
-  // round. Only the entry written takes a clock edge.
+  // drive coupling six. Each waits in the entry of its ring that a count selects, and the
+  // same count reads it back into a stage register when its slot comes round. Only the
+  // entry written takes a clock edge. The count steps in every cycle in which a token is
+  // in stages 3 to 14, which covers every token from its write to its read, so a token
+  // finds its own entry twelve or six steps on and no other token writes it meanwhile.
   localparam int COUPLING_DEPTH = 12;
   localparam int DRIVE_DEPTH = 6;
 
   logic [3:0] coupling_index;
   logic [2:0] drive_index;
+  logic       ring_advance;
+  logic       ring_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    ring_advance = 1'b0;
+    for (int n = 3; n <= 14; n++) begin
+      ring_advance = ring_advance | token_valid[n];
+    end
+  end
+
+  clock_gate u_ring_gate (.clk, .enable (ring_advance), .scan_en, .gated_clk (ring_clk));
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       coupling_index <= '0;
       drive_index    <= '0;
@@ -347,6 +359,12 @@ module mode_engine (
   always_ff @(posedge output_coupling_clk) begin
     {reflect_coupling, probe_coupling} <= coupling_entries[coupling_index];
   end
+
+  // Each slot reads back the couplings that it captured
+  drive_coupling_returned : assert property (@(posedge clk) disable iff (!rst_n)
+    !stage_open[10] || drive_entries[drive_index] == $past(coefficient_b[17:0], 6));
+  output_coupling_returned : assert property (@(posedge clk) disable iff (!rst_n)
+    !stage_open[16] || coupling_entries[coupling_index] == $past(coefficient_b[63:32], 12));
 
   // Mode detune d at I - 5
   logic signed [26:0] scaled_low;
@@ -798,13 +816,209 @@ module mode_engine (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid  <= 1'b0;
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= token_valid[AT_PAIR] & token_slot[AT_PAIR][0] & token_live[AT_PAIR] & run;
+    end
+  end
+
+  // The combiner reads pair_second and pair_cavity only with pair_valid
+  always_ff @(posedge pair_probe_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pair_second <= 1'b0;
       pair_cavity <= '0;
     end else begin
-      pair_valid  <= token_valid[AT_PAIR] & token_slot[AT_PAIR][0] & token_live[AT_PAIR] & run;
       pair_second <= token_slot[AT_PAIR][1];
       pair_cavity <= token_slot[AT_PAIR][4:2];
+    end
+  end
+
+  pair_fields_moved : assert property (@(posedge clk) disable iff (!rst_n)
+    !pair_valid || {pair_second, pair_cavity} == $past({token_slot[AT_PAIR][1], token_slot[AT_PAIR][4:2]}));
+
+  // Token fields
+  // Stage n of the token's fields loads on a gate that opens on token_valid[n-1],
+  // so a stage without a token keeps the fields of the last one. Every reader
+  // (the state addresses, the detune select, the pending flag, the cancel, the
+  // pi tap and the pair stage) takes them only with token_valid of the same stage.
+  // A slot stays live only while run stays 1, so a dip of run anywhere between
+  // its coefficient read and its output leaves it a zero write and no output.
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[2:1] <= '0;
+      token_live[2:1] <= '0;
+      token_run[2:1]  <= '0;
+    end else begin
+      token_slot[1] <= fetch_slot;
+      token_live[1] <= run;
+      token_run[1]  <= run_parity;
+      token_slot[2] <= token_slot[1];
+      token_live[2] <= token_live[1] & run;
+      token_run[2]  <= token_run[1];
+    end
+  end
+
+  always_ff @(posedge coefficient_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[3] <= '0;
+      token_live[3] <= 1'b0;
+      token_run[3]  <= 1'b0;
+    end else begin
+      token_slot[3] <= token_slot[2];
+      token_live[3] <= token_live[2] & run;
+      token_run[3]  <= token_run[2];
+    end
+  end
+
+  always_ff @(posedge decay_4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[4] <= '0;
+      token_live[4] <= 1'b0;
+      token_run[4]  <= 1'b0;
+    end else begin
+      token_slot[4] <= token_slot[3];
+      token_live[4] <= token_live[3] & run;
+      token_run[4]  <= token_run[3];
+    end
+  end
+
+  always_ff @(posedge mode_detune_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[5] <= '0;
+      token_live[5] <= 1'b0;
+      token_run[5]  <= 1'b0;
+    end else begin
+      token_slot[5] <= token_slot[4];
+      token_live[5] <= token_live[4] & run;
+      token_run[5]  <= token_run[4];
+    end
+  end
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[6] <= '0;
+      token_live[6] <= 1'b0;
+      token_run[6]  <= 1'b0;
+    end else begin
+      token_slot[6] <= token_slot[5];
+      token_live[6] <= token_live[5] & run;
+      token_run[6]  <= token_run[5];
+    end
+  end
+
+  always_ff @(posedge decay_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[7] <= '0;
+      token_live[7] <= 1'b0;
+      token_run[7]  <= 1'b0;
+    end else begin
+      token_slot[7] <= token_slot[6];
+      token_live[7] <= token_live[6] & run;
+      token_run[7]  <= token_run[6];
+    end
+  end
+
+  always_ff @(posedge decay_8_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[8] <= '0;
+      token_live[8] <= 1'b0;
+    end else begin
+      token_slot[8] <= token_slot[7];
+      token_live[8] <= token_live[7] & run;
+    end
+  end
+
+  always_ff @(posedge rotated_wide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[9] <= '0;
+      token_live[9] <= 1'b0;
+    end else begin
+      token_slot[9] <= token_slot[8];
+      token_live[9] <= token_live[8] & run;
+    end
+  end
+
+  always_ff @(posedge drive_coupling_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[10] <= '0;
+      token_live[10] <= 1'b0;
+    end else begin
+      token_slot[10] <= token_slot[9];
+      token_live[10] <= token_live[9] & run;
+    end
+  end
+
+  always_ff @(posedge state_im_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[11] <= '0;
+      token_live[11] <= 1'b0;
+    end else begin
+      token_slot[11] <= token_slot[10];
+      token_live[11] <= token_live[10] & run;
+    end
+  end
+
+  always_ff @(posedge multiply_late_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[12] <= '0;
+      token_live[12] <= 1'b0;
+    end else begin
+      token_slot[12] <= token_slot[11];
+      token_live[12] <= token_live[11] & run;
+    end
+  end
+
+  always_ff @(posedge shared_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[13] <= '0;
+      token_live[13] <= 1'b0;
+    end else begin
+      token_slot[13] <= token_slot[12];
+      token_live[13] <= token_live[12] & run;
+    end
+  end
+
+  always_ff @(posedge top_5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[14] <= '0;
+      token_live[14] <= 1'b0;
+    end else begin
+      token_slot[14] <= token_slot[13];
+      token_live[14] <= token_live[13] & run;
+    end
+  end
+
+  always_ff @(posedge top_6_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[15] <= '0;
+      token_live[15] <= 1'b0;
+    end else begin
+      token_slot[15] <= token_slot[14];
+      token_live[15] <= token_live[14] & run;
+    end
+  end
+
+  always_ff @(posedge top_7_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_slot[16] <= '0;
+      token_live[16] <= 1'b0;
+    end else begin
+      token_slot[16] <= token_slot[15];
+      token_live[16] <= token_live[15] & run;
+    end
+  end
+
+  // A valid token holds the fields that a shift on every edge would have given it
+  token_entered : assert property (@(posedge clk) disable iff (!rst_n)
+    !token_valid[1] || {token_slot[1], token_live[1], token_run[1]} == $past({fetch_slot, run, run_parity}));
+
+  for (genvar n = 2; n <= AT_PAIR; n++) begin : g_token_check
+    fields_moved : assert property (@(posedge clk) disable iff (!rst_n)
+      !token_valid[n] || {token_slot[n], token_live[n]} == $past({token_slot[n-1], token_live[n-1] & run}));
+
+    if (n < AT_READ) begin : g_parity
+      parity_moved : assert property (@(posedge clk) disable iff (!rst_n)
+        !token_valid[n] || token_run[n] == $past(token_run[n-1]));
     end
   end
 
