@@ -231,10 +231,13 @@ that covers it.
        +0.028 ns at 7.326 ns, so no recorded ask gives both more margin on
        the window and the outputs.
      - medium
-     - The ask stays at 0.42 ns, and the tree is accepted on the 500 ps
-       window and the 1.68 ns limit with the outputs met at 7.326 ns.
-     - ``make eco-clock-check`` at ``STAGE=tree``, ``STAGE=cts`` and on the
-       routed base, and the ECO revision's sign-off
+     - The tree is accepted on the 500 ps window and the 1.68 ns limit with
+       the outputs met at 7.326 ns, on the placement and again on the routed
+       layout's extraction. The ask is 0.33 ns on release 1.7's netlist, where
+       0.42 ns left the routed port registers outside the window (run 48).
+     - ``make eco-clock-check`` at ``STAGE=tree`` and ``STAGE=cts``, the same
+       check at ``STAGE=final`` that the GDS waits for, and the sign-offs of
+       the base and the ECO revision
    * - P21
      - With the new ``STATUS`` and ``IDENTITY`` bits merged after the
        loader's ``HOLD`` select, a coefficient word written as 0 at 0x2000

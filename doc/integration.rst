@@ -50,10 +50,9 @@ is twice the stripe pitch with straps wider than the kit's reference grid
 (2.2 um at 75.6 um), since this block draws about 90 mW through 4.7 mm2.
 The sign-off's ir check is fed at those 408 crossings a net and nowhere
 else (``signoff/supply_feed.toml``, written by ``scripts/supply_feed.py``).
-With that feed the block's own static drop is 0.112% on VDD and 0.136% on
-VSS at 130 MHz (run 15) and 0.118% on VDD and 0.142% on VSS at 136.5 MHz
-(run 16). The
-specification allows 3% per rail for block and chip together, so the chip's
+With that feed the block's own static drop is 0.135% on VDD and 0.130% on
+VSS at 130 MHz (run 50) and 0.141% on VDD and 0.136% on VSS at 136.5 MHz
+(run 51). The specification allows 3% per rail for block and chip together, so the chip's
 straps and everything above them may take the rest. A chip with sparser
 straps should run the ir check again with its own crossings.
 
@@ -62,15 +61,15 @@ Clocks and resets
 
 ``clk_core`` is the divided RF clock (130 MHz for the base revision and
 136.5 MHz for the ECO revision), and the block contains its own tree, which
-the ECO leaves as it is. Its mean insertion at the slow corner is 1.816 ns
-(0.783 ns at the fast corner), with a clock slew of at most 68 ps at the
-typical corner (run 15). The converter port registers are clocked about
-0.4 ns ahead of that mean (the earliest 0.447 ns), so the
+the ECO leaves as it is. Its mean insertion at the slow corner is 1.866 ns
+(1.174 ns typical, 0.777 ns fast), with a clock slew of at most 56 ps at the
+typical corner (run 50). The converter port registers are clocked about
+0.33 ns ahead of that mean (the earliest 0.339 ns), so the
 converter's front end sees the port timing against the clock at the pin,
 with 65% of the period on its side in function and 50% of the shift period
 in scan shift. ``hclk`` is the 50 MHz fabric clock, asynchronous to
 ``clk_core``, with 40% of its period outside the block on every AHB signal;
-its mean insertion is 1.014 ns at the slow corner (run 15).
+its mean insertion is 0.558 ns at the slow corner (run 50).
 
 ``rst_core_n`` may assert at any time, and a pulse shorter than a core cycle
 is allowed. ``hresetn`` must be released synchronously to ``hclk``, as the

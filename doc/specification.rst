@@ -655,15 +655,13 @@ it is frozen. Setup is repaired at 7.326 ns from the tree on, and routing
 starts only after two checks at 7.326 ns on the placement: right after the
 tree, the port registers must be clocked by 1.68 ns, and after the repair
 the converter outputs must meet setup (``make eco-clock-check STAGE=tree``
-and ``STAGE=cts``). The tree is asked for a lead of 0.42 ns. In run 12 its
-mean insertion is 1.82 ns, and the port registers lead it by 0.38 to 0.44 ns
-at sign-off, 0.056 ns inside the window. Asked for 0.38 ns, the tree came out
-with a mean of 2.12 ns and the port registers at 1.77 ns, and the first check
-stopped it before routing. With the 174 spare flip-flops as sinks, run 15's
-tree has a mean of 1.816 ns at sign-off and the port registers at 1.367 to
-1.402 ns, 0.447 ns ahead at most, 0.053 ns inside the window. The tree is
-accepted on the same checks, and ``STAGE=final`` repeats them on the routed
-base.
+and ``STAGE=cts``). The final stage repeats both checks on its own extraction
+(``STAGE=final``), and the GDS waits for them, because routing can move the
+port branch by about 0.1 ns against the placement's estimate. The tree is
+asked for a lead of 0.33 ns. In run 50 its mean insertion is 1.866 ns at
+sign-off, and the port registers lead it by 0.339 ns at most, 0.161 ns inside
+the window, with the converter outputs 0.055 ns inside 7.326 ns on the final
+stage's extraction.
 
 Power grid
 ~~~~~~~~~~
