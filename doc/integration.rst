@@ -189,8 +189,8 @@ those of the sign-off.
 The derivative has 17 scan chains on the same ports, with the shift rules
 that section "Test" gives. The 16 on ``clk_core`` hold 397 to 401
 flip-flops each, and the ``hclk`` chain (``scan_in[16]``, ``scan_out[16]``)
-holds 96, which is 6,481 scan flip-flops in all. ``scan_en`` opens every one
-of its 124 clock gates.
+holds 96, which is 6,482 scan flip-flops in all. ``scan_en`` opens every one
+of its 127 clock gates.
 
 The derivative's engine clears the state macros with one pass of the 24 slots
 after each fall of ``run`` and after the core reset, which goes on after

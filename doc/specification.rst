@@ -1390,6 +1390,96 @@ constraint check finds 86 endpoints of the scan chains through them
 unconstrained. The run record (runs 36 to 39) gives the figures measure by
 measure.
 
+Energy measures of release 1.7
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.7's repairs (slot tokens that carry ``run``, the zero walk's pass
+and the held step coefficients) bring the derivative to 54.81 mW on its
+workload (run 44), 401.5 pJ a cycle against the goal of 400 pJ. Two layouts of
+logically equal netlists have differed by about 0.3 mW, so the measures aim
+at 54.2 mW. Run 44 clocks 611 flip-flops straight from ``clk_core``
+(3.97 mW). Apart from the port registers, the state wrappers' pin registers
+and the spare flip-flops, which stay as they are for the reasons above, most
+of them belong to registers that change only around a run but took an edge
+in every cycle:
+
+=================================  =====  ===========================================  =====  =======  ======
+Registers                          Flops  Gate                                          Open   Run 44     New
+                                                                                                   mW      mW
+=================================  =====  ===========================================  =====  =======  ======
+Token slot, live bit, run parity     103  stages 3 to 16 on the stage gates that       0.570    0.665   0.471
+                                          already open on ``token_valid[n-1]``,
+                                          stages 1 and 2 on the sequencer gate
+Sequencer (``fetch_valid``,           11  sequencer gate, new: from ``run_start``      0.618    0.069   0.050
+``fetch_slot``, ``active_set``,           until the last token leaves stage 1
+``run_parity``)
+``pair_second``, ``pair_cavity``       4  the pair stage's gate                        0.570    0.025   0.016
+Drive word toward the engine,       32+1  drive gate, new: a cavity's first slot and   0.166    0.179   0.051
+with ``issued``                           the cycle after the last
+Coupling ring count                    7  ring gate, new: a token in stages 3 to 14    0.761    0.069   0.056
+Total, with the three new gates      158                                                        1.007   0.658
+=================================  =====  ===========================================  =====  =======  ======
+
+Only ``token_valid`` still moves on every edge. A stage without a token keeps
+the fields of the last one, and every reader takes them only with
+``token_valid`` of its own stage: the state read and write addresses (the
+wrappers load them only with their requests), the detune select, the pending
+flag, the cancel, the pi tap and the pair stage, whose ``pair_second`` and
+``pair_cavity`` the combiner reads only with ``pair_valid``. The drive
+staging's entry ``c`` changes only in frame cycles 0 to ``c`` of a scheduled
+frame, before the cavity's four slots, so the word loaded in the first slot
+holds for all four. The ring count steps in every cycle in which a token is
+between its ring write and its read, so each token finds its own entry. With
+a run in every frame the count never stops, so it saves only between runs.
+Release 1.6 left the sequencer on the free clock because no checker could
+relate its held values to the frozen ones from the registers alone. Here each
+hold is local to one stage, and assertions in the engine and the drive
+staging check in every bench run that a valid token holds what a shift on
+every edge would have given it, that every skipped drive load would have
+loaded the value held, and that each slot reads back the couplings it
+captured. ``make se-bench-bad-input`` shows each assertion failing on a copy
+whose gate opens a cycle off. No equivalence proof of the engine was run.
+
+The new layout draws 53.76 mW, 393.8 pJ a cycle, and a first layout of the
+same measures in another RTL form drew 53.65 mW. Against run 44:
+
+==============  ==========  ==========  ==========
+Class           Run 44, mW  New, mW     Difference
+==============  ==========  ==========  ==========
+flip-flops          20.221      19.981      -0.239
+clock gates          0.392       0.414      +0.022
+clock tree           7.574       7.387      -0.187
+SRAM macros         11.965      11.969      +0.004
+timing repair        3.539       3.278      -0.261
+port buffers         0.032       0.033      +0.000
+other logic         11.085      10.693      -0.393
+Total               54.809      53.755      -1.054
+==============  ==========  ==========  ==========
+
+The registers above give 0.35 mW. Of the logic, 0.59 mW is in the four
+output products (``pair_probe_*``, ``pair_refl_*``), back to release 1.6's
+level after the 0.56 mW they gained in run 44. Their adders' select, bit 0 of
+the stage 16 slot, now loads on the samples' gate with the samples instead of
+on the free clock, and the tree was built anew (mean insertion 1.555 ns at
+the slow corner in the flow's check, against 1.667 ns); which share belongs
+to each is not separated. Worst setup is +0.063 ns at the slow corner, on the
+state Q macro's read into ``u_engine.state_im[18]``, and worst hold +0.075 ns
+at the fast corner (run 44: +0.072 and +0.078 ns).
+
+Weighed and not taken:
+
+* The converter port registers (104 flip-flops, 0.58 mW), the state
+  wrappers' pin registers (0.86 mW) and the spare flip-flops (0.67 mW), for
+  the reasons of release 1.6.
+* The relock count (8 flip-flops, 0.047 mW) and the 512x64 wrapper's address
+  registers (18 flip-flops, 0.12 mW), each on a gate of its own, for about
+  0.04 and 0.05 mW. With the goal met without them, no new gate went beside
+  the macro pins.
+* The decay words in a ring instead of five stages (270 flip-flops, 1.97 mW,
+  and 0.32 mW of tree under their gates), because a read multiplexer would
+  sit in front of each rotation product, which takes most of the period. It
+  was neither priced further nor tried.
+
 SRAM reads and the macro lead
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1520,7 +1610,9 @@ those of its first synthesis (commit cfbab93, run 28); the pass called for
 no RTL change, and its outline is the derivative's die-area goal. Release
 1.6 changes it three times for energy, each for run 34's power report
 (section "Energy measures of release 1.6"): commits 957349e and 08df8d5 in
-the mechanical unit and 1bba4bc in the engine.
+the mechanical unit and 1bba4bc in the engine. Release 1.7 changes it once
+more for energy, for run 44's power report (section "Energy measures of
+release 1.7"): commit d99d4b1 in the engine and the drive staging.
 
 Revision B's RTL is frozen at commit 4810bf9, where its first full pass
 through the whole sign-off had passed: the metal revision's patched RTL, with
