@@ -1102,6 +1102,14 @@ se-squarer-mutant-proof:
 se-drive-compare-proof:
 	tests/drive_compare_proof.sh build/drive_compare_proof
 
+# The derivative's drive staging with its word on a clock gate (commit d99d4b1) proved to give the
+# outputs of the staging before it, which loaded the word in every cycle, and the proof seen to fail
+# with the word loaded in each cavity's second slot. It took 29 minutes, so it runs outside CI.
+SE_DRIVE_HOLD_REFERENCE := b6df2b5
+.PHONY: se-drive-hold-proof
+se-drive-hold-proof:
+	tests/drive_hold_proof.sh build/drive_hold_proof $(SE_DRIVE_HOLD_REFERENCE)
+
 # Any rule above on the derivative, as make se-TARGET: se-synth, se-units, se-global, se-path-classes ...
 se-%: $(SE_SRC)/design.json
 	$(SE_MAKE) $*

@@ -1438,7 +1438,10 @@ staging check in every bench run that a valid token holds what a shift on
 every edge would have given it, that every skipped drive load would have
 loaded the value held, and that each slot reads back the couplings it
 captured. ``make se-bench-bad-input`` shows each assertion failing on a copy
-whose gate opens a cycle off. No equivalence proof of the engine was run.
+whose gate opens a cycle off. The drive staging is also proved to give the
+outputs of the staging before it from every reset (``make
+se-drive-hold-proof``, 29 minutes), and the proof fails on the word loaded in
+the second slot. No equivalence proof of the engine was run.
 
 The new layout draws 53.76 mW, 393.8 pJ a cycle, and a first layout of the
 same measures in another RTL form drew 53.65 mW. Against run 44:

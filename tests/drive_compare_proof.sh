@@ -6,9 +6,16 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "${1:-build/drive_compare_proof}")
-staging=$root/se/rtl/drive_staging.sv
 rm -rf "$work" && mkdir -p "$work"
 cd "$work"
+
+# The proof's reader takes no concurrent assertions, so it gets the staging without its own
+staging=$work/drive_staging.sv
+sed -E '/^ *[a-z_]+ : assert property/,/;$/d' "$root/se/rtl/drive_staging.sv" > "$staging"
+if grep -q 'assert property' "$staging"; then
+  echo "drive compare proof: FAIL an assertion is left in the staging's copy"
+  exit 1
+fi
 
 # Copies with the compares of word_load and word_taken on the low bits of the frame counter
 narrow() {
