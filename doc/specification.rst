@@ -1404,7 +1404,7 @@ of them belong to registers that change only around a run but took an edge
 in every cycle:
 
 =================================  =====  ===========================================  =====  =======  ======
-Registers                          Flops  Gate                                          Open   Run 44     New
+Registers                          Flops  Gate                                          Open   Run 44  Run 54
                                                                                                    mW      mW
 =================================  =====  ===========================================  =====  =======  ======
 Token slot, live bit, run parity     103  stages 3 to 16 on the stage gates that       0.570    0.665   0.471
@@ -1443,11 +1443,11 @@ outputs of the staging before it from every reset (``make
 se-drive-hold-proof``, 29 minutes), and the proof fails on the word loaded in
 the second slot. No equivalence proof of the engine was run.
 
-The new layout draws 53.76 mW, 393.8 pJ a cycle, and a first layout of the
-same measures in another RTL form drew 53.65 mW. Against run 44:
+The layout of run 54 draws 53.76 mW, 393.8 pJ a cycle, and a first layout of
+the same measures in another RTL form drew 53.65 mW. Against run 44:
 
 ==============  ==========  ==========  ==========
-Class           Run 44, mW  New, mW     Difference
+Class           Run 44, mW  Run 54, mW  Difference
 ==============  ==========  ==========  ==========
 flip-flops          20.221      19.981      -0.239
 clock gates          0.392       0.414      +0.022
