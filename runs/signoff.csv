@@ -18,21 +18,21 @@ passband_emulator,timed_endpoints,45658
 passband_emulator,wire_length_um,5.66184e+06
 passband_emulator_b,bench_frame_cycles,16
 passband_emulator_b,bench_latency_cycles,17
-passband_emulator_b,cell_area_um2,1.55844e+06
+passband_emulator_b,cell_area_um2,1.55858e+06
 passband_emulator_b,core_area_um2,4.74379e+06
 passband_emulator_b,die_area_um2,4.83797e+06
 passband_emulator_b,die_aspect,1.40203
-passband_emulator_b,energy_per_cycle_pj,653.053
-passband_emulator_b,excepted_endpoints,6482
+passband_emulator_b,energy_per_cycle_pj,657.936
+passband_emulator_b,excepted_endpoints,6574
 passband_emulator_b,exceptions,20
-passband_emulator_b,hold_slack_ns,0.089021
+passband_emulator_b,hold_slack_ns,0.094785
 passband_emulator_b,max_delays_ns,6.1
 passband_emulator_b,period_ns,6.1538
-passband_emulator_b,power_mw,106.122
-passband_emulator_b,setup_slack_ns,0.071051
-passband_emulator_b,synth_cells,94758
-passband_emulator_b,timed_endpoints,45506
-passband_emulator_b,wire_length_um,5.84614e+06
+passband_emulator_b,power_mw,106.915
+passband_emulator_b,setup_slack_ns,0.082868
+passband_emulator_b,synth_cells,94773
+passband_emulator_b,timed_endpoints,45782
+passband_emulator_b,wire_length_um,6.02251e+06
 passband_emulator_eco,bench_frame_cycles,16
 passband_emulator_eco,bench_latency_cycles,17
 passband_emulator_eco,cell_area_um2,1.50886e+06
