@@ -70,18 +70,18 @@ passband_emulator_metal,timed_endpoints,45670
 passband_emulator_metal,wire_length_um,5.67792e+06
 passband_emulator_se,bench_frame_cycles,32
 passband_emulator_se,bench_latency_cycles,29
-passband_emulator_se,cell_area_um2,933017
+passband_emulator_se,cell_area_um2,936078
 passband_emulator_se,core_area_um2,3.04393e+06
 passband_emulator_se,die_area_um2,3.11946e+06
 passband_emulator_se,die_aspect,1.40073
-passband_emulator_se,energy_per_cycle_pj,395.803
-passband_emulator_se,excepted_endpoints,6454
+passband_emulator_se,energy_per_cycle_pj,393.81
+passband_emulator_se,excepted_endpoints,6536
 passband_emulator_se,exceptions,20
-passband_emulator_se,hold_slack_ns,0.07498
+passband_emulator_se,hold_slack_ns,0.0748
 passband_emulator_se,max_delays_ns,7.3
 passband_emulator_se,period_ns,7.326
-passband_emulator_se,power_mw,54.0271
-passband_emulator_se,setup_slack_ns,0.07241
-passband_emulator_se,synth_cells,54031
-passband_emulator_se,timed_endpoints,33246
-passband_emulator_se,wire_length_um,3.32711e+06
+passband_emulator_se,power_mw,53.7551
+passband_emulator_se,setup_slack_ns,0.063459
+passband_emulator_se,synth_cells,54207
+passband_emulator_se,timed_endpoints,33500
+passband_emulator_se,wire_length_um,3.35233e+06
