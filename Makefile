@@ -1102,7 +1102,7 @@ se-squarer-mutant-proof:
 se-drive-compare-proof:
 	tests/drive_compare_proof.sh build/drive_compare_proof
 
-# The derivative's drive staging with its word on a clock gate (commit d99d4b1) proved to give the
+# The derivative's drive staging with its word on a clock gate (commit 24f028d) proved to give the
 # outputs of the staging before it, which loaded the word in every cycle, and the proof seen to fail
 # with the word loaded in each cavity's second slot. It took 29 minutes, so it runs outside CI.
 SE_DRIVE_HOLD_REFERENCE := b6df2b5

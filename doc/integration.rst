@@ -7,11 +7,9 @@ This page lists what the chip needs to know to place it, feed it and time it.
 The ports and registers are described in the interface description, and the
 design in the specification.
 
-The layouts of release 1.7 (run 44) keep the outlines, pins, pin layers and
-supply stripes of release 1.6. The figures below that name runs 15, 16, 22,
-25 and 39 were measured on release 1.6's layouts (tree insertion, port
-slacks, IR drop and power), and the README's table gives release 1.7's
-sign-off figures (run 47).
+The layouts of release 1.7 keep the outlines, pin edges, pin layers and
+supply stripes of release 1.6. The figures below come from the sign-off runs
+of these layouts (runs 50 to 56), which the README's table also gives.
 
 Outline and pins
 ----------------
@@ -89,22 +87,22 @@ outline: a die of 1857.60 by 2604.42 um (the released die is 1831.68 by
 assumed TopMetal2 straps of the chip the same pitch of 151.2 um, so the
 sign-off's ir check is fed at the 408 crossings a net
 (``signoff/supply_feed.toml``). With that feed its own static drop is
-0.157% on VDD and 0.158% on VSS at 162.5 MHz, drawing 106.1 mW (run 25).
+0.121% on VDD and 0.119% on VSS at 162.5 MHz, drawing 106.9 mW (run 55).
 
 ``clk_core`` runs at 6.1538 ns. The tree's mean insertion at the slow
-corner is 1.849 ns (1.167 ns typical, 0.780 ns fast), with a clock slew of
-at most 58 ps at the typical corner; ``hclk``'s is 0.693 ns (run 25). The
+corner is 1.776 ns (1.123 ns typical, 0.749 ns fast), with a clock slew of
+at most 67 ps at the typical corner; ``hclk``'s is 0.855 ns (run 55). The
 converter port registers are not near that mean: they sit on an offset
-branch of the tree and are clocked at 0.940 to 0.989 ns at the slow corner,
-0.86 to 0.91 ns ahead of the mean, so that the outputs meet 35% of the
+branch of the tree and are clocked at 0.938 to 0.961 ns at the slow corner,
+0.82 to 0.84 ns ahead of the mean, so that the outputs meet 35% of the
 period from the clock pin. The converter's timing is still counted from the
 clock pin, 65% of the period outside in function:
 
 ==========================  ==============  ==============  ==============  ==============
-Run 25, from the clock pin  Setup, slow     Hold, slow      Setup, fast     Hold, fast
+Run 55, from the clock pin  Setup, slow     Hold, slow      Setup, fast     Hold, fast
 ==========================  ==============  ==============  ==============  ==============
-``cv_drive_*`` inputs       +0.556 ns       +0.696 ns       +1.435 ns       +0.236 ns
-``cv_out_*`` outputs        +0.262 ns       +1.323 ns       +1.276 ns       +0.513 ns
+``cv_drive_*`` inputs       +0.684 ns       +0.648 ns       +1.478 ns       +0.230 ns
+``cv_out_*`` outputs        +0.276 ns       +1.309 ns       +1.293 ns       +0.509 ns
 ==========================  ==============  ==============  ==============  ==============
 
 A chip that times the converter against the block's mean arrival rather
@@ -120,15 +118,17 @@ derivative"). Its top module keeps the name ``passband_emulator``, with the
 same ports, edges, pin layers and supply stripe pitch as the released
 revisions, on a smaller outline: a die of 1492.32 by 2090.34 um and a core of
 1472.16 by 2067.66 um. The pins are placed as below, with positions of pin
-centres from the die's south-west corner in the routed DEF (release 1.6,
-run 39):
+centres from the die's south-west corner in the routed DEF of run 54. The
+flow places the converter pins on each layout, so their order within the
+band on the west edge can change from one layout to the next, and the chip
+takes the positions from the LEF abstract of the delivered layout.
 
 ======  ===================================================  ======================
 Edge    Pins                                                 Position, um
 ======  ===================================================  ======================
 west    ``cv_drive_iq[31:0]``                                y = 745.92 to 798.00
-west    ``cv_out_*``, with ``clk_core`` at y = 1117.20       y = 799.68 to 1174.32
-west    ``cv_drive_index[2:0]``, ``cv_drive_valid``          y = 1189.44 to 1196.16
+west    ``cv_drive_index[2:0]``, ``cv_drive_valid``          y = 799.68 to 804.72
+west    ``cv_out_*``, with ``clk_core`` at y = 1090.32       y = 806.40 to 1179.36
 west    ``rst_core_n``                                       y = 1344.00
 north   ``htrans[0]``                                        x = 11.52
 north   ``hclk``                                             x = 276.48
@@ -137,7 +137,7 @@ south   ``test_mode``, ``scan_en``, ``scan_in[16:0]``,       x = 11.52 to 616.32
         ``scan_out[16:0]``
 ======  ===================================================  ======================
 
-The converter pins therefore span y = 745.92 to 1196.16 um on the west edge,
+The converter pins therefore span y = 745.92 to 1179.36 um on the west edge,
 around its middle. West pins are on Metal3, north and south pins on Metal2,
 and the east edge has none. ``htrans[0]``, which drives nothing, sits apart
 from the AHB group at the north-west corner.
@@ -151,35 +151,33 @@ TopMetal2 straps of the released revisions (10 um wide, each net every
 151.2 um, the first VDD strap 49.14 um from the south die edge), 14 VDD and
 13 VSS straps cross this die, and the sign-off's ir check is fed at their
 266 VDD and 260 VSS crossings (``signoff/supply_feed_se.toml``). With that
-feed the block's own static drop is 0.148% on VDD (1.77 mV) and 0.126% on
-VSS (1.51 mV), drawing 54.03 mW on the derivative's workload at 7.326 ns,
-395.8 pJ a cycle against its goal of 400 pJ (release 1.6, run 39). That
-leaves the chip's straps and everything above them the rest of the 3% per
-rail. Release 1.5's derivative drew 59.15 mW (433.3 pJ); the chip's power
-plan should take the release 1.6 figure.
+feed the block's own static drop is 0.117% on VDD (1.40 mV) and 0.119% on
+VSS (1.42 mV), drawing 53.76 mW on the derivative's workload at 7.326 ns,
+393.8 pJ a cycle against its goal of 400 pJ (run 56). That leaves the chip's
+straps and everything above them the rest of the 3% per rail.
 
-``clk_core`` runs at 7.326 ns. The tree's mean insertion is 1.428 ns at the
-slow corner, 0.917 ns typical and 0.633 ns fast, with a clock slew of at most
-60 ps at the typical corner. ``hclk``'s mean insertion is 0.562 ns slow,
-0.359 ns typical and 0.242 ns fast (run 39). The tree clocks the two
+``clk_core`` runs at 7.326 ns. The tree's mean insertion is 1.548 ns at the
+slow corner, 0.979 ns typical and 0.656 ns fast, with a clock slew of at most
+57 ps at the typical corner. ``hclk``'s mean insertion is 0.614 ns slow,
+0.388 ns typical and 0.257 ns fast (run 56). The tree clocks the two
 coefficient macros ahead of the mean so that their 512x64 reads fit the
-period: ``u_coef_a`` by 0.808 ns and ``u_coef_b`` by 0.775 ns at the slow
-corner, 0.347 and 0.339 ns at the fast corner. The lead is internal and
+period: ``u_coef_a`` by 0.801 ns and ``u_coef_b`` by 0.806 ns at the slow
+corner, and both by 0.350 ns at the fast corner. The lead is internal and
 asks nothing of the chip.
 
 Unlike revision B, the derivative lists no offset branch in its sign-off.
-Its converter port registers are clocked at 1.184 to 1.202 ns at the slow
-corner (0.226 to 0.244 ns ahead of the mean) and 0.533 to 0.540 ns at the
-fast corner, within the 0.5 ns of port skew that the sign-off allows (0.244
+Its converter port registers are clocked at 1.316 to 1.328 ns at the slow
+corner (0.219 to 0.231 ns ahead of the mean) and 0.561 to 0.576 ns at the
+fast corner, within the 0.5 ns of port skew that the sign-off allows (0.231
 ns). From a port register's clock pin to its output pin the slow corner
-takes 0.816 ns with derates. The converter's timing is counted from the
+takes 0.789 ns with derates. The converter's timing is counted from the
 clock pin, 65% of the period outside in function:
 
 ==========================  ==============  ==============  ==============  ==============
-Run 39, from the clock pin  Setup, slow     Hold, slow      Setup, fast     Hold, fast
+Run 56, from the clock pin  Setup, slow     Hold, slow      Setup, fast     Hold, fast
 ==========================  ==============  ==============  ==============  ==============
-``cv_drive_*`` inputs       +0.865 ns       +0.776 ns       +1.785 ns       +0.261 ns
-``cv_out_*`` outputs        +0.277 ns       +1.601 ns       +1.471 ns       +0.670 ns
+``cv_drive_*`` inputs       +0.881 ns       +0.695 ns       +1.775 ns       +0.250 ns
+``cv_out_*`` outputs        +0.169 ns       +1.717 ns       +1.443 ns       +0.700 ns
 ==========================  ==============  ==============  ==============  ==============
 
 The table comes from the port report on the sign-off's parasitics and
@@ -200,8 +198,8 @@ read-back returns zero in both. Its spare clusters are as released: the
 spare flip-flops stay on the ``clk_core`` tree, with no clock gate of their
 own.
 
-The derivative is signed off in release 1.6 (run 39, and with the release
-bars in run 40). Software should note that a state read-back of AHB slot 128
+The derivative passed the whole sign-off on run 54's layout in run 56.
+Software should note that a state read-back of AHB slot 128
 or above reads a slot that the engine writes, since the derivative's map
 wraps modulo 256. This and the derivative's other open items are listed in
 "Open items".
@@ -230,8 +228,9 @@ a MUX2, an AOI21 and an OAI21, two tie-lows, two tie-highs and two unconnected
 ties, at most 8 to a tie; the spare flip-flops are clocked from the
 ``clk_core`` tree, reset by the core reset, enabled by ``scan_en`` and part of
 the core scan chains. The cells are placed FIXED and are in every view and in
-the GDS. The metal revision of release 1.3 uses 39 of them in 13 clusters
-(``runs/14_metal_revision.rst`` lists them); the rest stay tied and are
+the GDS. The metal revision uses 38 of them in 12 clusters in run 49
+(``build/metal/round/used_spares.txt``; release 1.3 used 39 in 13, listed in
+``runs/14_metal_revision.rst``); the rest stay tied and are
 available to a later change, which follows ``eco/missed_flags.tcl`` and its
 steps.
 
@@ -252,11 +251,11 @@ Via4 alone.
 ============  ===========  ==========  ========================  ======================
 Revision      Clock        Sign-off    Database                  Views
 ============  ===========  ==========  ========================  ======================
-Base          130 MHz      run 15      ``build/flow/final/``     ``build/views/base/``
-ECO           136.5 MHz    run 16      ``build/eco/round1/``     ``build/views/eco/``
-Metal         136.5 MHz    run 22      ``build/metal/round/``    ``build/views/metal/``
-B             162.5 MHz    run 25      ``build/b/flow/final/``   ``build/views/b/``
-Derivative    136.5 MHz    run 39      ``build/se/flow/final/``  ``build/views/se/``
+Base          130 MHz      run 50      ``build/flow/final/``     ``build/views/base/``
+ECO           136.5 MHz    run 51      ``build/eco/round1/``     ``build/views/eco/``
+Metal         136.5 MHz    run 53      ``build/metal/round/``    ``build/views/metal/``
+B             162.5 MHz    run 55      ``build/b/flow/final/``   ``build/views/b/``
+Derivative    136.5 MHz    run 56      ``build/se/flow/final/``  ``build/views/se/``
 ============  ===========  ==========  ========================  ======================
 
 Revision B has the metal revision's function and register map, so software

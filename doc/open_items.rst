@@ -1,48 +1,42 @@
 Open items
 ==========
 
-The restart and resonance faults of release 1.6 are repaired and all five
-configurations are laid out again (run 44), but the new layouts are not yet
-signed off (record "Runs 44 to 47"). Their open failures come first below.
-The other items passed the sign-off but keep a thin margin, rest on weaker
+The restart and resonance faults of release 1.6 are repaired, and all five
+configurations are laid out again and have each passed the whole sign-off
+once with the record renewed (runs 50 to 56, record "Runs 48 to 56"). The
+items below passed the sign-off but keep a thin margin, rest on weaker
 evidence than a proof or a direct test, or were tried and not taken. Each
 gives the run that measured it, and the run records named hold the reports'
-lines and the causes. Items measured on release 1.6's layouts (runs 15, 16,
-22, 25, 38 and 39) were not measured again on release 1.7's, except where a
-figure of run 44 or 47 is given.
+lines and the causes. Items measured on earlier layouts (runs 15, 16, 22,
+25, 38 and 39) were not measured again on release 1.7's, except where a
+figure of runs 48 to 56 is given.
 
-Failures of the new layouts
----------------------------
+Release 1.7
+-----------
 
-* The base's earliest converter port register leads the tree's mean by
-  0.507 ns at the slow corner, against the sign-off's limit of 0.5 ns, and 50
-  of 136 port registers are beyond it (run 47). The tree stage read them
-  0.392 to 0.398 ns ahead, so the routed tree moves them about 0.11 ns
-  earlier than the estimate on which ``port_register_lead`` (0.42 ns) was
-  sized. The ECO and metal revisions keep this tree, and the flow has no
-  check of the port window on the routed tree.
-* The metal round leaves one short of a Via1 and a Via2 on the net of a
-  spare tie cell (``spare_r05_c02_tiehi1_net`` at 305.75, 931.98 um), which
-  DRC and the routing check fail (run 47).
-* ``runs/signoff.csv`` holds release 1.6's figures, and the base's count of
-  excepted endpoints moved by more than 2% (6,426 to 6,518), so each new
-  layout needs a sign-off with ``RECORD=--record`` before its release run.
-* The sign-offs of the ECO revision, revision B and the derivative did not
-  finish in run 47 (memory and a routing check's time-out, with three
-  sign-offs and CI side by side), so their power, IR drop, DRC and mutants
-  on the new layouts are not known from a sign-off.
+* Release 1.7's release run, ``make signoff RECORD=--release`` on a fresh
+  clone of one commit, has not been made. The sign-offs of runs 50 to 56
+  were made one configuration at a time in the working tree, without the
+  release bars, and the command refuses the release bars and the record in
+  one run (run 52).
+* The metal round has no repair of its own for a router violation. It now
+  stops when the router reports one (run 44 left a Via1 and Via2 short on
+  ``spare_r05_c02_tiehi1_net``), and a round that meets one again needs a
+  change of plan or of the held routes.
 
 Derivative's energy
 ~~~~~~~~~~~~~~~~~~~
 
-* On release 1.7's layout the derivative draws 54.81 mW on its workload at
-  7.326 ns, 401.5 pJ a cycle against the goal of 400 (run 44; release 1.6:
-  54.03 mW, 395.8 pJ). Of the 0.78 mW, 0.56 mW is in the logic of the
-  engine's four output products, whose RTL did not change: the same inputs
-  toggle as often, and the resynthesized cells there toggle about 28% more
-  (record "Runs 44 to 47"). Putting the couplings on the gate of the samples,
-  so that both operands load at one edge, gave 54.98 mW (run 46) and was not
-  taken. No measure has been found yet.
+* The derivative draws 53.76 mW on its workload at 7.326 ns, 393.8 pJ a
+  cycle against the goal of 400 (run 56). The gated registers account for
+  0.35 mW of the 1.05 mW saved against run 44. The logic of the engine's four
+  output products fell by 0.59 mW, back to release 1.6's level, with their
+  adders' select on the samples' gate and a new tree, and the two causes are
+  not separated. Without that share the figure would be about 54.35 mW, still
+  under the goal.
+* The token fields' and drive word's holds rest on assertions in every bench
+  run and on ``make se-drive-hold-proof`` for the drive staging; no proof of
+  the engine was run.
 
 Every two-engine revision
 -------------------------
@@ -58,14 +52,21 @@ Base, ECO and metal revisions
 -----------------------------
 
 These items of runs 15, 16 and 22 were listed at release 1.4 as open and
-weaker than in release 1.1. The spares and area measures are those of the
-record "Runs 15 to 17: spare cells and the area they need".
+weaker than in release 1.1, the first two with release 1.7's figures. The
+spares and area measures are those of the record "Runs 15 to 17: spare cells
+and the area they need".
 
-* The earliest converter port register leads the tree's mean by 0.447 ns,
-  53 ps inside the sign-off's window of 0.5 ns (1.1: 56 ps), and the tree is
-  frozen in the ECO and metal revisions.
-* The converter outputs keep +0.122 ns at 7.326 ns (1.1: +0.253 ns). They
-  are the worst setup of the ECO and metal revisions.
+* The earliest converter port register leads the tree's mean by 0.339 ns,
+  161 ps inside the sign-off's window of 0.5 ns, for a lead asked of 0.33 ns
+  (run 50), and the tree is frozen in the ECO and metal revisions. The tree
+  builder's mean moves with the lead by more than the lead itself (0.35 ns
+  gave 2.02 ns, run 48), and routing moved the port branch 0.11 ns further
+  ahead than the placement's estimate in run 44 but 0.02 ns in run 49, so a
+  rebuild on a changed netlist may need the lead set again. The routed tree
+  check stops such a layout before the ECO.
+* The converter outputs keep +0.066 ns at 7.326 ns and the converter inputs
+  +0.089 ns (runs 51 and 53; release 1.6: +0.122 ns). They are the worst
+  setup of the ECO and metal revisions.
 * The spares cost 1.70 mW against the estimate of 1.1 mW, and 230 hold cells
   on the shift chains' links into and out of spare flops.
 * Of the area measures, the SRAM-only hold margin and the recovery round gave
@@ -92,19 +93,20 @@ Revision B
 ----------
 
 These are items of run 25 (record "Runs 24 and 25: revision B, the 162.5 MHz
-grade").
+grade"), with release 1.7's figures of run 55.
 
-* The converter port registers run on an offset branch 0.86 to 0.91 ns ahead
+* The converter port registers run on an offset branch 0.82 to 0.84 ns ahead
   of the mean, listed under ``[[timing.offset]]``, instead of within 500 ps
   of a mean near 1.60 ns. No tree tried came near that mean. The lead that
   the tree builder gives moves with the placement (0.88 ns asked gave the
   latest port register at 1.08 ns on one placement and 1.21 ns on the next),
   so a rebuild on a changed netlist may need the lead set again.
-* Setup of +0.071 ns at the slow corner is thinner than the other revisions'
+* Setup of +0.083 ns at the slow corner is thinner than the other revisions'
   (the SRAM reads and the engine's write data bind). The project's own
-  timing reads about 0.04 ns lower than the sign-off's, a difference not
-  traced.
-* Its synthesis leaves 1,242 cells under the release bar of 96,000.
+  timing read about 0.04 ns lower than the sign-off's in run 25 and 0.006 ns
+  lower in run 55 (+0.077 ns on the SRAM read into ``u_engine1.state_re[16]``),
+  a difference not traced.
+* Its synthesis leaves 1,227 cells under the release bar of 96,000.
 
 Single-engine derivative
 ------------------------
@@ -119,8 +121,9 @@ and through the sign-off").
   measure the zero walk's single pass saved 2.86 mW, and taken linearly in
   the duty it would save about 2.1 mW.
 * ``port_register_limit`` (1.52 ns) rests on run 34's 0.751 ns from a port
-  register's clock pin to its output. This layout's output stage takes
-  0.816 ns, which leaves the limit 0.05 ns to spare. The stage's resistance
+  register's clock pin to its output. Run 39's output stage took 0.816 ns
+  and run 56's takes 0.789 ns, with the outputs at +0.169 ns at the slow
+  corner and the latest port register at 1.328 ns. The stage's resistance
   scale (0.6) is fitted to run 34's tree, not measured net by net.
 * A clock gate in each spare cluster was tried and not taken. With its
   enable tied off, the sign-off finds the scan chains through the spare

@@ -1615,7 +1615,7 @@ no RTL change, and its outline is the derivative's die-area goal. Release
 (section "Energy measures of release 1.6"): commits 957349e and 08df8d5 in
 the mechanical unit and 1bba4bc in the engine. Release 1.7 changes it once
 more for energy, for run 44's power report (section "Energy measures of
-release 1.7"): commit d99d4b1 in the engine and the drive staging.
+release 1.7"): commit 24f028d in the engine and the drive staging.
 
 Revision B's RTL is frozen at commit 4810bf9, where its first full pass
 through the whole sign-off had passed: the metal revision's patched RTL, with

@@ -299,8 +299,18 @@ layouts and benches is run 47 (record "Runs 44 to 47: restart and resonance
 repairs, all five layouts again"). In run 47 the base failed its sign-off
 on the converter port registers' skew (0.507 ns against 0.5) and on the
 figures recorded for release 1.6, three of the other sign-offs did not finish,
-and the derivative misses its energy goal (401.5 pJ). Release 1.6 stays the
-latest release signed off, with the faults above.
+and the derivative missed its energy goal (401.5 pJ).
+
+The base's tree was then asked for a smaller lead on the port registers and
+checked again on the routed layout, the ECO and metal rounds were made to
+stop on any router violation, and the derivative's token fields, sequencer,
+coupling ring count and drive word were put on clock gates for its energy
+(record "Runs 48 to 56: the base's port lead, the metal round's route, and
+the sign-off"). Each of the five configurations then passed the whole
+sign-off once with the record renewed: the base in run 50, the ECO revision
+in run 51, the metal revision in run 53, revision B in run 55 and the
+derivative in run 56. Release 1.7's release run has not been made, so
+release 1.6 stays the latest release, with the faults above.
 
 Figures of release 1.6's revisions
 ----------------------------------
