@@ -46,3 +46,12 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 45,2026-12-25,87f681e,release 1.6 derivative rebuilt for comparison (se-gds and power),,,,,,,,"DEF at release 1.6's checksum, power 54.027 mW as run 39"
 46,2026-12-25,uncommitted,"derivative with the couplings on the samples' gate (trial)",0.060,,0.074,,,,,"power 54.976 mW (402.7 pJ); not taken"
 47,2026-12-25,52031e2,"make signoff RECORD=--release THREADS=8 on a fresh clone (base, ECO, metal), with signoff-b and signoff-se beside it",0.333,,0.094,,,,,"base SIGNOFF FAIL (clocks: port skew 0.507 ns > 0.5; record: excepted endpoints 6518 vs 6426), 28 passed, 88.09 mW = 677.6 pJ; metal SIGNOFF FAIL (clocks 0.508 ns, record, drc and routing: Via1/Via2 short on spare_r05_c02_tiehi1_net), 27 passed, 92.31 mW; ECO and B sign-offs killed for lack of memory, derivative's routing check timed out; all five DEFs at their checksums after the run (make released-checksums lines)"
+48,2026-12-25,uncommitted,"base tree from run 44's detailed placement with port_register_lead 0.33 and 0.35 (tree stage, tree checks; 0.33 routed to the final stage)",,,,,,,,"0.33: mean 1.892 ns, port registers -0.319 to -0.300 ns at the tree stage, -0.340 to -0.320 ns routed, outputs +0.055 ns at 7.326 ns; 0.35: mean 2.017 ns, outputs -0.092 ns, fails the tree check"
+49,2026-12-25,b6df2b5,"layouts of all five at 8 threads, ECO and metal rounds again",,,,,0,,,"base and ECO DEFs in eco/release_1_7_start.sha256, metal in release_1_7.sha256; B and derivative at run 44's checksums; ECO 9 hold buffers, 18 nets; metal 38 spares, no router violation; make views views-test passed"
+50,2026-12-25,b6df2b5,"make signoff-base RECORD=--record THREADS=8",0.194,,0.097,,0,1508795,52.41,"SIGNOFF PASS (29 passed); 88.42 mW = 680.1 pJ; port skew 0.339 ns; IR 0.135%/0.130%"
+51,2026-12-25,f0e58d4,"make signoff-eco RECORD=--record THREADS=8",0.066,,0.097,,0,1508860,52.41,"SIGNOFF PASS (30 passed); 92.64 mW = 678.6 pJ; IR 0.141%/0.136%"
+52,2026-12-25,67005d2,"make signoff-metal RECORD=""--release --record"" on a fresh clone with run 49's build folder",,,,,,,,"the clone rebuilt the base's final stage, the ECO round and the metal round by dates, all five DEFs at their checksums; the sign-off refused the two options together (SIGNOFF ERROR)"
+53,2026-12-25,67005d2,"make signoff-metal RECORD=--record THREADS=8",0.066,,0.095,,0,,52.41,"SIGNOFF PASS (30 passed); 92.65 mW = 678.8 pJ; IR 0.142%/0.136%; DRC and routing clean"
+54,2026-12-25,24f028d,"derivative with gated token fields, sequencer, ring count and drive word: layout at 8 threads, power and slack checks",0.063,,0.075,,,,,"53.755 mW = 393.8 pJ (run 44: 54.809); DEF 047720a0; a first form with the stage clocks in one vector gave 53.651 mW and failed a token assertion in the two-state bench, not taken"
+55,2026-12-25,b3eb763,"make signoff-b RECORD=--record THREADS=8",0.083,,0.095,,0,,51.96,"SIGNOFF PASS (29 passed); 106.92 mW = 657.9 pJ; IR 0.121%/0.119%"
+56,2026-12-25,d82a4ea,"make signoff-se RECORD=--record THREADS=8",0.063,,0.075,,0,936080,51.82,"SIGNOFF PASS; 53.755 mW = 393.8 pJ against the goal of 400; port skew 0.231 ns; IR 0.117%/0.119%"
