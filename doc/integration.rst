@@ -192,9 +192,9 @@ of its 127 clock gates.
 
 The derivative's engine clears the state macros with one pass of the 24 slots
 after each fall of ``run`` and after the core reset, which goes on after
-``run`` is set again until every slot is written, and then leaves them alone
-(release 1.5's engine wrote them in every cycle while ``run`` was 0); state
-read-back returns zero in both. Its spare clusters are as released: the
+``run`` is set again until every slot is written or the next run starts, and
+then leaves them alone (release 1.5's engine wrote them in every cycle while
+``run`` was 0); state read-back returns zero in both. Its spare clusters are as released: the
 spare flip-flops stay on the ``clk_core`` tree, with no clock gate of their
 own.
 

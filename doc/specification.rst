@@ -353,11 +353,11 @@ tables, then sets ``run``.
 Each fall of ``run``, and the end of a core reset, starts a zero walk of
 every slot on the state write port from slot 0, in the cycles with no run in
 progress. The walk goes on after ``run`` is set again until it has written
-every slot. Setting ``run`` again takes a whole register write through the
-bridge, and the first run start comes at least 8 cycles after ``run`` rises,
-so the walk always ends before the next run. However briefly ``run`` is 0, every state is zero when the next
-run reads it. While ``run`` stays 0, every state reads zero from two frames
-after ``run`` falls or the core reset ends.
+every slot or the next run starts. A run start ends it early only after a
+fall that cut a run short, and the slots that it has not reached were then
+written with zero after the fall. However briefly ``run`` is 0, every state
+is zero when the next run reads it. While ``run`` stays 0, every state reads
+zero from two frames after ``run`` falls or the core reset ends.
 
 Memories
 --------
@@ -1082,8 +1082,9 @@ The engine clears the state with one pass of the 24 slots from slot 0 after
 each fall of ``run`` and after the core reset, once the last slot of a run has
 been written back; then it writes nothing more. The state window is read-only
 and a slot whose run has ended writes zero, so the state stays zero until
-``run`` is set. A pass goes on after ``run`` rises, and the first run start
-comes at least 24 cycles later, so the pass always ends first. Release 1.5's
+``run`` is set. A pass goes on after ``run`` rises until it has written every
+slot or the next run starts, which ends it early only where the slots that it
+has not reached were written with zero after the fall. Release 1.5's
 engine wrote zero in every cycle while ``run`` was 0; the single pass is one
 of release 1.6's energy measures, and
 ``make se-state-clear`` reads every state word back as zero after a reset,

@@ -688,9 +688,9 @@ module mode_engine #(
   // The walk runs only while no slot is between its coefficient request and
   // its write-back, so it never meets an engine read or write on the macro.
   // Each fall of run, and each reset, starts a pass at slot 0 that goes on
-  // after run rises until it has written every slot. The next run start comes
-  // at least 8 cycles after run rises, and setting run again takes the bridge's
-  // whole handshake, so the pass always ends first. A run start ends the pass.
+  // after run rises until it has written every slot or a run starts. A run
+  // start ends it early only after a fall that cut a run short, whose slots
+  // then wrote zero to every slot that the pass has not reached.
   always_comb begin
     busy = fetch_valid;
     for (int n = 1; n <= AT_WRITE; n++) begin

@@ -703,9 +703,9 @@ module mode_engine (
   // The walk runs only while no slot is between its coefficient request and
   // its write-back, so it never meets an engine read or write on the macro.
   // One pass over the 24 slots after each fall of run, or after reset, clears
-  // the state, and nothing else writes it while run is low, so the walk then
-  // stops. The pass goes on after run rises, because the next run start comes
-  // at least 24 cycles later. A run start ends it.
+  // the state. The pass goes on after run rises until it has written every slot
+  // or a run starts; a run start ends it early only after a fall that cut a run
+  // short, which then wrote zero to every slot that the pass has not reached.
   always_comb begin
     busy = fetch_valid;
     for (int n = 1; n <= AT_WRITE; n++) begin
