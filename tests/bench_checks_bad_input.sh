@@ -10,6 +10,7 @@ fi
 : "${KIT_MODELS:?KIT_MODELS must list the kit cell and memory models}"
 
 tree=$(cd "$1" && pwd)
+walk_bench=$(dirname "$(realpath "$0")")/run_dips_walk.sv
 [ -r "$tree/design.json" ] || { echo "no design.json in $tree" >&2; exit 2; }
 logs=$(realpath -m "${SIM_OUT:-build/sim}")/bench_checks_bad_input
 work=$(mktemp -d "${TMPDIR:-/tmp}/bench_checks.XXXXXX")
@@ -17,6 +18,7 @@ trap 'rm -rf "$work"' EXIT
 mkdir -p "$logs"
 passed=0
 failures=0
+misses=0
 
 # A copy of the tree with its RTL and bench listed by absolute path
 make_copy() {
@@ -68,6 +70,27 @@ expect() {
     failures=$((failures + 1))
 }
 
+# A listed miss passes the bench, as the open items say. Once the bench catches it, it is no
+# longer a miss, and this fails until the list is brought up to date.
+expect_miss() {
+    local name=$1 run=$2 message=$3
+    local log=$logs/$name.log
+    # shellcheck disable=SC2086
+    (cd "$work/$name" && $SIMULATE $KIT_MODELS -f files.f --top passband_emulator_tb $run > "$log" 2>&1) || true
+    if [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+        echo "miss  $name $run: BENCH PASS$(grep -q "assertion failed" "$log" && echo ", with the RTL's own assertions failing")"
+        misses=$((misses + 1))
+    elif grep -q "^BENCH FAIL" "$log" && grep -q "^ERROR.*$message" "$log"; then
+        echo "FAIL  $name $run: caught, so no longer a listed miss"
+        grep -m 2 "^ERROR.*$message" "$log" | sed 's/^/      /'
+        failures=$((failures + 1))
+    else
+        echo "FAIL  $name $run: expected BENCH PASS as a listed miss"
+        tail -n 12 "$log" | sed 's/^/      /'
+        failures=$((failures + 1))
+    fi
+}
+
 # The run dips play inside the run_bit run, which the derivative's design list gives with its
 # own case
 derivative=0
@@ -81,6 +104,21 @@ make_copy clean
 for run in +test=relock +test=status +test=set_switch +test=mechanics "$dips"; do
     expect clean "$run" PASS
 done
+
+# Restarts whose first run start ends a zero walk early, a figure of the run dips. The bench sees
+# only the ports, so a wrapper around it watches the walk inside the first engine.
+walk_log=$logs/clean_walk.log
+engine=$([ $derivative = 1 ] && echo -DSINGLE_ENGINE || true)
+# shellcheck disable=SC2086
+(cd "$work/clean" && $SIMULATE $KIT_MODELS $engine -f files.f "$walk_bench" --top run_dips_walk $dips > "$walk_log" 2>&1) || true
+if grep -q "^BENCH PASS" "$walk_log" && grep -q "^WALK " "$walk_log" && ! grep -q "ERROR" "$walk_log"; then
+    echo "ok    clean $dips: $(grep "^WALK " "$walk_log" | sed 's/^WALK //')"
+    passed=$((passed + 1))
+else
+    echo "FAIL  clean $dips: no count of walks ended early"
+    tail -n 12 "$walk_log" | sed 's/^/      /'
+    failures=$((failures + 1))
+fi
 
 # A relock leaves the frame counter a cycle ahead
 make_copy relock_cycle_off
@@ -123,6 +161,39 @@ if [ $derivative = 0 ]; then
 fi
 expect walk_stops "$dips" FAIL "expected zero four frames after run was cleared"
 
+# The same walk, and one whose slots in flight ignore run and write their states after a fall,
+# against the dips through which the converter goes on. Both fail there in the derivative, whose
+# first run start after a fall meets an unfinished walk. In the core the shortest dip that the bus
+# gives outlasts what either needs, so both stay listed misses.
+make_copy live_slots
+edit_line live_slots rtl/mode_engine.sv "token_live\[[^]]+\] <= token_live\[[^]]+\] & run;" "s/ & run;/;/" \
+    "$([ $derivative = 1 ] && echo 15 || echo 1)"
+edit_line live_slots rtl/mode_engine.sv "^ *assign keep += write_back & token_live\[AT_WRITE\] & run;" "s/ & run;/;/"
+if [ $derivative = 1 ]; then
+    expect walk_stops "$dips +error_prints=100000" FAIL "outputs unlike those of a run from zero state"
+    expect_miss live_slots "$dips" "outputs unlike those of a run from zero state"
+else
+    make_copy walk_stops_at_rise
+    edit_line walk_stops_at_rise rtl/mode_engine.sv "^ *assign walk += ~busy & " "s/= ~busy &/= ~run \\& ~busy \\&/"
+    expect_miss walk_stops_at_rise "$dips" "outputs unlike those of a run from zero state"
+    expect_miss live_slots "$dips" "outputs unlike those of a run from zero state"
+fi
+
+# The dips through which the converter goes on, against a bridge that ends each transfer two hclk
+# cycles late and a frame that locks only from the ninth cycle after run rises
+make_copy okay_late
+edit_line okay_late rtl/ahb_bridge.sv "^ *logic +acknowledge_seen;" \
+    "s/\$/ logic acknowledge_late; logic acknowledge_later; always_ff @(posedge hclk) {acknowledge_later, acknowledge_late} <= {acknowledge_late, acknowledge_seen};/"
+edit_line okay_late rtl/ahb_bridge.sv "^ *assign finished = pending & core_request & acknowledge_seen" \
+    "s/acknowledge_seen \\& core_running/acknowledge_seen \\& acknowledge_later \\& core_running/"
+expect okay_late "$dips +error_prints=100000" FAIL "before run can have been set again"
+
+make_copy lock_late
+edit_line lock_late rtl/drive_staging.sv "^ *logic +relock_cycle;" \
+    "s/\$/ logic [3:0] run_age; always_ff @(posedge clk) run_age <= !run ? 4'd0 : run_age + 4'(run_age != 4'd15);/"
+edit_line lock_late rtl/drive_staging.sv "^ *assign relock_cycle = run & port_valid" "s/= run \\& port_valid/= run \\& (run_age > 4'd8) \\& port_valid/"
+expect lock_late "$dips +error_prints=100000" FAIL "after run was set again"
+
 # The same walk after a core reset and run set at once, which only the derivative's 24 slots outlast
 if [ $derivative = 1 ]; then
     expect clean "+test=core_reset +case=missed_words +period_ns=7.326" PASS
@@ -143,5 +214,5 @@ edit_line step_torn rtl/mechanical_detuning.sv "select_coefficient = -?19'\\(ste
     "s/19'\\(step_(decay|rotate)\\)/19'(coefficient_\\1)/" 4
 expect step_torn +test=mechanics FAIL "which none of the .* histories of its resonance writes"
 
-echo "bench checks: $passed passed, $failures failed"
+echo "bench checks: $passed passed, $failures failed, $misses listed misses"
 [ $failures -eq 0 ]
