@@ -176,11 +176,27 @@ and two proofs"). What is left:
   failure before the repair showed with five of six ``hclk`` periods tried
   (the bench's 20.03 ns among them), and only through the resumed stream's
   compare and the output watch, never through a nonzero state word.
-* A core walk that stops when ``run`` rises but starts at slot 0 at each
-  fall passes the core's dips, and so does a core whose slots in flight
-  ignore ``run``. Both fail in the derivative, whose 24 slots outlast the
-  dip. The core reset followed at once by ``run`` passes in the core before
-  and after the repair.
+* The ``run_bit`` run also plays dips through which the converter goes on,
+  with the next lock word loaded 5 to 24 core edges after the clearing
+  write's OKAY, so that the first run start can come 8 cycles after ``run``
+  rises (24 in the derivative). In ``make bench-checks-test`` such a run
+  start ended the zero walk early at 3 of 499 restarts in the core at
+  136.5 MHz (at slot 10 or 11) and at 55 of 867 in the derivative (slots 14
+  to 23). The same count by hand gives one at 130 MHz and none in revision B
+  at 162.5 MHz. The derivative's walk that stops when ``run`` rises fails
+  these dips too.
+* In the core, a walk that stops when ``run`` rises but starts at slot 0 at
+  each fall still passes, and so do slots in flight that ignore ``run``. Two
+  back-to-back ``CONTROL`` writes hold ``run`` low for at least 21 core
+  cycles at 130 MHz and 19 at 136.5 MHz. A fall during a run's fetches
+  therefore leaves the cut run to write zero to every slot, and after a fall
+  between runs the walk finishes before ``run`` rises. Slots in flight that
+  ignore ``run`` write their states into slots that the walk reaches before
+  the next run start, in the derivative too, where only the engine's token
+  assertions fail on that copy. We found no input at the specified clocks
+  that tells these copies from the design at the ports, and they stay listed
+  misses in ``make bench-checks-test``. The core reset followed at once by
+  ``run`` passes in the core before and after the repair.
 * Of the 16 resonance writes in the core, 6 tore a step on release 1.6's
   RTL, since a write lands within a cycle either way. A replay shows 14 of 16
   tears visible in the meters. A write taken two or more runs late cannot be

@@ -33,11 +33,12 @@ by side, each step with its log in ``build/ci``. The lanes hold:
   derivative on mutated copies of the RTL and damaged cases: line-sync paths
   a cycle off, relocks a cycle off, ``STATUS`` counted late or stopping
   short, a set switch that no run shows, a zero walk that stops when ``run``
-  rises, an output word of a run that a dip of ``run`` cut, state read-backs
-  granted during a same-slot write, a pi-power tap on every even slot and
-  word loads on three frame bits, and the check of the router's violation
-  reports, which the ECO and metal rounds pass before their layouts are
-  used, on made-up reports
+  rises, an output word of a run that a dip of ``run`` cut, a bridge that
+  ends each transfer two cycles late, a frame that locks only from the ninth
+  cycle after ``run`` rises, state read-backs granted during a same-slot
+  write, a pi-power tap on every even slot and word loads on three frame
+  bits, and the check of the router's violation reports, which the ECO and
+  metal rounds pass before their layouts are used, on made-up reports
 
 On a clean clone of commit 932b1b3, with an empty ``HOME`` and nothing else
 running, ``make ci`` passed its 38 steps in 11 minutes (686 s) at 4 threads.
