@@ -186,17 +186,18 @@ and two proofs"). What is left:
   at 162.5 MHz. The derivative's walk that stops when ``run`` rises fails
   these dips too.
 * In the core, a walk that stops when ``run`` rises but starts at slot 0 at
-  each fall still passes, and so do slots in flight that ignore ``run``. Two
-  back-to-back ``CONTROL`` writes hold ``run`` low for at least 21 core
-  cycles at 130 MHz and 19 at 136.5 MHz. A fall during a run's fetches
-  therefore leaves the cut run to write zero to every slot, and after a fall
-  between runs the walk finishes before ``run`` rises. Slots in flight that
-  ignore ``run`` write their states into slots that the walk reaches before
-  the next run start, in the derivative too, where only the engine's token
-  assertions fail on that copy. We found no input at the specified clocks
-  that tells these copies from the design at the ports, and they stay listed
-  misses in ``make bench-checks-test``. The core reset followed at once by
-  ``run`` passes in the core before and after the repair.
+  each fall still passes, and so do slots in flight that ignore ``run``. In
+  the bench's dips, two back-to-back ``CONTROL`` writes held ``run`` low for
+  at least 21 core cycles at 130 MHz and 19 at 136.5 MHz. A fall during a
+  run's fetches therefore leaves the cut run to write zero to every slot,
+  and after a fall between runs the walk finishes before ``run`` rises.
+  Slots in flight that ignore ``run`` write their states into slots that the
+  walk reaches before the next run start, in the derivative too, where only
+  the engine's token assertions fail on that copy. We found no input at the
+  specified clocks that tells these copies from the design at the ports, and
+  they stay listed misses in ``make bench-checks-test``. The core reset
+  followed at once by ``run`` passes in the core before and after the
+  repair.
 * Of the 16 resonance writes in the core, 6 tore a step on release 1.6's
   RTL, since a write lands within a cycle either way. A replay shows 14 of 16
   tears visible in the meters. A write taken two or more runs late cannot be
