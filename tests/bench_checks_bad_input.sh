@@ -161,10 +161,10 @@ if [ $derivative = 0 ]; then
 fi
 expect walk_stops "$dips" FAIL "expected zero four frames after run was cleared"
 
-# The same walk, and one whose slots in flight ignore run and write their states after a fall,
-# against the dips through which the converter goes on. Both fail there in the derivative, whose
-# first run start after a fall meets an unfinished walk. In the core the shortest dip that the bus
-# gives outlasts what either needs, so both stay listed misses.
+# The same walk, and slots in flight that ignore run and write their states after a fall, against
+# the dips through which the converter goes on. The walk fails there in the derivative, whose first
+# run start after a fall can meet it unfinished. The slots, and in the core the walk too, pass,
+# since the shortest dip that the bus gives outlasts what they need, and stay listed misses.
 make_copy live_slots
 edit_line live_slots rtl/mode_engine.sv "token_live\[[^]]+\] <= token_live\[[^]]+\] & run;" "s/ & run;/;/" \
     "$([ $derivative = 1 ] && echo 15 || echo 1)"
