@@ -55,3 +55,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 54,2026-12-25,24f028d,"derivative with gated token fields, sequencer, ring count and drive word: layout at 8 threads, power and slack checks",0.063,,0.075,,,,,"53.755 mW = 393.8 pJ (run 44: 54.809); DEF 047720a0; a first form with the stage clocks in one vector gave 53.651 mW and failed a token assertion in the two-state bench, not taken"
 55,2026-12-25,b3eb763,"make signoff-b RECORD=--record THREADS=8",0.083,,0.095,,0,,51.96,"SIGNOFF PASS (29 passed); 106.92 mW = 657.9 pJ; IR 0.121%/0.119%"
 56,2026-12-25,d82a4ea,"make signoff-se RECORD=--record THREADS=8",0.063,,0.075,,0,936080,51.82,"SIGNOFF PASS; 53.755 mW = 393.8 pJ against the goal of 400; port skew 0.231 ns; IR 0.117%/0.119%"
+57,2026-12-25,5a2d978,"synthesis of the base, metal, B and derivative sources after the zero walk's comments changed, 4 threads",,,,,,,,"netlists byte for byte as run 49's: e347c0d9, aaa99cfd, 3e44f9a8, c6ee2f22"
+58,2026-12-25,5a2d978,"release 1.7: make signoff RECORD=--release THREADS=8 on a fresh clone with an empty build folder",0.063,,0.075,,0,,,"274 minutes: SIGNOFF PASS with the release bars on base (+0.194/+0.097, 680.1 pJ), ECO (+0.066/+0.097, 678.6 pJ), metal (+0.066/+0.095, 678.8 pJ), B (+0.083/+0.095, 657.9 pJ) and the derivative (+0.063/+0.075, 393.8 pJ); all five DEFs match eco/release_1_7_start.sha256 and release_1_7.sha256"
+59,2026-12-25,44e64c2,".ci/run (make ci THREADS=4) on a clean clone, empty HOME, beside run 58",,,,,,,,"46 of 46 steps passed in 3,355 s; new dips through a running converter: 320 in the core (191 locked on the first word), walk ended early at 3 of 499 core restarts at 136.5 MHz and 55 of 867 in the derivative; walk_stops_at_rise and live_slots stay listed misses"
