@@ -14,11 +14,6 @@ figure of runs 48 to 56 is given.
 Release 1.7
 -----------
 
-* Release 1.7's release run, ``make signoff RECORD=--release`` on a fresh
-  clone of one commit, has not been made. The sign-offs of runs 50 to 56
-  were made one configuration at a time in the working tree, without the
-  release bars, and the command refuses the release bars and the record in
-  one run (run 52).
 * The metal round has no repair of its own for a router violation. It now
   stops when the router reports one (run 44 left a Via1 and Via2 short on
   ``spare_r05_c02_tiehi1_net``), and a round that meets one again needs a
@@ -148,11 +143,11 @@ derivative's walk found by content and its state window above slot 127
 (record "Runs 41 to 43: the benches' listed weaknesses, further mutant draws
 and two proofs"). What is left:
 
-* The benches passed the base's whole sign-off in run 47, its gate-level
-  simulation and mutants included. The other configurations' sign-offs of
-  them did not finish (above), but the sign-off's design, bench, coverage and
-  mutant checks passed on the core, the metal revision, revision B and the
-  derivative in CI on commit 52031e2.
+* The benches of commit 5a2d978 passed the whole sign-off of all five
+  configurations in release 1.7's release run (run 58). The dips through a
+  running converter came after it and passed the sign-off's lock, design,
+  bench, coverage and mutant checks on the core, the metal revision,
+  revision B and the derivative in CI (run 59), not a whole sign-off.
 * Two further mutant draws (``--seed 2`` and ``--seed 3``, run 41) fail the
   bar for all mutants on the release 1.6 benches: 80.0% on the core and
   76.7% on the derivative, against 85%. The benches now catch the register,
@@ -182,9 +177,9 @@ and two proofs"). What is left:
   rises (24 in the derivative). In ``make bench-checks-test`` such a run
   start ended the zero walk early at 3 of 499 restarts in the core at
   136.5 MHz (at slot 10 or 11) and at 55 of 867 in the derivative (slots 14
-  to 23). The same count by hand gives one at 130 MHz and none in revision B
-  at 162.5 MHz. The derivative's walk that stops when ``run`` rises fails
-  these dips too.
+  to 23), in run 59. The same count on the 130 MHz bench gives one, and on
+  revision B at 162.5 MHz none. The derivative's walk that stops when
+  ``run`` rises fails these dips too.
 * In the core, a walk that stops when ``run`` rises but starts at slot 0 at
   each fall still passes, and so do slots in flight that ignore ``run``. In
   the bench's dips, two back-to-back ``CONTROL`` writes held ``run`` low for
@@ -204,6 +199,3 @@ and two proofs"). What is left:
   told from one taken at the next run, about half of the derivative's 32
   writes meet a step, and no case writes ``LINE_STEP`` or ``MICRO_GAIN``
   while running.
-* The integration notes' figures of the layouts (tree insertion, port
-  slacks, IR drop and power by revision) are those of release 1.6 where they
-  name runs 15, 16, 22, 25 and 39.

@@ -54,6 +54,12 @@ took 2,757 s and 3,279 s, and the base's layout lane 859 s. The bench's
 largest generated source grew by about 15% with the new checks. The excerpt
 is ``ci_59676c7.txt`` under ``runs/signoff/``.
 
+On a clean clone of commit 44e64c2, with the dips through a running
+converter, ``make ci`` passed its 46 steps in 56 minutes (3,355 s) at
+4 threads beside two sign-offs of the release run (run 59). The metal lane
+took 3,348 s, the bench lane 2,469 s and the base's layout lane 627 s. The
+excerpt is ``ci_44e64c2.txt`` under ``runs/signoff/``.
+
 Full rebuild
 ------------
 

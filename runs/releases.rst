@@ -9,6 +9,7 @@ databases. The release runs of releases 1.0 to 1.4 ended in SIGNOFF PASS on
 each of their revisions. Release 1.5's run passed on its four released
 revisions and failed the release bars on the derivative's energy goal alone,
 so the derivative was released unsigned; release 1.6 closes that goal.
+Releases 1.6 and 1.7 passed on all five revisions.
 The run records named below by title hold the reports' lines, the causes and
 the figures before and after.
 
@@ -24,6 +25,7 @@ Release         Commit     Change                                   Revisions   
 1.5             69f0ce4    single-engine derivative                 the four of 1.4 and  run 35, rebuilt in 103 minutes,
                                                                     the derivative       the derivative short of energy
 1.6             2d9d067    the derivative's energy to its goal      the five of 1.5      run 40, rebuilt in 88 minutes
+1.7             5a2d978    restart and resonance repairs            the five of 1.5      run 58, rebuilt in 274 minutes
 ==============  =========  =======================================  ===================  ================================
 
 Energy per core cycle on the sustained workload at the typical corner, in pJ.
@@ -40,6 +42,7 @@ Release    Base             ECO              Metal            B                D
 1.4        667.6 (run 15)   666.1 (run 16)   666.3 (run 22)   653.1 (run 25)
 1.5        667.6 (run 15)   666.1 (run 16)   666.3 (run 22)   653.1 (run 25)   433.3 (run 34), open
 1.6        667.6 (run 15)   666.1 (run 16)   666.3 (run 22)   653.1 (run 25)   395.8 (run 39)
+1.7        680.1 (run 50)   678.6 (run 51)   678.8 (run 53)   657.9 (run 55)   393.8 (run 56)
 =========  ===============  ===============  ===============  ===============  ===================
 
 Release 1.0
@@ -280,8 +283,8 @@ DRC, LVS, antennas                 clean                   clean
 What stays open for the derivative is listed in "Open items" and in the
 record.
 
-After release 1.6
------------------
+Release 1.7
+-----------
 
 The benches, cases, models and checks of all five configurations were
 strengthened after release 1.6, with no change to the RTL or the layouts
@@ -309,8 +312,18 @@ coupling ring count and drive word were put on clock gates for its energy
 the sign-off"). Each of the five configurations then passed the whole
 sign-off once with the record renewed: the base in run 50, the ECO revision
 in run 51, the metal revision in run 53, revision B in run 55 and the
-derivative in run 56. Release 1.7's release run has not been made, so
-release 1.6 stays the latest release, with the faults above.
+derivative in run 56.
+
+Release 1.7 is commit 5a2d978, which also corrects the documents' reason why
+the zero walk is done before the next run reads a state, with the netlists
+unchanged (run 57). Run 58 is the release run: ``make signoff
+RECORD=--release THREADS=8`` on a fresh clone with an empty build folder,
+274 minutes. All five configurations pass the whole sign-off with the
+release bars and the project's own checks, and all five DEFs match their
+checksums in ``eco/release_1_7_start.sha256`` and ``eco/release_1_7.sha256``
+(runs 44, 49 and 54), so the figures are those of runs 50 to 56. The record is
+"Runs 57 to 59: the zero walk's documents, release 1.7's release run and
+dips through a running converter".
 
 Figures of release 1.6's revisions
 ----------------------------------
